@@ -1,0 +1,415 @@
+Cheraw-CSR interface
+====================
+
+The indexer turns dense rows of INT8 activations into compressed rows, holds
+them in four slices, and serves windows of those rows to the PE array. This
+page gives what is seen at the ports and in the registers of ``csr_indexer``
+and of its partition ``csr_slice``. You can verify the design from it. The
+reference model in the testbench follows it line by line.
+
+Every interface is a valid/ready handshake on the rising edge of its clock. A
+transfer happens on an edge where both valid and ready are sampled high. A
+sender holds valid and the payload until the transfer. Ready may depend on
+nothing but registers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - ``clk``
+     - top port, southwest corner
+     - 709.2 ps (1.41 GHz)
+     - ingest, requests, gather output, slices, counters
+   * - ``axi_clk``
+     - ``clk`` divided by two inside the top level
+     - 1418.4 ps
+     - AXI4-Lite interface and register file
+
+``axi_clk`` is synchronous to ``clk``. Its rising edges coincide with every
+second rising edge of ``clk``. ``div_phase`` is high in the ``clk`` cycle that
+ends on a rising edge of ``axi_clk``. An AXI master outside the block drives
+and samples the AXI ports only on ``clk`` edges that are sampled with
+``div_phase`` high. In scan shift (``test_mode`` high) ``clk`` clocks every
+register directly.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, synchronous, active low
+   * - ``div_phase``
+     - out
+     - 1
+     - ``clk``
+     - high in the ``clk`` cycle that ends on an ``axi_clk`` rising edge
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 4, 4
+     - ``clk``
+     - ingest handshake, bit k for slice k
+   * - ``in_data``
+     - in
+     - 1024
+     - ``clk``
+     - lane k is ``in_data[256k+255:256k]``, 32 INT8 activations
+   * - ``in_last``
+     - in
+     - 4
+     - ``clk``
+     - bit k marks the last beat of a row of slice k
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - window request handshake
+   * - ``req_desc``
+     - in
+     - 64
+     - ``clk``
+     - window descriptor
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 4, 4
+     - ``clk``
+     - gather output handshake, bit k for slice k
+   * - ``out_data``
+     - out
+     - 1120
+     - ``clk``
+     - lane k is ``out_data[280k+279:280k]``, one gather beat
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - AXI reset, synchronous to ``axi_clk``, active low
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - write address channel
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``axi_clk``
+     - write data channel
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``axi_clk``
+     - write response channel
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - read address channel
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``axi_clk``
+     - read data channel
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - low in functional operation; high selects ``clk`` for the AXI domain
+       and turns the SRAMs off
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable, also opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36, 36
+     - ``clk``
+     - 36 scan chains, 8 in each slice (``scan_in[8k+7:8k]``) and 4 in the
+       top (``scan_in[35:32]``)
+
+``req_desc[63:34]`` is reserved. It must be zero and is ignored.
+``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored.
+
+Ingest
+------
+
+Each slice takes its own stream of rows. A row is one channel row of up to 256
+activations, sent as up to eight beats of 32 INT8 lanes. Lane j of the b-th
+beat of a row (b counts from 0) is activation column ``32*b + j``. The beat
+with ``in_last`` high ends the row. The eighth beat ends the row whether
+``in_last`` is high or not, and the next beat starts a new row.
+
+A lane is kept when its value, read as an unsigned byte, is greater than
+``CTRL.THRESHOLD`` (reset value 0, so every nonzero activation is kept). A
+kept lane becomes an entry with its 8-bit column and its 8-bit value. A row
+may have no entries.
+
+Rows of a slice are numbered from 0 after ``rst_n`` in the order in which
+their last beats are taken, and are named by their ring index, the row number
+modulo 128. A row is complete once all of its entries are in the store. Rows
+become complete in order.
+
+The store of a slice holds 2,048 words of eight entries and 128 row pointers.
+Each row takes ``ceil(entries/8)`` words, at least one, and one pointer. Rows
+are freed only by the release count of a request (below). ``in_ready[k]`` is
+low while slice k has too little free space for the beats that it has already
+accepted and one more, and never overwrites a row that has not been released.
+Ingest is never stalled by readers or by bank conflicts. While at least 64
+words and 8 pointers are free, ``in_ready[k]`` is high outside reset.
+
+Window requests
+---------------
+
+A request asks each of the four slices for the same window: the entries of
+``ROWS`` consecutive rows whose columns lie in ``[COL_START, COL_START +
+WIDTH - 1]``. Every request goes to all four slices, and each slice answers it
+on its own gather lane.
+
+.. list-table:: ``req_desc``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - ``ROW_FIRST``
+     - ring index of the window's first row
+   * - 8:7
+     - ``ROWS_M1``
+     - number of rows minus one (1 to 4 rows); window row i is ring index
+       ``(ROW_FIRST + i) mod 128``
+   * - 16:9
+     - ``COL_START``
+     - first column of the window
+   * - 23:17
+     - ``WIDTH_M1``
+     - width minus one (1 to 128 columns); columns above 255 do not exist
+   * - 31:24
+     - ``RELEASE``
+     - number of oldest rows to free, 0 to 128
+   * - 33:32
+     - ``TAG``
+     - returned on every beat of the answer
+   * - 63:34
+     - reserved
+     - zero
+
+Slices serve requests in the order in which they were accepted. A row that is
+not yet complete when it is read is waited for. A row is taken as not yet
+complete when ``(index - oldest) mod 128`` is not less than the number of
+complete unreleased rows, where ``oldest`` is the ring index of the oldest
+unreleased row. A request for a row that is never written therefore stalls
+that slice's answers until ``rst_n``. A request for a released row waits for
+the row with that index on the ring's next pass.
+
+``RELEASE`` of request k frees the oldest ``RELEASE`` complete rows once the
+slice has sent the last beat of every earlier request. Rows that request k or
+a later request reads must not be among them: the sequencer releases only
+rows that it no longer uses. A release larger than the number of complete
+unreleased rows frees those rows and the rest of the count is dropped.
+
+Gather output
+-------------
+
+.. list-table:: one beat, ``out_data[280k+279:280k]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 17i+16 : 17i
+     - entry i (i = 0 to 15)
+     - ``{WROW[1:0], RCOL[6:0], VALUE[7:0]}``
+   * - 276:272
+     - ``COUNT``
+     - valid entries, 0 to 16, in slots 0 to ``COUNT-1``
+   * - 277
+     - ``LAST``
+     - last beat of the request on this lane
+   * - 279:278
+     - ``TAG``
+     - the request's ``TAG``
+
+``WROW`` is the entry's window row, ``RCOL`` its column minus ``COL_START``,
+and ``VALUE`` its activation. Slots at and above ``COUNT`` are zero. Each
+request gives at least one beat on each lane. Every beat but the last carries
+at least one entry, and the last may carry none. The entries of one window row
+come in ascending column order. Entries of different window rows of one
+request may interleave, and their relative order is free. Beats of one
+request are never mixed with those of another.
+
+A lane that has sent the last beat of a request sends nothing of the next
+request until the other three lanes have sent the last beat of that request,
+so the four lanes stay within one request of each other.
+
+Latency. Count the ``clk`` edge at which a request is taken as edge 0. With
+the slices idle, no bank contention and ``out_ready`` high, the first beat that
+carries an entry is sampled at the gather port at edge 14 when ``COL_START`` is
+a multiple of 32, and at edge 17 at the latest for any ``COL_START`` at a
+density of 50% or less. Each further word that the reader must read before the
+first kept entry adds one edge.
+
+Contention and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The writer and a reader want one value bank in one cycle
+     - The writer wins. The reader retries next cycle. Ingest never waits.
+   * - Two readers want one value bank or one pointer bank
+     - One reader is granted, by a rotating priority that moves past the
+       granted reader. The order is free and no entry is lost.
+   * - A pointer write and a read of the same row
+     - The read waits for the row to be complete, and reads the written
+       pointer.
+   * - A request for an incomplete row
+     - The reader waits. Later rows of other readers may go on, but no beat
+       of a later request leaves before this request's last beat.
+   * - A release against reads in flight
+     - The release of request k is applied only after the last beat of every
+       earlier request has been sent, so reads of earlier requests finish first.
+   * - An AXI write and read of one register taken on the same ``axi_clk`` edge
+     - The read returns the value from before the write.
+   * - A counter event and a counter clear in the same cycle
+     - The clear wins, and the counter reads zero.
+   * - Write address before data, or data before address
+     - Either order is accepted. Each channel holds one transfer until the
+       other arrives.
+
+Registers
+---------
+
+32-bit registers on the AXI4-Lite port, at byte addresses. A write honours
+``axi_wstrb``. Every access gets the response OKAY. Unmapped addresses read
+zero and ignore writes. Writes to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4353_5201
+     - block identity and revision
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0100
+     - [7:0] ``THRESHOLD``, [8] ``COUNT_EN``; other bits read zero
+   * - 0x008
+     - ``CLEAR``
+     - WO
+     - 0
+     - writing 1 to bit 0 clears every counter; reads zero
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``CORE_READY``: the ``clk`` domain is out of reset; [1] ``IDLE``:
+       no request is in flight in any slice
+   * - 0x010
+     - ``CONFIG``
+     - RO
+     - 
+     - [3:0] row readers per slice, [7:4] slices (4)
+   * - 0x100 + 0x10k
+     - ``NONZERO_k``
+     - RO
+     - 0
+     - entries kept by slice k
+   * - 0x104 + 0x10k
+     - ``INGEST_STALL_k``
+     - RO
+     - 0
+     - ``clk`` cycles with ``in_valid[k]`` high and ``in_ready[k]`` low
+   * - 0x108 + 0x10k
+     - ``BANK_STALL_k``
+     - RO
+     - 0
+     - reader-cycles in slice k in which a reader asked for a bank and was
+       not granted
+   * - 0x10C + 0x10k
+     - ``OUT_STALL_k``
+     - RO
+     - 0
+     - ``clk`` cycles with ``out_valid[k]`` high and ``out_ready[k]`` low
+
+Counters count in the ``clk`` domain while ``COUNT_EN`` is 1 and wrap at
+2\ :sup:`32`. Events reach the counters up to 8 ``clk`` cycles after they
+happen at the ports. ``rst_n`` clears the counters. ``axi_rst_n`` does not.
+
+AXI handshake. ``axi_awready`` and ``axi_wready`` are high while their
+one-entry buffer is empty. A write is performed once both buffers hold a
+transfer and no response is pending, and ``axi_bvalid`` rises on the next
+``axi_clk`` edge. ``axi_arready`` is high while no read response is pending.
+``axi_rvalid`` rises on the ``axi_clk`` edge after the read address is taken.
+``axi_bresp`` and ``axi_rresp`` are always 0.
+
+Resets
+------
+
+Both resets are synchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps running
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - every ``clk`` register: slices (store emptied, row numbering back to
+       0), stations, splitter, alignment, counters, ``div_phase`` register
+     - clock divider, AXI interface and registers (``CTRL`` keeps its value)
+   * - ``axi_rst_n`` alone
+     - 8 ``axi_clk`` cycles (16 ``clk`` cycles)
+     - AXI interface and register file, back to reset values; transfers in
+       flight are dropped
+     - clock divider, all ``clk`` logic and counters
+   * - both, overlapping
+     - both low together for 16 ``clk`` cycles
+     - all of the above, and the clock divider, which stops ``axi_clk`` low
+       while both are low
+     - nothing
+
+While ``rst_n`` is low and for 8 ``clk`` cycles after it rises, ``in_ready``,
+``req_ready`` and ``out_valid`` are low. From the 12th ``clk`` edge after
+``rst_n`` is sampled high, ``in_ready`` and ``req_ready`` are high (store
+empty). While ``axi_rst_n`` is low, ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
+
+The divider is cleared while both resets are low, seen through a two-flop
+synchronizer on ``clk``. It starts again two or three ``clk`` cycles after
+either reset rises. The AXI domain is then held in reset for four more
+``axi_clk`` edges, so that every AXI register sees its reset. The AXI port
+accepts transfers from the fifth ``axi_clk`` edge after ``axi_rst_n`` is
+sampled high, or after the divider restarts, whichever is later.
