@@ -1,0 +1,131 @@
+Cheraw-CSR design review
+------------------------
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+recomputed its budgets. Each fault they could show is listed below with the
+change made to the plan and the run that will cover it. A status stays open
+until that run has passed, and you close it only with the run's result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The pointer held only base and count, so a reader walked each row
+       from its first word. A window on columns 128 to 191 of a 50%-dense
+       row read 8 words first, and its first entry left in cycle 23 (29 for
+       a start at column 224). Throughput was capped near 2.4 entries per
+       reader-cycle.
+     - serious
+     - The pointer holds the word offset of each 32-column beat in two
+       words of a bank pair, and the reader starts at the beat of
+       ``COL_START``. Latency is 14 cycles, 16 at the worst start column at
+       50% density.
+     - bench run ``+test=latency`` over start columns at every beat phase
+     - open
+   * - R2
+     - The release count of request k+1 freed row r while request k's
+       reader was still walking it. The stager overwrote row r and request
+       k sent the new row's entries, with nothing flagged.
+     - serious
+     - A release is queued with its request and applied only after every
+       earlier request has sent its last beat from that slice.
+     - bench run ``+test=store_full`` with the store full, overlapping
+       windows with releases and ``out_ready`` stalls, checked entry by
+       entry
+     - open
+   * - R3
+     - Beats carry one request tag, so with three-row windows the fourth
+       reader stalled on the next request's first row. A slice gave about
+       2.45 entries per reader-cycle against the goal of 2.85.
+     - moderate
+     - Each reader has an output queue of 9 entries, sized in Cheraw-CSR
+       latency and throughput, so it can run ahead into the next request.
+     - bench run ``+test=workload``, which prints
+       ``gather_entries_per_reader_cycle``
+     - open
+   * - R4
+     - The divider's clear stopped ``axi_clk`` while both resets were
+       asserted, so no AXI register saw a reset edge and all came up
+       unknown. Sampling ``axi_rst_n`` on ``clk`` also missed setup by
+       about 110 ps.
+     - serious
+     - ``axi_rst_n`` reaches the clear through ``sync_2ff`` on ``clk``, with
+       a written exception, and the AXI domain is held in reset for four
+       ``axi_clk`` edges after the divider restarts.
+     - four-state simulation from power-on, and bench run ``+test=resets``
+       with both resets together, each alone and each released first
+     - open
+   * - R5
+     - A row whose last beat left a partial word in the stager had its
+       pointer written at once. A reader could read that word from the
+       ring's previous pass, and flushing it with ``in_last`` needed a fifth
+       bank write.
+     - serious
+     - A row is complete, and its pointer written, only once its last word
+       is in a bank. The stager buffers what does not fit in four writes.
+     - bench run ``+test=partial_rows`` with counts that are not multiples
+       of eight, each row waited on before it arrives
+     - open
+   * - R6
+     - ``in_ready`` followed free space alone, while three stages lie
+       between the slice pin and the stager. Four dense beats already
+       inside wrote 16 words over the oldest unreleased row.
+     - serious
+     - Each beat reserves four words and one pointer when the pin register
+       takes it, and ``in_ready`` falls while free space is below the
+       reservations of every beat that can still arrive.
+     - bench run ``+test=dense_stall`` at 100% density with the gather
+       lanes held, checked entry by entry, so that an overwritten row shows
+       as a wrong entry
+     - open
+   * - R7
+     - Spine registers on the trunk were clocked at 180 to 350 ps against
+       about 610 ps in the slices. Skew was 430 ps, request and ingest
+       inputs missed setup by 30 and 87 ps, and hold into the slices needed
+       about 7,700 delay cells.
+     - serious
+     - Spine branches get their delay at their heads and land in the
+       slices' window, port registers near its top. The divider takes an
+       early tap. Hold buffers count in the top's cells.
+     - flat insertion and skew script, flat timing at the slow and fast
+       corners, top cell count
+     - open
+   * - R8
+     - With the 5% late derate, 280 plus 330 ps of tree gave 640 ps against
+       646 ps, and an RVT or M5 trunk gave 660 ps.
+     - serious
+     - Top tree at most 270 ps and slice tree at most 315 ps (614 ps
+       derated), with LVT clock cells and a trunk on M6 and M7 under a
+       non-default rule.
+     - flat insertion script, per level and through both
+     - open
+   * - R9
+     - The grant-to-enable path carried clock-to-output, 120 um from the
+       readers, 130 um to the far bank, the derated SRAM setup and the
+       hold buffers, which left 301 ps for nine logic levels (about
+       380 ps).
+     - serious
+     - Readers register a one-hot bank request beside the arbiter a cycle
+       ahead, so the grant cycle holds only arbitration, select fan-out
+       and the wire to the bank.
+     - placed timing of the slice at the slow corner, arbiter-to-bank
+       paths
+     - open
+   * - R10
+     - Each bank row's 1,068 signals must cross the near bank pair on M6
+       alone, about 95% of the tracks with the kit's M6 straps.
+     - moderate
+     - The 17 um between the bank rows is one horizontal routing strip, and
+       M6 straps cross each bank row only as the two feed pairs that the
+       banks' supply needs (83% of the tracks, 67% with the strip).
+     - global-route congestion map of the slice, kept with its run record,
+       and the slice's static IR drop
+     - open
