@@ -388,7 +388,7 @@ Both resets are synchronous and active low.
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - every ``clk`` register: slices (store emptied, row numbering back to
-       0), stations, splitter, alignment, counters, ``div_phase`` register
+       0), stations, splitter, alignment, counters
      - clock divider, AXI interface and registers (``CTRL`` keeps its value)
    * - ``axi_rst_n`` alone
      - 8 ``axi_clk`` cycles (16 ``clk`` cycles)
@@ -401,15 +401,25 @@ Both resets are synchronous and active low.
        while both are low
      - nothing
 
-While ``rst_n`` is low and for 8 ``clk`` cycles after it rises, ``in_ready``,
-``req_ready`` and ``out_valid`` are low. From the 12th ``clk`` edge after
-``rst_n`` is sampled high, ``in_ready`` and ``req_ready`` are high (store
-empty). While ``axi_rst_n`` is low, ``axi_awready``, ``axi_wready``,
+A reset takes effect on the first edge that samples it low. A transfer on
+that edge is dropped. From that edge on, and for 8 ``clk`` cycles after
+``rst_n`` rises, ``in_ready``, ``req_ready`` and ``out_valid`` are low. From
+the 12th ``clk`` edge after ``rst_n`` is sampled high, ``in_ready`` and
+``req_ready`` are high (store empty). Likewise, from the first ``axi_clk``
+edge that samples ``axi_rst_n`` low, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
 
 The divider is cleared while both resets are low, seen through a two-flop
-synchronizer on ``clk``. It starts again two or three ``clk`` cycles after
-either reset rises. The AXI domain is then held in reset for four more
-``axi_clk`` edges, so that every AXI register sees its reset. The AXI port
-accepts transfers from the fifth ``axi_clk`` edge after ``axi_rst_n`` is
-sampled high, or after the divider restarts, whichever is later.
+synchronizer on ``clk``, and ``axi_clk`` then stays low. The AXI domain gets
+no edge while the divider is cleared, so its outputs keep their values from
+before, and they are unknown after power-on. No AXI transfer can happen then.
+The divider starts again two or three ``clk`` cycles after either reset rises.
+The AXI domain is then held in reset for four ``axi_clk`` edges, so that every
+AXI register sees its reset. Its outputs are defined from the first
+``axi_clk`` edge after the divider restarts. The AXI port accepts transfers
+from the fifth ``axi_clk`` edge after ``axi_rst_n`` is sampled high, or after
+the divider restarts, whichever is later.
+
+``div_phase`` follows the divider through a reset of either domain alone, so
+an AXI master can find the phase at any time. It is low while the divider is
+cleared.
