@@ -206,3 +206,255 @@ Request path: north request register, splitter register, station toward the
 slice. Gather path: station from the slice, alignment register, north output
 register. Ingest path: south input register, station toward the slice. Every
 lane crosses the same stations.
+
+Top-level decisions
+~~~~~~~~~~~~~~~~~~~
+
+Every station is a ``pipe_station``: an output register and a skid entry, with
+valid and ready driven straight from registers and the data registers behind
+``clock_gate``. A bus crosses these registers between the pins and a slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers in order
+     - Count
+   * - Requests
+     - ``u_request_register``, ``u_request_splitter``, ``g_lane[k].u_request_station``
+     - 3
+   * - Gather
+     - ``g_lane[k].u_gather_station``, ``u_slice_align`` alignment register,
+       ``u_slice_align`` north output register
+     - 3
+   * - Ingest
+     - ``g_lane[k].u_ingest_register``, ``g_lane[k].u_ingest_station``
+     - 2
+
+A request taken at edge 0 reaches the slice's pin register at edge 3, and a beat
+that the slice's output register loads at edge 10 is sampled at the gather port
+at edge 14. The splitter takes the next descriptor once each slice has taken the
+current one or takes it in the same cycle.
+
+Lanes are held at the north output register rather than at the alignment
+register, because the rule concerns beats sent at the port, and a lane held
+earlier could still let another lane's next request overtake a stalled last
+beat. A lane that has sent its last beat shows no valid until all four have
+sent theirs. The others continue in the cycle after the last lane sends, so
+the hold costs no cycle when the lanes finish together.
+
+The reset pipeline registers ``rst_n`` twice before the spine and the slices,
+so the spine leaves reset at the second edge after ``rst_n`` is sampled high
+and a slice pin register at the same edge. A ``done`` register, cleared on the
+first edge that samples ``rst_n`` low, is set seven cycles after the spine
+leaves reset. The port stations fold it into their ready and valid registers,
+so ``in_ready``, ``req_ready`` and ``out_valid`` fall at the second edge that
+samples ``rst_n`` low. A transfer taken at that edge is dropped by the reset.
+With the store empty, ``in_ready`` and ``req_ready`` are first sampled high at
+the 11th edge after ``rst_n`` is sampled high. ``done`` has three copies
+(south ports, north ports, ``STATUS.CORE_READY``) to keep the paths to the
+pins short.
+
+The divider clear is ``rst_n`` registered once and ``axi_rst_n`` through
+``u_axi_rst_sync`` (flops ``first_q`` and ``second_q``), both asserted, then
+registered. ``axi_clk`` therefore restarts two ``clk`` cycles after ``rst_n``
+rises and three after ``axi_rst_n`` rises. The divider register drives only
+the clock. A second toggle register, cleared by the same ``clear_q``, gives
+``div_phase`` and marks the ``clk`` edges at which ``axi_clk`` falls. A count
+of four is loaded while the divider is cleared and steps down on every such
+edge. The AXI domain is in reset while that count is nonzero, and also until
+``axi_rst_n`` has been sampled high on four ``axi_clk`` edges. Counting the
+edge at which ``axi_rst_n`` is first sampled high, or the first ``axi_clk``
+edge after a restart, as edge 0, edges 0 to 3 see reset, the ready outputs
+rise at edge 4 and the first transfer can be taken at edge 5.
+
+Note that ``div_phase`` is cleared by ``rst_n``, as the Cheraw-CSR interface
+states in section Resets, so it stays low during a core reset although
+``axi_clk`` runs.
+
+Signals from ``clk`` into the AXI domain change only on ``clk`` edges at which
+``axi_clk`` falls: the restart count and ``core_read_q``, which holds
+``STATUS`` and the counters. ``axi_clk`` comes from a register, so a simulator
+clocks the AXI registers after the ``clk`` registers have taken their new
+values. Launching only on the falling edges keeps RTL and netlist simulation
+equal, and leaves the same-edge hold check from ``clk`` to ``axi_clk`` with no
+data change to time.
+
+A write is performed on the ``axi_clk`` edge after both buffers hold a
+transfer, if no response is pending, and ``axi_bvalid`` rises on that edge. A
+read address taken at edge n gives ``axi_rvalid`` and the data at edge n+1.
+The core-domain registers are sampled at the ``clk`` edge between. A write
+whose address and data are taken on the same edge as a read address is
+performed on the edge at which the read data is sampled, so the read returns
+the value from before the write. ``CLEAR`` is a pulse of one ``axi_clk``
+cycle, seen by two ``clk`` edges.
+
+Counter events are registered at the pins (or come from the slice's registered
+``evt_`` ports) and again beside the counters, so a counter has taken an event
+at most three ``clk`` edges after it reaches the top. Each counter adds its step to the low byte and
+selects an upper part that is incremented in parallel. ``STATUS.IDLE`` is high
+while, on every lane, as many last beats have been sent at the gather port as
+requests were taken at the request port. Each lane keeps an 8-bit count, and
+``IDLE`` lags the ports by three cycles. ``CTRL.THRESHOLD`` is registered once in
+the ``clk`` domain at the spine before it reaches the slices' ``cfg_threshold``.
+
+The configuration-domain clock mux is an inverter and an ``AO22x2`` cell behind
+``clock_mux``. ``test_mode`` is static, so the mux needs no glitch protection.
+Slice k takes ``scan_in[8k+7:8k]`` and drives ``scan_out[8k+7:8k]``. The top's
+own chains, ``scan_out[35:32]``, are tied low until stitching. Reserved
+descriptor bits and the byte-address bits of the AXI addresses are not
+connected.
+
+Slice decisions
+---------------
+
+Ports and reset
+~~~~~~~~~~~~~~~
+
+Every slice input goes straight into a pin register, with two exceptions.
+``out_ready`` selects the load of the output register and of the skid register
+behind it, because a registered copy would only be known one cycle after the
+transfer that it describes. ``scan_en`` drives the clock gates directly.
+Every output comes from a register. ``test_mode`` is registered and then holds
+``ce_in`` low on all twelve SRAMs. ``scan_out`` is tied low and ``scan_in`` is
+not read until the chains are stitched.
+
+``rst_n`` passes the pin register and a second register, and each unit then
+has its own reset register. Only control state is reset. Counting the edge at
+which the pin register first samples a change of ``rst_n`` as edge 0,
+``in_ready``, ``req_ready`` and ``out_valid`` fall at edge 3, and after reset
+``in_ready`` and ``req_ready`` rise at edge 3 with the store empty. A beat or
+request taken at edges 0 to 3 of a reset is dropped. One cycle of ``rst_n`` low
+is enough to clear the slice. ``COUNT``, ``LAST`` and ``TAG`` of the output
+register are reset, so they are known while ``out_valid`` is low. The entry
+slots are not reset.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The table counts the edge at which the request pin register takes a request as
+edge 0. It shows the fastest case, with the slices idle, the window starting
+on a beat and the row's first word holding a kept entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered at this edge
+     - Work in the cycle before
+   * - 0
+     - request pin register
+     -
+   * - 1
+     - pointer bank pair read, dispatch registers
+     - row choice, pointer bank address and enable from the pin register,
+       completeness compare
+   * - 2
+     - reader row registers and one-hot bank request
+     - pointer words give the first word address, the end offset and the row
+       length
+   * - 3
+     - value bank read, read token
+     - arbitration, the grant drives the bank's enable and address
+   * - 4
+     - read word, keep mask and rebased entries
+     - crossbar select, window compares
+   * - 5
+     - reader queue head
+     - kept run moved to slot 0
+   * - 6
+     - packer beat register
+     - two queue heads joined into one beat
+   * - 7
+     - output register
+     - skid select
+   * - 8
+     - sampled by the top
+     -
+
+Each word read before the first kept entry adds one edge, so at 50% density
+the first entry is sampled at edge 10 at the latest.
+
+Ingest runs through the pin register, three compactor stages (threshold and
+group prefix count, prefix of dropped lanes and kept total, compaction with
+the word and pointer accounting) and an align register that shifts the entries
+by their place in the first word. The staging ring is written at the next
+edge, and complete words reach the banks one cycle later. A pointer is written
+in the same cycle as its row's last word, or later when other words wait.
+
+Store and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging buffer is a ring of eight word slots, slot ``b`` holding the next
+word for value bank ``b``, so write data needs no steering. At most four
+complete words are written per cycle. Because a row never needs more than four
+words per beat, no more than one complete word waits after each cycle's
+writes, and a beat of up to 40 entries (32 and the padding of the last word)
+always fits behind the waiting words.
+
+Free space is kept as two credits, both reset to the full store:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Words
+     - Pointers
+   * - beat taken by the pin register
+     - minus 4
+     - minus 1 if the beat ends its row
+   * - beat written into the staging ring
+     - plus 4, minus the words that it opens
+     -
+   * - row released
+     - plus the row's words
+     - plus 1
+
+Only the beat that ends a row takes a pointer, so the pointer is reserved there.
+``in_ready`` is registered high when the word credit is at least four times,
+and the pointer credit at least once, the count of beats that can still
+arrive: the beat in the pin register, one taken at the current edge and one at
+the next. The beats of an unfinished row and the reservations in flight take
+at most 28 words that no finished row accounts for, so ``in_ready`` is high
+whenever 64 words and 8 pointers are free.
+
+Rows and readers
+~~~~~~~~~~~~~~~~
+
+The dispatcher, not the readers, reads the pointers. Each cycle it reads the
+next row of the current request from one pointer bank pair and, if the request
+has another row, that row from the other pair. The reads start before the
+completeness compare finishes. A row that is not complete is read again in
+each later cycle, and rows are dispatched in order, so a row that is waited
+for also holds back the rows behind it. Rows go to the readers in strict
+rotation, and each reader holds at most two rows, one being walked and one
+waiting, so it moves to its next row with no idle cycle.
+
+A reader reads the words ``OFFSETsb`` to ``min(OFFSETeb+1, ceil(COUNT/8) - 1)``
+of its row, where ``sb`` is the beat of ``COL_START`` and ``eb`` the beat of
+the window's last column, and the end offset is 31 when ``eb`` is 7. A row with
+no word in that range gives a queue entry with no entries and the row-end flag,
+and still asks for its bank for one cycle. The window compare uses the value
+as well as the column, because padding entries are zero and a kept activation
+never is. A word with no kept entry is dropped unless it ends the row.
+
+Each reader queue holds nine words: a head register and eight slots. A reader
+asks for a bank only while it has a credit for the word's queue place. The
+size follows from the packer, which takes at most 16 entries a cycle from the
+current request. A 128-column window at 50% density is about 64 entries in
+nine words, so nine places let a reader finish its row of a later request and
+take the next one while the packer still drains an earlier request.
+
+Requests and releases
+~~~~~~~~~~~~~~~~~~~~~
+
+A slice holds at most six requests from the pin register to the port transfer
+of their last beat, and ``req_ready`` falls in time to keep to that. Requests
+carry a 3-bit sequence number inside the slice. The packer takes up to two
+queue heads of the current request per cycle, in rotating reader order. A beat
+without entries is sent only as the last beat of a request.
+
+The release count of request k is passed to the stager once k last beats have
+been sent at the port. The stager clips it to the number of complete rows at
+that moment, frees one row per cycle from the oldest, and returns the credits
+one cycle after each row.

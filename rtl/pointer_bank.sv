@@ -1,0 +1,20 @@
+// Pointer bank wrapper
+module pointer_bank (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [5:0]  addr_in,
+    input  logic [27:0] wd_in,
+    output logic [27:0] rd_out
+);
+
+    fakeram7_64x28 u_ram (
+        .rd_out  (rd_out),
+        .addr_in (addr_in),
+        .we_in   (we_in),
+        .wd_in   (wd_in),
+        .clk     (clk),
+        .ce_in   (ce_in)
+    );
+
+endmodule
