@@ -162,7 +162,9 @@ with ``in_last`` high ends the row. The eighth beat ends the row whether
 A lane is kept when its value, read as an unsigned byte, is greater than
 ``CTRL.THRESHOLD`` (reset value 0, so every nonzero activation is kept). A
 kept lane becomes an entry with its 8-bit column and its 8-bit value. A row
-may have no entries.
+may have no entries. A new ``THRESHOLD`` applies to every beat that reaches
+the ingest port more than 8 ``clk`` cycles after the write's response. Change
+it while ingest is idle if it must take effect at an exact row.
 
 Rows of a slice are numbered from 0 after ``rst_n`` in the order in which
 their last beats are taken, and are named by their ring index, the row number

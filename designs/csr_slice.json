@@ -1,0 +1,85 @@
+{
+  "top": "csr_slice",
+  "files": [
+    "rtl/csr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/value_bank.sv",
+    "rtl/pointer_bank.sv",
+    "rtl/ingest_compactor.sv",
+    "rtl/write_stager.sv",
+    "rtl/row_dispatcher.sv",
+    "rtl/row_reader.sv",
+    "rtl/bank_arbiter.sv",
+    "rtl/bank_crossbar.sv",
+    "rtl/output_packer.sv",
+    "rtl/csr_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7092,
+      "target_ns": 0.7092
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "csr_indexer_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/clock_mux.sv",
+      "rtl/event_counter.sv",
+      "rtl/pipe_station.sv",
+      "rtl/request_splitter.sv",
+      "rtl/slice_align.sv",
+      "rtl/axi_regs.sv",
+      "rtl/clock_divider.sv",
+      "rtl/reset_pipeline.sv",
+      "rtl/csr_indexer.sv",
+      "tb/csr_model_pkg.sv",
+      "tb/csr_indexer_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=registers",
+      "+test=store_full",
+      "+test=partial_rows",
+      "+test=dense_stall",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/csr_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/csr_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
