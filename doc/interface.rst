@@ -403,12 +403,16 @@ Both resets are synchronous and active low.
        while both are low
      - nothing
 
-A reset takes effect on the first edge that samples it low. A transfer on
-that edge is dropped. From that edge on, and for 8 ``clk`` cycles after
-``rst_n`` rises, ``in_ready``, ``req_ready`` and ``out_valid`` are low. From
+``rst_n`` reaches the port registers through a two-register pipeline,
+because it enters at the southwest corner, far from the north and south
+edges. ``in_ready``, ``req_ready`` and ``out_valid`` are low from the third
+edge that samples ``rst_n`` low, and for 8 ``clk`` cycles after ``rst_n``
+rises. The logic behind the ports enters reset on that same edge, so a
+transfer taken on either of the first two edges of a reset is dropped, and no
+port takes a transfer while the logic behind it is in reset. From
 the 12th ``clk`` edge after ``rst_n`` is sampled high, ``in_ready`` and
-``req_ready`` are high (store empty). Likewise, from the first ``axi_clk``
-edge that samples ``axi_rst_n`` low, ``axi_awready``, ``axi_wready``,
+``req_ready`` are high (store empty). ``axi_rst_n`` acts at once: from the
+first ``axi_clk`` edge that samples it low, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
 
 The divider is cleared while both resets are low, seen through a two-flop
