@@ -1,0 +1,70 @@
+# csr_slice settings
+
+# Floorplan
+set site asap7sc7p5t
+set core_util 0.63
+set row_step 2.16
+set width_step 1.728
+set macro_grid 0.432
+# Channel rows of 14.04 um between the 0.216 um macro halos, since shorter
+# rows beside a macro get no taps.
+set bank_pin_channel 14.472
+set strip_least 17.0
+set macro_halo {0.216 0.54}
+set pointer_gap 1.152
+
+# Pins, south to north on the east edge
+set pin_layers {M4 M6}
+set pin_step 0.192
+set pin_groups {
+    8.0   {in_valid in_ready in_data* in_last}
+    60.0  {evt_nonzero* evt_bank_stall*}
+    63.0  {cfg_threshold*}
+    92.5  {clk}
+    93.0  {rst_n}
+    95.0  {scan_en test_mode scan_in* scan_out*}
+    110.0 {req_valid req_ready req_desc*}
+    125.0 {out_valid out_ready out_data*}
+}
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set bank_m5_width 0.408
+set bank_m5_pitch 2.16
+set feed_points {0.25 0.75}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set route_adjustment 0.25
+
+# Fill
+# Each flavour needs its own fillers, since the flavours differ in implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# Scan
+set scan_chains 8
+
+# Placement
+set place_density 0.70
+set port_buffer BUFx4_ASAP7_75t_R
+set setup_margin 0
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set hold_margin 10
