@@ -1,0 +1,89 @@
+# csr_indexer functional mode
+
+# Core clock
+set period 709.2
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+
+# AXI clock
+# The divider's register feeds the test clock mux, and the generated clock sits
+# on the mux output, because the tree builder fails on one at the register.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
+    [get_pins {u_axi_clock_mux.u_mux/Y}]
+set_clock_uncertainty -setup 21 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Scan shift is off in functional operation, so shift paths are timed in the
+# shift mode only.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is held low in functional operation, which selects the divided clock.
+set_case_analysis 0 [get_ports test_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# Ingest
+set ingest_ports [get_ports {in_valid[*] in_data[*] in_last[*]}]
+set_input_delay {*}$core -max 285 $ingest_ports
+set_input_delay {*}$core -min 0 $ingest_ports
+set_output_delay {*}$core -max 285 [get_ports {in_ready[*]}]
+set_output_delay {*}$core -min 0 [get_ports {in_ready[*]}]
+
+# Window requests
+set request_ports [get_ports {req_valid req_desc[*]}]
+set_input_delay {*}$core -max 390 $request_ports
+set_input_delay {*}$core -min 0 $request_ports
+set_output_delay {*}$core -max 390 [get_ports req_ready]
+set_output_delay {*}$core -min 0 [get_ports req_ready]
+
+# Gather output
+set gather_ports [get_ports {out_valid[*] out_data[*]}]
+set_input_delay {*}$core -max 320 [get_ports {out_ready[*]}]
+set_input_delay {*}$core -min 0 [get_ports {out_ready[*]}]
+set_output_delay {*}$core -max 320 $gather_ports
+set_output_delay {*}$core -min 0 $gather_ports
+
+# Core reset and divider phase
+set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports div_phase]
+set_output_delay {*}$core -min 0 [get_ports div_phase]
+
+# Test
+set test_ports [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core -max [expr {0.5 * $period}] $test_ports
+set_input_delay {*}$core -min 0 $test_ports
+set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# AXI4-Lite
+set axi_inputs [get_ports {axi_rst_n axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}$axi -max 700 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 700 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# AXI reset into the divider clear
+# axi_rst_n reaches the divider clear through a two-flop synchronizer on clk,
+# because axi_clk stops while the divider is cleared and no axi_clk edge can
+# sample it then. The first stage may go metastable, so the path gets one
+# axi_clk period without clock latency and no hold check.
+set axi_reset_sync [get_pins {u_axi_rst_sync.first_q*/D}]
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_reset_sync
+set_false_path -hold -from [get_ports axi_rst_n] -to $axi_reset_sync

@@ -1,0 +1,34 @@
+# csr_indexer scan shift mode
+
+# Core clock
+# In shift, test_mode puts clk on the AXI domain too, so clk is the only clock.
+set period 5000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Shift holds scan_en high, which opens every clock gate and selects the scan inputs.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is high through test, which selects clk at the AXI clock mux.
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Port budgets
+# Every port gets half the shift period.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max [expr {0.5 * $period}] [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max [expr {0.5 * $period}] [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

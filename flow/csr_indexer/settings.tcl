@@ -1,0 +1,38 @@
+# csr_indexer flow settings
+
+# Floorplan
+set spine_width 85.0
+set channel_south 20.0
+set channel_middle 12.0
+set channel_north 12.0
+set slice_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Four rows between core and die keep the edge rails and their vias inside the die.
+set die_margin 1.08
+
+# Slices sit on the common pitch of the M4 and M6 tracks, so that their edge
+# pins land on the top's tracks in both orientations.
+set slice_grid 0.192
+
+# Pins
+set edge_bus_span 130.0
+set edge_pin_layers {M5 M7}
+set west_pin_layers {M4 M6}
+set test_pin_pitch 0.5
+set test_pin_gap 4.0
+set corner_margin 1.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set m8_strap {width 1.0 spacing 2.2 pitch 6.4 offset 1.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 6.4 offset 1.0}
+
+# Placement
+set place_density 0.5
+set routing_layers M2-M7
+set clock_layers M4-M7
