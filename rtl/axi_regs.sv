@@ -220,7 +220,9 @@ module axi_regs #(
     end
 
     always_ff @(posedge axi_clk) begin
-        if (ar_pending_q) begin
+        if (in_reset) begin
+            rdata_q <= 32'd0;
+        end else if (ar_pending_q) begin
             rdata_q <= read_core ? core_read_q : local_read;
         end
     end

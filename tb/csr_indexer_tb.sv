@@ -188,20 +188,30 @@ module csr_indexer_tb;
   int ingest_percent[SLICES] = '{100, 100, 100, 100};
   bit ingest_flush[SLICES] = '{0, 0, 0, 0};
 
+  // Threshold window for a change in traffic
+  bit threshold_window = 0;
+  logic [7:0] threshold_before = '0;
+  logic [7:0] threshold_after = '0;
+  bit offer_neutral[SLICES] = '{1, 1, 1, 1};
+
   always @(posedge clk) begin : ingest_driver
     for (int k = 0; k < SLICES; k++) begin
       if (ingest_flush[k]) begin
         ingest_queue[k].delete();
         in_valid_drive[k] = 1'b0;
+        offer_neutral[k] = 1;
         ingest_flush[k] = 0;
       end else if (in_valid[k] === 1'b1 && in_ready[k] === 1'b1 && in_valid_drive[k]) begin
         if (ingest_queue[k].size() > 0) void'(ingest_queue[k].pop_front());
         in_valid_drive[k] = 1'b0;
+        offer_neutral[k] = 1;
       end
       if (!in_valid_drive[k] && ingest_queue[k].size() > 0 && generator.chance(ingest_percent[k])) begin
         in_valid_drive[k] = 1'b1;
-        in_data_drive[IN_LANE_BITS*k +: IN_LANE_BITS] = ingest_queue[k][0].data;
+        in_data_drive[IN_LANE_BITS*k +: IN_LANE_BITS] = threshold_window ?
+            threshold_neutral(ingest_queue[k][0].data, threshold_before, threshold_after) : ingest_queue[k][0].data;
         in_last_drive[k] = ingest_queue[k][0].last;
+        offer_neutral[k] = threshold_window;
       end
     end
   end
@@ -233,12 +243,39 @@ module csr_indexer_tb;
       out_ready_drive[k] = (out_ready_force[k] >= 0) ? out_ready_force[k][0] : generator.chance(out_ready_percent[k]);
   end
 
-  // AXI edges: div_phase marks them, and the bench keeps the count through rst_n, which holds div_phase low
-  bit phase_known = 1'b0;
-  bit next_edge_axi = 1'b0;
+  // Divider as the bench follows it. Update its state only with nonblocking assignments, so that the master and the monitor see the same edge.
+  typedef enum int {
+    DIVIDER_POWER_ON,
+    DIVIDER_RUNNING,
+    DIVIDER_STOPPED,
+    DIVIDER_RESTARTING
+  } divider_state_e;
 
+  divider_state_e divider_state = DIVIDER_POWER_ON;
+  bit next_edge_axi = 1'b0;
+  int both_low_edges = 0;
+
+  function automatic int both_low_count();
+    return (rst_n !== 1'b1 && axi_rst_n !== 1'b1) ? both_low_edges + 1 : 0;
+  endfunction
+
+  // Let axi_clk stop on any of the first three edges with both resets low, because only the synchronizer ahead of the clear is fixed
   function automatic bit axi_edge_now();
-    return phase_known ? next_edge_axi : (div_phase === 1'b1);
+    int both;
+    both = both_low_count();
+    case (divider_state)
+      DIVIDER_RUNNING: begin
+        if (both >= DIVIDER_STOP_EDGE) return 1'b0;
+        if (both > 0) return next_edge_axi && div_phase === 1'b1;
+        return next_edge_axi;
+      end
+      DIVIDER_RESTARTING: return both == 0 && div_phase === 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [40:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
   endfunction
 
   axi_command_t axi_commands[$];
@@ -351,14 +388,25 @@ module csr_indexer_tb;
   int axi_low_edges = 0;
   longint axi_first_low_edge = -1;
   bit axi_release_pending = 0;
-  bit both_low = 0;
-  longint restart_quiet_until = 0;
-  longint restart_open_from = 0;
+  longint restart_edge = -1;
+  longint restart_first_edge = -1;
+  longint restart_quiet_until = -1;
+  logic [40:0] axi_held = '0;
   longint axi_quiet_until = 0;
   longint axi_open_from = 0;
   bit axi_running = 0;
   bit last_edge_axi = 0;
-  bit axi_clocked = 0;
+
+  // Transfers on the two edges of a reset before the logic behind the ports enters it
+  int dropped_beats = 0;
+  int dropped_requests = 0;
+  int closing_gather_beats = 0;
+  bit gather_waiting[SLICES] = '{0, 0, 0, 0};
+  logic [OUT_LANE_BITS-1:0] gather_held[SLICES];
+
+  // Beats just past the threshold window that the two thresholds judge differently
+  longint threshold_response_edge = -100000;
+  int threshold_edge_beats = 0;
 
   // AXI slave as the interface describes it
   bit slave_aw_full = 0;
@@ -373,6 +421,8 @@ module csr_indexer_tb;
   logic [31:0] slave_r_data = '0;
   bit slave_r_known = 0;
   bit slave_r_seen = 0;
+  bit slave_b_offered = 0;
+  longint write_response_edge = -1;
   logic [31:0] slave_r_held = '0;
   logic [31:0] ctrl_value = CTRL_RESET;
   logic [31:0] config_value = '0;
@@ -391,7 +441,6 @@ module csr_indexer_tb;
   longint requests_taken = 0;
   bit latency_probe = 0;
   bit release_clip_allowed = 0;
-  int both_low_edges = 0;
   int worst_latency = -1;
   int latency_measured = 0;
   int aligned_latency_measured = 0;
@@ -480,6 +529,7 @@ module csr_indexer_tb;
     slave_ar_full = 0;
     slave_r_full = 0;
     slave_r_seen = 0;
+    slave_b_offered = 0;
     if (!ctrl_value[8]) counter_change();
     ctrl_value = CTRL_RESET;
   endfunction
@@ -515,6 +565,10 @@ module csr_indexer_tb;
     if (axi_bvalid !== slave_b_full) fail($sformatf("axi_bvalid is %b, expected %b", axi_bvalid, slave_b_full));
     if (axi_rvalid !== slave_r_full) fail($sformatf("axi_rvalid is %b, expected %b", axi_rvalid, slave_r_full));
     if (axi_bvalid === 1'b1 && axi_bresp !== 2'b00) fail($sformatf("axi_bresp is %b", axi_bresp));
+    if (slave_b_full && axi_bvalid === 1'b1 && !slave_b_offered) begin
+      slave_b_offered = 1;
+      write_response_edge = edge_count;
+    end
     if (axi_rvalid === 1'b1 && axi_rresp !== 2'b00) fail($sformatf("axi_rresp is %b", axi_rresp));
 
     // Read data is held while rvalid waits
@@ -548,6 +602,7 @@ module csr_indexer_tb;
     if (perform) begin
       slave_write(slave_aw_address, slave_w_data, slave_w_strobe);
       slave_b_full = 1;
+      slave_b_offered = 0;
       slave_aw_full = 0;
       slave_w_full = 0;
     end
@@ -686,19 +741,83 @@ module csr_indexer_tb;
 
   always @(posedge clk) begin : monitor
     bit this_axi;
-    bit core_strict;
-    int core_onset;
+    bit ports_live;
+    int both;
+    logic [40:0] outputs;
 
     this_axi = axi_edge_now();
+    both = both_low_count();
+    outputs = axi_outputs();
 
-    // Divider restart after both resets
-    if (rst_n !== 1'b1 && axi_rst_n !== 1'b1) begin
-      both_low = 1;
-    end else if (both_low) begin
-      both_low = 0;
-      restart_quiet_until = edge_count + 9;
-      restart_open_from = edge_count + 16;
-    end
+    // Divider and div_phase
+    case (divider_state)
+      DIVIDER_POWER_ON: begin
+        if (both >= DIVIDER_STOP_EDGE) begin
+          if (div_phase !== 1'b0) fail($sformatf("div_phase is %b with both resets low for %0d edges", div_phase, both));
+          axi_held = outputs;
+          divider_state <= DIVIDER_STOPPED;
+        end
+      end
+      DIVIDER_RUNNING: begin
+        if (both == 0) begin
+          if (div_phase !== next_edge_axi)
+            fail($sformatf("div_phase is %b on an edge that is %s", div_phase, next_edge_axi ? "an axi_clk edge" : "not an axi_clk edge"));
+        end else if (both < DIVIDER_STOP_EDGE) begin
+          if (div_phase !== 1'b0 && div_phase !== next_edge_axi)
+            fail($sformatf("div_phase is %b on an edge that is not an axi_clk edge, %0d edges into both resets", div_phase, both));
+        end else if (div_phase !== 1'b0) begin
+          fail($sformatf("div_phase is %b with both resets low for %0d edges", div_phase, both));
+        end
+        if (both > 0 && !this_axi && (next_edge_axi || both >= DIVIDER_STOP_EDGE)) begin
+          axi_held = outputs;
+          divider_state <= DIVIDER_STOPPED;
+        end else begin
+          next_edge_axi <= !this_axi;
+        end
+      end
+      DIVIDER_STOPPED: begin
+        if (div_phase !== 1'b0) fail($sformatf("div_phase is %b while the divider is cleared", div_phase));
+        if (outputs !== axi_held)
+          fail($sformatf("AXI outputs changed from 0x%h to 0x%h while axi_clk is stopped", axi_held, outputs));
+        axi_held = outputs;
+        if (both == 0) begin
+          restart_edge = edge_count;
+          divider_state <= DIVIDER_RESTARTING;
+        end
+      end
+      default: begin
+        if (outputs !== axi_held)
+          fail($sformatf("AXI outputs changed from 0x%h to 0x%h before axi_clk restarted", axi_held, outputs));
+        axi_held = outputs;
+        if (both > 0) begin
+          divider_state <= DIVIDER_STOPPED;
+        end else if (div_phase === 1'b1) begin
+          if (edge_count - restart_edge < DIVIDER_RESTART_EARLIEST)
+            fail($sformatf("axi_clk restarted %0d edges after the reset rose", edge_count - restart_edge));
+          restart_first_edge = edge_count;
+          restart_quiet_until = edge_count + longint'(2 * AXI_OPEN_EDGE - 2);
+          if (restart_quiet_until > axi_quiet_until) axi_quiet_until = restart_quiet_until;
+          if (edge_count + longint'(2 * AXI_OPEN_EDGE) > axi_open_from) axi_open_from = edge_count + longint'(2 * AXI_OPEN_EDGE);
+          next_edge_axi <= 1'b0;
+          divider_state <= DIVIDER_RUNNING;
+        end else if (div_phase !== 1'b0) begin
+          fail($sformatf("div_phase is %b before axi_clk restarts", div_phase));
+        end else if (edge_count - restart_edge == DIVIDER_RESTART_LATEST) begin
+          fail($sformatf("axi_clk has not restarted %0d edges after the reset rose", DIVIDER_RESTART_LATEST));
+        end
+      end
+    endcase
+    both_low_edges <= both;
+    last_edge_axi = this_axi;
+
+    // AXI domain after a restart
+    if (restart_first_edge >= 0 && edge_count == restart_first_edge + 1 && $isunknown(outputs))
+      fail($sformatf("AXI outputs unknown after the first edge of the restarted axi_clk: awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rdata %h rresp %b",
+                     axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp));
+    if (restart_first_edge >= 0 && edge_count > restart_first_edge && edge_count <= restart_quiet_until &&
+        {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      fail($sformatf("AXI outputs awready %b wready %b arready %b bvalid %b rvalid %b, %0d edges after axi_clk restarted",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, edge_count - restart_first_edge));
 
     // AXI reset
     if (axi_rst_n !== 1'b1) begin
@@ -708,7 +827,7 @@ module csr_indexer_tb;
         slave_reset();
       end
       axi_low_edges++;
-      if (this_axi && axi_clocked && axi_first_low_edge < 0) axi_first_low_edge = edge_count;
+      if (this_axi && axi_first_low_edge < 0) axi_first_low_edge = edge_count;
       axi_release_pending = 1;
       if (axi_first_low_edge >= 0 && edge_count > axi_first_low_edge) begin
         if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
@@ -717,46 +836,33 @@ module csr_indexer_tb;
       end
     end else begin
       axi_low_edges = 0;
-      if (axi_release_pending && (this_axi || !phase_known)) begin
+      if (axi_release_pending && this_axi) begin
         axi_release_pending = 0;
-        axi_quiet_until = edge_count + longint'(2 * AXI_OPEN_EDGE - 2);
-        axi_open_from = edge_count + longint'(2 * AXI_OPEN_EDGE);
-        if (restart_quiet_until > axi_quiet_until) axi_quiet_until = restart_quiet_until;
-        if (restart_open_from > axi_open_from) axi_open_from = restart_open_from;
+        if (edge_count + longint'(2 * AXI_OPEN_EDGE - 2) > axi_quiet_until) axi_quiet_until = edge_count + longint'(2 * AXI_OPEN_EDGE - 2);
+        if (edge_count + longint'(2 * AXI_OPEN_EDGE) > axi_open_from) axi_open_from = edge_count + longint'(2 * AXI_OPEN_EDGE);
       end
     end
 
-    // Core reset, after the AXI reset so that its counter clear comes last
+    // Core reset, after the AXI reset so that its counter clear comes last. The model resets on the third edge, as the logic behind the ports does.
     if (rst_n !== 1'b1) begin
-      if (core_low_edges == 0) core_reset();
       core_low_edges++;
       core_high_edges = -1;
+      if (core_low_edges == CORE_PORT_CLOSE_EDGE) core_reset();
       if (core_low_edges >= CORE_RESET_MIN) core_reset_done = 1;
     end else begin
       core_high_edges = (core_high_edges < 0) ? 0 : core_high_edges + 1;
       core_low_edges = 0;
     end
+    ports_live = core_reset_done && (rst_n === 1'b1 || core_low_edges < CORE_PORT_CLOSE_EDGE);
 
-    // Phase of axi_clk, lost once the divider has seen both resets through its synchronizer
-    both_low_edges = (rst_n !== 1'b1 && axi_rst_n !== 1'b1) ? both_low_edges + 1 : 0;
-    if (both_low_edges > 2) begin
-      phase_known <= 1'b0;
-    end else if (phase_known || this_axi) begin
-      phase_known <= 1'b1;
-      next_edge_axi <= !this_axi;
-    end
-    if (phase_known && rst_n === 1'b1 && core_high_edges >= CORE_READY_HIGH_EDGE && div_phase !== next_edge_axi)
-      fail($sformatf("div_phase is %b on an edge that is %0san axi_clk edge", div_phase, next_edge_axi ? "" : "not "));
-    last_edge_axi = this_axi;
-
-    // AXI port before it may accept. After power-on the AXI registers get their first edge only once the divider restarts.
-    if (axi_clocked && axi_rst_n === 1'b1 && !axi_release_pending && edge_count <= axi_quiet_until) begin
+    // AXI port before it may accept
+    if (restart_first_edge >= 0 && edge_count > restart_first_edge && axi_rst_n === 1'b1 && !axi_release_pending &&
+        edge_count <= axi_quiet_until) begin
       if ({axi_awready, axi_wready, axi_arready} !== 3'b0)
         fail($sformatf("AXI readies awready %b wready %b arready %b, %0d edges before the port may accept",
                        axi_awready, axi_wready, axi_arready, axi_open_from - edge_count));
       if ({axi_bvalid, axi_rvalid} !== 2'b0) fail("AXI response valid before the port may accept");
     end
-    if (this_axi && core_reset_done && axi_rst_n === 1'b1) axi_clocked = 1;
 
     // AXI transfers
     if (axi_rst_n === 1'b1 && !axi_release_pending && edge_count > axi_quiet_until && this_axi) begin
@@ -776,11 +882,10 @@ module csr_indexer_tb;
     end
 
     // Core ports around a reset
-    core_onset = core_reset_done ? 2 : CORE_RESET_MIN - 2;
-    core_strict = (rst_n !== 1'b1) ? (core_low_edges >= core_onset) : 1'b1;
     if (rst_n !== 1'b1) begin
-      if (core_strict && {in_ready, req_ready, out_valid} !== 9'b0)
-        fail($sformatf("in_ready %b req_ready %b out_valid %b while rst_n is low", in_ready, req_ready, out_valid));
+      if (core_low_edges >= CORE_PORT_CLOSE_EDGE && {in_ready, req_ready, out_valid} !== 9'b0)
+        fail($sformatf("in_ready %b req_ready %b out_valid %b on edge %0d with rst_n low", in_ready, req_ready, out_valid,
+                       core_low_edges));
     end else if (core_high_edges <= CORE_READY_LOW_EDGES) begin
       if ({in_ready, req_ready, out_valid} !== 9'b0)
         fail($sformatf("in_ready %b req_ready %b out_valid %b at edge %0d after rst_n rose", in_ready, req_ready, out_valid,
@@ -789,11 +894,23 @@ module csr_indexer_tb;
       if (in_ready !== 4'hF || req_ready !== 1'b1)
         fail($sformatf("in_ready %b req_ready %b at edge %0d after rst_n rose", in_ready, req_ready, core_high_edges));
     end
-    if (core_reset_done && core_strict && $isunknown({in_ready, req_ready, out_valid}))
+    if (core_reset_done && $isunknown({in_ready, req_ready, out_valid}))
       fail($sformatf("in_ready %b req_ready %b out_valid %b unknown", in_ready, req_ready, out_valid));
 
-    if (rst_n === 1'b1) begin
-      // Gather beats
+    // Count transfers on the first two edges of a reset
+    if (ports_live && rst_n !== 1'b1) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (in_valid[k] && in_ready[k] === 1'b1) dropped_beats++;
+        if (out_valid[k] === 1'b1 && out_ready[k]) closing_gather_beats++;
+      end
+      if (req_valid && req_ready === 1'b1) dropped_requests++;
+    end
+
+    if (ports_live) begin
+      // Gather beats, each held until it is taken
+      for (int k = 0; k < SLICES; k++)
+        if (gather_waiting[k] && (out_valid[k] !== 1'b1 || out_data[OUT_LANE_BITS*k +: OUT_LANE_BITS] !== gather_held[k]))
+          fail($sformatf("lane %0d dropped or changed a beat before it was taken", k));
       for (int k = 0; k < SLICES; k++)
         if (out_valid[k] === 1'b1 && out_ready[k]) gather_beat(k, out_data[OUT_LANE_BITS*k +: OUT_LANE_BITS]);
 
@@ -808,13 +925,28 @@ module csr_indexer_tb;
                              k, request_number, l, request_number - 1));
         end
 
+      for (int k = 0; k < SLICES; k++)
+        if (out_valid[k] === 1'b1 && $isunknown(out_data[OUT_LANE_BITS*k +: OUT_LANE_BITS]))
+          fail($sformatf("out_data lane %0d unknown while out_valid", k));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      gather_waiting[k] = ports_live && out_valid[k] === 1'b1 && !out_ready[k];
+      gather_held[k] = out_data[OUT_LANE_BITS*k +: OUT_LANE_BITS];
+    end
+
+    if (rst_n === 1'b1) begin
       // Ingest beats
       for (int k = 0; k < SLICES; k++) begin
         if (in_valid[k] && in_ready[k] === 1'b1) begin
           int kept;
-          kept = model[k].ingest_beat(in_data[IN_LANE_BITS*k +: IN_LANE_BITS], in_last[k], ctrl_value[7:0]);
+          logic [IN_LANE_BITS-1:0] data;
+          data = in_data[IN_LANE_BITS*k +: IN_LANE_BITS];
+          kept = model[k].ingest_beat(data, in_last[k], ctrl_value[7:0]);
           count_event(k, COUNTER_NONZERO, kept);
           last_progress_edge = edge_count;
+          if (edge_count > threshold_response_edge + THRESHOLD_LAG && edge_count <= threshold_response_edge + THRESHOLD_LAG + 16 &&
+              threshold_neutral(data, threshold_before, threshold_after) !== data)
+            threshold_edge_beats++;
         end
         if (in_valid[k] && in_ready[k] === 1'b0) begin
           count_event(k, COUNTER_INGEST_STALL, 1);
@@ -853,10 +985,6 @@ module csr_indexer_tb;
           ready_run[k] = 0;
         end
       end
-
-      for (int k = 0; k < SLICES; k++)
-        if (out_valid[k] === 1'b1 && $isunknown(out_data[OUT_LANE_BITS*k +: OUT_LANE_BITS]))
-          fail($sformatf("out_data lane %0d unknown while out_valid", k));
     end
 
     // Watchdog
@@ -871,16 +999,6 @@ module csr_indexer_tb;
       $display("BENCH FAIL %s", test_name);
       $finish;
     end
-  end
-
-  // Handshake rules at the gather port
-  for (genvar k = 0; k < SLICES; k++) begin : gather_handshake
-    property valid_held;
-      @(posedge clk) disable iff (rst_n !== 1'b1 || !core_reset_done)
-        (out_valid[k] && !out_ready[k]) |=> (out_valid[k] && $stable(out_data[OUT_LANE_BITS*k +: OUT_LANE_BITS]));
-    endproperty
-    assert property (valid_held)
-    else fail($sformatf("lane %0d dropped or changed a beat before it was taken", k));
   end
 
   // ---------------------------------------------------------------------------
@@ -898,7 +1016,7 @@ module csr_indexer_tb;
     do begin
       step(1);
       guard++;
-    end while (!(phase_known && last_edge_axi) && guard < 400);
+    end while (!(divider_state == DIVIDER_RUNNING && last_edge_axi) && guard < 400);
     if (guard >= 400) fail("axi_clk phase not found from div_phase");
   endtask
 
@@ -1130,6 +1248,32 @@ module csr_indexer_tb;
     plan_reset();
   endtask
 
+  // Queue beats and requests for the first edges of a coming rst_n, with a TAG that the next planned request does not use
+  function automatic void offer_into_reset();
+    request_t request;
+    for (int k = 0; k < SLICES; k++)
+      while (ingest_queue[k].size() < CORE_PORT_CLOSE_EDGE) begin
+        row_beats_t row;
+        row = make_row(1, 60, 1'b0);
+        row[0].last = generator.chance(50);
+        ingest_queue[k].push_back(row[0]);
+      end
+    request.ring_first = 0;
+    request.rows = 1;
+    request.col_start = 0;
+    request.width = 128;
+    request.release_count = 0;
+    request.tag = (plan_tag + 1) % 4;
+    for (int n = 0; n < CORE_PORT_CLOSE_EDGE; n++) request_queue.push_back(encode_request(request));
+  endfunction
+
+  // Assert rst_n, keep offering on the two edges before the logic behind the ports enters reset, then drop the stimulus
+  task automatic enter_core_reset();
+    rst_n = 1'b0;
+    step(CORE_PORT_CLOSE_EDGE - 1);
+    flush_core_stimulus();
+  endtask
+
   task automatic axi_access(axi_command_t command, output axi_result_t result);
     longint start;
     axi_commands.push_back(command);
@@ -1211,7 +1355,7 @@ module csr_indexer_tb;
   task automatic wait_axi_open();
     longint start;
     start = edge_count;
-    while (!(phase_known && axi_rst_n === 1'b1 && !axi_release_pending && edge_count > axi_open_from && core_high_edges > CORE_READY_HIGH_EDGE)) begin
+    while (!(divider_state == DIVIDER_RUNNING && axi_rst_n === 1'b1 && !axi_release_pending && edge_count > axi_open_from && core_high_edges > CORE_READY_HIGH_EDGE)) begin
       step(1);
       if (edge_count - start > 400) begin
         fail("ports not open 400 cycles after reset");
@@ -1237,6 +1381,33 @@ module csr_indexer_tb;
     axi_write(ADDR_CTRL, {23'b0, ctrl_value[8], threshold});
     plan_threshold = threshold;
     step(32);
+  endtask
+
+  function automatic bit offers_neutral();
+    for (int k = 0; k < SLICES; k++)
+      if (!offer_neutral[k]) return 0;
+    return 1;
+  endfunction
+
+  // Change the threshold with ingest running. From before the write until 8 cycles after its response, beats carry no value that the two thresholds judge differently.
+  task automatic change_threshold_in_traffic(logic [7:0] threshold);
+    longint start;
+    threshold_before = ctrl_value[7:0];
+    threshold_after = threshold;
+    threshold_window = 1;
+
+    // Let every beat offered before the window be taken first
+    start = edge_count;
+    while (!offers_neutral() && edge_count - start < 2000) step(1);
+    if (!offers_neutral()) fail("beats offered before the threshold window were never taken");
+    step(THRESHOLD_LAG);
+
+    axi_write(ADDR_CTRL, {23'b0, ctrl_value[8], threshold});
+    threshold_response_edge = write_response_edge;
+    while (edge_count < write_response_edge + THRESHOLD_LAG) step(1);
+    threshold_window = 0;
+    plan_threshold = threshold;
+    note($sformatf("threshold %0d to %0d in traffic, response at edge %0d", threshold_before, threshold, write_response_edge));
   endtask
 
   task automatic finish_run();
@@ -1340,6 +1511,7 @@ module csr_indexer_tb;
     logic [31:0] expected_ctrl;
     bit core;
     bit axi;
+    int lead;
     core = (kind != 1);
     axi = (kind != 0);
     note($sformatf("reset scenario %0d at phase %0d", kind, phase));
@@ -1378,13 +1550,20 @@ module csr_indexer_tb;
       expected_ctrl = CTRL_RESET;
     end
     axi_commands.push_back(command);
-    step(core && !axi ? phase : 2 * phase);
+    lead = (core && !axi) ? phase : 2 * phase;
+    if (core && lead > 0) begin
+      step(lead - 1);
+      offer_into_reset();
+      step(1);
+    end else begin
+      if (core) offer_into_reset();
+      step(lead);
+    end
 
     // Assert the reset
-    if (core) rst_n = 1'b0;
     if (axi) axi_rst_n = 1'b0;
     if (core) begin
-      flush_core_stimulus();
+      enter_core_reset();
       for (int k = 0; k < SLICES; k++) begin
         row_beats_t row;
         row = make_row(1, 50, 1'b1);
@@ -1392,7 +1571,7 @@ module csr_indexer_tb;
         add_row(k, row);
       end
       if (!issue_request(0, 1, 0, 128, 0)) fail("stimulus: first request refused");
-      step(CORE_RESET_MIN - 1);
+      step(CORE_RESET_MIN - CORE_PORT_CLOSE_EDGE);
     end else begin
       step(CORE_RESET_MIN);
     end
@@ -1473,9 +1652,10 @@ module csr_indexer_tb;
 
     // CORE_READY follows a long rst_n
     note("STATUS during a long rst_n");
-    rst_n = 1'b0;
-    flush_core_stimulus();
-    step(24);
+    offer_into_reset();
+    step(1);
+    enter_core_reset();
+    step(24 - CORE_PORT_CLOSE_EDGE);
     axi_read(ADDR_STATUS, data);
     if (data[0] !== 1'b0) fail($sformatf("STATUS reads 0x%08h while rst_n is low", data));
     step(16);
@@ -1492,6 +1672,10 @@ module csr_indexer_tb;
       if (!random_request()) fail("stimulus: random request refused");
     end
     wait_requests_done();
+    note($sformatf("first two edges of rst_n: %0d ingest beats and %0d requests dropped, %0d gather beats checked",
+                   dropped_beats, dropped_requests, closing_gather_beats));
+    if (dropped_beats == 0 || dropped_requests == 0)
+      fail("no ingest beat or no request was taken on the first two edges of a reset");
     finish_run();
   endtask
 
@@ -1862,8 +2046,11 @@ module csr_indexer_tb;
     power_on();
     read_config();
     foreach (thresholds[t]) begin
-      set_threshold(thresholds[t]);
-      note($sformatf("threshold %0d", thresholds[t]));
+      // Even steps change the threshold with ingest idle, odd ones in mid-traffic
+      if (t % 2 == 0) begin
+        set_threshold(thresholds[t]);
+        note($sformatf("threshold %0d", thresholds[t]));
+      end
       for (int k = 0; k < SLICES; k++) begin
         out_ready_percent[k] = generator.range(20, 90);
         ingest_percent[k] = generator.range(30, 100);
@@ -1872,9 +2059,16 @@ module csr_indexer_tb;
         plan_ahead(8, 70, 1, ROW_BEATS, 0, 255);
         if (!random_request()) fail("stimulus: random request refused");
         while (request_queue.size() > 3) step(1);
+        if (t % 2 == 1 && r == 8) begin
+          plan_ahead(16, 70, 1, ROW_BEATS, 0, 255);
+          change_threshold_in_traffic(thresholds[t]);
+        end
       end
     end
     wait_requests_done();
+    note($sformatf("%0d beats in the 16 cycles after a threshold window held values that the two thresholds judge differently",
+                   threshold_edge_beats));
+    if (threshold_edge_beats == 0) fail("no beat tested a threshold change just after its window");
     finish_run();
   endtask
 
@@ -1890,6 +2084,7 @@ module csr_indexer_tb;
       int density;
       int requests;
       int ahead;
+      int live_threshold;
       density = generator.range(5, 100);
       requests = generator.range(10, 30);
       ahead = generator.range(0, 12);
@@ -1900,8 +2095,13 @@ module csr_indexer_tb;
       request_percent = generator.range(20, 100);
       axi_ready_percent = generator.range(30, 100);
       note($sformatf("epoch %0d: density %0d, %0d requests, %0d rows ahead", e, density, requests, ahead));
-      if (generator.chance(40)) set_threshold(8'(generator.range(0, 160)));
+      live_threshold = -1;
+      if (generator.chance(40)) begin
+        if (generator.chance(50)) set_threshold(8'(generator.range(0, 160)));
+        else live_threshold = generator.range(0, 160);
+      end
       for (int r = 0; r < requests; r++) begin
+        if (r == requests / 2 && live_threshold >= 0) change_threshold_in_traffic(8'(live_threshold));
         plan_ahead(ahead + 8, density, 1, ROW_BEATS, 0, 255);
         if (!random_request(ahead, generator.range(20, 90))) fail("stimulus: random request refused");
         while (request_queue.size() > 3) step(1);
@@ -1913,9 +2113,10 @@ module csr_indexer_tb;
       if (generator.chance(25)) begin
         note("rst_n in mid-traffic");
         step(generator.range(0, 30));
-        rst_n = 1'b0;
-        flush_core_stimulus();
-        step(CORE_RESET_MIN - 1);
+        offer_into_reset();
+        step(1);
+        enter_core_reset();
+        step(CORE_RESET_MIN - CORE_PORT_CLOSE_EDGE);
         rst_n = 1'b1;
         wait_axi_open();
       end

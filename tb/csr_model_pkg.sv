@@ -18,11 +18,16 @@ package csr_model_pkg;
   localparam int LATENCY_BASE = 14;
   localparam int LATENCY_LIMIT = 17;
   localparam int CORE_RESET_MIN = 16;
+  localparam int CORE_PORT_CLOSE_EDGE = 3;
   localparam int AXI_RESET_MIN = 8;
   localparam int CORE_READY_LOW_EDGES = 8;
   localparam int CORE_READY_HIGH_EDGE = 12;
   localparam int AXI_OPEN_EDGE = 5;
+  localparam int DIVIDER_STOP_EDGE = 4;
+  localparam int DIVIDER_RESTART_EARLIEST = 2;
+  localparam int DIVIDER_RESTART_LATEST = 3;
   localparam int COUNTER_LAG = 8;
+  localparam int THRESHOLD_LAG = 8;
   localparam int READY_FREE_WORDS = 64;
   localparam int READY_FREE_POINTERS = 8;
 
@@ -137,6 +142,18 @@ package csr_model_pkg;
     for (int j = 0; j < BEAT_LANES; j++)
       if (data[8*j +: 8] > threshold) kept++;
     return kept;
+  endfunction
+
+  // Clear every lane that the old and the new threshold would judge differently
+  function automatic logic [IN_LANE_BITS-1:0] threshold_neutral(logic [IN_LANE_BITS-1:0] data, logic [7:0] first,
+                                                                logic [7:0] second);
+    logic [7:0] low;
+    logic [7:0] high;
+    low = (first < second) ? first : second;
+    high = (first < second) ? second : first;
+    for (int j = 0; j < BEAT_LANES; j++)
+      if (data[8*j +: 8] > low && data[8*j +: 8] <= high) data[8*j +: 8] = '0;
+    return data;
   endfunction
 
   function automatic int words_for(int entries);

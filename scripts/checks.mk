@@ -1,0 +1,99 @@
+# Project checks
+
+BUILD ?= build
+THREADS ?= 2
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLICE_VIEWS ?= $(BUILD)/csr_slice
+CHECKS ?= $(BUILD)/checks
+
+include tools/checks.mk
+
+.PHONY: check-scan-slice check-scan-top check-fourstate check-slvt check-selftest
+
+# Last layout stage of each level, or the final one while none exists
+last_stage = $(or $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.def))))),6_final)
+SLICE_STAGE ?= $(call last_stage,csr_slice)
+TOP_STAGE ?= $(call last_stage,csr_indexer)
+
+# Layout netlists, written from each stage's DEF
+NETLIST_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+$(CHECKS)/netlists/csr_indexer/%.v: NETLIST_LEFS += $(SLICE_VIEWS)/csr_slice.lef
+
+$(CHECKS)/netlists/%.v: $(BUILD)/%.def scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	NETLIST_LEFS="$(NETLIST_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/scan_shift.tcl > $(basename $@).log \
+	  || { tail -5 $(basename $@).log; exit 1; }
+
+# Cell models for netlist runs
+# The kit models its RVT cells only. The LVT and SLVT cells have the same
+# functions, so their models are copies under their own names.
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(CHECKS)/cells/asap7sc7p5t.v
+SRAM_MODELS = models/fakeram_256x128.sv models/fakeram7_64x28.sv
+
+$(CELL_MODELS): $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v
+	@mkdir -p $(@D)
+	for flavour in R L SL; do sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $^; done > $@
+
+# Scan shift through every chain of the layout
+SCAN_SIM = $(CHECK_SIM_NETLIST) $(call check_sim_library,$(CELL_MODELS)) $(call check_sim_top,scan_shift_tb)
+SCAN_SOURCES = $(SRAM_MODELS) scripts/scan_shift_tb.sv
+
+check-scan-slice: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
+	python3 scripts/scan_shift.py --top csr_slice --ports 0:7 --netlist $< \
+	  --simulator "$(SCAN_SIM)" --work $(CHECKS)/scan_slice $(SCAN_SOURCES)
+
+# The top runs with the slices' netlists, so that their chains are shifted through the top's pins too
+check-scan-top: $(CHECKS)/netlists/csr_indexer/$(TOP_STAGE).v $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
+	python3 scripts/scan_shift.py --top csr_indexer --ports 0:35 --netlist $< --netlist $(word 2,$^) \
+	  --simulator "$(SCAN_SIM) $(call check_sim_define,SCAN_TOP)" --work $(CHECKS)/scan_top $(SCAN_SOURCES)
+
+# Power-on simulation of the RTL and the synthesized netlists
+FOURSTATE = python3 scripts/fourstate.py --design designs/csr_indexer.json --testbench scripts/fourstate_tb.sv \
+  --models $(wildcard models/*.sv) --simulator "$(CHECK_SIM_RTL) $(call check_sim_top,fourstate_tb)"
+
+check-fourstate: $(CELL_MODELS)
+	$(FOURSTATE) --work $(CHECKS)/fourstate \
+	  --netlist $(BUILD)/csr_slice/1_synth.v $(BUILD)/csr_indexer/1_synth.v --netlist-models $(SRAM_MODELS) \
+	  --netlist-simulator "$(CHECK_SIM_NETLIST) $(call check_sim_library,$(CELL_MODELS)) $(call check_sim_top,fourstate_tb)"
+
+# SLVT share of the last layout of each level
+check-slvt:
+	python3 scripts/slvt_share.py --level csr_indexer=$(BUILD)/csr_indexer/$(TOP_STAGE).def \
+	  --level csr_slice=$(BUILD)/csr_slice/$(SLICE_STAGE).def
+
+# Bad inputs
+# Each check runs on its own bad input and must fail on the item that the
+# input breaks. The selftest passes only if every one of them does.
+SELFTEST = $(CHECKS)/selftest
+
+expect_failure = echo "selftest: $(1)"; \
+  if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+    echo "selftest: FAIL $(1) passed on its bad input"; failed=$$((failed + 1)); \
+  elif grep -q -F '$(3)' $(SELFTEST)/$(1).log; then \
+    grep -F '$(3)' $(SELFTEST)/$(1).log | head -3; \
+    echo "selftest: PASS $(1) failed on its bad input"; passed=$$((passed + 1)); \
+  else \
+    tail -5 $(SELFTEST)/$(1).log; \
+    echo "selftest: FAIL $(1) failed, but not with '$(3)'"; failed=$$((failed + 1)); \
+  fi
+
+check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
+	@mkdir -p $(SELFTEST)
+	@passed=0; failed=0; \
+	echo "selftest: making the bad inputs"; \
+	awk -f tests/cases/scan_si_looped.awk $< > $(SELFTEST)/scan_si_looped.v || failed=$$((failed + 1)); \
+	sed -f tests/cases/bvalid_unreset.sed rtl/axi_regs.sv > $(SELFTEST)/axi_regs.sv; \
+	if cmp -s rtl/axi_regs.sv $(SELFTEST)/axi_regs.sv; then \
+	  echo "selftest: FAIL tests/cases/bvalid_unreset.sed changed nothing"; failed=$$((failed + 1)); fi; \
+	$(call expect_failure,scan_shift,python3 scripts/scan_shift.py --top csr_slice --ports 0:7 \
+	  --netlist $(SELFTEST)/scan_si_looped.v --simulator "$(SCAN_SIM)" --work $(SELFTEST)/scan_shift $(SCAN_SOURCES),FAIL scan_out[); \
+	$(call expect_failure,fourstate,$(FOURSTATE) --work $(SELFTEST)/fourstate \
+	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs.sv,FAIL axi_bvalid unknown); \
+	$(call expect_failure,slvt_share,python3 scripts/slvt_share.py --level slvt_heavy=tests/cases/slvt_heavy.v,FAIL slvt_heavy); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
