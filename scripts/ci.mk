@@ -1,0 +1,61 @@
+# Continuous integration rules
+
+.PHONY: ci tools-check slice-ci top-ci slice-check-floorplan top-check-floorplan check-floorplan-selftest
+
+ci:
+	bash scripts/ci.sh
+
+# Check the in-house tools are on the path
+tools-check:
+	@for tool in $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "tools-check: $$tool not found"; exit 1; }; \
+	  echo "tools-check: $$tool found"; \
+	done
+
+# Flow gate on a routed level
+$(BUILD)/%/gate/gate.log: $(BUILD)/%/5_route.odb scripts/flow_gate.tcl scripts/flow_gate.sh
+	$(stage_env) bash scripts/flow_gate.sh $* $(BUILD)/$*/5_route.def $(BUILD)/$*/gate | tee $@.summary
+	@mv $@.summary $@
+
+slice-ci: $(BUILD)/csr_slice/gate/gate.log
+top-ci: $(BUILD)/csr_indexer/3_place.odb
+
+# Floorplan and scan targets
+floorplan_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+check_floorplan = python3 scripts/check_floorplan.py --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml
+
+slice-check-floorplan: $(BUILD)/csr_slice/3_place.odb
+	$(call check_floorplan,csr_slice) --level csr_slice --chains \
+	  --def $(BUILD)/csr_slice/3_place.def --floorplan-def $(BUILD)/csr_slice/2_floorplan.def \
+	  --lef $(floorplan_lefs)
+
+top-check-floorplan: $(BUILD)/csr_indexer/3_place.odb
+	$(call check_floorplan,csr_indexer) --level csr_indexer --chains \
+	  --def $(BUILD)/csr_indexer/3_place.def --lef $(floorplan_lefs) $(SLICE_VIEWS)/csr_slice.lef
+
+# Show the floorplan check fails on damaged layouts
+check-floorplan-selftest: $(BUILD)/csr_slice/3_place.odb
+	@mkdir -p $(BUILD)/selftest
+	@for case in tests/cases/bank_turned.sed tests/cases/pin_moved.sed; do \
+	  sed -f $$case $(BUILD)/csr_slice/3_place.def > $(BUILD)/selftest/damaged.def; \
+	  if $(call check_floorplan,csr_slice) --level csr_slice --def $(BUILD)/selftest/damaged.def \
+	      --lef $(floorplan_lefs) > $(BUILD)/selftest/$$(basename $$case .sed).log 2>&1; then \
+	    echo "selftest: $$case was not caught"; exit 1; \
+	  else \
+	    echo "selftest: $$case caught: $$(grep -m1 '^FAIL' $(BUILD)/selftest/$$(basename $$case .sed).log)"; \
+	  fi; \
+	done
+
+# Show the flow gate fails on a net without wires
+.PHONY: gate-selftest
+gate-selftest: $(BUILD)/csr_slice/5_route.odb
+	@mkdir -p $(BUILD)/selftest/gate
+	awk -f tests/cases/net_unrouted.awk $(BUILD)/csr_slice/5_route.def > $(BUILD)/selftest/gate/unrouted.def
+	@if SDC_FUNC=constraints/csr_slice_func.sdc GATE_DRC_REPORT=$(BUILD)/csr_slice/reports/5_route_drc.rpt bash scripts/flow_gate.sh csr_slice $(BUILD)/selftest/gate/unrouted.def \
+	    $(BUILD)/selftest/gate /dev/null > $(BUILD)/selftest/gate.log 2>&1; then \
+	  echo "selftest: the unrouted net was not caught"; exit 1; \
+	elif grep -q '^FAIL unrouted' $(BUILD)/selftest/gate.log; then \
+	  echo "selftest: the unrouted net was caught: $$(grep -m1 '^FAIL unrouted' $(BUILD)/selftest/gate.log)"; \
+	else \
+	  echo "selftest: the gate failed for another reason, see $(BUILD)/selftest/gate.log"; exit 1; \
+	fi

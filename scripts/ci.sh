@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+THREADS=${THREADS:-8}
+LOG_DIR=$BUILD/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+# Run one step and keep its log
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "ci: $name: $*"
+    if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: pass ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAIL ($(( $(date +%s) - start )) s), last lines of $LOG_DIR/$name.log:"
+        tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Judge a sign-off run by its verdict line
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" bash -c 'signoff run "$@" 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
+# Check the tools
+for tool in signoff make python3 tclsh openroad verilator; do
+    command -v "$tool" >/dev/null || { echo "ci: missing tool $tool"; exit 1; }
+done
+make -s tools-check || { echo "ci: the in-house tools are missing, see tools/README.rst"; exit 1; }
+
+# Function: lock, design, bench and mutants at each level
+signoff_step slice-function signoff/csr_slice.toml --only lock,design,bench,mutants --out "$BUILD/ci/slice-function" -j "$THREADS"
+signoff_step top-function signoff/csr_indexer.toml --only lock,design,bench,mutants --out "$BUILD/ci/top-function" -j "$THREADS"
+
+# Layout of the slice, as far as the flow goes
+step slice-flow make THREADS="$THREADS" slice-ci
+signoff_step slice-early signoff/csr_slice.toml --early "$BUILD/csr_slice/3_place.def" --out "$BUILD/ci/slice-early"
+step slice-floorplan make slice-check-floorplan
+
+# Layout of the top, as far as the flow goes
+step top-flow make THREADS="$THREADS" top-ci
+signoff_step top-early signoff/csr_indexer.toml --early "$BUILD/csr_indexer/3_place.def" --out "$BUILD/ci/top-early"
+step top-floorplan make top-check-floorplan
+
+# Own checks and their bad inputs
+step floorplan-selftest make check-floorplan-selftest
+step gate-selftest make gate-selftest
+step own-checks make check-scan-slice check-scan-top check-fourstate check-slvt
+step own-selftest make check-selftest
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
