@@ -21,3 +21,14 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREA
 # RTL checks
 LINT_RUN = $(SYNTH) lint --rules chip $(addprefix --ours ,$(wildcard models/*.sv))
 SIM_RUN = $(SIM) sim --threads $(THREADS)
+
+# Equivalence
+# The reference leaves out scan_out, which the RTL ties low until the chains
+# are stitched. The checker refuses inputs in its own folder and paths through
+# a link, so it runs in the real folder with its inputs in in/.
+EQUIV_JOB := tools/equiv.yaml
+EQUIV_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
+  -o $(2)/ref.v --findings $(2)/findings.txt $(3)
+EQUIV_CONFIG = sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
+  -e "s|@LIBS@|$$(printf "'%s', " $(LIBS_SLOW) | sed 's/, $$//')|" $(EQUIV_JOB)
+EQUIV_RUN = $(EQUIV) --config job.yaml
