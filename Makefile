@@ -32,6 +32,11 @@ export LIBS_FAST := $(call cell_libs,FF) $(MACRO_LIBS)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export KIT_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# The kit ships no layout for the SRAM macros, so they stay empty cells in the
+# GDS and the sign-off checks them as black boxes by their LEF pins.
+export BLACK_BOXES := $(MACROS)
 export COMMON_DIR := flow/common
 
 include tools/tools.mk
@@ -100,20 +105,39 @@ $(BUILD)/%/stamps/final.hash: $(BUILD)/%/5_route.odb FORCE
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final.hash
 	$(call layout,final)
 
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/gds.py
+	$(stage_env) python3 flow/common/gds.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
+
+# Equivalence of the final netlist with the RTL
+# Scan is held off, and scan_out leaves both sides, since the RTL ties it low.
+$(BUILD)/%/equiv/report.json: $(BUILD)/%/6_final.odb flow/common/logic_netlist.py $(EQUIV_JOB) tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	python3 flow/common/logic_netlist.py $(BUILD)/$*/6_final.v $(@D)/in/net.v --remove-port scan_out
+	$(call EQUIV_REF,$*,$(@D)/in,$($*_RTL))
+	cp -r $(BUILD)/$*/synth/stages $(@D)/in/stages
+	$(call EQUIV_CONFIG,$*) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIV_RUN) 2>&1 | tail -3
+
 # Pictures
 $(BUILD)/%/images/place.png: $(BUILD)/%/3_place.odb flow/common/image.tcl
 	@mkdir -p $(@D)
 	$(stage_env) STAGE=3_place $(IMAGE_RUN) flow/common/image.tcl
 
+$(BUILD)/%/images/6_final.png: $(BUILD)/%/6_final.odb flow/common/image.tcl
+	@mkdir -p $(@D)
+	$(stage_env) STAGE=6_final IMAGE_WIDTH=800 $(IMAGE_RUN) flow/common/image.tcl
+
 # Slice targets
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-image slice-early clean-slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-equiv slice-image slice-early clean-slice
 slice-synth: $(BUILD)/csr_slice/1_synth.v
 slice-floorplan: $(BUILD)/csr_slice/2_floorplan.odb
 slice-place: $(BUILD)/csr_slice/3_place.odb
 slice-cts: $(BUILD)/csr_slice/4_cts.odb
 slice-route: $(BUILD)/csr_slice/5_route.odb
 slice-final: $(BUILD)/csr_slice/6_final.odb
-slice-image: $(BUILD)/csr_slice/images/place.png
+slice-gds: $(BUILD)/csr_slice/6_final.gds
+slice-equiv: $(BUILD)/csr_slice/equiv/report.json
+slice-image: $(BUILD)/csr_slice/images/place.png $(BUILD)/csr_slice/images/6_final.png
 
 slice-early: $(BUILD)/csr_slice/3_place.odb
 	signoff run signoff/csr_slice.toml --early $(BUILD)/csr_slice/3_place.def --out $(BUILD)/signoff-early-slice
@@ -132,7 +156,13 @@ lint-slice:
 
 bench_list = $(call json_list,designs/csr_slice.json,["bench"]["$(1)"])
 bench:
-	for test in $(call bench_list,plusargs); do \
-	  echo "bench: $$test"; \
-	  $(SIM_RUN) $(wildcard models/*.sv) $(csr_slice_RTL) $(call bench_list,files) --top $(call bench_list,top) $$test || exit 1; \
+	python3 -c 'import json; print("\n".join(json.load(open("designs/csr_slice.json"))["bench"]["plusargs"]))' | \
+	while read -r run; do \
+	  echo "bench: $$run"; \
+	  $(SIM_RUN) $(wildcard models/*.sv) $(csr_slice_RTL) $(call bench_list,files) --top $(call bench_list,top) $$run || exit 1; \
 	done
+
+# Own checks and continuous integration
+-include scripts/checks.mk
+include scripts/flat.mk
+include scripts/ci.mk

@@ -31,19 +31,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Port budgets
-# Half the period on every port, until budgets derived from the top floorplan
-# replace these values.
-set ingest_in [expr {0.5 * $period}]
-set ingest_out [expr {0.5 * $period}]
-set event_out [expr {0.5 * $period}]
-set config_in [expr {0.5 * $period}]
-set reset_in [expr {0.5 * $period}]
+# Outside delays in ps, from the Cheraw-CSR floorplan, section Slice port
+# budgets. The test ports keep half the period, as at the top.
+set ingest_in 300
+set ingest_out 330
+set event_out 400
+set config_in 400
+set reset_in 300
 set test_in [expr {0.5 * $period}]
 set test_out [expr {0.5 * $period}]
-set request_in [expr {0.5 * $period}]
-set request_out [expr {0.5 * $period}]
-set gather_in [expr {0.5 * $period}]
-set gather_out [expr {0.5 * $period}]
+set request_in 220
+set request_out 280
+set gather_in 240
+set gather_out 370
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

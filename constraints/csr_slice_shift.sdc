@@ -30,6 +30,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Port budgets
+# The scan ports allow for the wire from the top's south pins, and the
+# functional ports keep half the period.
+set scan_in_delay 3000
+set scan_out_delay 3000
 set port_in [expr {0.5 * $period}]
 set port_out [expr {0.5 * $period}]
 
@@ -37,9 +41,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chains
-set_input_delay {*}$outside -max $port_in [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_in_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $port_out [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports

@@ -15,17 +15,64 @@ sdc = ["constraints/csr_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/csr_slice_shift.sdc"]
 
-# Port budgets: half the period on every port in both modes, until budgets
-# derived from the top floorplan replace them in the SDC and here.
+# Port budgets from the Cheraw-CSR floorplan, section Slice port budgets.
+# The first entry that names a port binds, so the groups stand ahead of "*".
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.220]
+output_ns = [0.0, 0.280]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.370]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["evt_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -17,5 +17,9 @@ set options {
     {Layers/M7 false} {Layers/V1 false} {Layers/V2 false} {Layers/V3 false}
     {Layers/V4 false} {Layers/V5 false} {Nets/Signal false} {Nets/Clock false}
 }
-save_image -width 1400 {*}[concat {*}[lmap option $options {list -display_option $option}]] $image
+set width 1400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] $image
 puts "image: $image"

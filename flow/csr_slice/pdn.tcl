@@ -49,8 +49,13 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 # Pointer bank grid
+# The core straps leave a bank only a few vias between its M4 bars and M6, so
+# it gets the value banks' wide M5 straps.
 define_pdn_grid -name pointers -macro -cells fakeram7_64x28 -halo {0 0 0 0}
+add_pdn_stripe -grid pointers -layer M5 -width $bank_m5_width \
+    -spacing [expr {$bank_m5_pitch / 2 - $bank_m5_width}] -pitch $bank_m5_pitch -offset 0.3
 add_pdn_connect -grid pointers -layers {M4 M5}
+add_pdn_connect -grid pointers -layers {M5 M6}
 
 pdngen
 

@@ -29,7 +29,9 @@ set pin_groups {
 
 # Power grid
 set rail_width 0.018
-set m5_width 0.12
+# M5 straps carry the channel rows' current up to 21 um from the nearest M6 feed
+# in the bank rows, so they are wider than M6 straps.
+set m5_width 0.312
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
