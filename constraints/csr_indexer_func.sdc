@@ -71,6 +71,14 @@ set_input_delay {*}$core -min 0 $test_ports
 set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# Scan data through the slices
+# The slice views are written with scan_en free, so they carry the shift
+# arcs at their scan pins. A slice never selects its scan inputs in this mode,
+# because scan_en is held low, so the setup of these paths is timed in the
+# shift mode alone. Their hold stays checked.
+set_false_path -setup -to [get_pins {u_slice*/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_slice*/scan_out[*]}]
+
 # AXI4-Lite
 set axi_inputs [get_ports {axi_rst_n axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]

@@ -35,22 +35,26 @@ every mode.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin is at y = 2 um on the west edge. The top tree runs a trunk
-227.5 um east along the south channel to the spine centre line, and then
-north up the centre of the spine. At the height of the slices' ``clk`` pins
-(y = 112.5 um for the south pair and 309.5 um for the north pair) it taps
-42.5 um east and west to the pins. The far pins are therefore
-227.5 + 307.5 + 42.5 = 577.5 um from the root, and the near pins 380.5 um.
-The near pair gets delay equal to the 197 um difference, so that all four
-pins see one arrival.
+The ``clk`` pin is at y = 10.3 um on the west edge. The top tree runs a
+trunk 226.7 um east along the south channel to the spine centre line, and
+then north up the centre of the spine to the height of the north slices'
+``clk`` pins. At y = 112.7 um and 310.4 um a tap buffer drives the pins of
+the south and north pair, 63.5 um east and west. The far pins are therefore
+526.7 + 63.5 = 590 um from the root, and the near pins 392 um. The near pair
+gets delay cells in front of its tap until its pins see the arrival of the
+far pair.
 
-You build the trunk from LVT buffers on M6 and M7 under a non-default rule of
-double width and spacing. At about 35 ps per 100 um (an estimate for a
-large LVT buffer every 100 um on M7 at the slow corner), the far pins are
-reached in about 230 ps, including 30 ps in the port buffer. Inside a slice
-the tree starts at the mid-edge pin and reaches the far banks' clock pins
-about 280 um away. The spine registers hang on branches that get their delay
-once, at their heads, so that they land in the slices' window.
+The trunk is built from LVT buffers every 87.8 um, on M6 and M7 under a
+non-default rule of double width and spacing. Inside a slice the tree starts
+at the mid-edge pin and reaches the far banks' clock pins about 280 um away.
+
+The spine registers hang on four branches, one for each quarter of the die's
+height, each fed from the trunk at the middle of its quarter. The trees behind
+the clock gates are built first, so that the tree of each branch balances the
+gated registers against the others. Each branch then gets its delay once, at
+its head, until its registers land in the middle of the slices' window. The
+window is read from the slice's timing view, which gives the earliest and the
+latest register of the slice's own tree at the slow corner.
 
 Insertion
 ~~~~~~~~~
@@ -118,8 +122,8 @@ Divider and early tap
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_divider`` is a toggle register on ``clk``. Its clock comes from an
-early tap at the point where the trunk turns north into the spine, about
-235 um from the root and about 110 ps after it. The divider's output passes
+early tap on the trunk's south-channel leg, at the point nearest to the
+divider, which the placement puts near the AXI pins. The divider's output passes
 ``clock_mux`` and drives the ``axi_clk`` tree in the south end of the spine,
 where ``axi_regs`` is placed. The unbalanced arrival of the ``axi_clk``
 registers is about (110 + 60 + 30 + 150) x 1.05 = 368 ps, for the tap, the
@@ -149,10 +153,11 @@ Clock mux
 
 ``clock_mux`` selects the divider's output while ``test_mode`` is low and
 ``clk`` from the early tap while it is high, so shift and capture have one
-clock. ``test_mode`` is static and is set by case analysis in each mode. In
-``shift`` the configuration-domain registers are clocked about one divider
-clock-to-output (60 ps) earlier than in ``func``, which the scan chains
-allow for below.
+clock. ``test_mode`` is static and is set by case analysis in each mode. The
+mux's test input gets delay cells until it sees the arrival of its
+functional input, so the configuration-domain registers are clocked at the
+same time in ``shift`` as in ``func``, and the paths between them and the
+core registers keep their hold margin in both modes.
 
 Resets
 ~~~~~~
@@ -212,8 +217,8 @@ off. One load takes the longest chain times 5 ns, which is 15.5 us with the
 estimated top chains. The kit's scan flop has only an inverted output, so
 data inverts at each flop of a chain, and the shift simulation expects this.
 
-Keep the configuration-domain registers together in one segment of a top
-chain, and put a lockup latch where the chain leaves that segment, because
-in ``shift`` that segment is clocked earlier than the rest. No chain ends on
-the first stage of ``sync_2ff``. ``scan_en`` gets its own buffer tree at
+The divider register is left out of the chains, with its scan input tied
+low, because its output is the ``axi_clk`` source and must carry no scan
+data. In test the mux bypasses it. No chain ends on the first stage of
+``sync_2ff``. ``scan_en`` gets its own buffer tree at
 each level.

@@ -162,7 +162,9 @@ Top outline
 ~~~~~~~~~~~
 
 The slices are placed as follows, with ``u_slice2`` and ``u_slice3`` MY so
-that every spine edge faces the spine.
+that every spine edge faces the spine. The origins are those of the routed
+slice abstract, 164.16 x 185.76 um, in a core that starts 1.08 um inside the
+die.
 
 .. list-table::
    :header-rows: 1
@@ -174,39 +176,40 @@ that every spine edge faces the spine.
    * - ``u_slice0``
      - southwest
      - R0
-     - (0, 20)
+     - (1.08, 20.16)
    * - ``u_slice1``
      - northwest
      - R0
-     - (0, 217)
+     - (1.08, 217.92)
    * - ``u_slice2``
      - southeast
      - MY
-     - (270, 20)
+     - (292.14, 20.16)
    * - ``u_slice3``
      - northeast
      - MY
-     - (270, 217)
+     - (292.14, 217.92)
 
 Vertically the die holds the 20 um south channel, two slices, the 12 um
-channel between them and the 12 um north channel, so its height is
-20 + 185 + 12 + 185 + 12 = 414 um. The aspect ratio of 1.1:1 then gives a
-width of 1.1 x 414 = 455.4 um, rounded to 455 um, and the spine is
-455 - 2 x 185 = 85 um wide. The die is 455 x 414 um (0.188 mm\ :sup:`2`),
-with a ratio of 1.099. The channel between the north and south slices is
-12 um before rounding, and at most 12 um once the slice origins are snapped
-to the 0.192 um grid.
+channel between them and the 12 um north channel. With the slice origins on
+the 0.192 um grid and the die on whole rows of 0.27 um, its height is
+20.16 + 185.76 + 12.00 + 185.76 + 12.12 = 415.8 um. The aspect ratio of 1.1:1
+then gives a width of 1.1 x 415.8 = 457.38 um, and the spine takes what the
+two slice columns leave, 457.38 - 2 x 1.08 - 2 x 164.16 = 126.9 um. The die
+is 457.38 x 415.8 um (0.190 mm\ :sup:`2`). The floorplan script derives all
+of these from the abstract's size and the ratio, so they follow the slice.
 
 The spine is sized by its wiring, not by its cells. At mid-height it carries
 the ingest lanes of the north slices (2 x 258 bits north, 2 readies south),
 the gather lanes of the south slices (2 x 281 bits north, 2 readies south),
 the requests to the south slices, the counter events, configuration, reset
 and scan wires of the north slices, about 1,230 vertical wires in all. In
-85 um, M5 offers 1,770 tracks and M7 1,328. After the power straps (7% of M5
-and 11% of M7) about 2,830 remain, so the buses use 43% of them and the rest
-serves the local routing of the stations and the clock trunk. The top's
-cells, about 32,000 (estimate) with some 12,400 flops, take about
-6,700 um\ :sup:`2`, which is under 20% of the spine.
+126.9 um, M5 offers 2,643 tracks and M7 1,982. After the power straps (7% of
+M5 and 11% of M7) about 4,220 remain, so the buses use 29% of them and the
+rest serves the local routing of the stations and the clock trunk. After
+routing against the slice abstract, the top's own cells (about 50,500, of
+which about 12,000 are hold buffers) take about 7,500 um\ :sup:`2`, which is
+14% of the spine.
 
 Pins
 ~~~~
@@ -323,7 +326,7 @@ Power grid
 ~~~~~~~~~~
 
 The slice has rails on M1 (with the kit's M2 follow-pin copy) and vertical
-M5 straps of 0.12 um every 5.4 um. Over the logic half, horizontal M6 straps
+M5 straps of 0.312 um every 5.4 um. Over the logic half, horizontal M6 straps
 of 0.288 um every 5.4 um carry the supply pins. Over the banks the grid is
 different, because no M6 strap may block the tracks counted above.
 
@@ -345,7 +348,11 @@ f = 0.4. The grid therefore has:
 The M5 spans are then 21 um fed at one end and 42 um fed at both ends. Both
 give 4.07 uA/um\ :sup:`2` x 0.46 x 441 / (2 x 0.19) = 2.2 mV, which leaves
 8.3 mV of the slice's share for the M6 straps, vias and the logic half. The
-pointer banks draw 1 mW each and sit under the normal grid.
+rows in the channels between the banks draw their current from the same feed
+pairs over up to 21 um of the core M5 straps, which are 0.312 um wide for
+that reason. The pointer banks draw 1 mW each. They get the value banks' M5
+straps too, with vias to their M4 bars and to the M6 straps above, because
+the vias of the core straps alone left them 12.8 mV below the supply.
 
 The top carries M8 and M9 straps of 1.6 um. M9 runs north to south under
 the bump columns and M8 east to west, and on both layers VDD and VSS

@@ -1,7 +1,7 @@
 Cheraw-CSR integration notes
 ----------------------------
 
-``csr_indexer`` is a hard block of 455 x 414 um in ASAP7, one for each NPU
+``csr_indexer`` is a hard block of 457.38 x 415.8 um in ASAP7, one for each NPU
 core, placed between the core's vector unit and its sparse-convolution PE
 array. It routes signals on M1 to M7 and its power on M8 and M9, and it has
 no pins on its east edge. These notes give what you need to place and

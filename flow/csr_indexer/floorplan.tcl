@@ -18,17 +18,24 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 
-# Derive the die from the slices, spine and channels, in whole sites and rows
+# Derive the die height from the slices and channels, in whole rows
 set site [[[ord::get_db] findMaster $tap_cell] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_width [expr {ceil((2 * $slice_width + $spine_width) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $die_margin}]
 set south_y [expr {ceil($channel_south / $slice_grid) * $slice_grid}]
 set north_y [expr {floor(($south_y + $slice_height + $channel_middle) / $slice_grid) * $slice_grid}]
 set die_height [expr {ceil(($north_y + $slice_height + $channel_north) / $row_height) * $row_height}]
+
+# Derive the width from the aspect ratio, in whole sites, and the spine from it
+set core_width [expr {round(($aspect_ratio * $die_height - 2 * $die_margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $die_margin}]
+set spine_width [expr {$core_width - 2 * $slice_width}]
 set spine_center [expr {$die_width / 2}]
-puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um" $slice_width $slice_height $die_width $die_height]
+if {$spine_width < 40.0} {
+    error [format "floorplan: a %.3f um slice leaves a spine of only %.3f um" $slice_width $spine_width]
+}
+puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, ratio %.3f" $slice_width $slice_height \
+    $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "floorplan: channels south %.3f, middle %.3f, north %.3f um, spine %.3f um" $south_y \
     [expr {$north_y - $south_y - $slice_height}] [expr {$die_height - $north_y - $slice_height}] \
     [expr {$core_width - 2 * $slice_width}]]

@@ -5,13 +5,6 @@ source $env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-# Free scan_en for the layout
-# Under case analysis repair leaves the scan_en net unbuffered, so the layout
-# frees it. Its paths belong to the shift mode, whose 5 ns period they meet
-# easily, so the functional timing here leaves them out.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-
 # Buffer the ports
 buffer_ports -inputs -outputs
 
@@ -26,6 +19,23 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
+
+# Buffer every port that repair left bare
+# Sign-off wants a buffer between each switching port and the logic.
+set bare 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [$term getName] eq "clk"} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] > 1 || ([llength $cells] == 1 && ![string match BUF* [lindex $cells 0]])} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer \
+            -net_name port_net
+        incr bare
+    }
+}
+puts "place: $bare bare ports buffered"
 
 # Legalize
 detailed_placement

@@ -16,10 +16,38 @@ $(BUILD)/csr_indexer/%: MACRO_LEFS = $(SLICE_VIEWS)/csr_slice.lef
 $(BUILD)/csr_indexer/%: LIBS_SLOW = $(call cell_libs,SS) $(SLICE_VIEWS)/csr_slice_SS.lib
 $(BUILD)/csr_indexer/%: LIBS_TYP = $(call cell_libs,TT) $(SLICE_VIEWS)/csr_slice_TT.lib
 $(BUILD)/csr_indexer/%: LIBS_FAST = $(call cell_libs,FF) $(SLICE_VIEWS)/csr_slice_FF.lib
+
+# A slice stage that a top target waits for would take the top's settings
+# above, so the slice's files restate the kit's own.
+slice_MACRO_LEFS := $(MACRO_LEFS)
+slice_LIBS_SLOW := $(LIBS_SLOW)
+slice_LIBS_TYP := $(LIBS_TYP)
+slice_LIBS_FAST := $(LIBS_FAST)
+$(BUILD)/csr_slice/%: MACRO_LEFS = $(slice_MACRO_LEFS)
+$(BUILD)/csr_slice/%: LIBS_SLOW = $(slice_LIBS_SLOW)
+$(BUILD)/csr_slice/%: LIBS_TYP = $(slice_LIBS_TYP)
+$(BUILD)/csr_slice/%: LIBS_FAST = $(slice_LIBS_FAST)
 $(BUILD)/csr_indexer/stamps/synth.hash: $(csr_indexer_VIEWS)
 
+# Slice LEF and timing views, from the routed slice
+# Each corner's view is written in a session of its own, with only that
+# corner's libraries loaded.
+abstract_run = mkdir -p $(BUILD)/csr_slice/logs && \
+  BLOCK=csr_slice BUILD_DIR=$(BUILD)/csr_slice FLOW_DIR=flow/csr_slice HOOKS_DIR=$(HOOKS_DIR) \
+  SDC_FUNC=constraints/csr_slice_func.sdc VIEWS_DIR=$(BUILD)/csr_slice VIEW=$(1) \
+  $(LAYOUT_RUN) -log $(BUILD)/csr_slice/logs/abstract_$(1).log flow/csr_slice/abstract.tcl
+
+$(BUILD)/csr_slice/csr_slice.lef: $(BUILD)/csr_slice/6_final.odb flow/csr_slice/abstract.tcl
+	$(call abstract_run,lef)
+
+$(BUILD)/csr_slice/csr_slice_%.lib: $(BUILD)/csr_slice/6_final.odb flow/csr_slice/abstract.tcl constraints/csr_slice_func.sdc
+	$(call abstract_run,$*)
+
+.PHONY: slice-abstract
+slice-abstract: $(BUILD)/csr_slice/csr_slice.lef $(foreach corner,SS TT FF,$(BUILD)/csr_slice/csr_slice_$(corner).lib)
+
 # Bump sources for the drop analysis
-.PHONY: top-synth top-floorplan top-place top-image top-early top-bumps clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image top-early top-bumps clean-top
 top-bumps: $(BUILD)/csr_indexer/2_floorplan.odb
 	tclsh flow/csr_indexer/bump_sources.tcl $(BUILD)/csr_indexer/2_floorplan.def signoff/csr_indexer.toml
 
@@ -27,7 +55,16 @@ top-bumps: $(BUILD)/csr_indexer/2_floorplan.odb
 top-synth: $(BUILD)/csr_indexer/1_synth.v
 top-floorplan: $(BUILD)/csr_indexer/2_floorplan.odb
 top-place: $(BUILD)/csr_indexer/3_place.odb
-top-image: $(BUILD)/csr_indexer/images/place.png
+top-cts: $(BUILD)/csr_indexer/4_cts.odb
+top-route: $(BUILD)/csr_indexer/5_route.odb
+top-final: $(BUILD)/csr_indexer/6_final.odb
+
+# A picture of each stage
+top_images := $(foreach stage,2_floorplan 3_place 4_cts 5_route,$(BUILD)/csr_indexer/images/$(stage).png)
+top-image: $(top_images)
+$(top_images): $(BUILD)/csr_indexer/images/%.png: $(BUILD)/csr_indexer/%.odb flow/csr_indexer/image.tcl
+	@mkdir -p $(@D)
+	BLOCK=csr_indexer BUILD_DIR=$(BUILD)/csr_indexer STAGE=$* $(IMAGE_RUN) flow/csr_indexer/image.tcl
 
 top-early: $(BUILD)/csr_indexer/3_place.odb
 	signoff run signoff/csr_indexer.toml --early $(BUILD)/csr_indexer/3_place.def \

@@ -10,12 +10,24 @@ proc output_driver {net} {
     return ""
 }
 
+# Leave the divider out of the chains
+# Its output is the AXI clock, which must carry no scan data, and in test the
+# mux bypasses it. Its scan input is tied low.
+set divider [clock_divider_register]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] [$divider getName]_scan_tie]
+$tie setLocation {*}[$divider getLocation]
+$tie setPlacementStatus PLACED
+set tie_net [odb::dbNet_create $block [$divider getName]_scan_low]
+[$tie findITerm L] connect $tie_net
+[$divider findITerm SI] connect $tie_net
+puts "scan stitch: [$divider getName] left out, scan input tied low"
+
 # Collect the top's scan flops with their places
 # Falling-edge flops go to the ends of the chains, so that no lockup latch is needed.
 set flops {}
 set falling {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL"} {
+    if {[$inst findITerm SI] eq "NULL" || $inst eq $divider} {
         continue
     }
     if {[string match SDFL* [[$inst getMaster] getName]]} {

@@ -1,7 +1,9 @@
 # csr_indexer flow settings
 
 # Floorplan
-set spine_width 85.0
+# The die is 1.1 times as wide as it is high, and the spine takes what the
+# two slice columns leave of that width.
+set aspect_ratio 1.1
 set channel_south 20.0
 set channel_middle 12.0
 set channel_north 12.0
@@ -34,5 +36,35 @@ set m9_strap {width 1.6 spacing 1.6 pitch 6.4 offset 1.0}
 
 # Placement
 set place_density 0.5
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set routing_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+# The trunk and its taps are LVT, under a rule of double width and spacing,
+# which the router lays on M6 and M7. A trunk buffer stands every 100 um at most.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set trunk_step 100.0
+set spine_branches 4
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25
+# Sign-off reads hold at the fast corner about 10 ps below this flow, which
+# loads both corners in one session, so repair keeps 12 ps in hand.
+set hold_margin 12
+set setup_margin 0
+
+# Routing
+# The kit's quarter of every layer is held back, as in its own flow.
+set route_adjustment 0.25
+
+# Fill
+# Each flavour needs its own fillers, since the flavours differ in implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

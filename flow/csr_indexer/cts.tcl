@@ -1,0 +1,351 @@
+# csr_indexer clock tree
+
+set previous_stage 3_place
+source $env(FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+proc box_center {box} {
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Make a clock buffer at a place, fed from a net, with a new output net
+proc clock_buffer {name cell location input} {
+    set block [ord::get_db_block]
+    place_inst -name $name -cell $cell -location $location -status PLACED
+    set inst [$block findInst $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Find the clock port, the slices' clock pins and the divider
+set clock_term [$block findBTerm clk]
+set clock_net [$clock_term getNet]
+lassign [box_center [$clock_term getBBox]] port_x port_y
+set slice_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend slice_pins [list $iterm {*}[box_center [$iterm getBBox]]]
+    }
+}
+set pin_heights [lsort -real -unique [lmap pin $slice_pins {lindex $pin 2}]]
+if {[llength $slice_pins] != 4 || [llength $pin_heights] != 2} {
+    error "cts: expected four slice clock pins at two heights, found [llength $slice_pins] at [llength $pin_heights]"
+}
+lassign $pin_heights south_pin_y north_pin_y
+
+set mux [clock_mux_cell]
+set divider [clock_divider_register]
+lassign [box_center [$divider getBBox]] divider_x divider_y
+puts [format "cts: divider %s at (%.1f, %.1f), slice pins at y = %.3f and %.3f" \
+    [$divider getName] $divider_x $divider_y $south_pin_y $north_pin_y]
+
+# Lay out the trunk
+# The trunk runs east from the clock port along the south channel to the spine
+# centre line, then north up the spine to the north slices' pins, with a
+# buffer at every step of equal length.
+set die [$block getDieArea]
+set trunk_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set spine_middle [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set root_x [expr {$port_x + 2.0}]
+set east_length [expr {$trunk_x - $root_x}]
+set trunk_length [expr {$east_length + $north_pin_y - $port_y}]
+set segments [expr {int(ceil($trunk_length / $trunk_step))}]
+set segment_length [expr {$trunk_length / $segments}]
+
+proc trunk_point {distance} {
+    if {$distance <= $::east_length} {
+        return [list [expr {$::root_x + $distance}] $::port_y]
+    }
+    return [list $::trunk_x [expr {$::port_y + $distance - $::east_length}]]
+}
+
+# Build the trunk buffers, the last of which is the north tap
+set trunk_nets [list [$clock_net getName]]
+set trunk_cells {}
+set input $clock_net
+for {set index 0} {$index <= $segments} {incr index} {
+    set cell [expr {$index == $segments ? $clock_tap_cell : $trunk_cell}]
+    set name [expr {$index == $segments ? "clock_north_tap" : "clock_trunk_$index"}]
+    set input [clock_buffer $name $cell [trunk_point [expr {$index * $segment_length}]] $input]
+    lappend trunk_cells $name
+    lappend trunk_nets [$input getName]
+}
+set north_tap_net $input
+puts [format "cts: trunk of %.1f um in %d segments of %.1f um" $trunk_length $segments $segment_length]
+
+# Tap the trunk where it passes a point
+proc trunk_net_at {distance} {
+    set segment [expr {min($::segments - 1, int($distance / $::segment_length))}]
+    return [[ord::get_db_block] findNet [lindex $::trunk_nets [expr {$segment + 1}]]]
+}
+
+# Early tap for the divider, at the trunk point nearest to it
+set early_distance [expr {max(0.0, min($east_length, $divider_x - $root_x))}]
+set early_net [clock_buffer clock_early_tap $clock_tap_cell [trunk_point $early_distance] \
+    [trunk_net_at $early_distance]]
+
+# South tap
+set south_distance [expr {$east_length + $south_pin_y - $port_y}]
+set south_tap_net [clock_buffer clock_south_tap $clock_tap_cell [list $trunk_x $south_pin_y] \
+    [trunk_net_at $south_distance]]
+lappend trunk_cells clock_early_tap clock_south_tap
+lappend trunk_nets [$early_net getName] [$south_tap_net getName]
+
+# Spine branch heads, one for each band of the spine's height
+# Each head feeds the registers and clock gates of its band, and its delay is
+# set once, at the head, after its tree is built.
+set die_bottom [ord::dbu_to_microns [$die yMin]]
+set band_height [expr {([ord::dbu_to_microns [$die yMax]] - $die_bottom) / $spine_branches}]
+set branch_nets {}
+set branch_heads {}
+for {set band 0} {$band < $spine_branches} {incr band} {
+    set y [expr {$die_bottom + ($band + 0.5) * $band_height}]
+    set distance [expr {$east_length + max(0.0, $y - $port_y)}]
+    lappend branch_nets [clock_buffer clock_spine_head_$band $clock_tap_cell [list $trunk_x $y] \
+        [trunk_net_at $distance]]
+    lappend branch_heads clock_spine_head_$band
+    lappend trunk_cells clock_spine_head_$band
+}
+
+# Move the sinks from the port net to their taps
+# The divider and the mux's test input take the early tap, the slices the tap
+# at their height, and every other register and clock gate the head of its band.
+set band_sinks [lrepeat $spine_branches {}]
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $trunk_cells [$inst getName]] >= 0} {
+        continue
+    }
+    $iterm disconnect
+    lassign [box_center [$iterm getBBox]] x y
+    if {[[$inst getMaster] isBlock]} {
+        $iterm connect [expr {$y == $south_pin_y ? $south_tap_net : $north_tap_net}]
+    } elseif {$inst eq $divider || $inst eq $mux} {
+        $iterm connect $early_net
+    } else {
+        set band [expr {max(0, min($spine_branches - 1, int(($y - $die_bottom) / $band_height)))}]
+        $iterm connect [lindex $branch_nets $band]
+        lset band_sinks $band [concat [lindex $band_sinks $band] [list $inst]]
+    }
+}
+foreach {name net} [list early $early_net south $south_tap_net north $north_tap_net] {
+    puts "cts: $name tap drives [expr {[llength [$net getITerms]] - 1}] clock pins"
+}
+
+# Registers of each band, behind its clock gates too
+set band_registers {}
+foreach sinks $band_sinks {
+    set registers {}
+    foreach inst $sinks {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend registers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                }
+            }
+        } else {
+            lappend registers [$inst getName]/CLK
+        }
+    }
+    lappend band_registers $registers
+    puts "cts: spine band [llength $band_registers], [llength $sinks] clock pins, [llength $registers] registers"
+}
+
+# AXI clock head after the mux
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+lassign [box_center [$mux getBBox]] mux_x mux_y
+insert_buffer -net [[output_net $mux] getName] -buffer_cell $clock_tap_cell -location [list $mux_x $mux_y] \
+    -buffer_name clock_axi_head -net_name clock_axi
+set axi_source [output_net $mux]
+foreach iterm [$axi_source getITerms] {
+    if {[$iterm isInputSignal]} {
+        set axi_head [[$iterm getInst] getName]
+        set axi_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {[llength [$axi_source getITerms]] != 2} {
+    error "cts: the AXI clock mux drives more than its head buffer"
+}
+lappend trunk_cells $axi_head
+
+# Settle the new cells into rows
+detailed_placement
+
+# Trunk routing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+
+# Gated nets behind the spine and AXI heads
+proc gated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL"} {
+                lappend found [$gated getName]
+            }
+        }
+    }
+    return $found
+}
+set head_nets [concat [lmap net $branch_nets {$net getName}] [$axi_net getName]]
+set gated {}
+foreach name $head_nets {
+    set gated [concat $gated [gated_nets [$block findNet $name]]]
+}
+
+# Build the gated trees first, then the trees from the heads
+# The head trees then see the delay behind each clock gate and balance the
+# gated registers against the others.
+puts "cts: building trees on [llength $gated] gated nets"
+clock_tree_synthesis -clk_nets $gated -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew
+puts "cts: building trees on [llength $head_nets] head nets"
+clock_tree_synthesis -clk_nets $head_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Sink sets for balancing
+lassign [clock_sink_groups] - slice_clock_pins - spine_pins - axi_pins
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+puts [format "cts: %d spine and %d AXI registers" [llength $spine_pins] [llength $axi_pins]]
+
+# Delay a tap or head until its sinks reach a target
+# Delay cells go one at a time in front of the head, because each one's delay
+# depends on the slew and load of its neighbours.
+proc delay_until {head pins target} {
+    set count 0
+    set arrival [mean_arrival $pins]
+    lassign [[[ord::get_db_block] findInst $head] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    while {$arrival < $target} {
+        set before $arrival
+        insert_buffer -load_pins [get_pins $head/A] -buffer_cell $::clock_delay_cell \
+            -location $location -buffer_name ${head}_delay -net_name ${head}_delay
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
+        incr count
+        if {$count > 40} {
+            error "cts: $head still short of its target after $count delay cells"
+        }
+        if {$target - $arrival < ($arrival - $before) / 2} {
+            break
+        }
+    }
+    puts [format "cts: %s delayed by %d cells, sinks at %.1f ps for %.1f" $head $count $arrival $target]
+}
+
+# Balance the near slices against the far ones
+set south_pins {}
+set north_pins {}
+foreach pin $slice_pins {
+    lassign $pin iterm x y
+    lappend [expr {$y == $south_pin_y ? "south_pins" : "north_pins"}] [get_pins [[$iterm getInst] getName]/clk]
+}
+delay_until clock_south_tap $south_pins [mean_arrival $north_pins]
+
+# Land the spine and AXI registers among the slices' registers
+# The slice view gives the earliest and latest register of its own tree at the
+# slow corner, by the slew at its clock pin, and the spine registers are aimed
+# at the middle of that window.
+set slice_lib [lsearch -inline -glob $env(LIBS_SLOW) *csr_slice*]
+set handle [open $slice_lib]
+set text [read $handle]
+close $handle
+set slew [tcl::mathfunc::max {*}[lmap pin $slice_clock_pins {get_property $pin slew_max_rise}]]
+set window {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $kind]
+    if {![regexp $pattern $text -> template values]} {
+        error "cts: no $kind in $slice_lib"
+    }
+    regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template] $text -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set index 0
+    while {$index < [llength $slews] - 2 && [lindex $slews [expr {$index + 1}]] < $slew} {
+        incr index
+    }
+    lassign [lrange $slews $index [expr {$index + 1}]] low high
+    lassign [lrange $values $index [expr {$index + 1}]] low_value high_value
+    lappend window [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
+}
+set slice_arrival [mean_arrival $slice_clock_pins]
+set slice_register_mean [expr {$slice_arrival + ([lindex $window 0] + [lindex $window 1]) / 2}]
+puts [format "cts: slice pins at %.1f ps with %.1f ps slew, slice registers %.1f to %.1f ps later" \
+    $slice_arrival $slew {*}$window]
+foreach head $branch_heads registers $band_registers {
+    delay_until $head [get_pins $registers] $slice_register_mean
+}
+delay_until $axi_head $axi_pins $slice_register_mean
+
+# Delay the mux's test input as much as the divider delays its functional one
+# In shift the mux passes the early tap straight on, so without this the AXI
+# registers would clock one divider clock-to-output earlier there than in
+# operation, and the paths from them to the core registers would miss hold.
+set functional_input [lindex [clock_divider_trace] 0]
+set functional_pin [get_pins [$mux getName]/[[$functional_input getMTerm] getName]]
+foreach iterm [$early_net getITerms] {
+    if {[$iterm getInst] eq $mux} {
+        set test_pin [get_pins [$mux getName]/[[$iterm getMTerm] getName]]
+    }
+}
+insert_buffer -load_pins $test_pin -buffer_cell $clock_delay_cell -location [list $mux_x $mux_y] \
+    -buffer_name clock_test_head -net_name clock_test
+set test_head [get_full_name [get_cells -of_objects [get_pins -of_objects \
+    [get_nets -of_objects $test_pin] -filter "direction == output"]]]
+estimate_parasitics -placement
+delay_until $test_head [list $test_pin] [mean_arrival [list $functional_pin]]
+detailed_placement
+
+# Keep the trunk, taps and heads as built
+foreach name $trunk_nets {
+    set_dont_touch [get_nets $name]
+}
+foreach head [concat $branch_heads $axi_head $test_head] {
+    set_dont_touch [get_cells $head]
+}
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_stage 4_tree
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_arrivals 4_cts [clock_sink_groups]
+report_clock_skew > [report_file 4_cts_skew.rpt]
+
+write_stage 4_cts
