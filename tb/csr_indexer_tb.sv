@@ -444,6 +444,7 @@ module csr_indexer_tb;
   int worst_latency = -1;
   int latency_measured = 0;
   int aligned_latency_measured = 0;
+  int last_beats_measured = 0;
   longint last_progress_edge = 0;
   longint release_settle[SLICES];
   int ready_run[SLICES];
@@ -713,6 +714,17 @@ module csr_indexer_tb;
     item.beats++;
     item.entries += count;
 
+    // Last beat of an isolated request, from the words that its readers walk
+    if (last && item.latency_probe && item.last_earliest >= 0) begin
+      int latency;
+      latency = int'(edge_count - item.taken_edge);
+      last_beats_measured++;
+      if (latency < item.last_earliest || latency > item.last_latest)
+        fail($sformatf("lane %0d request %0d, %0d rows, columns %0d to %0d: last beat at edge %0d, the walk gives %0d to %0d",
+                       k, item.number, item.request.rows, item.request.col_start,
+                       item.request.col_start + item.request.width - 1, latency, item.last_earliest, item.last_latest));
+    end
+
     if (last) begin
       for (int i = 0; i < item.request.rows; i++) begin
         if (!model[k].build_expected(item, i))
@@ -736,6 +748,7 @@ module csr_indexer_tb;
     if (item.freed != item.request.release_count && !release_clip_allowed)
       fail($sformatf("stimulus on lane %0d: release of %0d freed only %0d rows", k, item.request.release_count, item.freed));
     if (item.latency_probe && item.request.rows == 1) item.expected_latency = model[k].window_row_latency(item, 0);
+    if (item.latency_probe) model[k].last_beat_window(item);
     release_settle[k] = edge_count + longint'(model[k].released) - longint'(released_before) + longint'(2 * CORE_READY_HIGH_EDGE);
   endfunction
 
@@ -1172,6 +1185,15 @@ module csr_indexer_tb;
       add_rows(1, density, beats_low, beats_high, value_low, value_high);
   endfunction
 
+  // Full rows, with one sparse beat every sixteenth row
+  function automatic void plan_ahead_ring(int rows_ahead);
+    while (planned_rows() < plan_max_read + 1 + rows_ahead)
+      for (int k = 0; k < SLICES; k++) begin
+        if (planned_words[k].size() % 16 == 15) add_row(k, make_row(1, 15, 1'b1));
+        else add_row(k, make_row(ROW_BEATS, 100, 1'b1));
+      end
+  endfunction
+
   function automatic bit requests_pending();
     if (request_queue.size() > 0 || req_valid_drive) return 1;
     for (int k = 0; k < SLICES; k++)
@@ -1497,6 +1519,39 @@ module csr_indexer_tb;
       end
       note($sformatf("beat %0d done, worst first-entry latency so far %0d edges", b, worst_latency));
     end
+
+    // Two-row windows, walked by two readers side by side
+    for (int b = 0; b < ROW_BEATS; b++) begin
+      foreach (phases[p]) begin
+        if (!issue_request(index % (rows - 1), 2, 32 * b + phases[p], generator.range(16, 128), 0))
+          fail("stimulus: two-row latency request refused");
+        index++;
+        wait_requests_done(400);
+        step(4);
+      end
+    end
+    note($sformatf("%0d two-row windows done", ROW_BEATS * 7));
+
+    // Three-row windows over a full row, a one-word row and a full row, so that the third row's reader must
+    // walk beside the first row's
+    begin
+      int first;
+      first = planned_rows();
+      for (int k = 0; k < SLICES; k++) begin
+        add_row(k, make_row(ROW_BEATS, 100, 1'b1));
+        add_row(k, make_row(1, 10, 1'b1));
+        add_row(k, make_row(ROW_BEATS, 100, 1'b1));
+      end
+      wait_ingest_done();
+      step(64);
+      for (int n = 0; n < 40; n++) begin
+        if (!issue_request(first, 3, generator.range(0, 255), generator.range(16, 128), 0))
+          fail("stimulus: three-row latency request refused");
+        wait_requests_done(400);
+        step(4);
+      end
+    end
+    note($sformatf("40 three-row windows done, %0d last beats timed", last_beats_measured));
     latency_probe = 0;
     if (aligned_latency_measured == 0) fail("no aligned window had an entry");
     note($sformatf("%0d first entries measured", latency_measured));
@@ -1797,6 +1852,19 @@ module csr_indexer_tb;
     wait_ingest_done();
     step(2 * COUNTER_LAG + 8);
     check_counters();
+
+    // Only CLEAR clears, so write ones everywhere else while the counters hold counts
+    note("writes to other registers keep the counters");
+    if (counter_expected[0][COUNTER_NONZERO] == 0) fail("stimulus: NONZERO_0 holds no count before the writes");
+    axi_write(ADDR_ID, 32'hFFFF_FFFF);
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_CONFIG, 32'hFFFF_FFFF);
+    axi_write(12'h014, 32'hFFFF_FFFF);
+    for (int k = 0; k < SLICES; k++)
+      for (int c = 0; c < COUNTER_KINDS; c++) axi_write(counter_address(k, c), 32'hFFFF_FFFF);
+    axi_write(ADDR_CTRL, 32'h0000_0001);
+    step(2 * COUNTER_LAG + 8);
+    check_counters();
     axi_write(ADDR_CTRL, CTRL_RESET);
     step(2 * COUNTER_LAG + 8);
 
@@ -1857,6 +1925,7 @@ module csr_indexer_tb;
   task automatic test_store_full();
     int requests;
     int base;
+    int ring_end;
     requests = 120;
     power_on();
     read_config();
@@ -1907,6 +1976,53 @@ module csr_indexer_tb;
     join
     wait_requests_done();
     note($sformatf("%0d requests answered", requests_taken));
+
+    // Full rows of 32 words with the last row of every sixteen a single word, so that a released row credited
+    // with another row's word count shows as lost or extra space. Go four times around the ring with the store full.
+    note("rows of 32 words and of one word, four times around the ring");
+    for (int k = 0; k < SLICES; k++) out_ready_percent[k] = 80;
+    ring_end = plan_released + 4 * RING_ROWS;
+    while (plan_released < ring_end) begin
+      int rows;
+      rows = generator.range(1, WINDOW_ROWS_MAX);
+      base += generator.range(1, 3);
+      if (base > plan_max_read + 1) base = plan_max_read + 1;
+      plan_ahead_ring(60);
+      if (!issue_request(base, rows, 32 * generator.range(0, 7), generator.range(32, 128), base - plan_released))
+        fail($sformatf("stimulus: window at row %0d refused: %s", base, request_problem(base, rows, base - plan_released)));
+      while (request_queue.size() > 4) step(1);
+    end
+    wait_requests_done();
+
+    // Fill the store with no request open. It must take beats until under 64 words or 8 pointers are free. The
+    // model counts beats from the port, so its free space goes below zero while beats wait in the stations.
+    plan_ahead_ring(plan_released + 80 - plan_max_read - 1);
+    begin
+      int low_run;
+      longint start;
+      low_run = 0;
+      start = edge_count;
+      while (low_run < 32 && edge_count - start < 3000) begin
+        step(1);
+        low_run = (in_ready === 4'h0 && ingest_pending()) ? low_run + 1 : 0;
+      end
+      if (low_run < 32) fail("store never filled with no request open");
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      int free_words;
+      int free_pointers;
+      free_words = STORE_WORDS - model[k].used_words();
+      free_pointers = RING_ROWS - model[k].used_pointers();
+      note($sformatf("lane %0d full: %0d words and %0d pointers free", k, free_words, free_pointers));
+      if (free_words >= READY_FREE_WORDS && free_pointers >= READY_FREE_POINTERS)
+        fail($sformatf("in_ready[%0d] stays low with %0d words and %0d pointers free", k, free_words, free_pointers));
+    end
+
+    // Read back the oldest rows, which a full store must not have overwritten
+    for (int first = plan_released; first < plan_released + 8; first += WINDOW_ROWS_MAX)
+      for (int half = 0; half < 2; half++)
+        if (!issue_request(first, WINDOW_ROWS_MAX, 128 * half, 128, 0)) fail("stimulus: read-back request refused");
+    wait_requests_done();
     finish_run();
   endtask
 

@@ -9,6 +9,7 @@ package csr_model_pkg;
   localparam int RING_ROWS = 128;
   localparam int STORE_WORDS = 2048;
   localparam int WORD_ENTRIES = 8;
+  localparam int VALUE_BANKS = 8;
   localparam int BEAT_SLOTS = 16;
   localparam int WINDOW_ROWS_MAX = 4;
   localparam int IN_LANE_BITS = 256;
@@ -190,9 +191,36 @@ package csr_model_pkg;
   // One row as stored
   class row_record;
     entry_t entries[$];
+    int base;
 
     function int words();
       return words_for(entries.size());
+    endfunction
+
+    // Word that holds the first entry of a beat, or where it would go
+    function int beat_offset(int beat);
+      int earlier;
+      earlier = 0;
+      foreach (entries[e])
+        if (int'(entries[e].column) < 32 * beat) earlier++;
+      return earlier / WORD_ENTRIES;
+    endfunction
+
+    // Words that a reader walks for a window, from the first beat's word to the word after the last beat's
+    function int walked_words(int col_start, int width);
+      int start_word;
+      int end_word;
+      int end_column;
+      end_column = col_start + width - 1;
+      if (end_column > 255) end_column = 255;
+      start_word = beat_offset(col_start / 32);
+      end_word = (end_column / 32 == ROW_BEATS - 1) ? 31 : beat_offset(end_column / 32 + 1);
+      if (end_word > words() - 1) end_word = words() - 1;
+      return (start_word > end_word) ? 1 : end_word - start_word + 1;
+    endfunction
+
+    function int first_walked_bank(int col_start);
+      return (base + beat_offset(col_start / 32)) % VALUE_BANKS;
     endfunction
 
     function gather_queue_t window_entries(int col_start, int width, int window_row);
@@ -237,6 +265,8 @@ package csr_model_pkg;
     int beats;
     int entries;
     int expected_latency;
+    int last_earliest;
+    int last_latest;
     longint first_entry_edge;
 
     function new(request_t request, int number, longint taken_edge);
@@ -249,6 +279,8 @@ package csr_model_pkg;
       beats = 0;
       entries = 0;
       expected_latency = -1;
+      last_earliest = -1;
+      last_latest = -1;
       first_entry_edge = -1;
       for (int i = 0; i < WINDOW_ROWS_MAX; i++) begin
         row_number[i] = -1;
@@ -264,6 +296,7 @@ package csr_model_pkg;
     int partial_beats;
     int released;
     int unreleased_words;
+    int next_word;
     lane_request requests[$];
     int completed;
 
@@ -277,6 +310,7 @@ package csr_model_pkg;
       partial_beats = 0;
       released = 0;
       unreleased_words = 0;
+      next_word = 0;
       requests.delete();
       completed = 0;
     endfunction
@@ -298,6 +332,8 @@ package csr_model_pkg;
         row_record row;
         row = new();
         row.entries = partial;
+        row.base = next_word;
+        next_word = (next_word + row.words()) % STORE_WORDS;
         rows.push_back(row);
         unreleased_words += row.words();
         partial.delete();
@@ -361,6 +397,34 @@ package csr_model_pkg;
       if (number < 0 || number >= rows.size()) return -1;
       return rows[number].first_entry_latency(item.request.col_start, item.request.width);
     endfunction
+
+    // Edges from an isolated request of up to three rows to its last beat. Readers walk a word an edge, rows
+    // are handed out two a cycle and the packer takes two words a cycle, so the longest walk sets the edge.
+    // Allow one edge more for two rows that start in one bank, or for a third reader that the packer defers.
+    function void last_beat_window(lane_request item);
+      int longest;
+      item.last_earliest = -1;
+      item.last_latest = -1;
+      if (item.request.rows > 3) return;
+      longest = 0;
+      for (int i = 0; i < item.request.rows; i++) begin
+        int number;
+        int walk;
+        number = item.row_number[i];
+        if (number < 0 || number >= rows.size()) return;
+        walk = rows[number].walked_words(item.request.col_start, item.request.width) + i / 2;
+        if (walk > longest) longest = walk;
+      end
+      item.last_earliest = LATENCY_BASE + longest - 1;
+      item.last_latest = item.last_earliest;
+      if (item.request.rows == 3)
+        item.last_latest++;
+      else if (item.request.rows == 2 &&
+               rows[item.row_number[0]].first_walked_bank(item.request.col_start) ==
+               rows[item.row_number[1]].first_walked_bank(item.request.col_start))
+        item.last_latest++;
+    endfunction
+
   endclass
 
 endpackage
