@@ -18,7 +18,7 @@ $(BUILD)/%/gate/gate.log: $(BUILD)/%/5_route.odb scripts/flow_gate.tcl scripts/f
 	@mv $@.summary $@
 
 slice-ci: $(BUILD)/csr_slice/gate/gate.log
-top-ci: $(BUILD)/csr_indexer/3_place.odb
+top-ci: $(BUILD)/csr_indexer/gate/gate.log
 
 # Floorplan and scan targets
 floorplan_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
@@ -59,3 +59,12 @@ gate-selftest: $(BUILD)/csr_slice/5_route.odb
 	else \
 	  echo "selftest: the gate failed for another reason, see $(BUILD)/selftest/gate.log"; exit 1; \
 	fi
+
+# Whole sign-off: every level to GDS, the sign-off command, then the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final slice-gds slice-equiv
+	signoff run signoff/csr_slice.toml -j $(THREADS)
+	$(MAKE) slice-abstract top-final top-gds
+	signoff run signoff/csr_indexer.toml -j $(THREADS)
+	$(MAKE) check-flat check-clock check-scan-slice check-scan-top check-fourstate check-slvt

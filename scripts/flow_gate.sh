@@ -9,22 +9,26 @@ pending=${4:-signoff/pending}
 mkdir -p "$out"
 log=$out/openroad.log
 
-# Run the checks on the routed layout
-echo "gate: $level from $def"
-GATE_DEF=$def GATE_OUT=$out openroad -exit -no_splash -threads "${THREADS:-8}" scripts/flow_gate.tcl > "$log" 2>&1
-status=$?
-if [ $status -ne 0 ] || ! grep -q "^gate: done" "$log"; then
-    echo "gate: the check did not finish (exit $status), see $log"
-    tail -n 20 "$log"
-    echo "0 passed, 1 failed"
-    exit 1
-fi
+# Run the checks on the routed layout, one corner a session
+for corner in ss ff; do
+    echo "gate: $level at $corner"
+    GATE_CORNER=$corner GATE_DEF=$def GATE_OUT=$out openroad -exit -no_splash -threads "${THREADS:-8}" \
+        scripts/flow_gate.tcl > "$out/openroad_$corner.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || ! grep -q "^gate: done" "$out/openroad_$corner.log"; then
+        echo "gate: the check did not finish at $corner (exit $status), see $out/openroad_$corner.log"
+        tail -n 20 "$out/openroad_$corner.log"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+done
+cat "$out/openroad_ss.log" "$out/openroad_ff.log" > "$log"
 
 # Collect the figures
 figure() {
     awk -v name="$1" '$1 == "GATE" && $2 == name { print $3 }' "$log" | tail -n 1
 }
-unmatched=$(awk '/^gate: constraints /,/^gate: constraints read/' "$log" | grep -cE "WARNING|ERROR")
+unmatched=$(awk '/^gate: constraints /,/^gate: constraints read/' "$out/openroad_ss.log" | grep -cE "WARNING|ERROR")
 drc_report=${GATE_DRC_REPORT:-$(dirname "$def")/reports/5_route_drc.rpt}
 if [ -f "$drc_report" ]; then
     drc=$(grep -ciE "violation type" "$drc_report")

@@ -1,16 +1,16 @@
 # Flow result gate
 
-# Read the routed layout
+# Read the routed layout at one corner
+# A session loads one corner only, because with two loaded a divided clock
+# takes the slow corner's latency at the fast one too and shows false hold misses.
+set corner $::env(GATE_CORNER)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-define_corners ss ff
-foreach lib $::env(LIBS_SLOW) {
-    read_liberty -corner ss $lib
-}
-foreach lib $::env(LIBS_FAST) {
-    read_liberty -corner ff $lib
+set libs [expr {$corner eq "ss" ? $::env(LIBS_SLOW) : $::env(LIBS_FAST)}]
+foreach lib $libs {
+    read_liberty $lib
 }
 read_def $::env(GATE_DEF)
 set block [ord::get_db_block]
@@ -26,58 +26,10 @@ proc figure {name value} {
     puts "GATE $name $value"
 }
 
-# List unconstrained endpoints
-# The lines between the two markers are counted by the calling script.
-puts "gate: check_setup"
-check_setup -unconstrained_endpoints -verbose
-puts "gate: check_setup done"
-
-# Check macro and cell placement
-if {[catch {check_placement -verbose} message]} {
-    puts "gate: $message"
-    figure illegal_placement 1
-} else {
-    figure illegal_placement 0
-}
-
-# Check every supply net reaches the grid
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
-        puts "gate: $message"
-        figure unconnected_supply_$net 1
-    } else {
-        figure unconnected_supply_$net 0
-    }
-}
-
-# Count signal nets with pins but no wires
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins >= 2 && [$net getWire] eq "NULL"} {
-        incr unrouted
-        if {$unrouted <= 10} {
-            puts "gate: unrouted [$net getName]"
-        }
-    }
-}
-figure unrouted_nets $unrouted
-
-# Time the extracted wires at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file join $::env(GATE_OUT) gate.spef]
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-set_propagated_clock [all_clocks]
-
-# Take the worst slack of a scene from the per-group summary
-proc worst_slack_of {scene delay} {
-    set file [file join $::env(GATE_OUT) slack_${scene}_${delay}.rpt]
-    report_checks -path_delay $delay -scenes $scene -format slack_only -digits 1 > $file
+# Take the worst slack from the per-group summary
+proc worst_slack_of {delay} {
+    set file [file join $::env(GATE_OUT) slack_$::corner.$delay.rpt]
+    report_checks -path_delay $delay -format slack_only -digits 1 > $file
     set handle [open $file]
     set text [read $handle]
     close $handle
@@ -91,9 +43,68 @@ proc worst_slack_of {scene delay} {
     }
     return $worst
 }
-figure setup_wns_ps [worst_slack_of ss max]
-figure hold_wns_ss_ps [worst_slack_of ss min]
-figure hold_wns_ff_ps [worst_slack_of ff min]
-report_checks -path_delay max -scenes ss -digits 1 -format full_clock_expanded
-report_checks -path_delay min -scenes ff -digits 1 -format full_clock_expanded
+
+set spef [file join $::env(GATE_OUT) gate.spef]
+if {$corner eq "ss"} {
+
+    # List unconstrained endpoints
+    # The lines between the two markers are counted by the calling script.
+    puts "gate: check_setup"
+    check_setup -unconstrained_endpoints -verbose
+    puts "gate: check_setup done"
+
+    # Check macro and cell placement
+    if {[catch {check_placement -verbose} message]} {
+        puts "gate: $message"
+        figure illegal_placement 1
+    } else {
+        figure illegal_placement 0
+    }
+
+    # Check every supply net reaches the grid
+    # A level without supply pins is fed from bumps on its top straps, so it is
+    # checked for islands only.
+    foreach net {VDD VSS} {
+        set pins [llength [[$block findNet $net] getBTerms]]
+        set options [expr {$pins > 0 ? {} : {-dont_require_terminals}}]
+        if {[catch {check_power_grid -net $net {*}$options} message]} {
+            puts "gate: $message"
+            figure unconnected_supply_$net 1
+        } else {
+            figure unconnected_supply_$net 0
+        }
+    }
+
+    # Count signal nets with pins but no wires
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$count >= 2 && [$net getWire] eq "NULL"} {
+            incr unrouted
+            if {$unrouted <= 10} {
+                puts "gate: unrouted [$net getName]"
+            }
+        }
+    }
+    figure unrouted_nets $unrouted
+
+    # Extract the routed wires once, for both corners
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+}
+
+# Time the extracted wires
+read_spef $spef
+set_propagated_clock [all_clocks]
+if {$corner eq "ss"} {
+    figure setup_wns_ps [worst_slack_of max]
+    figure hold_wns_ss_ps [worst_slack_of min]
+    report_checks -path_delay max -digits 1 -format full_clock_expanded
+} else {
+    figure hold_wns_ff_ps [worst_slack_of min]
+    report_checks -path_delay min -digits 1 -format full_clock_expanded
+}
 puts "gate: done"

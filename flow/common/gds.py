@@ -45,6 +45,31 @@ for gds in kit_gds:
     print(f"gds: merging {gds}")
     layout.read(gds)
 
+# Fill the hardened blocks from their own GDS
+# A block's GDS holds the kit cells too: its instances are pointed at the
+# cells already merged, so that no kit cell is drawn twice.
+for block_gds in os.environ.get("BLOCK_GDS", "").split():
+    print(f"gds: merging block {block_gds}")
+    source = db.Layout()
+    source.read(block_gds)
+    for source_top in source.top_cells():
+        target = layout.cell(source_top.name)
+        if target is None:
+            continue
+        target.clear()
+        for layer in source.layer_indexes():
+            info = source.get_info(layer)
+            target.shapes(layout.layer(info)).insert(source_top.shapes(layer))
+        for instance in source_top.each_inst():
+            name = source.cell(instance.cell_index).name
+            child = layout.cell(name)
+            if child is None:
+                child = layout.create_cell(name)
+                child.copy_tree(source.cell(instance.cell_index))
+            array = instance.cell_inst.dup()
+            array.cell_index = child.cell_index()
+            target.insert(array)
+
 # Keep the block and what it places
 merged = db.Layout()
 merged.dbu = layout.dbu

@@ -72,3 +72,9 @@ top-early: $(BUILD)/csr_indexer/3_place.odb
 
 clean-top:
 	rm -rf $(BUILD)/csr_indexer
+
+# GDS with the slice's own layout
+$(BUILD)/csr_indexer/6_final.gds: $(BUILD)/csr_slice/6_final.gds
+$(BUILD)/csr_indexer/6_final.gds: export BLOCK_GDS = $(BUILD)/csr_slice/6_final.gds
+.PHONY: top-gds
+top-gds: $(BUILD)/csr_indexer/6_final.gds
