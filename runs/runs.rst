@@ -1,0 +1,120 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at the slow
+corner (setup) and the fast corner (hold), in ps, on extracted wires unless
+the stage is placement. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice-synthesis-readers
+   * - provisional abstract
+     - top
+     - placement
+     - -392
+     - -11,000
+     - -220 (before the tree)
+     - none
+     - 
+     - 
+     - top-provisional-placement
+   * - first route
+     - slice
+     - routing
+     - not timed
+     - 
+     - not timed
+     - none
+     - 2,867
+     - 
+     - slice-first-route
+   * - halos
+     - slice
+     - fill
+     - +24.4
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 8,342
+     - slice-first-route
+   * - sign-off run 1
+     - slice
+     - sign-off
+     - +29
+     - 0
+     - +11
+     - none
+     - 0
+     - 8,342
+     - slice-ir-grid
+   * - sign-off run 3
+     - slice
+     - sign-off, PASS
+     - +24.4
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 8,342
+     - slice-ir-grid
+   * - flat timing
+     - both
+     - routing
+     - +2.3 (top I/O)
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 
+     - slice-port-budgets
+   * - sign-off run 4
+     - slice
+     - sign-off, PASS
+     - +20.8
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 8,386
+     - slice-port-budgets
+   * - first route on the abstract
+     - top
+     - routing
+     - +12.4 (sign-off)
+     - 0
+     - -28.2 (shift)
+     - 4 edges
+     - 91
+     - 
+     - top-first-route
+   * - final route
+     - top
+     - fill
+     - +10.5 (sign-off)
+     - 0
+     - +3.6
+     - 2 edges, free tracks
+     - 0
+     - 7,630
+     - top-first-route
