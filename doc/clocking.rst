@@ -35,26 +35,60 @@ every mode.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin is at y = 10.3 um on the west edge. The top tree runs a
-trunk 226.7 um east along the south channel to the spine centre line, and
-then north up the centre of the spine to the height of the north slices'
-``clk`` pins. At y = 112.7 um and 310.4 um a tap buffer drives the pins of
-the south and north pair, 63.5 um east and west. The far pins are therefore
+The clock tree script places the top's trunk and taps from the positions
+of the clock port and the slices' pins, and the clock tree builder only
+makes the trees behind the spine and AXI heads and their clock gates. The
+``clk`` pin is at y = 10.33 um on the west edge. The trunk runs 226.7 um east along the south
+channel to the spine centre line at x = 228.69 um, and then 300.1 um north
+up the centre of the spine to the height of the north slices' ``clk`` pins.
+At y = 112.67 um and 310.43 um a tap buffer drives the pins of the south and
+north pair, 63.5 um east and west. The far pins are therefore
 526.7 + 63.5 = 590 um from the root, and the near pins 392 um. The near pair
 gets delay cells in front of its tap until its pins see the arrival of the
 far pair.
 
-The trunk is built from LVT buffers every 87.8 um, on M6 and M7 under a
-non-default rule of double width and spacing. Inside a slice the tree starts
-at the mid-edge pin and reaches the far banks' clock pins about 280 um away.
+.. list-table:: Top clock tree, final route
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Built
+   * - Trunk
+     - ``BUFx16f_ASAP7_75t_L``, one at the start of each segment
+     - 526.7 um in 6 segments of 87.8 um, on M6 and M7 under a rule of double
+       width and spacing
+   * - Slice taps
+     - ``BUFx12f_ASAP7_75t_L``
+     - south tap behind 3 delay cells (``BUFx4_ASAP7_75t_L``), north tap at
+       the trunk's end
+   * - Early tap
+     - ``BUFx12f_ASAP7_75t_L``
+     - on the south-channel leg at the point nearest the divider, driving
+       the divider and the mux's test input
+   * - Spine branch heads
+     - ``BUFx12f_ASAP7_75t_L``, one for each quarter of the die's height
+     - behind 6, 6, 3 and 2 delay cells, south to north
+   * - AXI head
+     - ``BUFx12f_ASAP7_75t_L`` after ``clock_mux``
+     - behind 8 delay cells
+   * - Mux test input
+     - ``BUFx4_ASAP7_75t_L``
+     - behind 3 delay cells
+
+Inside a slice the tree starts at the mid-edge pin and reaches the far
+banks' clock pins about 240 um away. In the slice's own flow the tree
+reaches its registers at 245 to 261 ps, with 16 ps of skew in the tree.
 
 The spine registers hang on four branches, one for each quarter of the die's
-height, each fed from the trunk at the middle of its quarter. The trees behind
-the clock gates are built first, so that the tree of each branch balances the
-gated registers against the others. Each branch then gets its delay once, at
-its head, until its registers land in the middle of the slices' window. The
-window is read from the slice's timing view, which gives the earliest and the
-latest register of the slice's own tree at the slow corner.
+height, each fed from the trunk at the middle of its quarter. The trees
+behind the clock gates are built first, so that the tree of each branch
+balances the gated registers against the others. Each branch then gets its
+delay once, at its head, until its registers reach the mean arrival of the
+slices' registers. That mean is the slice pins' arrival plus the middle of
+the slice's own window, which the flow reads from the slice's timing view
+(the earliest and latest register of its tree at the slow corner). In the
+final route the slice pins were at 273.2 ps and the slice's registers 218.7
+to 265.5 ps later, so the heads were aimed at 515.2 ps.
 
 Insertion
 ~~~~~~~~~
@@ -62,7 +96,8 @@ Insertion
 The specification limits insertion through both levels to 646 ps for
 ``clk`` and 765 ps for ``axi_clk``, measured at the latest register at the
 slow corner with the late derate. Every sink counts, the SRAM clock pins and
-spine registers included. The budget per level is:
+spine registers included. The budget per level and the flat clock check's
+figures (SS, late derate) are:
 
 .. list-table::
    :header-rows: 1
@@ -70,80 +105,95 @@ spine registers included. The budget per level is:
    * - Part
      - Budget
      - With the 5% late derate
+     - Measured
    * - Top tree, ``clk`` port to a slice's ``clk`` pin
      - 270 ps
      - 283.5 ps
+     - 273.9 to 278.4 ps
    * - Slice tree, ``clk`` pin to the latest sink
      - 315 ps
      - 330.75 ps
-   * - Both levels
+     - 266.7 ps at most
+   * - Both levels, ``clk``
      - 585 ps
-     - 614.25 ps, which leaves 31.75 ps below 646 ps
+     - 614.25 ps, 31.75 ps below 646 ps
+     - 545.0 ps at the latest sink
+   * - Both levels, ``axi_clk``
+     - 765 ps
+     -
+     - 517.5 ps at the latest sink
 
 An RVT trunk, or a trunk on M5, does not fit this budget, so the clock
 cells are LVT and the trunk stays on M6 and M7. The project's own script
 measures insertion and skew flat across both levels and reports each level
-and the sum.
+and the sum. The run above used the routed slice and the routed top before
+the slice was closed to its re-derived port budgets.
 
 Skew
 ~~~~
 
-Skew across both levels is at most 120 ps at every corner. With the latest
-``clk`` register at 646 ps, every ``clk`` register lands between 526 and
-646 ps. The skew is shared as follows.
+Skew across both levels is at most 120 ps at every corner. The flat clock
+check counts 60,253 ``clk`` sinks, and they land between 496.6 and 545.0 ps
+at SS. The skew was shared as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Allocation
+     - Measured, SS
    * - Spread of the sinks inside a slice, SRAM clock pins included
      - 60 ps
+     - 31.6 ps (235.1 to 266.7 ps after the pin)
    * - Spread of the four slices' ``clk`` pins
      - 20 ps
+     - 4.5 ps
    * - Spine registers outside the slices' spread
      - 40 ps
+     - 12.4 ps, below the earliest slice register
    * - Total
      - 120 ps
+     - 48.5 ps
 
-You place the spine's registers inside that window by two rules:
+The 85 ``axi_clk`` registers land within 1.4 ps of each other. At FF the
+``clk`` skew is 42.9 ps.
 
-* Every spine register that launches to a slice port or captures from one
-  lands within 30 ps of the slices' mean arrival. This is the clock
-  allowance that the slice port budgets use.
-* The top's edge registers land between 616 and 646 ps, near the top of the
-  window, because the neighbours' trees also arrive at 646 ps. The 30 ps
-  band also meets sign-off's rule for registers on port paths.
-
-Slice port registers likewise stay within 30 ps of their mean in the
-slice's own tree.
+Every spine register, the port stations included, lands near the slices'
+register mean, at 498 to 523 ps in the top flow's own timing and 496.6 to
+525.2 ps in the flat check. The plan first put the top's edge registers at
+616 to 646 ps, to meet the neighbours' trees at 646 ps. The built tree does not do that, and the edge registers land with
+the rest of the spine. The top's outside delays count from the mean arrival
+of its registers, as every budget does, so the integration notes give that
+arrival to chip integration. Slice port registers stay within 30 ps of
+their mean in the slice's own tree.
 
 Divider and early tap
 ~~~~~~~~~~~~~~~~~~~~~
 
-``clock_divider`` is a toggle register on ``clk``. Its clock comes from an
-early tap on the trunk's south-channel leg, at the point nearest to the
-divider, which the placement puts near the AXI pins. The divider's output passes
-``clock_mux`` and drives the ``axi_clk`` tree in the south end of the spine,
-where ``axi_regs`` is placed. The unbalanced arrival of the ``axi_clk``
-registers is about (110 + 60 + 30 + 150) x 1.05 = 368 ps, for the tap, the
-divider's clock-to-output, the mux and the tree. Balancing delay then moves
-them into the band of the edge registers, 616 to 646 ps, because the AXI
-ports are edge ports and the 2:1 paths meet ``clk`` registers. The cap of
-765 ps leaves 119 ps above that band.
+``clock_divider`` is a toggle register on ``clk``. Its clock comes from the
+early tap, on the trunk's south-channel leg beside the divider
+(x = 90.6 um), and its register is clocked at 85.2 ps. The divider's output passes ``clock_mux`` and drives the
+``axi_clk`` tree in the south end of the spine, where ``axi_regs`` is placed.
+The plan estimated the unbalanced arrival of the ``axi_clk`` registers at
+about (110 + 60 + 30 + 150) x 1.05 = 368 ps, for the tap, the divider's
+clock-to-output, the mux and the tree. Eight delay cells at the AXI head
+then move them to the slices' register mean, where they land at 516.1 to
+517.5 ps, which leaves 247.5 ps below the cap of 765 ps.
 
-A divider clocked from a spine leaf instead would put the ``axi_clk``
-registers at about 600 + (60 + 30 + 150) x 1.05 = 852 ps, over the cap.
+A divider clocked from a spine leaf at about 510 ps instead would put the
+``axi_clk`` registers at about 510 + (60 + 30 + 150) x 1.05 = 762 ps, at the
+cap with no margin.
 
 The divider register is a clock source and not part of the window, so the
 skew script leaves it out. No register in the window samples its output,
-because the 500 ps between the early tap and the window would be a hold
+because the 430 ps between the early tap and the window would be a hold
 violation of that size. ``div_phase`` is therefore taken from a second
 toggle register in the window, cleared by the same signal as the divider,
 which copies the divider's state without sampling it. The register that
-drives the divider's clear sits beside the divider. Its path runs from the
-window to the early tap, and leaves about
-709.2 + 105 - 646 - 21 - 63 - 25 = 59 ps for the wire at the slow corner.
+drives the divider's clear sits beside the divider but is clocked in the
+window. Its path runs from the window to the early tap of the next cycle,
+and leaves about 709.2 + 85 - 525 - 21 - 63 - 25 = 160 ps for the wire at
+the slow corner.
 
 ``axi_clk`` is the generated clock at the output of ``clock_mux``, divided
 by two from ``clk``.
@@ -157,7 +207,9 @@ clock. ``test_mode`` is static and is set by case analysis in each mode. The
 mux's test input gets delay cells until it sees the arrival of its
 functional input, so the configuration-domain registers are clocked at the
 same time in ``shift`` as in ``func``, and the paths between them and the
-core registers keep their hold margin in both modes.
+core registers keep their hold margin in both modes. Without those cells the
+first top route missed hold in ``shift`` by 28 ps at FF on 64 paths from
+AXI registers to core registers.
 
 Resets
 ~~~~~~
@@ -167,10 +219,13 @@ asynchronous reset. The minimum length of each reset, and what the ports do
 during and after it, are given in the Cheraw-CSR interface, section Resets.
 
 ``rst_n`` is registered at its pin and passes through ``reset_pipeline``,
-whose registered stages reach the spine stations and each slice's ``rst_n``
-pin. The pipeline returns a done signal once every stage behind a port is
-clear, and each ready is held low until then. ``axi_rst_n`` resets the AXI
-interface and the register file on ``axi_clk``.
+whose two registered stages reach the spine stations and each slice's
+``rst_n`` pin. ``rst_n`` enters at the southwest corner, more than 600 um
+from the north port registers, so the ports close through that pipeline, on
+the third edge that samples ``rst_n`` low. The pipeline returns a done
+signal once every stage behind a port is clear, and each ready is held low
+until then. ``axi_rst_n`` resets the AXI interface and the register file on
+``axi_clk``.
 
 The divider is cleared only while both resets are asserted, and runs free
 through a reset of either domain alone. The clear stops ``axi_clk``, so
@@ -179,11 +234,12 @@ through a reset of either domain alone. The clear stops ``axi_clk``, so
 ``sync_2ff`` on ``clk``. While ``axi_clk`` is stopped, ``axi_rst_n`` can
 change at any ``clk`` edge. Checked against the next ``clk`` edge, the
 700 ps outside delay leaves 709.2 - 700 - 21 = -11.8 ps before any wire or
-setup. The path into the synchronizer's first stage
-therefore has a maximum delay of one ``clk`` period, ignoring clock latency,
-and no hold check, with that reason written beside the exception. After the
-divider restarts, the AXI domain is held in reset for four more ``axi_clk``
-edges, so that every AXI register sees an edge with reset asserted.
+setup. The path into the synchronizer's first stage therefore has a maximum
+delay of one ``axi_clk`` period (1418.4 ps), ignoring clock latency, and no
+hold check, with that reason written beside the exception. It meets that
+limit with 41.6 ps to spare in flat timing at SS. After the divider
+restarts, the AXI domain is held in reset for four more ``axi_clk`` edges,
+so that every AXI register sees an edge with reset asserted.
 
 Scan
 ~~~~
@@ -191,34 +247,34 @@ Scan
 Every flop is a scan flop. Flops are swapped after the floorplan and
 stitched by location after a first placement, into 36 chains.
 
-.. list-table::
+.. list-table:: Scan chains, final layouts
    :header-rows: 1
 
    * - Level
      - Chains
      - Ports
-     - Flops (estimate)
-     - Chain length (estimate)
+     - Flops
+     - Chain length
    * - each slice
      - 8
      - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]`` for slice k
-     - 10,000
-     - 1,250
+     - 12,057
+     - 1,507 or 1,508
    * - top
      - 4
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 12,400
-     - 3,100
+     - 12,062
+     - 3,014 to 3,016
 
 Shift runs in mode ``shift`` at 200 MHz, on ``clk`` alone, with
 ``test_mode`` and ``scan_en`` high. ``scan_en`` opens every clock gate
 through its test enable, and ``test_mode`` turns the SRAMs' chip enables
-off. One load takes the longest chain times 5 ns, which is 15.5 us with the
-estimated top chains. The kit's scan flop has only an inverted output, so
+off. One load takes the longest chain times 5 ns, which is
+3,016 x 5 ns = 15.1 us. The kit's scan flop has only an inverted output, so
 data inverts at each flop of a chain, and the shift simulation expects this.
 
 The divider register is left out of the chains, with its scan input tied
-low, because its output is the ``axi_clk`` source and must carry no scan
-data. In test the mux bypasses it. No chain ends on the first stage of
-``sync_2ff``. ``scan_en`` gets its own buffer tree at
-each level.
+low. A stitch that included it put its output, the ``axi_clk`` source, onto
+the next flop's scan input, which missed hold by 355 ps. In test the mux
+bypasses the divider. No chain ends on the first stage of ``sync_2ff``.
+``scan_en`` gets its own buffer tree at each level.

@@ -5,8 +5,10 @@ Cheraw-CSR integration notes
 core, placed between the core's vector unit and its sparse-convolution PE
 array. It routes signals on M1 to M7 and its power on M8 and M9, and it has
 no pins on its east edge. These notes give what you need to place and
-connect it. The figures are those of the plan, and the measured ones are in
-the run records once the block has been built and signed off.
+connect it. The figures are measured on the routed block unless they are
+marked as estimates. The slice signs off on its own, but the top level has
+not yet had a whole sign-off run, so the block as a whole is not signed
+off.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -57,7 +59,7 @@ Pins and sides
 
 The order, layers and spans of the pins are given in the Cheraw-CSR
 floorplan, section Pins. The buses are centred on the spine at
-x = 227.5 um, so the vector unit should sit south of the block and the PE
+x = 228.69 um, so the vector unit should sit south of the block and the PE
 array and sequencer north of it. Ingest lane k and gather lane k belong to
 the same slice.
 
@@ -82,20 +84,39 @@ them for the chip.
      - each bump feeds the M9 strap under its pad over the pad's width
 
 The specification's 3% static drop per rail is shared as 1.5% in each
-slice and 1.5% in the top, both at the typical supply of 0.70 V. The drop
-in the chip's own bumps and package is outside this share.
+slice and 1.5% in the top, both at the typical supply of 0.70 V. The slice
+measures 0.86% on VDD and 0.94% on VSS, an estimate because the SRAM power is
+assumed. The top's share has not been computed yet. The drop in the chip's
+own bumps and package is outside this share.
 
 Clock
 ~~~~~
 
-``clk`` enters at the southwest corner on M6. Drive it with the equivalent
-of ``BUFx8_ASAP7_75t_R``. The block's insertion from that pin is at most
-646 ps to the latest ``clk`` register and 765 ps to the latest ``axi_clk``
-register, at the slow corner with the late derate, with the port registers
-close to 646 ps. These figures match the PE array's tree, and the outside
-delays of every interface assume that the registers on the other side are
-clocked at the same time. Deliver ``clk`` to this pin at the same moment
-as to the roots of the PE array's and the vector unit's trees.
+``clk`` enters at the southwest corner on M4, at y = 10.33 um. Drive it
+with the equivalent of ``BUFx8_ASAP7_75t_R``. The specification limits the
+block's insertion from that pin to 646 ps at the latest ``clk`` register and
+765 ps at the latest ``axi_clk`` register, at the slow corner with the late
+derate, to match the PE array's tree. The block's measured arrivals at SS
+are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Arrival, SS, late derate
+   * - every ``clk`` register, slices included
+     - 496.6 to 545.0 ps
+   * - spine registers, the port stations included
+     - 496.6 to 525.2 ps
+   * - ``axi_clk`` registers
+     - 516.1 to 517.5 ps
+
+The outside delays of every interface count from the mean arrival of the
+registers on each side. The block's port registers are clocked more than
+100 ps before 646 ps, so if the neighbours' registers are clocked at 646 ps
+you must allow for that difference on each interface. Deliver ``clk`` to
+this pin at the same moment as to the roots of the PE array's and the
+vector unit's trees.
 
 ``axi_clk`` is made inside the block by dividing ``clk`` by two, so the AXI
 master must run on ``clk``. It drives and samples the AXI ports only on
@@ -122,6 +143,9 @@ Both resets are synchronous and need ``clk`` running. At power-on:
 Later, either domain can be reset alone. A reset of ``rst_n`` alone empties
 the store and restarts row numbering, and keeps the AXI registers. A reset
 of ``axi_rst_n`` alone keeps the ``clk`` domain and its counters running.
+``rst_n`` reaches the ports through a two-register pipeline, so the ports
+still take transfers on the first edges of a core reset and drop them. The
+interface gives the exact edges in section Resets.
 
 Test
 ~~~~
@@ -129,4 +153,5 @@ Test
 ``test_mode`` is static, and it is low in functional operation. For scan,
 set ``test_mode`` high and shift at up to 200 MHz with ``scan_en`` high,
 through the 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. The
+longest chain holds 3,016 flops, so one load takes 15.1 us. The
 configuration domain is then clocked by ``clk``, and the SRAMs are off.

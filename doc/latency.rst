@@ -109,15 +109,19 @@ The specification's limit of 17 cycles holds at every start
 column up to a density of 24 kept entries in the 31 columns ahead of the
 start (77%). Only a beat that is denser than that ahead of ``COL_START``,
 and starts late in its word, gives edge 18. For a request of several rows
-the first entry comes from the earliest row. The bench's latency run
-prints ``first_entry_latency_cycles`` for the worst start column at 50%
-density.
+the first entry comes from the earliest row.
+
+The bench's latency run (``+test=latency``) sends isolated requests at start
+columns of every beat phase over 50%-dense rows and prints
+``first_entry_latency_cycles`` for the worst one. It measures 16 cycles,
+against the specification's limit of 17, as the table predicts.
 
 Throughput model
 ~~~~~~~~~~~~~~~~
 
 The goal is at least 2.85 entries per reader per cycle on the sustained
-workload. That workload sends three-row windows of 128 columns, at
+workload. The model below is an estimate, and the measured rate is given
+after it. That workload sends three-row windows of 128 columns, at
 ``COL_START`` 0 and 128, over rows of 50% density, with ``READERS`` = 4. The
 model below takes ingest running every cycle on every slice, which is the
 worst case for the banks, and ``out_ready`` high. Each slice then keeps 64
@@ -214,5 +218,28 @@ stalls the reader and loses nothing.
    * - Total
      - 130
 
-The bench's sustained workload prints ``gather_entries_per_reader_cycle``,
-which replaces the estimate above once it has run.
+Measured rate
+~~~~~~~~~~~~~
+
+The bench's sustained workload (``+test=workload``) runs the case of the
+model on the RTL and prints ``gather_entries_per_reader_cycle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Model (estimate)
+     - Measured
+   * - Gather entries per reader-cycle, 128-column windows
+     - at least 2.85
+     - about 3.4
+     - 3.13
+   * - First entry after the request, worst start column at 50% density
+     - at most 17 cycles
+     - 16 cycles
+     - 16 cycles
+
+The measured rate lies about 8% below the model's estimate and 10% above
+the goal. Narrow windows of 64 columns have not been measured, and the
+model puts them below the goal.

@@ -9,6 +9,11 @@ for all four. Each slice owns a quarter of the channels. What is seen at the
 ports and registers is in the Cheraw-CSR interface document, which this plan
 does not repeat.
 
+``READERS`` is 4, the top of its range, because four slices and the top come
+to about 193,000 cells against the 304,000 planned. The slice signs off on
+its own, and the top level is routed but not yet signed off. RTL freeze is
+not yet declared.
+
 Slice
 -----
 
@@ -248,10 +253,12 @@ so the spine leaves reset at the second edge after ``rst_n`` is sampled high
 and a slice pin register at the same edge. A ``done`` register, cleared on the
 first edge that samples ``rst_n`` low, is set seven cycles after the spine
 leaves reset. The port stations fold it into their ready and valid registers,
-so ``in_ready``, ``req_ready`` and ``out_valid`` fall at the second edge that
-samples ``rst_n`` low. A transfer taken at that edge is dropped by the reset.
-With the store empty, ``in_ready`` and ``req_ready`` are first sampled high at
-the 11th edge after ``rst_n`` is sampled high. ``done`` has three copies
+so the ports close on the third edge that samples ``rst_n`` low, the edge on
+which the spine registers enter reset. A transfer taken on either of the two
+edges before is dropped by the reset. The raw pin is not used to close the
+ports sooner, because it enters at the southwest corner, over 600 um from the
+north port registers. With the store empty, ``in_ready`` and ``req_ready`` are
+first sampled high at the 11th edge after ``rst_n`` is sampled high. ``done`` has three copies
 (south ports, north ports, ``STATUS.CORE_READY``) to keep the paths to the
 pins short.
 
@@ -268,9 +275,9 @@ edge at which ``axi_rst_n`` is first sampled high, or the first ``axi_clk``
 edge after a restart, as edge 0, edges 0 to 3 see reset, the ready outputs
 rise at edge 4 and the first transfer can be taken at edge 5.
 
-Note that ``div_phase`` is cleared by ``rst_n``, as the Cheraw-CSR interface
-states in section Resets, so it stays low during a core reset although
-``axi_clk`` runs.
+``div_phase`` is not reset by ``rst_n``. It follows the divider through a
+reset of either domain alone and is low only while the divider is cleared,
+as the Cheraw-CSR interface states in section Resets.
 
 Signals from ``clk`` into the AXI domain change only on ``clk`` edges at which
 ``axi_clk`` falls: the restart count and ``core_read_q``, which holds
@@ -301,9 +308,10 @@ the ``clk`` domain at the spine before it reaches the slices' ``cfg_threshold``.
 The configuration-domain clock mux is an inverter and an ``AO22x2`` cell behind
 ``clock_mux``. ``test_mode`` is static, so the mux needs no glitch protection.
 Slice k takes ``scan_in[8k+7:8k]`` and drives ``scan_out[8k+7:8k]``. The top's
-own chains, ``scan_out[35:32]``, are tied low until stitching. Reserved
-descriptor bits and the byte-address bits of the AXI addresses are not
-connected.
+own chains use ``scan_in[35:32]`` and ``scan_out[35:32]``. In the RTL these
+outputs are tied low, and the layout flow stitches the chains after
+placement. Reserved descriptor bits and the byte-address bits of the AXI
+addresses are not connected.
 
 Slice decisions
 ---------------
@@ -316,8 +324,8 @@ Every slice input goes straight into a pin register, with two exceptions.
 behind it, because a registered copy would only be known one cycle after the
 transfer that it describes. ``scan_en`` drives the clock gates directly.
 Every output comes from a register. ``test_mode`` is registered and then holds
-``ce_in`` low on all twelve SRAMs. ``scan_out`` is tied low and ``scan_in`` is
-not read until the chains are stitched.
+``ce_in`` low on all twelve SRAMs. In the RTL ``scan_out`` is tied low and
+``scan_in`` is not read, and the layout flow stitches the chains.
 
 ``rst_n`` passes the pin register and a second register, and each unit then
 has its own reset register. Only control state is reset. Counting the edge at
@@ -458,3 +466,9 @@ The release count of request k is passed to the stager once k last beats have
 been sent at the port. The stager clips it to the number of complete rows at
 that moment, frees one row per cycle from the oldest, and returns the credits
 one cycle after each row.
+
+.. include:: latency.rst
+
+.. include:: floorplan.rst
+
+.. include:: clocking.rst
