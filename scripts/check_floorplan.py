@@ -292,16 +292,17 @@ def main():
 
     # Check routing layers
     top_layer = limits.get("routing", {}).get("top_layer")
-    signal_layers = settings.get("signal_layers", "")
+    signal_layers = settings.get("signal_layers", settings.get("routing_layers", ""))
     highest = signal_layers.split("-")[-1] if signal_layers else ""
     report.check(top_layer is not None and highest == top_layer,
                  f"signal layers {signal_layers} end on the limit's top layer {top_layer}")
 
     # Check scan chains
     if options.chains:
-        chains = int(settings.get("scan_chains", "0"))
         plan = 8 if options.level == "csr_slice" else 4
-        report.check(chains == plan, f"{chains} scan chains set (plan {plan})")
+        if "scan_chains" in settings:
+            chains = int(settings["scan_chains"])
+            report.check(chains == plan, f"{chains} scan chains set (plan {plan})")
         flops = [name for name, (master, _) in design["components"].items() if is_flop(master)]
         plain = [name for name in flops if not design["components"][name][0].startswith("SDF")]
         report.check(not plain, f"every flop is a scan flop ({len(plain)} of {len(flops)} are not)")

@@ -14,6 +14,7 @@ tools-check:
 
 # Flow gate on a routed level
 $(BUILD)/%/gate/gate.log: $(BUILD)/%/5_route.odb scripts/flow_gate.tcl scripts/flow_gate.sh
+	@mkdir -p $(@D)
 	$(stage_env) bash scripts/flow_gate.sh $* $(BUILD)/$*/5_route.def $(BUILD)/$*/gate | tee $@.summary
 	@mv $@.summary $@
 

@@ -10,13 +10,14 @@ block = os.environ["BLOCK"]
 build = os.environ["BUILD_DIR"]
 def_file = os.path.join(build, "6_final.def")
 gds_file = os.path.join(build, "6_final.gds")
-lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+lef_files = [os.path.abspath(path) for path in
+             [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
 kit_gds = os.environ["KIT_GDS"].split()
 black_boxes = set(os.environ.get("BLACK_BOXES", "").split())
 
 # Read the routed layout with the platform's layer map
-# The LEF files are named here with their full paths, because the platform's
-# technology file names them relative to the DEF, and a DEF read from
+# The LEF files are named here with their absolute paths, because the reader
+# takes a relative one from the DEF's folder, and a DEF read from
 # elsewhere then loses its vias with only a warning.
 technology = db.Technology()
 technology.load(os.path.join(os.environ["PLATFORM_DIR"], "KLayout", "asap7.lyt"))
@@ -83,5 +84,8 @@ for cell in merged.each_cell():
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, first {sorted(missing)[:5]}")
 
-merged.write(gds_file)
+# Write no timestamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}, {merged.cells()} cells")
