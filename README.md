@@ -22,7 +22,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Slice timing, SS 0.63 V 100 C, 5% OCV, extracted | 709.2 ps, hold at SS and FF | setup +20.8 ps, hold +10.8 ps | slice sign-off run 4, PASS |
-| Top timing, same corners, slices by their Liberty | 709.2 ps | setup +10.5 ps at SS, hold +3.6 ps at FF | top sign-off timing checks on the final route |
+| Top timing, same corners, slices by their Liberty | 709.2 ps | setup +10.5 ps at SS, hold +3.6 ps at FF | top sign-off run 2 (slack passes) |
 | Flat timing across both levels | every path and slice port | paths: setup +2.3 ps, hold +8.5 ps; slice ports over their first budgets, budgets re-derived | `make check-flat`, record slice-port-budgets |
 | Insertion through both levels | 646 ps `clk`, 765 ps `axi_clk` | 545.0 ps, 517.5 ps | `make check-clock` |
 | Skew through both levels | 120 ps | 48.5 ps over 60,253 sinks | `make check-clock` |
@@ -30,7 +30,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | Gather throughput | at least 2.85 entries per reader-cycle | 3.13 | bench `+test=workload` in sign-off |
 | Request to first entry, no contention | at most 17 cycles | 16 | bench `+test=latency` in sign-off |
 | Static IR drop, slice share | 1.5% per rail | VDD 0.86%, VSS 0.94% | slice sign-off run 4 |
-| Static IR drop, top share | 1.5% per rail | check passed (figure in the top's report) | top sign-off run 1 |
+| Static IR drop, top share | 1.5% per rail | check passed | top sign-off run 2 |
 | SLVT share | at most 32% of cells | slice 13.4%, top 2.9%, design 11.9% | `make check-slvt` |
 | Slice starting utilization | 63% | 63% (66% routed) | slice flow |
 | Top outline | about 1.1:1 | 1.100 | top flow |
@@ -71,9 +71,11 @@ stage is redone when the content of its inputs changes, not its date.
 
 ## Open items
 
-- The top level has no passing whole sign-off run. Its first run was stopped
-  after it showed a misplaced slice in the GDS (fixed) and unread AXI and
-  descriptor inputs that were not listed (now listed with reasons).
+- The top level's whole sign-off (run 2) passes every check but drc, levels
+  and record. DRC shows M4 spacing and width markers inside the two mirrored
+  slices only, whose M4 lands off the top's track grid. The levels check
+  needs the slice signed off again on its GDS as now written. The rows are in
+  `signoff/pending`.
 - Flat timing was run before the slice port budgets were re-derived; it has
   not been repeated on the slice and top closed to the new budgets.
 - RTL freeze is not declared.
