@@ -87,6 +87,14 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 700 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
+# AXI output gate
+# The gate flag is a clk register that rises only on clk edges at which
+# axi_clk rises, as the testbench asserts, and falls only in reset. Its paths
+# to the AXI outputs therefore get one axi_clk period, two clk cycles.
+set axi_gate [get_cells {u_clock_divider.open_q*}]
+set_multicycle_path -setup 2 -start -from $axi_gate -to $axi_outputs
+set_multicycle_path -hold 1 -start -from $axi_gate -to $axi_outputs
+
 # AXI reset into the divider clear
 # axi_rst_n reaches the divider clear through a two-flop synchronizer on clk,
 # because axi_clk stops while the divider is cleared and no axi_clk edge can

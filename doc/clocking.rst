@@ -241,6 +241,17 @@ limit with 41.6 ps to spare in flat timing at SS. After the divider
 restarts, the AXI domain is held in reset for four more ``axi_clk`` edges,
 so that every AXI register sees an edge with reset asserted.
 
+The AXI registers get no edge while the divider is cleared, so from power-on
+to that fourth edge a ``clk`` register beside the divider holds the AXI
+handshake outputs low, as section Top-level decisions describes. It is
+clocked in the window, like the register that drives the clear, and is
+stitched into the chains like any other flop. It changes the outputs only on
+``clk`` edges at which ``axi_clk`` rises, or while they are already low, so
+its paths to the AXI outputs need a multicycle exception of two ``clk``
+cycles in the functional constraints, with that reason beside it. Without it
+a path from ``clk`` to the 700 ps output budget on ``axi_clk`` is timed over
+one ``clk`` cycle, and it missed by about 160 ps in synthesis.
+
 Scan
 ~~~~
 

@@ -173,11 +173,18 @@ become complete in order.
 
 The store of a slice holds 2,048 words of eight entries and 128 row pointers.
 Each row takes ``ceil(entries/8)`` words, at least one, and one pointer. Rows
-are freed only by the release count of a request (below). ``in_ready[k]`` is
-low while slice k has too little free space for the beats that it has already
-accepted and one more, and never overwrites a row that has not been released.
-Ingest is never stalled by readers or by bank conflicts. While at least 64
-words and 8 pointers are free, ``in_ready[k]`` is high outside reset.
+are freed only by the release count of a request (below). Slice k takes a
+beat only while it has free space for that beat and for the beats that it has
+already taken, and never overwrites a row that has not been released. The top
+level holds up to four beats of lane k in its two stations ahead of the slice,
+so ``in_ready[k]`` falls once they hold four beats that slice k cannot yet
+take. Ingest is never stalled by readers or by bank conflicts. While at least
+64 words and 8 pointers are free, ``in_ready[k]`` is high outside reset. Once
+every beat that slice k has taken is written, the slice takes the next beat
+whenever four words and one pointer are free, so the whole store can be
+filled. Because rows leave the store only when they are released, the
+sequencer must keep its requests within the store rule in section Window
+requests.
 
 Window requests
 ---------------
@@ -230,6 +237,20 @@ a later request reads must not be among them: the sequencer releases only
 rows that it no longer uses. A release larger than the number of complete
 unreleased rows frees those rows and the rest of the count is dropped.
 
+Store rule. Take the rows from the oldest row that the releases of request k
+and of every earlier request leave unreleased, up to the newest row that
+request k reads. Counted at four words for each 32-column beat of a row, the
+most that a beat can fill, these rows must take at most 2,048 words, and they
+must be at most 128 rows. A release counts here only for rows that are
+complete when it is applied. A row of 256 columns (eight beats) counts 32
+words, so at most 64 such rows can be unreleased up to the newest row read.
+The rule applies to each slice with its own rows.
+
+A request pattern that breaks the store rule can work at low density, where
+rows fill fewer words, and wait forever at high density. For example, with 96
+rows of 256 columns kept unreleased, dense rows fill 32 words each and only
+64 of them fit, so a request for the 65th row waits until ``rst_n``.
+
 Gather output
 -------------
 
@@ -266,10 +287,24 @@ so the four lanes stay within one request of each other.
 
 Latency. Count the ``clk`` edge at which a request is taken as edge 0. With
 the slices idle, no bank contention and ``out_ready`` high, the first beat that
-carries an entry is sampled at the gather port at edge 14 when ``COL_START`` is
-a multiple of 32, and at edge 17 at the latest for any ``COL_START`` at a
-density of 50% or less. Each further word that the reader must read before the
-first kept entry adds one edge.
+carries an entry of a one-row window is sampled at the gather port at edge
+``14 + floor(K/8) - W``, at every density. K is the number of the row's
+entries in columns below ``COL_START``, and W is the word of the row at which
+its reader starts:
+
+   ``W = max(floor(E(b)/8), floor(E(b+1)/8) - ceil((32 - c)/8))``
+
+where b is ``floor(COL_START/32)``, c is ``COL_START mod 32``, and E(j) is the
+number of the row's entries in columns below 32j (E(8) counts them all). The
+edge is 14 when c is 0, 15 at most when c is 1 to 8 or 24 to 31, and 16 at
+most for any other c.
+
+In a window of two rows each row follows this rule, and the first beat that
+carries an entry comes with the earlier row. Window rows 2 and 3 reach their
+readers one cycle after rows 0 and 1, which adds one edge to their rule. The
+packer takes the words of at most two rows a cycle, in rotating reader order,
+so in a window of three or four rows the first entry can leave later than
+these rules when more than two rows have a word ready in the same cycle.
 
 Contention and ordering
 -----------------------
@@ -416,15 +451,45 @@ first ``axi_clk`` edge that samples it low, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
 
 The divider is cleared while both resets are low, seen through a two-flop
-synchronizer on ``clk``, and ``axi_clk`` then stays low. The AXI domain gets
-no edge while the divider is cleared, so its outputs keep their values from
-before, and they are unknown after power-on. No AXI transfer can happen then.
-The divider starts again two or three ``clk`` cycles after either reset rises.
-The AXI domain is then held in reset for four ``axi_clk`` edges, so that every
-AXI register sees its reset. Its outputs are defined from the first
-``axi_clk`` edge after the divider restarts. The AXI port accepts transfers
-from the fifth ``axi_clk`` edge after ``axi_rst_n`` is sampled high, or after
-the divider restarts, whichever is later.
+synchronizer on ``clk``, and ``axi_clk`` then stays low. The AXI registers get
+no edge while the divider is cleared, and after power-on they hold unknown
+values. A register in the ``clk`` domain therefore holds those five AXI
+handshake outputs low from the second ``clk`` edge after the first edge that
+samples both resets low, until the AXI domain has seen its reset. No AXI
+transfer can happen while the divider is cleared. The divider starts again two
+or three ``clk`` cycles after either reset rises. The AXI domain is then held
+in reset for four ``axi_clk`` edges, so that every AXI register sees its
+reset. Counting the first ``axi_clk`` edge after the restart as edge 0, the
+hold on the handshake outputs ends at edge 4. ``axi_rdata`` is not held, and
+after power-on it is unknown until edge 0.
+
+.. list-table:: AXI handshake outputs (``axi_awready``, ``axi_wready``,
+   ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``) around a reset
+   :header-rows: 1
+
+   * - Reset
+     - Low from
+     - Low until
+   * - ``rst_n`` alone
+     - not affected, the AXI port keeps working
+     -
+   * - ``axi_rst_n`` alone
+     - the first ``axi_clk`` edge that samples ``axi_rst_n`` low
+     - the fourth ``axi_clk`` edge after the first that samples
+       ``axi_rst_n`` high
+   * - both, with ``axi_rst_n`` falling while ``axi_clk`` runs
+     - the first ``axi_clk`` edge that samples ``axi_rst_n`` low, which
+       always comes before the divider stops
+     - the later of edge 4 after the divider restarts and the fourth
+       ``axi_clk`` edge after the first that samples ``axi_rst_n`` high
+   * - both, at power-on with every register unknown
+     - the third ``clk`` edge at which both resets are low
+     - as in the row above
+
+The readies rise at the edge in the last column, and a valid rises only in
+answer to a transfer. The AXI port accepts transfers from the next
+``axi_clk`` edge, which is the fifth after ``axi_rst_n`` is sampled high or
+after the divider restarts, whichever is later.
 
 ``div_phase`` follows the divider through a reset of either domain alone, so
 an AXI master can find the phase at any time. It is low while the divider is

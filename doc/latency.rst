@@ -67,54 +67,87 @@ station, and the top adds six registers, three on each side.
 Bound for every density
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The reader starts at the word that holds the first entry of the beat of
-``COL_START``, beat b = ``COL_START`` / 32, which is word ``BASE +
-OFFSETb``. Each word that it reads before the word holding the first kept
-entry adds one edge. If that entry is entry K of the row (counting from 0),
-the first beat with an entry is sampled at edge
+Let b be ``COL_START`` / 32 and c be ``COL_START`` mod 32. The reader starts
+at word ``BASE`` + W of the row, where W is the later of two words:
 
-   14 + floor(K / 8) - ``OFFSETb``
+   W = max(``OFFSETb``, ``OFFSETb+1`` - k), with k = ceil((32 - c) / 8) = 4 - floor(c / 8)
 
-When the first kept entry lies in beat b, or in a later beat with no entries
-in between, this is 14 + floor((r + m) / 8). Here r (0 to 7) is the slot of
-beat b's first entry within its word, and m is the number of entries of the
-row in columns 32b to ``COL_START`` - 1, at most 31.
+``OFFSETb`` holds the first entry of beat b. ``OFFSETb+1`` is the next beat's
+offset, or ``COUNT`` / 8 rounded down for beat 7. Beat b has at most 32 - c
+entries at columns c and above, and they are its last entries, so none of
+them lies before word ``OFFSETb+1`` - k. Each word that the reader reads
+before the word holding the first kept entry adds one edge. If that entry is
+entry K of the row (counting from 0), the first beat with an entry is sampled
+at edge
+
+   14 + floor(K / 8) - W
+
+Let r (0 to 7) be the slot of beat b's first entry within its word, and a the
+number of the row's entries in columns 32b to ``COL_START`` - 1, at most c.
+The first kept entry, in beat b or in the first later beat with an entry, is
+entry 8 x ``OFFSETb`` + r + a. From ``OFFSETb`` the reader therefore reads
+floor((r + a) / 8) words before it, which is at most ceil(c / 8). That entry
+also lies no later than word ``OFFSETb+1``, so from ``OFFSETb+1`` - k the
+reader reads at most k words before it. The smaller of the two bounds applies:
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
-     - m
-     - Words before the first kept entry
-     - Edge
-   * - ``COL_START`` a multiple of 32
+   * - c
+     - ceil(c / 8)
+     - k
+     - Words before the first kept entry, at most
+     - Edge, at most
+   * - 0
      - 0
+     - 4
      - 0
      - 14
-   * - 50% density, worst start column (32b + 31) and r = 7
+   * - 1 to 8
+     - 1
+     - 4 or 3
+     - 1
+     - 15
+   * - 9 to 16
+     - 2
+     - 3 or 2
+     - 2
      - 16
-     - floor(23 / 8) = 2
+   * - 17 to 23
+     - 3
+     - 2
+     - 2
      - 16
-   * - any row with r + m at most 31
-     - up to 24 at r = 7
-     - 3 at most
-     - 17 at most
-   * - 100% density, worst start column and r = 7
-     - 31
-     - floor(38 / 8) = 4
-     - 18
+   * - 24 to 31
+     - 3 or 4
+     - 1
+     - 1
+     - 15
 
-You can read the bound for any row from its pointer and the start column.
-The specification's limit of 17 cycles holds at every start
-column up to a density of 24 kept entries in the 31 columns ahead of the
-start (77%). Only a beat that is denser than that ahead of ``COL_START``,
-and starts late in its word, gives edge 18. For a request of several rows
-the first entry comes from the earliest row.
+No row density enters the bound, so the worst case at any density is edge 16,
+one below the specification's limit of 17. The later start word is what a
+dense beat needs. Take a row with one entry in columns 0 to 31 and all of
+columns 32 to 63 nonzero, read from ``COL_START`` 63. Beat 1 starts at entry
+1, so ``OFFSET1`` is 0 and ``OFFSET2`` is 33 / 8 = 4. With c = 31, k is 1 and
+the reader starts at word 3. Column 63 is entry 32, in word 4, so the first
+entry is sampled at edge 15. Started at ``OFFSET1``, the reader would read
+words 0 to 3 first and reach edge 18.
 
-The bench's latency run (``+test=latency``) sends isolated requests at start
-columns of every beat phase over 50%-dense rows and prints
-``first_entry_latency_cycles`` for the worst one. It measures 16 cycles,
-against the specification's limit of 17, as the table predicts.
+The later word never passes the end of the walk. Where it is taken, it is
+``OFFSETb+1`` - k, which lies below ``OFFSETb+1`` and so below both the end
+offset of the window's last beat and the row's last word. The reader's
+end and empty-row compares are therefore unchanged.
+
+The dispatcher finds W from the pointer words in the cycle of the pointer
+read. It selects c / 8 together with the start beat a cycle earlier, forms
+the skip W - ``OFFSETb`` (0 to 3 words) from the low three bits of the two
+offsets, and adds ``BASE`` + ``OFFSETb`` + j for all four skips j in parallel,
+so the skip only selects one of four sums on the path from the pointer banks
+to the reader's walk registers.
+
+Rows 2 and 3 of a window reach their readers a cycle after rows 0 and 1 and
+follow the same rule one edge later. The Cheraw-CSR interface, section Gather
+output, gives the rule for windows of several rows.
 
 Throughput model
 ~~~~~~~~~~~~~~~~
@@ -222,7 +255,10 @@ Measured rate
 ~~~~~~~~~~~~~
 
 The bench's sustained workload (``+test=workload``) runs the case of the
-model on the RTL and prints ``gather_entries_per_reader_cycle``.
+model on the RTL and prints ``gather_entries_per_reader_cycle``. The latency
+run (``+test=latency``) sends isolated requests at start columns of every beat
+phase, over 50%-dense rows and over dense rows whose beats start late in their
+words, and prints ``first_entry_latency_cycles`` for the worst one.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +271,7 @@ model on the RTL and prints ``gather_entries_per_reader_cycle``.
      - at least 2.85
      - about 3.4
      - 3.13
-   * - First entry after the request, worst start column at 50% density
+   * - First entry after the request, worst start column at any density
      - at most 17 cycles
      - 16 cycles
      - 16 cycles

@@ -76,7 +76,7 @@ south to north, so that the order survives the mirror.
 The slice's request-to-beat latency, from the edge at which its request pin
 register takes the request to the edge at which the top samples the first
 beat with an entry, is 8 edges when ``COL_START`` is a multiple of 32 and 10
-at most at 50% density. The top adds six registers, three on each side.
+at most at any density. The top adds six registers, three on each side.
 
 Units
 ~~~~~
@@ -275,6 +275,20 @@ edge at which ``axi_rst_n`` is first sampled high, or the first ``axi_clk``
 edge after a restart, as edge 0, edges 0 to 3 see reset, the ready outputs
 rise at edge 4 and the first transfer can be taken at edge 5.
 
+The AXI registers have synchronous resets and see no edge while the divider
+is cleared, so at power-on they would keep the values that they power up
+with. ``open_q`` in ``clock_divider``, a ``clk`` register, is therefore cleared
+while the divider clear or its input is asserted, and set again once the
+restart count is zero. It gates ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` with one AND gate each at
+the outputs of ``axi_regs``. From power-on it is low from the third ``clk``
+edge, because the synchronizer takes two edges. The count reaches zero on an
+edge at which ``axi_clk`` falls, so ``open_q`` rises only on edges at which
+``axi_clk`` rises, at edge 4 together with the readies. It falls only while
+the AXI registers already hold their outputs low, or while ``axi_clk`` is
+stopping. Its paths to the AXI outputs therefore have a whole ``axi_clk``
+period, as the clocking section explains under Resets.
+
 ``div_phase`` is not reset by ``rst_n``. It follows the divider through a
 reset of either domain alone and is low only while the divider is cleared,
 as the Cheraw-CSR interface states in section Resets.
@@ -359,8 +373,8 @@ on a beat and the row's first word holding a kept entry.
        completeness compare
    * - 2
      - reader row registers and one-hot bank request
-     - pointer words give the first word address, the end offset and the row
-       length
+     - pointer words give the first word address, its skip into the start
+       beat, the end offset and the row length
    * - 3
      - value bank read, read token
      - arbitration, the grant drives the bank's enable and address
@@ -380,8 +394,9 @@ on a beat and the row's first word holding a kept entry.
      - sampled by the top
      -
 
-Each word read before the first kept entry adds one edge, so at 50% density
-the first entry is sampled at edge 10 at the latest.
+Each word read before the first kept entry adds one edge. The reader starts
+late enough in the start beat to read at most two such words, so at any
+density the first entry is sampled at edge 10 at the latest.
 
 Ingest runs through the pin register, three compactor stages (threshold and
 group prefix count, prefix of dropped lanes and kept total, compaction with
@@ -426,6 +441,15 @@ the next. The beats of an unfinished row and the reservations in flight take
 at most 28 words that no finished row accounts for, so ``in_ready`` is high
 whenever 64 words and 8 pointers are free.
 
+The 64-word reserve keeps ingest running at full rate, but it does not cut
+the space that the sequencer can use. Once every beat taken has been written,
+no beat is due but the next, so ``in_ready`` rises whenever four words and
+one pointer are free. A beat opens at most four words, so rows that come to
+at most 2,048 words at four words a beat, and to at most 128 rows, are all
+taken and completed while none of them is released. This is the store rule
+of the Cheraw-CSR interface, section Window requests. Beyond it a request can
+wait forever for a row that the full store cannot take.
+
 Rows and readers
 ~~~~~~~~~~~~~~~~
 
@@ -438,11 +462,14 @@ for also holds back the rows behind it. Rows go to the readers in strict
 rotation, and each reader holds at most two rows, one being walked and one
 waiting, so it moves to its next row with no idle cycle.
 
-A reader reads the words ``OFFSETsb`` to ``min(OFFSETeb+1, ceil(COUNT/8) - 1)``
-of its row, where ``sb`` is the beat of ``COL_START`` and ``eb`` the beat of
-the window's last column, and the end offset is 31 when ``eb`` is 7. A row with
-no word in that range gives a queue entry with no entries and the row-end flag,
-and still asks for its bank for one cycle. The window compare uses the value
+A reader reads the words W to ``min(OFFSETeb+1, ceil(COUNT/8) - 1)`` of its
+row, where ``sb`` is the beat of ``COL_START``, ``eb`` the beat of the
+window's last column, and the end offset is 31 when ``eb`` is 7. W is
+``max(OFFSETsb, OFFSETsb+1 - ceil((32 - c)/8))`` for c = ``COL_START`` mod 32,
+with ``COUNT`` / 8 rounded down in place of ``OFFSET8``, as derived in section
+Bound for every density. A row with no word in that range gives a queue entry
+with no entries and the row-end flag, and still asks for its bank for one
+cycle. The window compare uses the value
 as well as the column, because padding entries are zero and a kept activation
 never is. A word with no kept entry is dropped unless it ends the row.
 

@@ -21,6 +21,7 @@ module axi_regs #(
     input  logic                  axi_clk,
     input  logic                  axi_rst_n,
     input  logic                  restart_hold,
+    input  logic                  axi_open,
     input  logic                  axi_awvalid,
     output logic                  axi_awready,
     input  logic [11:2]           axi_awaddr,
@@ -227,13 +228,13 @@ module axi_regs #(
         end
     end
 
-    // AXI outputs
-    assign axi_awready = awready_q;
-    assign axi_wready = wready_q;
-    assign axi_bvalid = bvalid_q;
+    // AXI outputs, held low from the core clock domain around a divider clear
+    assign axi_awready = awready_q & axi_open;
+    assign axi_wready = wready_q & axi_open;
+    assign axi_bvalid = bvalid_q & axi_open;
     assign axi_bresp = 2'b00;
-    assign axi_arready = arready_q;
-    assign axi_rvalid = rvalid_q;
+    assign axi_arready = arready_q & axi_open;
+    assign axi_rvalid = rvalid_q & axi_open;
     assign axi_rdata = rdata_q;
     assign axi_rresp = 2'b00;
 

@@ -7,7 +7,8 @@ module clock_divider (
     output logic divided_clk,
     output logic axi_high,
     output logic div_phase,
-    output logic restart_hold
+    output logic restart_hold,
+    output logic axi_open
 );
 
     logic       core_reset_q;
@@ -17,6 +18,7 @@ module clock_divider (
     logic       state_copy_q;
     logic       phase_q;
     logic [2:0] restart_count_q;
+    logic       open_q;
 
     // Clear only while both resets are asserted
     always_ff @(posedge clk) begin
@@ -61,5 +63,20 @@ module clock_divider (
     end
 
     assign restart_hold = (restart_count_q != 3'd0);
+
+    // Hold the AXI outputs low from the clear until the restart count ends,
+    // because the AXI registers get no edge while the divider is cleared and
+    // power up unknown. The flag rises only on edges where the divided clock
+    // rises, and falls only while the AXI outputs are already low or the
+    // divided clock is stopping.
+    always_ff @(posedge clk) begin
+        if (clear_next || clear_q) begin
+            open_q <= 1'b0;
+        end else begin
+            open_q <= (restart_count_q == 3'd0);
+        end
+    end
+
+    assign axi_open = open_q;
 
 endmodule

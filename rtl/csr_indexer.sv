@@ -73,6 +73,7 @@ module csr_indexer (
     logic                        axi_clk;
     logic                        axi_high;
     logic                        restart_hold;
+    logic                        axi_open;
 
     // Request path
     logic                        north_valid;
@@ -139,7 +140,8 @@ module csr_indexer (
         .divided_clk   (divided_clk),
         .axi_high      (axi_high),
         .div_phase     (div_phase),
-        .restart_hold  (restart_hold)
+        .restart_hold  (restart_hold),
+        .axi_open      (axi_open)
     );
 
     clock_mux u_axi_clock_mux (
@@ -399,6 +401,7 @@ module csr_indexer (
         .axi_clk           (axi_clk),
         .axi_rst_n         (axi_rst_n),
         .restart_hold      (restart_hold),
+        .axi_open          (axi_open),
         .axi_awvalid       (axi_awvalid),
         .axi_awready       (axi_awready),
         .axi_awaddr        (axi_awaddr[11:2]),

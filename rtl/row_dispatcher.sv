@@ -348,6 +348,12 @@ module row_dispatcher
     logic [4:0]                pair_count_last [2];
     logic [8:0]                pair_count      [2];
     logic [4:0]                pair_offset     [2][8];
+    logic [2:0]                pair_next_low   [2][8];
+    logic [4:0]                pair_start      [2];
+    logic [2:0]                pair_following  [2];
+    logic [2:0]                pair_lead       [2];
+    logic [1:0]                pair_skip       [2];
+    logic [WORD_ADDR_BITS-1:0] pair_candidate  [2][4];
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
@@ -357,11 +363,20 @@ module row_dispatcher
             pair_offset[p][2] = pointer_read_data[POINTER_BITS*p + PTR_OFFSET2_LSB +: 5];
             for (int b = 3; b < 8; b++)
                 pair_offset[p][b] = pointer_read_data[POINTER_BITS*p + PTR_OFFSET3_LSB + 5*(b-3) +: 5];
-            pair_first[p] = 5'd0;
+
+            // Low bits of the next beat's offset, or of COUNT / 8 after beat 7
+            for (int b = 0; b < 7; b++)
+                pair_next_low[p][b] = pair_offset[p][b+1][2:0];
+            pair_next_low[p][7] = pair_count[p][5:3];
+
+            pair_start[p] = 5'd0;
+            pair_following[p] = 3'd0;
             pair_end[p] = 5'd0;
             for (int b = 0; b < 8; b++) begin
-                if (s1_start_select_q[b])
-                    pair_first[p] = pair_first[p] | pair_offset[p][b];
+                if (s1_start_select_q[b]) begin
+                    pair_start[p] = pair_start[p] | pair_offset[p][b];
+                    pair_following[p] = pair_following[p] | pair_next_low[p][b];
+                end
             end
             for (int b = 1; b < 8; b++) begin
                 if (s1_end_select_q[b])
@@ -373,7 +388,20 @@ module row_dispatcher
                 pair_count_last[p] = 5'd0;
             else
                 pair_count_last[p] = 5'(pair_count[p][8:3] + {5'd0, pair_count[p][2:0] != 3'd0} - 6'd1);
-            pair_address[p] = pointer_read_data[POINTER_BITS*p + PTR_BASE_LSB +: 11] + {6'd0, pair_first[p]};
+
+            // Start at max(start, next - k), k = ceil((32 - c) / 8) = 4 - c / 8
+            // for c = COL_START mod 32, because the start beat's entries at
+            // columns c and above are at most its last 32 - c. The skip past the
+            // start is next - start + c / 8 - 4 where positive, and the low three
+            // bits give it, because next exceeds start by 4 words at most.
+            pair_lead[p] = pair_following[p] - pair_start[p][2:0] + {1'b0, s1_col_start_q[4:3]};
+            pair_skip[p] = pair_lead[p][2] ? pair_lead[p][1:0] : 2'd0;
+            pair_first[p] = pair_start[p] + {3'd0, pair_skip[p]};
+
+            // Add every skip in parallel, so the skip only selects the sum
+            for (int j = 0; j < 4; j++)
+                pair_candidate[p][j] = pointer_read_data[POINTER_BITS*p + PTR_BASE_LSB +: 11] + {6'd0, pair_start[p]} + 11'(j);
+            pair_address[p] = pair_candidate[p][pair_skip[p]];
         end
     end
 
