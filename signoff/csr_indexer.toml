@@ -46,6 +46,27 @@ from = ["axi_rst_n"]
 to = ["u_axi_rst_sync.first_q*"]
 reason = "axi_rst_n reaches the divider clear through a two-flop synchronizer on clk, because axi_clk stops while the divider is cleared"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI access gets the response OKAY, as the interface document's section Registers says"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "byte address bits below the 32-bit register, ignored as the interface document's section Top-level ports says"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register holds a bit above bit 8, so these data bits and their byte strobes have nothing to write"
+
+[[allow]]
+what = "unread_input"
+names = ["req_desc[34]", "req_desc[35]", "req_desc[36]", "req_desc[37]", "req_desc[38]", "req_desc[39]", "req_desc[40]", "req_desc[41]", "req_desc[42]", "req_desc[43]", "req_desc[44]", "req_desc[45]", "req_desc[46]", "req_desc[47]", "req_desc[48]", "req_desc[49]", "req_desc[50]", "req_desc[51]", "req_desc[52]", "req_desc[53]", "req_desc[54]", "req_desc[55]", "req_desc[56]", "req_desc[57]", "req_desc[58]", "req_desc[59]", "req_desc[60]", "req_desc[61]", "req_desc[62]", "req_desc[63]"]
+reason = "reserved descriptor bits, which the interface document's section Window requests says are ignored"
+
 # Bump sources, written by flow/csr_indexer/bump_sources.tcl from the
 # floorplan's grid: do not edit by hand, run it again after a grid change.
 # One bump per rail in every 50 um cell, VSS offset by half a pitch.
@@ -1110,24 +1131,3 @@ sources.VSS = [
     ["M9", 443.680, 400.000],
     ["M9", 443.680, 406.000],
 ]
-
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp", "axi_rresp"]
-reason = "every AXI access gets the response OKAY, as the interface document's section Registers says"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
-reason = "byte address bits below the 32-bit register, ignored as the interface document's section Top-level ports says"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "no writable register holds a bit above bit 8, so these data bits and their byte strobes have nothing to write"
-
-[[allow]]
-what = "unread_input"
-names = ["req_desc[34]", "req_desc[35]", "req_desc[36]", "req_desc[37]", "req_desc[38]", "req_desc[39]", "req_desc[40]", "req_desc[41]", "req_desc[42]", "req_desc[43]", "req_desc[44]", "req_desc[45]", "req_desc[46]", "req_desc[47]", "req_desc[48]", "req_desc[49]", "req_desc[50]", "req_desc[51]", "req_desc[52]", "req_desc[53]", "req_desc[54]", "req_desc[55]", "req_desc[56]", "req_desc[57]", "req_desc[58]", "req_desc[59]", "req_desc[60]", "req_desc[61]", "req_desc[62]", "req_desc[63]"]
-reason = "reserved descriptor bits, which the interface document's section Window requests says are ignored"

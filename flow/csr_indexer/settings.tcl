@@ -27,12 +27,14 @@ set test_pin_gap 4.0
 set corner_margin 1.0
 
 # Power grid
+# The slices draw most of the current through their M6 pins, so M7 pairs stand
+# every 1.8 um and M8 and M9 take the widest straps that the rules allow.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
-set m8_strap {width 1.0 spacing 2.2 pitch 6.4 offset 1.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 6.4 offset 1.0}
+set m7_strap {width 0.288 spacing 0.096 pitch 1.8 offset 2.0}
+set m8_strap {width 2.0 spacing 1.2 pitch 6.4 offset 1.0}
+set m9_strap {width 2.0 spacing 1.2 pitch 6.4 offset 1.0}
 
 # Placement
 set place_density 0.5
