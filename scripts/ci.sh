@@ -41,19 +41,21 @@ for tool in signoff make python3 tclsh openroad verilator; do
 done
 make -s tools-check || { echo "ci: the in-house tools are missing, see tools/README.rst"; exit 1; }
 
-# Function: lock, design, bench and mutants at each level
-signoff_step slice-function signoff/csr_slice.toml --only lock,design,bench,mutants --out "$BUILD/ci/slice-function" -j "$THREADS"
-signoff_step top-function signoff/csr_indexer.toml --only lock,design,bench,mutants --out "$BUILD/ci/top-function" -j "$THREADS"
+# Function: lock, design, bench, coverage and mutants at each level
+signoff_step slice-function signoff/csr_slice.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/slice-function" -j "$THREADS"
+signoff_step top-function signoff/csr_indexer.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/top-function" -j "$THREADS"
 
 # Layout of the slice, as far as the flow goes
 step slice-flow make THREADS="$THREADS" slice-ci
 signoff_step slice-early signoff/csr_slice.toml --early "$BUILD/csr_slice/3_place.def" --out "$BUILD/ci/slice-early"
 step slice-floorplan make slice-check-floorplan
+step slice-equiv make THREADS="$THREADS" slice-equiv
 
 # Layout of the top, as far as the flow goes
 step top-flow make THREADS="$THREADS" top-ci
 signoff_step top-early signoff/csr_indexer.toml --early "$BUILD/csr_indexer/3_place.def" --out "$BUILD/ci/top-early"
 step top-floorplan make top-check-floorplan
+step top-equiv make THREADS="$THREADS" top-final top-equiv
 
 # Own checks and their bad inputs
 step floorplan-selftest make check-floorplan-selftest

@@ -47,7 +47,7 @@ $(BUILD)/csr_slice/csr_slice_%.lib: $(BUILD)/csr_slice/6_final.odb flow/csr_slic
 slice-abstract: $(BUILD)/csr_slice/csr_slice.lef $(foreach corner,SS TT FF,$(BUILD)/csr_slice/csr_slice_$(corner).lib)
 
 # Bump sources for the drop analysis
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image top-early top-bumps clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-equiv top-image top-early top-bumps clean-top
 top-bumps: $(BUILD)/csr_indexer/2_floorplan.odb
 	tclsh flow/csr_indexer/bump_sources.tcl $(BUILD)/csr_indexer/2_floorplan.def signoff/csr_indexer.toml
 
@@ -58,6 +58,7 @@ top-place: $(BUILD)/csr_indexer/3_place.odb
 top-cts: $(BUILD)/csr_indexer/4_cts.odb
 top-route: $(BUILD)/csr_indexer/5_route.odb
 top-final: $(BUILD)/csr_indexer/6_final.odb
+top-equiv: $(BUILD)/csr_indexer/equiv/report.json
 
 # A picture of each stage
 top_images := $(foreach stage,2_floorplan 3_place 4_cts 5_route,$(BUILD)/csr_indexer/images/$(stage).png)
