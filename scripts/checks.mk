@@ -90,10 +90,39 @@ check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	sed -f tests/cases/bvalid_unreset.sed rtl/axi_regs.sv > $(SELFTEST)/axi_regs.sv; \
 	if cmp -s rtl/axi_regs.sv $(SELFTEST)/axi_regs.sv; then \
 	  echo "selftest: FAIL tests/cases/bvalid_unreset.sed changed nothing"; failed=$$((failed + 1)); fi; \
+	sed -f tests/cases/axi_open_removed.sed rtl/axi_regs.sv > $(SELFTEST)/axi_regs_open.sv; \
+	if cmp -s rtl/axi_regs.sv $(SELFTEST)/axi_regs_open.sv; then \
+	  echo "selftest: FAIL tests/cases/axi_open_removed.sed changed nothing"; failed=$$((failed + 1)); fi; \
 	$(call expect_failure,scan_shift,python3 scripts/scan_shift.py --top csr_slice --ports 0:7 \
 	  --netlist $(SELFTEST)/scan_si_looped.v --simulator "$(SCAN_SIM)" --work $(SELFTEST)/scan_shift $(SCAN_SOURCES),FAIL scan_out[); \
 	$(call expect_failure,fourstate,$(FOURSTATE) --work $(SELFTEST)/fourstate \
 	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs.sv,FAIL axi_bvalid unknown); \
+	$(call expect_failure,fourstate_open,$(FOURSTATE) --work $(SELFTEST)/fourstate_open \
+	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs_open.sv,FAIL axi_bvalid not low in reset); \
 	$(call expect_failure,slvt_share,python3 scripts/slvt_share.py --level slvt_heavy=tests/cases/slvt_heavy.v,FAIL slvt_heavy); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Top DRC markers on the memories' pins
+# The top's DRC reads each slice from its GDS, in which the memories are empty
+# cells, so the via enclosures on their M4 pins stand alone there. Every marker
+# of the two rules that this leaves must lie on a memory pin inside a slice.
+.PHONY: check-memory-markers check-memory-markers-selftest
+
+TOP_MARKERS = $(BUILD)/signoff/csr_indexer/drc/violations.txt
+MEMORY_MARKERS = python3 scripts/memory_pin_markers.py --rules M4.W.3 M4.S.2 --margin 0.1 \
+  --top-def $(BUILD)/csr_indexer/6_final.def --block-def $(BUILD)/csr_slice/6_final.def \
+  --block-lef $(BUILD)/csr_slice/csr_slice.lef \
+  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+check-memory-markers:
+	$(MEMORY_MARKERS) --markers $(TOP_MARKERS)
+
+check-memory-markers-selftest:
+	@mkdir -p $(SELFTEST)
+	@passed=0; failed=0; \
+	echo "selftest: making the bad inputs"; \
+	cat $(TOP_MARKERS) tests/cases/marker_off_pins.txt > $(SELFTEST)/marker_off_pins.txt || failed=$$((failed + 1)); \
+	$(call expect_failure,memory_pin_markers,$(MEMORY_MARKERS) --markers $(SELFTEST)/marker_off_pins.txt,off pins M4.W.3 228 200); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -68,4 +68,5 @@ signoff:
 	signoff run signoff/csr_slice.toml -j $(THREADS)
 	$(MAKE) slice-abstract top-final top-gds
 	signoff run signoff/csr_indexer.toml -j $(THREADS)
-	$(MAKE) check-flat check-clock check-scan-slice check-scan-top check-fourstate check-slvt
+	$(MAKE) check-flat check-clock check-scan-slice check-scan-top check-fourstate check-slvt \
+	  check-memory-markers check-memory-markers-selftest

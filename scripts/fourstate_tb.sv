@@ -10,6 +10,7 @@ module fourstate_tb;
     localparam int RESET_CYCLES = 16;
     localparam int IDLE_CYCLES = 300;
     localparam int WAIT_LIMIT = 200;
+    localparam int AXI_QUIET_EDGE = 3;
 
     // Ports
     logic                     clk = 1'b0;
@@ -152,12 +153,16 @@ module fourstate_tb;
     // div_phase is high in the clk cycle that ends on an axi_clk rising edge.
     int  edges = 0;
     int  first_edge = 3;
+    bit  reset_held = 1'b1;
     int  release_edge = -1;
     int  restart_edge = -1;
     bit  phase_high_q = 1'b0;
 
     always @(posedge clk) begin
         edges++;
+        if (rst_n || axi_rst_n) begin
+            reset_held = 1'b0;
+        end
         if (release_edge < 0 && rst_n && axi_rst_n) begin
             release_edge = edges;
         end
@@ -185,6 +190,37 @@ module fourstate_tb;
                     item_unknown[index]++;
                     if (item_first[index] < 0) begin
                         item_first[index] = edges;
+                    end
+                end
+            end
+        end
+    end
+
+    // AXI handshake outputs, each a known 0 from the third edge while both resets are held from power-on
+    string quiet_name [5] = '{"axi_rvalid", "axi_bvalid", "axi_awready", "axi_wready", "axi_arready"};
+    int    quiet_seen = 0;
+    int    quiet_bad [5];
+    int    quiet_first [5];
+    logic  quiet_value [5];
+
+    initial begin
+        for (int index = 0; index < 5; index++) begin
+            quiet_bad[index] = 0;
+            quiet_first[index] = -1;
+        end
+    end
+
+    always @(negedge clk) begin
+        logic [4:0] handshake;
+        handshake = {axi_arready, axi_wready, axi_awready, axi_bvalid, axi_rvalid};
+        if (reset_held && edges >= AXI_QUIET_EDGE) begin
+            quiet_seen++;
+            for (int index = 0; index < 5; index++) begin
+                if (handshake[index] !== 1'b0) begin
+                    quiet_bad[index]++;
+                    if (quiet_first[index] < 0) begin
+                        quiet_first[index] = edges;
+                        quiet_value[index] = handshake[index];
                     end
                 end
             end
@@ -384,6 +420,18 @@ module fourstate_tb;
             result(last_beats[lane] == 1, $sformatf("gather lane %0d sent %0d last beats, 1 expected", lane, last_beats[lane]));
         end
         result(restart_edge >= 0, "axi_clk restarted after the reset");
+
+        // Report the AXI handshake outputs during the reset
+        for (int index = 0; index < 5; index++) begin
+            if (quiet_bad[index] == 0) begin
+                result(quiet_seen > 0, $sformatf("%s low from clk edge %0d of the reset on %0d samples",
+                                                 quiet_name[index], AXI_QUIET_EDGE, quiet_seen));
+            end else begin
+                result(1'b0, $sformatf("%s not low in reset on %0d of %0d samples, first %b after clk edge %0d",
+                                       quiet_name[index], quiet_bad[index], quiet_seen, quiet_value[index],
+                                       quiet_first[index]));
+            end
+        end
 
         // Report each control output
         for (int index = 0; index < item_name.size(); index++) begin
