@@ -299,12 +299,13 @@ number of the row's entries in columns below 32j (E(8) counts them all). The
 edge is 14 when c is 0, 15 at most when c is 1 to 8 or 24 to 31, and 16 at
 most for any other c.
 
-In a window of two rows each row follows this rule, and the first beat that
-carries an entry comes with the earlier row. Window rows 2 and 3 reach their
-readers one cycle after rows 0 and 1, which adds one edge to their rule. The
-packer takes the words of at most two rows a cycle, in rotating reader order,
-so in a window of three or four rows the first entry can leave later than
-these rules when more than two rows have a word ready in the same cycle.
+In a window of several rows each row follows this rule, and window rows 2
+and 3 one edge later, because they reach their readers one cycle after rows
+0 and 1. The packer takes the queue heads of at most two rows a cycle, in
+rotating reader order, and it takes heads that carry entries before the
+empty heads that only close a row. The first beat that carries an entry of
+the request therefore comes with the row whose rule gives the earliest edge,
+at edge 17 at the latest.
 
 Contention and ordering
 -----------------------

@@ -62,6 +62,9 @@ module output_packer
     end
 
     // Pick two heads in rotating order
+    // Heads that carry entries go first. An empty row-end head only closes a
+    // row, and taken first it would hold back the first entry of a later
+    // window row behind the rows that have nothing in the window.
     logic [SEQ_BITS-1:0]    current_seq_q;
     logic [1:0]             rows_ended_q;
     logic [READER_BITS-1:0] turn_q;
@@ -81,15 +84,17 @@ module output_packer
         second_reader = '0;
         for (int r = 0; r < READERS; r++)
             eligible[r] = current_valid && head_valid[r] && head_seq[r] == current_seq_q;
-        for (int k = 0; k < READERS; k++) begin
-            candidate = READER_BITS'((int'(turn_q) + k) % READERS);
-            if (eligible[candidate]) begin
-                if (!first_found) begin
-                    first_found = 1'b1;
-                    first_reader = candidate;
-                end else if (!second_found) begin
-                    second_found = 1'b1;
-                    second_reader = candidate;
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int k = 0; k < READERS; k++) begin
+                candidate = READER_BITS'((int'(turn_q) + k) % READERS);
+                if (eligible[candidate] && ((head_count[candidate] != 4'd0) == (pass == 0))) begin
+                    if (!first_found) begin
+                        first_found = 1'b1;
+                        first_reader = candidate;
+                    end else if (!second_found) begin
+                        second_found = 1'b1;
+                        second_reader = candidate;
+                    end
                 end
             end
         end
