@@ -155,11 +155,15 @@ lint-slice:
 	$(LINT_RUN) --top csr_slice $(csr_slice_RTL)
 
 bench_list = $(call json_list,designs/csr_slice.json,["bench"]["$(1)"])
+# The simulator exits 0 on a failing test, so each run is judged by its BENCH PASS line.
 bench:
+	@mkdir -p $(BUILD)
 	python3 -c 'import json; print("\n".join(json.load(open("designs/csr_slice.json"))["bench"]["plusargs"]))' | \
 	while read -r run; do \
 	  echo "bench: $$run"; \
-	  $(SIM_RUN) $(wildcard models/*.sv) $(csr_slice_RTL) $(call bench_list,files) --top $(call bench_list,top) $$run || exit 1; \
+	  $(SIM_RUN) $(wildcard models/*.sv) $(csr_slice_RTL) $(call bench_list,files) --top $(call bench_list,top) $$run \
+	    | tee $(BUILD)/bench.log; \
+	  grep -q '^BENCH PASS' $(BUILD)/bench.log || { echo "bench: FAIL $$run"; exit 1; }; \
 	done
 
 # Own checks and continuous integration

@@ -48,8 +48,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=resets",
-      "+test=resets +seed=2",
+      "+test=resets +verilator+rand+reset+1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=registers",
       "+test=store_full",
       "+test=partial_rows",

@@ -29,13 +29,13 @@ module csr_indexer_tb;
   logic [31:0] axi_wdata = '0;
   logic [3:0] axi_wstrb = '0;
   logic axi_bvalid;
-  logic axi_bready = 1'b0;
+  logic axi_bready = 1'b1;
   logic [1:0] axi_bresp;
   logic axi_arvalid = 1'b0;
   logic axi_arready;
   logic [11:0] axi_araddr = '0;
   logic axi_rvalid;
-  logic axi_rready = 1'b0;
+  logic axi_rready = 1'b1;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
   logic test_mode = 1'b0;
@@ -157,10 +157,10 @@ module csr_indexer_tb;
   logic axi_wvalid_drive = 1'b0;
   logic [31:0] axi_wdata_drive = '0;
   logic [3:0] axi_wstrb_drive = '0;
-  logic axi_bready_drive = 1'b0;
+  logic axi_bready_drive = 1'b1;
   logic axi_arvalid_drive = 1'b0;
   logic [11:0] axi_araddr_drive = '0;
-  logic axi_rready_drive = 1'b0;
+  logic axi_rready_drive = 1'b1;
 
   always @(negedge clk) begin
     in_valid <= in_valid_drive;
@@ -255,6 +255,11 @@ module csr_indexer_tb;
   bit next_edge_axi = 1'b0;
   int both_low_edges = 0;
 
+  // Power-on reset, with both resets low from time 0 and the response readies held high
+  bit power_on_reset = 1;
+  int power_on_quiet_edges = 0;
+  bit power_on_failed = 0;
+
   function automatic int both_low_count();
     return (rst_n !== 1'b1 && axi_rst_n !== 1'b1) ? both_low_edges + 1 : 0;
   endfunction
@@ -301,8 +306,8 @@ module csr_indexer_tb;
       axi_awvalid_drive = 1'b0;
       axi_wvalid_drive = 1'b0;
       axi_arvalid_drive = 1'b0;
-      axi_bready_drive = 1'b0;
-      axi_rready_drive = 1'b0;
+      axi_bready_drive = power_on_reset;
+      axi_rready_drive = power_on_reset;
       master_countdown = -1;
     end else if (axi_edge_now()) begin
       if (master_busy) begin
@@ -397,6 +402,13 @@ module csr_indexer_tb;
   bit axi_running = 0;
   bit last_edge_axi = 0;
 
+  // AXI handshake outputs between resets, which change only at clk edges where axi_clk rises
+  bit axi_timing_window = 0;
+  logic [4:0] axi_handshake_before = '0;
+  longint axi_timing_edges = 0;
+  longint axi_timing_changes = 0;
+  int axi_timing_misses = 0;
+
   // Transfers on the two edges of a reset before the logic behind the ports enters it
   int dropped_beats = 0;
   int dropped_requests = 0;
@@ -440,8 +452,19 @@ module csr_indexer_tb;
   longint entries_delivered = 0;
   longint requests_taken = 0;
   bit latency_probe = 0;
+  bit last_beat_probe = 1;
   bit release_clip_allowed = 0;
   int worst_latency = -1;
+  bit previous_one_row = 1;
+  int window_latency_measured = 0;
+  int worst_window_latency = -1;
+  string worst_window_text = "";
+  int windows_unmodelled = 0;
+  int meeting_windows = 0;
+  int worst_meeting_latency = -1;
+  int over_limit_requests = 0;
+  int over_limit_last = -1;
+  int group_window_latency = -1;
   int latency_measured = 0;
   int aligned_latency_measured = 0;
   int last_beats_measured = 0;
@@ -542,6 +565,7 @@ module csr_indexer_tb;
       ready_run[k] = 0;
     end
     request_sequence = 0;
+    previous_one_row = 1;
     counters_clear();
   endfunction
 
@@ -696,18 +720,38 @@ module csr_indexer_tb;
     // Latency from the request edge to the first beat with an entry
     if (count > 0 && item.first_entry_edge < 0) begin
       item.first_entry_edge = edge_count;
-      if (item.latency_probe && item.expected_latency >= 0) begin
+      if (item.latency_probe && item.walks_meet) begin
+        int latency;
+        latency = int'(edge_count - item.taken_edge);
+        meeting_windows++;
+        if (latency > worst_meeting_latency) worst_meeting_latency = latency;
+      end else if (item.latency_probe && item.expected_latency >= 0) begin
         int latency;
         latency = int'(edge_count - item.taken_edge);
         latency_measured++;
         if (item.request.col_start % 32 == 0) aligned_latency_measured++;
         if (latency > worst_latency) worst_latency = latency;
-        if (latency > LATENCY_LIMIT)
-          fail($sformatf("lane %0d request %0d COL_START %0d: first entry at edge %0d, limit %0d",
-                         k, item.number, item.request.col_start, latency, LATENCY_LIMIT));
-        else if (latency != item.expected_latency)
-          fail($sformatf("lane %0d request %0d COL_START %0d: first entry at edge %0d, the latency rule gives %0d",
-                         k, item.number, item.request.col_start, latency, item.expected_latency));
+        if (item.request.rows > 1) begin
+          window_latency_measured++;
+          if (latency > group_window_latency) group_window_latency = latency;
+          if (latency > worst_window_latency) begin
+            worst_window_latency = latency;
+            worst_window_text = $sformatf("lane %0d request %0d, %0d rows, edge %0d: %s", k, item.number, item.request.rows,
+                                          latency, window_text(k, item));
+          end
+        end
+        if (latency > LATENCY_LIMIT && item.number != over_limit_last) begin
+          over_limit_requests++;
+          over_limit_last = item.number;
+          if (over_limit_requests <= 4)
+            fail($sformatf("lane %0d request %0d, %0d rows, COL_START %0d: first entry at edge %0d, limit %0d: %s",
+                           k, item.number, item.request.rows, item.request.col_start, latency, LATENCY_LIMIT,
+                           window_text(k, item)));
+        end
+        if (latency < item.expected_latency || latency > item.expected_latency_high)
+          fail($sformatf("lane %0d request %0d, %0d rows, COL_START %0d: first entry at edge %0d, the latency model gives %0d to %0d: %s",
+                         k, item.number, item.request.rows, item.request.col_start, latency, item.expected_latency,
+                         item.expected_latency_high, window_text(k, item)));
       end
     end
 
@@ -739,6 +783,40 @@ module csr_indexer_tb;
     end
   endfunction
 
+  // First-entry edges that the model allows for a window of several rows. A packer that last served a one-row request
+  // on an idle lane has its turn at the dispatcher's, which gives one edge. Otherwise take the range over every turn.
+  function automatic void window_latency(int k, lane_request item);
+    row_list_t window;
+    window = model[k].window_records(item);
+    if (window.size() == 0) return;
+    if (item.request.rows > readers) begin
+      windows_unmodelled++;
+      return;
+    end
+    item.walks_meet = window_walks_meet(window, item.request.col_start, item.request.width);
+    if (item.walks_meet) return;
+    for (int offset = 0; offset < (item.turn_known ? 1 : readers); offset++) begin
+      int first_edge;
+      first_edge = window_first_entry(window, item.request.col_start, item.request.width, readers, offset);
+      if (first_edge < 0) continue;
+      if (item.expected_latency < 0 || first_edge < item.expected_latency) item.expected_latency = first_edge;
+      if (first_edge > item.expected_latency_high) item.expected_latency_high = first_edge;
+    end
+  endfunction
+
+  // Rows of a window as the model holds them, for messages
+  function automatic string window_text(int k, lane_request item);
+    row_list_t window;
+    string text;
+    window = model[k].window_records(item);
+    text = $sformatf("COL_START %0d WIDTH %0d", item.request.col_start, item.request.width);
+    foreach (window[i])
+      text = {text, $sformatf("; window row %0d (base %0d, words %0d, walk %0d to %0d): columns %s", i, window[i].base,
+                              window[i].words(), window[i].start_word(item.request.col_start),
+                              window[i].end_word(item.request.col_start, item.request.width), window[i].columns_text())};
+    return text;
+  endfunction
+
   function automatic void lane_activate(int k, lane_request item);
     string problem;
     int released_before;
@@ -747,8 +825,12 @@ module csr_indexer_tb;
     if (problem != "") fail($sformatf("stimulus on lane %0d: %s", k, problem));
     if (item.freed != item.request.release_count && !release_clip_allowed)
       fail($sformatf("stimulus on lane %0d: release of %0d freed only %0d rows", k, item.request.release_count, item.freed));
-    if (item.latency_probe && item.request.rows == 1) item.expected_latency = model[k].window_row_latency(item, 0);
-    if (item.latency_probe) model[k].last_beat_window(item);
+    if (item.latency_probe && item.request.rows == 1) begin
+      item.expected_latency = model[k].window_row_latency(item, 0);
+      item.expected_latency_high = item.expected_latency;
+    end
+    if (item.latency_probe && item.request.rows > 1) window_latency(k, item);
+    if (item.latency_probe && last_beat_probe) model[k].last_beat_window(item);
     release_settle[k] = edge_count + longint'(model[k].released) - longint'(released_before) + longint'(2 * CORE_READY_HIGH_EDGE);
   endfunction
 
@@ -757,10 +839,45 @@ module csr_indexer_tb;
     bit ports_live;
     int both;
     logic [40:0] outputs;
+    logic [4:0] handshake;
 
     this_axi = axi_edge_now();
     both = both_low_count();
     outputs = axi_outputs();
+    handshake = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid};
+
+    // Check that the handshake outputs moved only at an axi_clk edge. A sample holds what the clk edge before it
+    // left, so compare it with the previous sample and ask whether that edge was an axi_clk edge.
+    if (axi_timing_window) begin
+      axi_timing_edges++;
+      if (handshake !== axi_handshake_before) begin
+        axi_timing_changes++;
+        if (!last_edge_axi) begin
+          axi_timing_misses++;
+          fail($sformatf("AXI awready wready arready bvalid rvalid went from %b to %b at clk edge %0d, where axi_clk does not rise",
+                         axi_handshake_before, handshake, edge_count - 1));
+        end
+      end
+    end
+
+    // AXI handshake outputs during the power-on reset, whatever their registers powered up as
+    if (power_on_reset) begin
+      if (edge_count == 0)
+        note($sformatf("AXI outputs at power-on: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      if (both == 0) begin
+        if (!power_on_failed) note($sformatf("AXI handshake outputs low on %0d edges of the power-on reset", power_on_quiet_edges));
+        power_on_reset = 0;
+      end else if (both > AXI_POWER_ON_QUIET_EDGE) begin
+        if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} === 5'b0) begin
+          power_on_quiet_edges++;
+        end else if (!power_on_failed) begin
+          fail($sformatf("AXI outputs awready %b wready %b arready %b bvalid %b rvalid %b after edge %0d of the power-on reset",
+                         axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, both - 1));
+          power_on_failed = 1;
+        end
+      end
+    end
 
     // Divider and div_phase
     case (divider_state)
@@ -976,11 +1093,13 @@ module csr_indexer_tb;
           lane_request item;
           item = new(request, request_sequence, edge_count);
           item.latency_probe = latency_probe;
+          item.turn_known = previous_one_row && model[k].requests.size() == 0;
           model[k].requests.push_back(item);
           if (model[k].requests.size() == 1) lane_activate(k, item);
         end
         request_sequence++;
         requests_taken++;
+        previous_one_row = request.rows == 1;
         last_progress_edge = edge_count;
       end
 
@@ -999,6 +1118,13 @@ module csr_indexer_tb;
         end
       end
     end
+
+    // Open the output timing check at the edge where the handshake outputs are defined again, the fourth axi_clk edge
+    // after a divider restart or after axi_rst_n rises, and close it when axi_rst_n is sampled low. rst_n alone
+    // leaves the AXI port running, so it does not close the check.
+    axi_timing_window = restart_first_edge >= 0 && divider_state == DIVIDER_RUNNING && axi_rst_n === 1'b1 &&
+                        !axi_release_pending && edge_count >= axi_quiet_until;
+    axi_handshake_before = handshake;
 
     // Watchdog
     if (edge_count - last_progress_edge > 4000 && (requests_pending() || ingest_pending())) begin
@@ -1035,13 +1161,17 @@ module csr_indexer_tb;
 
   // Planned rows and releases, so that no request waits on a row that a full store keeps out
   int planned_words[SLICES][$];
+  int planned_beats[SLICES][$];
   int plan_released = 0;
   int plan_max_read = -1;
   int plan_tag = 0;
   logic [7:0] plan_threshold = '0;
 
   function automatic void plan_reset();
-    for (int k = 0; k < SLICES; k++) planned_words[k].delete();
+    for (int k = 0; k < SLICES; k++) begin
+      planned_words[k].delete();
+      planned_beats[k].delete();
+    end
     plan_released = 0;
     plan_max_read = -1;
   endfunction
@@ -1064,6 +1194,16 @@ module csr_indexer_tb;
       beat.last = (b == beats - 1) ? ((beats < ROW_BEATS) ? 1'b1 : last_on_eighth) : 1'b0;
       row.push_back(beat);
     end
+    return row;
+  endfunction
+
+  // Full row after a first beat of a few entries, so that every later beat starts at that slot of its word
+  function automatic row_beats_t make_row_lead(int lead);
+    row_beats_t row;
+    row_beats_t first;
+    row = make_row(ROW_BEATS, 100, generator.chance(50));
+    first = make_row_counted(1, lead, lead);
+    row[0].data = first[0].data;
     return row;
   endfunction
 
@@ -1101,6 +1241,7 @@ module csr_indexer_tb;
 
   function automatic void plan_row(int k, row_beats_t row);
     planned_words[k].push_back(words_for(row_entries(row, plan_threshold)));
+    planned_beats[k].push_back(row.size());
   endfunction
 
   function automatic void send_row(int k, row_beats_t row);
@@ -1128,13 +1269,15 @@ module csr_indexer_tb;
     if (first < released_after) return "its release frees a row that it reads";
     if (release_count > 0 && released_after > plan_max_read + 1) return "it frees a row that no earlier request has read";
     if (last_row >= plan_released + RING_ROWS) return "it reaches a full ring ahead";
+
+    // Store rule, at four words a beat
     for (int k = 0; k < SLICES; k++) begin
       int words;
       if (last_row >= planned_words[k].size()) return "it reads a row that is not planned";
       words = 0;
-      for (int n = released_after; n <= last_row; n++) words += planned_words[k][n];
-      if (words > STORE_WORDS - READY_FREE_WORDS - 96) return "its rows could overfill the store";
-      if (last_row - released_after + 1 > RING_ROWS - READY_FREE_POINTERS - 4) return "its rows could use every pointer";
+      for (int n = released_after; n <= last_row; n++) words += BEAT_WORDS_RESERVED * planned_beats[k][n];
+      if (words > STORE_WORDS) return "its rows could overfill the store";
+      if (last_row - released_after + 1 > RING_ROWS) return "its rows could use every pointer";
     end
     return "";
   endfunction
@@ -1435,6 +1578,9 @@ module csr_indexer_tb;
   task automatic finish_run();
     step(4);
     trim_ingest();
+    note($sformatf("AXI handshake outputs checked on %0d clk edges: %0d changes, %0d of them where axi_clk does not rise",
+                   axi_timing_edges, axi_timing_changes, axi_timing_misses));
+    if (axi_timing_changes == 0) fail("AXI handshake outputs never changed while their timing was checked");
     if (failures == 0 && requests_pending()) fail("requests left unanswered at the end of the run");
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -1494,11 +1640,299 @@ module csr_indexer_tb;
     finish_run();
   endtask
 
+  // Rows built column by column: a lead in the beats before COL_START's beat, entries just below COL_START, kept
+  // entries from COL_START on, entries just above the window's last column and a tail in the beats after it
+  typedef struct {
+    int lead;
+    int below;
+    int kept;
+    int above;
+    int tail;
+  } row_shape_t;
+
+  typedef int column_list_t[$];
+  typedef row_shape_t shape_list_t[$];
+
+  function automatic column_list_t shape_columns(row_shape_t shape, int col_start, int col_end);
+    column_list_t columns;
+    for (int n = 0; n < shape.lead; n++) columns.push_back(n);
+    for (int n = shape.below; n > 0; n--) columns.push_back(col_start - n);
+    for (int n = 0; n < shape.kept; n++) columns.push_back(col_start + n);
+    for (int n = 1; n <= shape.above; n++) columns.push_back(col_end + n);
+    for (int n = 0; n < shape.tail; n++) columns.push_back(32 * (col_end / 32 + 1) + n);
+    return columns;
+  endfunction
+
+  // Model row of a shape, to try it before it is sent
+  function automatic row_record shape_record(row_shape_t shape, int col_start, int col_end, int base);
+    row_record row;
+    column_list_t columns;
+    row = new();
+    row.base = base;
+    columns = shape_columns(shape, col_start, col_end);
+    foreach (columns[n]) row.entries.push_back({8'(columns[n]), 8'd1});
+    return row;
+  endfunction
+
+  // Ingest beats of a shape, up to the beat of its last column
+  function automatic row_beats_t shape_beats(row_shape_t shape, int col_start, int col_end);
+    row_beats_t row;
+    column_list_t columns;
+    logic [IN_LANE_BITS-1:0] data[ROW_BEATS];
+    int beats;
+    columns = shape_columns(shape, col_start, col_end);
+    for (int b = 0; b < ROW_BEATS; b++) data[b] = '0;
+    foreach (columns[n]) data[columns[n] / 32][8 * (columns[n] % 32) +: 8] = 8'(generator.range(1, 255));
+    beats = (columns.size() == 0) ? 1 : columns[columns.size() - 1] / 32 + 1;
+    for (int b = 0; b < beats; b++) begin
+      ingest_beat_t beat;
+      beat.data = data[b];
+      beat.last = (b == beats - 1);
+      row.push_back(beat);
+    end
+    return row;
+  endfunction
+
+  // Model rows of a window of shapes, stored one after another from word 0
+  function automatic row_list_t shape_window(shape_list_t shapes, int col_start, int col_end);
+    row_list_t window;
+    int base;
+    base = 0;
+    foreach (shapes[i]) begin
+      window.push_back(shape_record(shapes[i], col_start, col_end, base));
+      base += window[i].words();
+    end
+    return window;
+  endfunction
+
+  // Row with one kept entry at COL_START, as many words past its reader's start word as a lead and entries below allow
+  function automatic row_shape_t latest_shape(int col_start, int col_end);
+    row_shape_t best;
+    int best_edge;
+    best_edge = -1;
+    for (int lead = 0; lead <= 7 && lead <= 32 * (col_start / 32); lead++)
+      for (int below = 0; below <= col_start % 32; below++) begin
+        row_shape_t shape;
+        int first_edge;
+        shape = '{lead, below, 1, 0, 0};
+        first_edge = shape_record(shape, col_start, col_end, 0).first_entry_latency(col_start, col_end - col_start + 1);
+        if (first_edge > best_edge || (first_edge == best_edge && generator.chance(20))) begin
+          best = shape;
+          best_edge = first_edge;
+        end
+      end
+    return best;
+  endfunction
+
+  // Row that keeps nothing in the window and whose reader walks the target number of words, or as many as it can
+  // for a target of -1. A longer walk needs entries just above the window's last column, so the longest tries them all.
+  function automatic row_shape_t scan_shape(int col_start, int col_end, int target);
+    row_shape_t best;
+    int best_score;
+    int lead_most;
+    int above_most;
+    lead_most = (32 * (col_start / 32) < 7) ? 32 * (col_start / 32) : 7;
+    above_most = 31 - col_end % 32;
+    best_score = -1000;
+    for (int attempt = 0; attempt < 240; attempt++) begin
+      row_shape_t shape;
+      row_record row;
+      int first;
+      int last;
+      int walk;
+      int score;
+      shape.lead = (target < 0) ? attempt % (lead_most + 1) : generator.range(0, lead_most);
+      shape.below = (target < 0) ? (attempt / (lead_most + 1)) % (col_start % 32 + 1) : generator.range(0, col_start % 32);
+      shape.kept = 0;
+      shape.above = (target < 0 || generator.chance(30)) ? above_most : generator.range(0, above_most);
+      shape.tail = 0;
+      row = shape_record(shape, col_start, col_end, 0);
+      first = row.start_word(col_start);
+      last = row.end_word(col_start, col_end - col_start + 1);
+      walk = (last < first) ? 1 : last - first + 1;
+      score = (target < 0) ? walk : -((walk > target) ? walk - target : target - walk);
+      if (score > best_score) begin
+        best = shape;
+        best_score = score;
+      end
+      if (target >= 0 && walk == target) break;
+    end
+    return best;
+  endfunction
+
+  // Move each row after the first by a few banks against the row before it, with a tail on that row or a longer lead
+  // on its own, until no two readers ask for one bank in one cycle. Keep the first-entry edge that the packer gives
+  // with its turn at the dispatcher's.
+  function automatic bit spread_banks(ref shape_list_t shapes, input int col_start, input int col_end);
+    shape_list_t trial;
+    int width;
+    int wanted;
+    int lead_room;
+    int tail_room;
+    width = col_end - col_start + 1;
+    wanted = window_first_entry(shape_window(shapes, col_start, col_end), col_start, width, WINDOW_ROWS_MAX, 0);
+    lead_room = 32 * (col_start / 32) - col_start % 32;
+    tail_room = 32 * (ROW_BEATS - 1 - col_end / 32);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      row_list_t window;
+      trial = shapes;
+      if (attempt > 0)
+        for (int i = 1; i < trial.size(); i++) begin
+          int shift;
+          shift = generator.range(0, VALUE_BANKS - 1);
+          if (trial[i - 1].tail + WORD_ENTRIES * shift + 1 <= tail_room) trial[i - 1].tail += WORD_ENTRIES * shift + 1;
+          else if (trial[i].lead + WORD_ENTRIES * shift <= lead_room) trial[i].lead += WORD_ENTRIES * shift;
+        end
+      window = shape_window(trial, col_start, col_end);
+      if (!window_walks_meet(window, col_start, width) &&
+          window_first_entry(window, col_start, width, WINDOW_ROWS_MAX, 0) == wanted) begin
+        shapes = trial;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // One window of the multi-row latency phase: scan rows that keep nothing, then rows with their first kept entry
+  // as late as the rule allows. Row ends meet the first kept word when they reach the packer in its cycle.
+  function automatic bit window_shapes(int rows, int scans, bit longest, int col_start, int col_end, ref shape_list_t shapes);
+    row_shape_t latest;
+    int arrival;
+    shapes.delete();
+    latest = latest_shape(col_start, col_end);
+    arrival = scans / 2 + shape_record(latest, col_start, col_end, 0).first_entry_latency(col_start, col_end - col_start + 1) -
+              LATENCY_BASE;
+    for (int i = 0; i < rows; i++) begin
+      if (i >= scans) shapes.push_back(latest_shape(col_start, col_end));
+      else shapes.push_back(scan_shape(col_start, col_end, longest ? -1 : arrival - i / 2 + 1));
+    end
+    return spread_banks(shapes, col_start, col_end);
+  endfunction
+
+  // Eight windows of one kind and width, each after a one-row request so that the packer's turn is at the dispatcher's
+  task automatic window_batch(int rows, int scans, bit longest, int col_start[8], int width);
+    int first[8];
+    int release_count;
+
+    // Plan and send the rows of every window
+    foreach (col_start[p]) begin
+      shape_list_t shapes;
+      int col_end;
+      col_end = (col_start[p] + width - 1 > 255) ? 255 : col_start[p] + width - 1;
+      if (!window_shapes(rows, scans, longest, col_start[p], col_end, shapes))
+        fail($sformatf("stimulus: no layout of %0d rows at COL_START %0d WIDTH %0d without a bank met", rows, col_start[p], width));
+      first[p] = planned_rows();
+      foreach (shapes[i]) begin
+        row_beats_t row;
+        row = shape_beats(shapes[i], col_start[p], col_end);
+        for (int k = 0; k < SLICES; k++) add_row(k, row);
+      end
+    end
+    wait_ingest_done();
+    step(32);
+
+    // Free the rows of earlier windows with the first one-row request
+    release_count = first[0] - plan_released;
+    if (plan_released + release_count > plan_max_read + 1) release_count = plan_max_read + 1 - plan_released;
+    foreach (col_start[p]) begin
+      if (!issue_request(first[p], 1, 32 * generator.range(0, ROW_BEATS - 1), 128, (p == 0) ? release_count : 0))
+        fail($sformatf("stimulus: one-row request ahead of row %0d refused", first[p]));
+      wait_requests_done(400);
+      step(4);
+      if (!issue_request(first[p], rows, col_start[p], width, 0))
+        fail($sformatf("stimulus: %0d-row latency request refused: %s", rows, request_problem(first[p], rows, 0)));
+      wait_requests_done(400);
+      step(4);
+    end
+  endtask
+
+  // Windows of 2 to 4 rows at every beat phase and width, then ordinary windows over rows of 50% density
+  task automatic latency_windows();
+    int phases[8] = '{0, 1, 8, 9, 16, 24, 25, 31};
+    int widths[4] = '{1, 32, 64, 128};
+    int group;
+    group = 0;
+    for (int rows = 2; rows <= WINDOW_ROWS_MAX; rows++)
+      for (int scans = 1; scans < rows; scans++)
+        for (int longest = 0; longest < 2; longest++) begin
+          int windows_before;
+          windows_before = window_latency_measured;
+          group_window_latency = -1;
+          foreach (widths[w]) begin
+            int col_start[8];
+            foreach (phases[p]) col_start[p] = 32 * ((group + 3 * p + w) % ROW_BEATS) + phases[p];
+            window_batch(rows, scans, longest, col_start, widths[w]);
+          end
+          note($sformatf("%0d-row windows, %0d scan rows %s: 32 windows, %0d lane answers timed, worst first-entry latency %0d edges",
+                         rows, scans, longest ? "at their longest" : "ending with the first kept word",
+                         window_latency_measured - windows_before, group_window_latency));
+          group++;
+        end
+
+    // Every beat at the listed phases whose first kept entry can lie two words past the start word, behind two or
+    // three scan rows whose row ends reach the packer with it
+    for (int rows = 3; rows <= WINDOW_ROWS_MAX; rows++)
+      for (int scans = 2; scans < rows; scans++) begin
+        int windows_before;
+        windows_before = window_latency_measured;
+        group_window_latency = -1;
+        foreach (widths[w]) begin
+          int col_start[8];
+          for (int b = 0; b < ROW_BEATS; b++) col_start[b] = 32 * b + ((b % 2 == 0) ? 9 : 16);
+          window_batch(rows, scans, 0, col_start, widths[w]);
+          for (int b = 0; b < ROW_BEATS; b++) col_start[b] = 32 * b + ((b % 2 == 0) ? 16 : 9);
+          window_batch(rows, scans, 0, col_start, widths[w]);
+        end
+        note($sformatf("%0d-row windows, %0d scan rows, COL_START 9 and 16 in every beat: 64 windows, %0d lane answers timed, worst first-entry latency %0d edges",
+                       rows, scans, window_latency_measured - windows_before, group_window_latency));
+      end
+
+    // Ordinary windows over rows of 50% density, half of them after a one-row request. Their last beats are not
+    // timed, because three rows that keep an entry in most words give the packer more than two heads a cycle.
+    last_beat_probe = 0;
+    begin
+      int first;
+      int rows_planned;
+      int release_count;
+      int windows_before;
+      windows_before = window_latency_measured;
+      rows_planned = 24;
+      first = planned_rows();
+      add_rows(rows_planned, 50);
+      wait_ingest_done();
+      step(32);
+      release_count = first - plan_released;
+      if (plan_released + release_count > plan_max_read + 1) release_count = plan_max_read + 1 - plan_released;
+      for (int n = 0; n < 64; n++) begin
+        int rows;
+        int row_first;
+        rows = generator.range(2, WINDOW_ROWS_MAX);
+        row_first = first + generator.range(0, rows_planned - rows);
+        if (n % 2 == 0) begin
+          if (!issue_request(row_first, 1, 32 * generator.range(0, ROW_BEATS - 1), 128, (n == 0) ? release_count : 0))
+            fail("stimulus: one-row request refused");
+          wait_requests_done(400);
+          step(4);
+        end
+        if (!issue_request(row_first, rows, 32 * generator.range(0, ROW_BEATS - 1) + phases[generator.range(0, 7)],
+                           widths[generator.range(0, 3)], 0))
+          fail("stimulus: 50% latency request refused");
+        wait_requests_done(400);
+        step(4);
+      end
+      note($sformatf("64 windows over rows of 50%% density, %0d lane answers timed", window_latency_measured - windows_before));
+    end
+    last_beat_probe = 1;
+  endtask
+
   // Isolated one-row requests at every beat phase
   task automatic test_latency();
     int phases[7] = '{0, 4, 9, 15, 20, 26, 31};
     int rows;
     int index;
+
+    // Allow for the windows of several rows, which take about 41,000 cycles
+    if (!$test$plusargs("cycle_limit=")) cycle_limit = 60000;
     power_on();
     read_config();
     rows = 8;
@@ -1552,9 +1986,49 @@ module csr_indexer_tb;
       end
     end
     note($sformatf("40 three-row windows done, %0d last beats timed", last_beats_measured));
+    note($sformatf("worst first-entry latency %0d edges on rows of 12 to 16 entries a beat", worst_latency));
+
+    // Dense rows at every beat, with the beat's first entry in slot 0, 7 or 1 of its word
+    begin
+      int dense_phases[8] = '{0, 1, 8, 9, 16, 24, 25, 31};
+      int leads[3] = '{0, 7, 1};
+      int first;
+      first = planned_rows();
+      for (int k = 0; k < SLICES; k++)
+        foreach (leads[kind]) begin
+          if (leads[kind] == 0) add_row(k, make_row(ROW_BEATS, 100, 1'b1));
+          else add_row(k, make_row_lead(leads[kind]));
+        end
+      wait_ingest_done();
+      step(64);
+      foreach (leads[kind]) begin
+        int worst_before;
+        worst_before = worst_latency;
+        worst_latency = -1;
+        for (int b = 0; b < ROW_BEATS; b++)
+          foreach (dense_phases[p]) begin
+            if (!issue_request(first + kind, 1, 32 * b + dense_phases[p], generator.range(1, 128), 0))
+              fail("stimulus: dense latency request refused");
+            wait_requests_done(400);
+            step(4);
+          end
+        if (leads[kind] == 0) note($sformatf("worst first-entry latency %0d edges on full rows", worst_latency));
+        else note($sformatf("worst first-entry latency %0d edges on full rows after a first beat of %0d entries", worst_latency, leads[kind]));
+        if (worst_before > worst_latency) worst_latency = worst_before;
+      end
+    end
+    latency_windows();
     latency_probe = 0;
     if (aligned_latency_measured == 0) fail("no aligned window had an entry");
-    note($sformatf("%0d first entries measured", latency_measured));
+    if (windows_unmodelled > 0)
+      fail($sformatf("%0d windows of more rows than the %0d readers, which the latency model does not cover", windows_unmodelled,
+                     readers));
+    note($sformatf("%0d first entries measured, %0d of them in windows of several rows", latency_measured, window_latency_measured));
+    note($sformatf("%0d lane answers of windows whose readers met in a bank, worst first-entry latency %0d edges", meeting_windows,
+                   worst_meeting_latency));
+    note($sformatf("worst window of several rows: %s", worst_window_text));
+    if (over_limit_requests > 0)
+      fail($sformatf("%0d requests with a first entry later than edge %0d", over_limit_requests, LATENCY_LIMIT));
     $display("FIGURE first_entry_latency_cycles %0d", worst_latency);
     finish_run();
   endtask
@@ -2115,19 +2589,76 @@ module csr_indexer_tb;
     finish_run();
   endtask
 
+  // As many full rows as the store rule allows, with none released and a reader waiting on the newest
+  task automatic store_limit();
+    int limit_rows;
+    int low_before[SLICES];
+    limit_rows = STORE_WORDS / (BEAT_WORDS_RESERVED * ROW_BEATS);
+    for (int k = 0; k < SLICES; k++) begin
+      ingest_percent[k] = 100;
+      out_ready_force[k] = -1;
+      out_ready_percent[k] = 100;
+      low_before[k] = in_ready_low_seen[k];
+    end
+    add_rows(limit_rows, 100);
+    if (!issue_request(limit_rows - WINDOW_ROWS_MAX, WINDOW_ROWS_MAX, 128, 128, 0)) fail("stimulus: newest-row request refused");
+    if (!issue_request(0, WINDOW_ROWS_MAX, 0, 128, 0)) fail("stimulus: oldest-row request refused");
+    note($sformatf("%0d full rows in each slice, newest rows requested first", limit_rows));
+    wait_ingest_done(4000);
+    wait_requests_done(4000);
+
+    // Expect every row taken and answered
+    step(16);
+    for (int k = 0; k < SLICES; k++) begin
+      note($sformatf("lane %0d: %0d rows, %0d words and %0d pointers held, in_ready %b, low on %0d cycles with a beat offered", k,
+                     model[k].rows_taken(), model[k].used_words(), model[k].used_pointers(), in_ready[k],
+                     in_ready_low_seen[k] - low_before[k]));
+      if (model[k].rows_taken() != limit_rows || model[k].used_words() != STORE_WORDS)
+        fail($sformatf("lane %0d holds %0d rows and %0d words, expected %0d and %0d", k, model[k].rows_taken(),
+                       model[k].used_words(), limit_rows, STORE_WORDS));
+    end
+
+    // Offer one more row, of which only the top's stations can take four beats
+    add_rows(1, 100);
+    step(64);
+    for (int k = 0; k < SLICES; k++)
+      if (model[k].partial_beats != STATION_BEATS || in_ready[k] !== 1'b0)
+        fail($sformatf("lane %0d took %0d beats into a full store and in_ready is %b, expected %0d beats and 0", k,
+                       model[k].partial_beats, in_ready[k], STATION_BEATS));
+    note($sformatf("store full, %0d beats of the next row held ahead of each slice", model[0].partial_beats));
+
+    // Read the oldest and the newest rows, with gather stalls
+    for (int k = 0; k < SLICES; k++) out_ready_percent[k] = 60;
+    for (int n = 0; n < 24; n++) begin
+      int rows;
+      int first;
+      rows = generator.range(1, WINDOW_ROWS_MAX);
+      first = (n % 2 == 0) ? generator.range(0, WINDOW_ROWS_MAX - rows) : limit_rows - rows - generator.range(0, WINDOW_ROWS_MAX - rows);
+      if (!issue_request(first, rows, generator.range(0, 255), generator.range(1, 128), 0))
+        fail($sformatf("stimulus: request for rows %0d to %0d refused", first, first + rows - 1));
+    end
+    wait_requests_done(4000);
+    note($sformatf("%0d requests over the oldest and newest rows answered", requests_taken));
+  endtask
+
   // Full density with the gather lanes held, so that the store fills against unreleased rows
   task automatic test_dense_stall();
     int requests;
+    int first;
     requests = 30;
     power_on();
     read_config();
+    store_limit();
+
+    // Release the rows of the limit, then hold the gather lanes with the store full
+    first = plan_max_read + 1;
     for (int k = 0; k < SLICES; k++) begin
       ingest_percent[k] = 100;
       out_ready_force[k] = 0;
     end
     add_rows(72, 100);
-    if (!issue_request(0, 4, 0, 128, 0)) fail("stimulus: first dense request refused");
-    if (!issue_request(0, 4, 128, 128, 0)) fail("stimulus: second dense request refused");
+    if (!issue_request(first, 4, 0, 128, first - plan_released)) fail("stimulus: first dense request refused");
+    if (!issue_request(first, 4, 128, 128, 0)) fail("stimulus: second dense request refused");
     note("gather held, store filling");
     step(900);
     for (int k = 0; k < SLICES; k++)
@@ -2141,7 +2672,7 @@ module csr_indexer_tb;
       // Oldest unreleased rows, then the newest rows that fit beside them
       if (!issue_request(plan_released + release_count, 2, 32 * generator.range(0, 4), 128, release_count))
         fail("stimulus: oldest-row request refused");
-      newest = plan_released + 52 + generator.range(0, 4);
+      newest = plan_released + 58 + generator.range(0, 4);
       plan_ahead(newest - plan_max_read + 8, 100);
       if (!issue_request(newest, 2, 32 * generator.range(0, 4), 128, 0))
         fail($sformatf("stimulus: newest-row request refused: %s", request_problem(newest, 2, 0)));

@@ -27,10 +27,13 @@ package csr_model_pkg;
   localparam int DIVIDER_STOP_EDGE = 4;
   localparam int DIVIDER_RESTART_EARLIEST = 2;
   localparam int DIVIDER_RESTART_LATEST = 3;
+  localparam int AXI_POWER_ON_QUIET_EDGE = 3;
   localparam int COUNTER_LAG = 8;
   localparam int THRESHOLD_LAG = 8;
   localparam int READY_FREE_WORDS = 64;
   localparam int READY_FREE_POINTERS = 8;
+  localparam int BEAT_WORDS_RESERVED = 4;
+  localparam int STATION_BEATS = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -206,21 +209,65 @@ package csr_model_pkg;
       return earlier / WORD_ENTRIES;
     endfunction
 
-    // Words that a reader walks for a window, from the first beat's word to the word after the last beat's
-    function int walked_words(int col_start, int width);
-      int start_word;
-      int end_word;
+    // Last word of a reader's walk, the word after the window's last beat or the row's last word
+    function int end_word(int col_start, int width);
       int end_column;
+      int last;
       end_column = col_start + width - 1;
       if (end_column > 255) end_column = 255;
-      start_word = beat_offset(col_start / 32);
-      end_word = (end_column / 32 == ROW_BEATS - 1) ? 31 : beat_offset(end_column / 32 + 1);
-      if (end_word > words() - 1) end_word = words() - 1;
-      return (start_word > end_word) ? 1 : end_word - start_word + 1;
+      last = (end_column / 32 == ROW_BEATS - 1) ? 31 : beat_offset(end_column / 32 + 1);
+      if (last > words() - 1) last = words() - 1;
+      return last;
+    endfunction
+
+    // Words that a reader walks for a window, from its start word to its end word
+    function int walked_words(int col_start, int width);
+      int first_word;
+      int last_word;
+      first_word = start_word(col_start);
+      last_word = end_word(col_start, width);
+      return (first_word > last_word) ? 1 : last_word - first_word + 1;
+    endfunction
+
+    // Entries of one word that lie in the window
+    function int kept_in_word(int word, int col_start, int width);
+      int kept;
+      kept = 0;
+      for (int e = WORD_ENTRIES * word; e < WORD_ENTRIES * (word + 1) && e < entries.size(); e++)
+        if (int'(entries[e].column) >= col_start && int'(entries[e].column) <= col_start + width - 1) kept++;
+      return kept;
+    endfunction
+
+    // Columns as ranges, for messages
+    function string columns_text();
+      string text;
+      int first;
+      text = "";
+      first = -1;
+      foreach (entries[e]) begin
+        int column;
+        column = int'(entries[e].column);
+        if (first < 0) first = column;
+        if (e + 1 == entries.size() || int'(entries[e + 1].column) != column + 1) begin
+          if (text != "") text = {text, " "};
+          text = {text, (first == column) ? $sformatf("%0d", column) : $sformatf("%0d-%0d", first, column)};
+          first = -1;
+        end
+      end
+      return (text == "") ? "none" : text;
+    endfunction
+
+    // Word at which a reader starts, skipping the words that cannot hold the start column
+    function int start_word(int col_start);
+      int beat;
+      int skip;
+      beat = col_start / 32;
+      skip = beat_offset(beat + 1) - beat_offset(beat) - (BEAT_LANES - col_start % 32 + WORD_ENTRIES - 1) / WORD_ENTRIES;
+      return beat_offset(beat) + ((skip > 0) ? skip : 0);
     endfunction
 
     function int first_walked_bank(int col_start);
-      return (base + beat_offset(col_start / 32)) % VALUE_BANKS;
+      return (base + start_word(col_start)) % VALUE_BANKS;
     endfunction
 
     function gather_queue_t window_entries(int col_start, int width, int window_row);
@@ -234,22 +281,100 @@ package csr_model_pkg;
       return result;
     endfunction
 
-    // Latency rule: base edges plus each word walked past the beat offset before the first kept entry
+    // Latency rule: base edges plus each word walked past the start word before the first kept entry
     function int first_entry_latency(int col_start, int width);
-      int before_beat;
       int first;
-      before_beat = 0;
       first = -1;
       foreach (entries[e]) begin
         int column;
         column = int'(entries[e].column);
-        if (column < 32 * (col_start / 32)) before_beat++;
         if (first < 0 && column >= col_start && column <= col_start + width - 1) first = e;
       end
       if (first < 0) return -1;
-      return LATENCY_BASE + first / WORD_ENTRIES - before_beat / WORD_ENTRIES;
+      return LATENCY_BASE + first / WORD_ENTRIES - start_word(col_start);
     endfunction
   endclass
+
+  typedef row_record row_list_t[$];
+
+  // Two readers of one window that ask for one value bank in one cycle. Each reader asks for a word a cycle from its
+  // start word, rows 2 and 3 a cycle after rows 0 and 1, and a walk that ends before it starts asks for its start bank once.
+  function automatic bit window_walks_meet(row_list_t window, int col_start, int width);
+    bit asked[int];
+    foreach (window[i]) begin
+      int first;
+      int last;
+      first = window[i].start_word(col_start);
+      last = window[i].end_word(col_start, width);
+      if (last < first) last = first;
+      for (int word = first; word <= last; word++) begin
+        int slot;
+        slot = VALUE_BANKS * (i / 2 + word - first) + (window[i].base + word) % VALUE_BANKS;
+        if (asked.exists(slot)) return 1;
+        asked[slot] = 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // First-entry edge of an isolated window whose readers never meet in a bank, or -1 when it keeps nothing. Window
+  // row i walks on the i-th reader after the dispatcher's turn and queues each word that keeps an entry or ends the
+  // row. The packer takes two queue heads a cycle in rotating reader order, from a turn that lies turn_offset readers
+  // after the dispatcher's, heads that carry entries before empty row ends, and moves its turn past the last taken.
+  function automatic int window_first_entry(row_list_t window, int col_start, int width, int readers, int turn_offset);
+    int head_cycle[WINDOW_ROWS_MAX][$];
+    int head_kept[WINDOW_ROWS_MAX][$];
+    int turn;
+    if (window.size() > readers || window.size() > WINDOW_ROWS_MAX) return -1;
+
+    // Queue heads of each reader, by the cycle they reach the packer
+    foreach (window[i]) begin
+      int first;
+      int last;
+      first = window[i].start_word(col_start);
+      last = window[i].end_word(col_start, width);
+      if (last < first) begin
+        head_cycle[i].push_back(i / 2);
+        head_kept[i].push_back(0);
+      end else begin
+        for (int word = first; word <= last; word++) begin
+          int kept;
+          kept = window[i].kept_in_word(word, col_start, width);
+          if (kept > 0 || word == last) begin
+            head_cycle[i].push_back(i / 2 + word - first);
+            head_kept[i].push_back(kept);
+          end
+        end
+      end
+    end
+
+    // Pack two heads a cycle until one carries an entry
+    turn = turn_offset % readers;
+    for (int cycle = 0; cycle < 2 * WORD_ENTRIES * ROW_BEATS; cycle++) begin
+      int taken;
+      int last_reader;
+      bit entry;
+      taken = 0;
+      last_reader = -1;
+      entry = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int step = 0; step < readers && taken < 2; step++) begin
+          int reader;
+          reader = (turn + step) % readers;
+          if (reader < window.size() && head_cycle[reader].size() > 0 && head_cycle[reader][0] <= cycle &&
+              (head_kept[reader][0] > 0) == (pass == 0)) begin
+            if (head_kept[reader][0] > 0) entry = 1;
+            void'(head_cycle[reader].pop_front());
+            void'(head_kept[reader].pop_front());
+            taken++;
+            last_reader = reader;
+          end
+        end
+      if (entry) return LATENCY_BASE + cycle;
+      if (taken > 0) turn = (last_reader + 1) % readers;
+    end
+    return -1;
+  endfunction
 
   // One request as seen by one slice
   class lane_request;
@@ -265,6 +390,9 @@ package csr_model_pkg;
     int beats;
     int entries;
     int expected_latency;
+    int expected_latency_high;
+    bit turn_known;
+    bit walks_meet;
     int last_earliest;
     int last_latest;
     longint first_entry_edge;
@@ -279,6 +407,9 @@ package csr_model_pkg;
       beats = 0;
       entries = 0;
       expected_latency = -1;
+      expected_latency_high = -1;
+      turn_known = 0;
+      walks_meet = 0;
       last_earliest = -1;
       last_latest = -1;
       first_entry_edge = -1;
@@ -389,6 +520,21 @@ package csr_model_pkg;
       item.expected[window_row] = rows[number].window_entries(item.request.col_start, item.request.width, window_row);
       item.built[window_row] = 1;
       return 1;
+    endfunction
+
+    // Stored rows of a window, or none while one of them has not been taken
+    function row_list_t window_records(lane_request item);
+      row_list_t window;
+      for (int i = 0; i < item.request.rows; i++) begin
+        int number;
+        number = item.row_number[i];
+        if (number < 0 || number >= rows.size()) begin
+          window.delete();
+          return window;
+        end
+        window.push_back(rows[number]);
+      end
+      return window;
     endfunction
 
     function int window_row_latency(lane_request item, int window_row);
