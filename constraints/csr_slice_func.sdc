@@ -34,7 +34,7 @@ set_load 10 [all_outputs]
 # Outside delays in ps, from the Cheraw-CSR floorplan, section Slice port
 # budgets. The test ports keep half the period, as at the top.
 set ingest_in 300
-set ingest_out 330
+set ingest_out 390
 set event_out 400
 set config_in 400
 set reset_in 300

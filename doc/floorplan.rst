@@ -408,11 +408,18 @@ carried their current along those straps. Widening the core M5 straps to
 0.312 um and giving the pointer banks the value banks' straps brought both
 rails under the limit without an M6 strap over the bank rows.
 
-The top carries M8 straps of 1.0 um east to west and M9 straps of 1.6 um
-north to south, with a VDD and a VSS strap every 6.4 um on each layer.
-Vertical M7 straps of 0.288 um, a pair every 10.8 um, join M8 to the slices'
-M6 supply pins and to the spine's own M6 straps (0.288 um every 5.4 um),
-which feed M5 straps of 0.12 um and the rails.
+The top carries M8 straps of 2.0 um east to west and M9 straps of 2.0 um
+north to south, the widest that the rules allow, with a VDD and a VSS strap
+every 6.4 um on each layer. Vertical M7 straps of 0.288 um, a pair every
+1.8 um, join M8 to the slices' M6 supply pins and to the spine's own M6
+straps (0.288 um every 5.4 um), which feed M5 straps of 0.12 um and the
+rails. Most of the top's current is the slices' (each copy draws its own
+sign-off run's power, about 106 mW), and it enters each slice only where
+the slice exposes M6 pins: full width at the bank feed rows, and the east
+40% of the slice elsewhere. With the first grid (M7 every 10.8 um, M8 of
+1.0 um and M9 of 1.6 um) the drop was 2.62% (VDD) and 2.72% (VSS) once the
+slices drew their power; denser M7 and wider M8 and M9 brought it under the
+limit (record top-ir-grid).
 
 The top is fed from bumps on M9, one per rail in every 50 x 50 um cell, with
 the two rails offset by half a pitch. In die coordinates VDD bumps stand at
@@ -439,7 +446,11 @@ took far more than those budgets. The top's side also holds the station's
 skid-buffer select, port buffers and clock-gate enables, and the top's
 registers are clocked earlier than the slices' mean, while the slice's own
 side is short because every port is registered at the pin. Each budget is
-therefore set about 10% above the worst flat figure of its group.
+therefore set about 10% above the worst flat figure of its group. The
+``in_ready`` budget was raised from 330 to 390 ps once the top's grid was
+rebuilt (section Power grid), when flat timing on the routed pair showed the
+top's side of ``u_slice1`` at 354.8 ps. Its path inside the slice starts at a
+register at the pin, so the slice keeps ample slack.
 
 .. list-table:: Slice port budgets, maximum delay outside the slice
    :header-rows: 1
@@ -456,9 +467,9 @@ therefore set about 10% above the worst flat figure of its group.
      - 388 ps
    * - ingest out
      - ``in_ready``
-     - 293.6 ps
-     - 330 ps
-     - 358 ps
+     - 354.8 ps
+     - 390 ps
+     - 298 ps
    * - requests in
      - ``req_valid``, ``req_desc``
      - 188.6 ps

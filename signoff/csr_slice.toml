@@ -25,7 +25,7 @@ driver = "BUFx8_ASAP7_75t_R"
 name = ["in_*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.330]
+output_ns = [0.0, 0.390]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
