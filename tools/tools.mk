@@ -27,8 +27,10 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 # are stitched. The checker refuses inputs in its own folder and paths through
 # a link, so it runs in the real folder with its inputs in in/.
 EQUIV_JOB := tools/equiv.yaml
+csr_indexer_EQUIV_JOB := tools/equiv_top.yaml
+EQUIV_JOBS := $(EQUIV_JOB) $(csr_indexer_EQUIV_JOB)
 EQUIV_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
   -o $(2)/ref.v --findings $(2)/findings.txt $(3)
 EQUIV_CONFIG = sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
-  -e "s|@LIBS@|$$(printf "'%s', " $(LIBS_SLOW) | sed 's/, $$//')|" $(EQUIV_JOB)
+  -e "s|@LIBS@|$$(printf "'%s', " $(abspath $(LIBS_SLOW)) | sed 's/, $$//')|" $(or $($(1)_EQUIV_JOB),$(EQUIV_JOB))
 EQUIV_RUN = $(EQUIV) --config job.yaml
