@@ -110,7 +110,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/gds.py
 
 # Equivalence of the final netlist with the RTL
 # Scan is held off, and scan_out leaves both sides, since the RTL ties it low.
-$(BUILD)/%/equiv/report.json: $(BUILD)/%/6_final.odb flow/common/logic_netlist.py $(EQUIV_JOB) tools/tools.mk
+$(BUILD)/%/equiv/report.json: $(BUILD)/%/6_final.odb flow/common/logic_netlist.py $(EQUIV_JOBS) tools/tools.mk
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	python3 flow/common/logic_netlist.py $(BUILD)/$*/6_final.v $(@D)/in/net.v --remove-port scan_out
 	$(call EQUIV_REF,$*,$(@D)/in,$($*_RTL))
