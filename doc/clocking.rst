@@ -55,7 +55,7 @@ far pair.
      - Built
    * - Trunk
      - ``BUFx16f_ASAP7_75t_L``, one at the start of each segment
-     - 526.7 um in 6 segments of 87.8 um, on M6 and M7 under a rule of double
+     - 526.7 um in 5 segments of 105.3 um, on M6 and M7 under a rule of double
        width and spacing
    * - Slice taps
      - ``BUFx12f_ASAP7_75t_L``

@@ -44,19 +44,22 @@ set clock_layers M4-M7
 
 # Clock tree
 # The trunk and its taps are LVT, under a rule of double width and spacing,
-# which the router lays on M6 and M7. A trunk buffer stands every 100 um at most.
+# which the router lays on M6 and M7. A trunk buffer stands every 130 um at most,
+# because one stage fewer brought the far slices' pins under the top tree's 270 ps.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_delay_cell BUFx4_ASAP7_75t_L
-set trunk_step 100.0
+set trunk_step 130.0
 set spine_branches 4
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 # Sign-off reads hold at the fast corner about 10 ps below this flow, which
-# loads both corners in one session, so repair keeps 12 ps in hand.
+# loads both corners in one session, so repair keeps 12 ps in hand. Setup at
+# the request register's inputs read 11 ps worse in sign-off than here, so
+# repair keeps 20 ps of setup in hand as well.
 set hold_margin 12
-set setup_margin 0
+set setup_margin 20
 
 # Routing
 # The kit's quarter of every layer is held back, as in its own flow.
