@@ -10,9 +10,36 @@ ports and registers is in the Cheraw-CSR interface document, which this plan
 does not repeat.
 
 ``READERS`` is 4, the top of its range, because four slices and the top come
-to about 193,000 cells against the 304,000 planned. The slice signs off on
-its own, and the top level is routed but not yet signed off. RTL freeze is
-not yet declared.
+to about 193,000 cells against the 304,000 planned.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit in which the output packer takes heads
+that carry entries first, the last change that a run called for (the
+latency run's multi-row windows, design review item S5). A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit. Coverage runs in CI from the freeze on.
+
+The outline below follows from the slice's 63% starting utilization and the
+top's 1.1:1 aspect ratio. It is fixed with the RTL, so that it can join the
+limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Die area
+   * - ``csr_slice``
+     - 164.16 um
+     - 185.76 um
+     - 30,494 um2
+   * - ``csr_indexer``
+     - 457.38 um
+     - 415.80 um
+     - 190,178 um2
 
 Slice
 -----
