@@ -59,7 +59,7 @@ far pair.
        width and spacing
    * - Slice taps
      - ``BUFx12f_ASAP7_75t_L``
-     - south tap behind 3 delay cells (``BUFx4_ASAP7_75t_L``), north tap at
+     - south tap behind 2 delay cells (``BUFx4_ASAP7_75t_L``), north tap at
        the trunk's end
    * - Early tap
      - ``BUFx12f_ASAP7_75t_L``
@@ -67,7 +67,7 @@ far pair.
        the divider and the mux's test input
    * - Spine branch heads
      - ``BUFx12f_ASAP7_75t_L``, one for each quarter of the die's height
-     - behind 6, 6, 3 and 2 delay cells, south to north
+     - behind 6, 5, 3 and 2 delay cells, south to north
    * - AXI head
      - ``BUFx12f_ASAP7_75t_L`` after ``clock_mux``
      - behind 8 delay cells
@@ -109,31 +109,31 @@ figures (SS, late derate) are:
    * - Top tree, ``clk`` port to a slice's ``clk`` pin
      - 270 ps
      - 283.5 ps
-     - 273.9 to 278.4 ps
+     - 262.6 to 274.4 ps
    * - Slice tree, ``clk`` pin to the latest sink
      - 315 ps
      - 330.75 ps
-     - 266.7 ps at most
+     - 273.6 ps at most
    * - Both levels, ``clk``
      - 585 ps
      - 614.25 ps, 31.75 ps below 646 ps
-     - 545.0 ps at the latest sink
+     - 548.0 ps at the latest sink
    * - Both levels, ``axi_clk``
      - 765 ps
      -
-     - 517.5 ps at the latest sink
+     - 487.6 ps at the latest sink
 
 An RVT trunk, or a trunk on M5, does not fit this budget, so the clock
 cells are LVT and the trunk stays on M6 and M7. The project's own script
 measures insertion and skew flat across both levels and reports each level
-and the sum. The run above used the routed slice and the routed top before
-the slice was closed to its re-derived port budgets.
+and the sum. The figures above come from ``make check-clock`` on the slice
+of sign-off run 6 and the top of sign-off run 5.
 
 Skew
 ~~~~
 
 Skew across both levels is at most 120 ps at every corner. The flat clock
-check counts 60,253 ``clk`` sinks, and they land between 496.6 and 545.0 ps
+check counts 60,258 ``clk`` sinks, and they land between 481.8 and 548.0 ps
 at SS. The skew was shared as follows.
 
 .. list-table::
@@ -144,23 +144,22 @@ at SS. The skew was shared as follows.
      - Measured, SS
    * - Spread of the sinks inside a slice, SRAM clock pins included
      - 60 ps
-     - 31.6 ps (235.1 to 266.7 ps after the pin)
+     - 54.2 ps (219.4 to 273.6 ps after the pin)
    * - Spread of the four slices' ``clk`` pins
      - 20 ps
-     - 4.5 ps
+     - 11.8 ps
    * - Spine registers outside the slices' spread
      - 40 ps
-     - 12.4 ps, below the earliest slice register
+     - none, the spine's 488.6 to 518.5 ps lie inside the slices' spread
    * - Total
      - 120 ps
-     - 48.5 ps
+     - 66.2 ps
 
-The 85 ``axi_clk`` registers land within 1.4 ps of each other. At FF the
-``clk`` skew is 42.9 ps.
+The 85 ``axi_clk`` registers land within 1.8 ps of each other. At FF the
+``clk`` skew is 56.6 ps.
 
 Every spine register, the port stations included, lands near the slices'
-register mean, at 498 to 523 ps in the top flow's own timing and 496.6 to
-525.2 ps in the flat check. The plan first put the top's edge registers at
+register mean, at 488.6 to 518.5 ps in the flat check. The plan first put the top's edge registers at
 616 to 646 ps, to meet the neighbours' trees at 646 ps. The built tree does not do that, and the edge registers land with
 the rest of the spine. The top's outside delays count from the mean arrival
 of its registers, as every budget does, so the integration notes give that
@@ -172,13 +171,13 @@ Divider and early tap
 
 ``clock_divider`` is a toggle register on ``clk``. Its clock comes from the
 early tap, on the trunk's south-channel leg beside the divider
-(x = 90.6 um), and its register is clocked at 85.2 ps. The divider's output passes ``clock_mux`` and drives the
+and its register is clocked at 63.5 ps in the flat check. The divider's output passes ``clock_mux`` and drives the
 ``axi_clk`` tree in the south end of the spine, where ``axi_regs`` is placed.
 The plan estimated the unbalanced arrival of the ``axi_clk`` registers at
 about (110 + 60 + 30 + 150) x 1.05 = 368 ps, for the tap, the divider's
 clock-to-output, the mux and the tree. Eight delay cells at the AXI head
-then move them to the slices' register mean, where they land at 516.1 to
-517.5 ps, which leaves 247.5 ps below the cap of 765 ps.
+then move them toward the slices' register mean, where they land at 485.8
+to 487.6 ps, which leaves 277.4 ps below the cap of 765 ps.
 
 A divider clocked from a spine leaf at about 510 ps instead would put the
 ``axi_clk`` registers at about 510 + (60 + 30 + 150) x 1.05 = 762 ps, at the

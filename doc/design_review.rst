@@ -102,8 +102,9 @@ the figure that closed it.
      - flat insertion and skew script, flat timing at the slow and fast
        corners, top cell count
      - closed: every path across the slice boundary meets in flat timing
-       (worst ``func`` setup +2.3 ps at SS, at the top's I/O, hold +8.5 ps at
-       FF), and the slice port budgets were re-derived from it
+       on the final pair (worst ``func`` setup +7.2 ps at SS, hold +10.5 ps
+       at FF, shift hold +5.8 ps at FF), and every slice port is within its
+       budget, re-derived from flat timing
    * - R8
      - With the 5% late derate, 280 plus 330 ps of tree gave 640 ps against
        646 ps, and an RVT or M5 trunk gave 660 ps.
@@ -112,8 +113,9 @@ the figure that closed it.
        derated), with LVT clock cells and a trunk on M6 and M7 under a
        non-default rule.
      - flat insertion script, per level and through both
-     - closed: 545.0 ps through both levels, with the top tree at 273.9 to
-       278.4 ps and the slice tree at 266.7 ps at most (SS, late derate)
+     - closed: 548.0 ps through both levels, with the top tree at 262.6 to
+       274.4 ps and the slice tree at 273.6 ps at most (SS, late derate),
+       skew 66.2 ps
    * - R9
      - The grant-to-enable path carried clock-to-output, 120 um from the
        readers, 130 um to the far bank, the derated SRAM setup and the
@@ -139,7 +141,90 @@ the figure that closed it.
      - closed: no global-route edge over its full capacity, no router DRC
        violation, and a static drop of 0.86% (VDD) and 0.94% (VSS)
 
-The flat timing and flat clock checks behind R7 and R8 ran on the slice
-closed to its first port budgets and on the top routed against it. They
-have not yet been repeated on the slice closed to the re-derived budgets
-and the top's final route.
+The flat timing and flat clock checks behind R7 and R8 ran on the final
+pair, the slice of sign-off run 6 and the top of sign-off run 5.
+
+Second review
+~~~~~~~~~~~~~
+
+A second reading of the plan against the requirements raised the cases S1
+to S4. Each held for the plan as it stood. S5 was found while S1 was being
+tested. The same rules apply: a status is closed only with the result of the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The latency bound held only up to 77% density. A row with one
+       entry in columns 0 to 31 and columns 32 to 63 all nonzero, read from
+       column 63, started at word 0 of beat 1 and found its first kept entry
+       in word 4, at edge 18.
+     - serious
+     - The reader starts at max(``OFFSETb``, ``OFFSETb+1`` - ceil((32 -
+       c)/8)), since the entries at columns c and above are the last ones
+       of their beat. The worst one-row edge is 16 at any density.
+     - bench run ``+test=latency``, 192 one-row requests over dense rows
+       and rows whose beats start late in their words
+     - closed: the latency run passes, 18 before the change and 16 after
+       (record first-entry-dense)
+   * - S2
+     - The top's drop analysis had no load for the slices, whose memories
+       and logic are hidden in the abstract, so the top grid was judged
+       with its own cells alone.
+     - serious
+     - Each slice copy draws its own sign-off run's power at the top. The
+       top grid was rebuilt for that current: M7 pairs every 1.8 um and M8
+       and M9 straps of 2.0 um.
+     - the top's sign-off ir check, with the slices' power in its report
+     - closed: top sign-off run 5 counts each copy with 106.4 mW (454.5 mW
+       in all) and passes at 0.86% (VDD) and 1.15% (VSS); the old grid gave
+       2.62% and 2.72% with that load (record top-ir-grid)
+   * - S3
+     - The store holds 128 rows but only 2,048 words. A pattern that keeps
+       96 rows of 256 columns works at 50% density and waits forever on
+       dense rows, and the specification gave no safe limit.
+     - moderate
+     - The interface's store rule: the rows from the oldest unreleased one
+       to the newest one read must fit at four words a beat (2,048 words,
+       64 dense rows of 256 columns) and be at most 128 rows.
+     - bench run ``+test=dense_stall``, which fills each slice with 64
+       dense rows, reads the oldest and newest, and checks that a 65th row
+       is held back
+     - closed: the ``dense_stall`` run passes
+   * - S4
+     - At power-on the divider is cleared and ``axi_clk`` stops, so the AXI
+       registers, which have synchronous resets, keep whatever they power
+       up with. ``axi_bvalid`` or ``axi_rvalid`` could stand at 1 through
+       the whole reset.
+     - serious
+     - A ``clk`` register beside the divider gates the five AXI handshake
+       outputs low from the third ``clk`` edge of power-on until the AXI
+       domain has seen its reset. It moves only on edges at which
+       ``axi_clk`` rises, which the constraints' two-cycle exception relies
+       on.
+     - four-state power-on check on RTL and netlists, the two ``resets``
+       runs started from all ones and from random values, and a bench
+       assertion that the outputs change only on ``axi_clk`` rising edges
+     - closed: the four-state check passes 90 of 90 and fails with the gate
+       removed; both ``resets`` runs pass, and the one from random values
+       fails without the gate
+   * - S5
+     - In windows of three or four rows, the packer took the empty row-end
+       heads of rows with nothing in the window before the first entry of
+       a later row, which then left at edge 18 (133 of 652 constructed
+       windows).
+     - serious
+     - The packer takes heads that carry entries before empty row-end
+       heads, so the first entry leaves with the row whose own bound is
+       earliest, at edge 17 at the latest.
+     - bench run ``+test=latency``, 640 windows of two to four rows with
+       empty leading rows at every phase and width
+     - closed: the latency run passes with a worst case of 17

@@ -427,8 +427,10 @@ the two rails offset by half a pitch. In die coordinates VDD bumps stand at
 bumps per rail. Each bump is a 16 um pad that feeds every M9 strap of its
 rail under it, modelled as source points 6 um apart along those straps,
 because a single point per bump overstates the drop in the thin M9. This is
-an assumption that chip integration must confirm. The top's static drop has
-not been computed yet.
+an assumption that chip integration must confirm. With each slice drawing
+its own run's 106.4 mW, the top's static drop is 0.86% (VDD) and 1.15%
+(VSS) in the top's sign-off run 5, and the slice's own drop is 0.82% and
+0.85% in its run 6.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
