@@ -118,3 +118,73 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 7,630
      - top-first-route
+   * - sign-off run 2
+     - top
+     - sign-off, FAIL
+     - +10.5
+     - 0
+     - +3.6
+     - none
+     - 0
+     - 7,630
+     - top-drc-memory-pins, top-ir-grid
+   * - dense-beat start word
+     - slice
+     - sign-off, PASS (run 5)
+     - +13.7
+     - 0
+     - +11.2
+     - none
+     - 0
+     - 8,336
+     - first-entry-dense
+   * - grid trials with the slices' power
+     - top
+     - power and ir checks only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top-ir-grid
+   * - sign-off run 3
+     - top
+     - sign-off, FAIL (latency run, hold -4.0 ps in shift)
+     - +2.0
+     - 0
+     - -4.0
+     - none
+     - 0
+     - 7,729
+     - first-entry-dense
+   * - packer order, in_ready budget
+     - slice
+     - sign-off, PASS (run 6)
+     - +2.8
+     - 0
+     - +11.3
+     - none
+     - 0
+     - 8,479
+     - 
+   * - sign-off run 4 (stopped after slack)
+     - top
+     - sign-off, slack FAIL
+     - -11.0
+     - -75.7
+     - 
+     - none
+     - 
+     - 
+     - 
+   * - trunk every 130 um, setup margin 20 ps
+     - top
+     - sign-off (run 5)
+     - +7.8
+     - 0
+     - +8.0
+     - none
+     - 0
+     - 7,719
+     - top-ir-grid
