@@ -11,7 +11,8 @@ in ASAP7 at a 1.41 GHz core clock as the top level `csr_indexer` (457.38 x
 ![Slice layout](runs/csr_slice/layout.png)
 
 **Status: not signed off.** The partition `csr_slice` gives SIGNOFF PASS
-(sign-off run 6). The top level's whole run (sign-off run 5) is SIGNOFF OPEN: 28 checks pass and only drc is open, on a limit of the
+(sign-off run 6, and run 7 on the same layout with the same figures,
+recorded in `runs/signoff.csv`). The top level's whole run (sign-off run 5) is SIGNOFF OPEN: 28 checks pass and only drc is open, on a limit of the
 sign-off command listed in `signoff/pending`, so the design is not signed off.
 The RTL is frozen (Cheraw-CSR design plan, section RTL freeze). Open items
 are listed in `signoff/pending` and at the end of this page.
