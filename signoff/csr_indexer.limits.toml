@@ -87,3 +87,8 @@ min = 2.85
 [[goal]]
 figure = "bench_first_entry_latency_cycles"
 max = 17
+
+# Outline at RTL freeze: 457.38 x 415.80 um, 1.1:1 around four slices
+[[goal]]
+figure = "die_area_um2"
+max = 190179

@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 4.0
 fakeram7_64x28 = 1.0
+
+# Outline at RTL freeze: 164.16 x 185.76 um at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30495
