@@ -170,3 +170,4 @@ bench:
 -include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ci.mk
+include scripts/handoff.mk

@@ -68,5 +68,6 @@ signoff:
 	signoff run signoff/csr_slice.toml -j $(THREADS)
 	$(MAKE) slice-abstract top-final top-gds
 	signoff run signoff/csr_indexer.toml -j $(THREADS)
+	$(MAKE) handoff handoff-check
 	$(MAKE) check-flat check-clock check-scan-slice check-scan-top check-fourstate check-slvt \
 	  check-memory-markers check-memory-markers-selftest
