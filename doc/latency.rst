@@ -214,10 +214,9 @@ cycle are, because each head carries the kept entries of one word. Narrow
 windows suffer most. For 64-column windows at a random ``COL_START``, a row
 has 32 kept entries in 5.8 words, heads carry 5.5 entries, and a slice gives
 11 entries per cycle, which is 2.75 per reader-cycle before the alignment
-loss. The goal is therefore met for windows of 128 columns, and narrower
-windows would need the reader to pack the entries of a row across words.
-With ``READERS`` = 2 the packer allows 7.1 per reader-cycle, and the rate is
-set by the readers.
+loss. The measured rates below are lower, and they set the window widths for
+which the goal holds. With ``READERS`` = 2 the packer allows 7.1 per
+reader-cycle, and the rate is set by the readers.
 
 Reader queue
 ~~~~~~~~~~~~
@@ -254,9 +253,14 @@ stalls the reader and loses nothing.
 Measured rate
 ~~~~~~~~~~~~~
 
-The bench's sustained workload (``+test=workload``) runs the case of the
-model on the RTL and prints ``gather_entries_per_reader_cycle``. The latency
-run (``+test=latency``) sends isolated requests at start columns of every beat
+The bench's sustained workload (``+test=workload``) runs the case of the model
+on the RTL and prints ``gather_entries_per_reader_cycle``. It then goes on
+over the next rows, ingest still running, with three-row windows of 64 columns
+at random ``COL_START``, four to a row group so that each row is read as often
+as before, and prints ``gather_entries_per_reader_cycle_64``. With
+``+narrow_width=N`` that phase uses windows of N columns, 256 / N of them to a
+row group and at least two, and prints the figure under N. The latency run
+(``+test=latency``) sends isolated requests at start columns of every beat
 phase, over 50%-dense rows and over dense rows whose beats start late in their
 words, and prints ``first_entry_latency_cycles`` for the worst one.
 
@@ -267,15 +271,43 @@ words, and prints ``first_entry_latency_cycles`` for the worst one.
      - Goal
      - Model (estimate)
      - Measured
-   * - Gather entries per reader-cycle, 128-column windows
+   * - Gather entries per reader-cycle, 128-column windows at ``COL_START``
+       0 and 128
      - at least 2.85
      - about 3.4
      - 3.13
+   * - The same, 128-column windows at random ``COL_START``
+     - 
+     - 
+     - 2.88
+   * - The same, 96-column windows at random ``COL_START``
+     - 
+     - 
+     - 2.69
+   * - The same, 64-column windows at random ``COL_START``
+     - 
+     - 2.75
+     - 2.41
+   * - The same, 32-column windows at random ``COL_START``
+     - 
+     - 
+     - 1.83
    * - First entry after the request, worst start column at any density
      - at most 17 cycles
      - 16 cycles
      - 16 cycles
 
-The measured rate lies about 8% below the model's estimate and 10% above
-the goal. Narrow windows of 64 columns have not been measured, and the
-model puts them below the goal.
+The 3.13 and 2.41 come from the workload run of the slice's and the top's
+bench, and the other widths from that run with ``+narrow_width`` set to 128,
+96 and 32, run once on the RTL. The rate on the sizing workload lies about 8%
+below the model's estimate and 10% above the goal.
+
+The gather goal holds for windows of 128 columns, at ``COL_START`` 0 and 128
+or at random starts. Windows of 96 columns or fewer stay below it, so a
+sequencer that needs 2.85 entries per reader-cycle must ask for 128-column
+windows. The limit is the packer's two queue heads a cycle. At 64 columns the
+packer never waits for a reader, while the readers wait for queue credits in
+about 42% of their cycles. A head carries 5.7 entries on average, because the
+words at both ends of the window are only partly kept and 14% of the heads are
+empty row ends, so a beat carries 11.0 entries where the sizing workload fills
+14.3. The run record Narrow-window gather throughput gives the figures.

@@ -409,6 +409,9 @@ module csr_indexer_tb;
   longint axi_timing_changes = 0;
   int axi_timing_misses = 0;
 
+  // Test-mode phase, in which the bench drives the AXI port itself on clk
+  bit axi_direct = 0;
+
   // Transfers on the two edges of a reset before the logic behind the ports enters it
   int dropped_beats = 0;
   int dropped_requests = 0;
@@ -452,6 +455,8 @@ module csr_indexer_tb;
   longint entries_delivered = 0;
   longint requests_taken = 0;
   bit latency_probe = 0;
+  bit order_probe = 0;
+  int order_windows = 0;
   bit last_beat_probe = 1;
   bit release_clip_allowed = 0;
   int worst_latency = -1;
@@ -715,6 +720,17 @@ module csr_indexer_tb;
                             k, item.number, item.row_number[window_row], window_row, slot.column, slot.value,
                             expected.column, expected.value));
       end
+    end
+
+    // First beat of a window whose two rows start in one bank, where the bank's priority lies with window row 0
+    if (count > 0 && item.first_entry_edge < 0 && item.order_probe) begin
+      order_windows++;
+      for (int s = 0; s < count; s++)
+        if (beat[17*s + 15 +: 2] !== 2'd0) begin
+          fail($sformatf("lane %0d request %0d: first beat carries window row %0d, but the reader of window row 0 holds the bank's priority",
+                         k, item.number, beat[17*s + 15 +: 2]));
+          break;
+        end
     end
 
     // Latency from the request edge to the first beat with an entry
@@ -995,7 +1011,7 @@ module csr_indexer_tb;
     end
 
     // AXI transfers
-    if (axi_rst_n === 1'b1 && !axi_release_pending && edge_count > axi_quiet_until && this_axi) begin
+    if (!axi_direct && axi_rst_n === 1'b1 && !axi_release_pending && edge_count > axi_quiet_until && this_axi) begin
       bit strict;
       strict = edge_count >= axi_open_from;
       if (!axi_running) begin
@@ -1093,6 +1109,7 @@ module csr_indexer_tb;
           lane_request item;
           item = new(request, request_sequence, edge_count);
           item.latency_probe = latency_probe;
+          item.order_probe = order_probe;
           item.turn_known = previous_one_row && model[k].requests.size() == 0;
           model[k].requests.push_back(item);
           if (model[k].requests.size() == 1) lane_activate(k, item);
@@ -1122,7 +1139,7 @@ module csr_indexer_tb;
     // Open the output timing check at the edge where the handshake outputs are defined again, the fourth axi_clk edge
     // after a divider restart or after axi_rst_n rises, and close it when axi_rst_n is sampled low. rst_n alone
     // leaves the AXI port running, so it does not close the check.
-    axi_timing_window = restart_first_edge >= 0 && divider_state == DIVIDER_RUNNING && axi_rst_n === 1'b1 &&
+    axi_timing_window = !axi_direct && restart_first_edge >= 0 && divider_state == DIVIDER_RUNNING && axi_rst_n === 1'b1 &&
                         !axi_release_pending && edge_count >= axi_quiet_until;
     axi_handshake_before = handshake;
 
@@ -1140,8 +1157,36 @@ module csr_indexer_tb;
     end
   end
 
+  // AXI outputs in test mode, sampled a quarter period after each clk edge. clk clocks the port directly then, so
+  // what is seen after a falling edge must be what was seen after the rising edge before it.
+  logic [40:0] test_rise_outputs = '0;
+  bit test_rise_known = 0;
+  int test_mode_changes = 0;
+  int test_mode_fall_changes = 0;
+
+  always @(posedge clk) begin : test_mode_rise
+    #(period_ns / 4.0);
+    if (axi_direct && test_mode === 1'b1) begin
+      if (test_rise_known && axi_outputs() !== test_rise_outputs) test_mode_changes++;
+      test_rise_outputs = axi_outputs();
+      test_rise_known = 1;
+    end else begin
+      test_rise_known = 0;
+    end
+  end
+
+  always @(negedge clk) begin : test_mode_fall
+    #(period_ns / 4.0);
+    if (axi_direct && test_mode === 1'b1 && test_rise_known && axi_outputs() !== test_rise_outputs) begin
+      test_mode_fall_changes++;
+      fail($sformatf("AXI outputs went from 0x%h to 0x%h after a falling clk edge in test mode", test_rise_outputs,
+                     axi_outputs()));
+      test_rise_outputs = axi_outputs();
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus functions
   // ---------------------------------------------------------------------------
 
   task automatic step(int cycles = 1);
@@ -1174,6 +1219,14 @@ module csr_indexer_tb;
     end
     plan_released = 0;
     plan_max_read = -1;
+  endfunction
+
+  // Store word at which the next planned row of a slice starts
+  function automatic int planned_next_word(int k);
+    int words;
+    words = 0;
+    for (int n = 0; n < planned_words[k].size(); n++) words += planned_words[k][n];
+    return words % STORE_WORDS;
   endfunction
 
   function automatic int planned_rows();
@@ -1226,6 +1279,23 @@ module csr_indexer_tb;
       count = generator.range(low_count, high_count);
       beat.data = '0;
       for (int j = 0; j < count; j++) beat.data[8*lanes[j] +: 8] = 8'(generator.range(1, 255));
+      beat.last = (b == beats - 1) ? 1'b1 : 1'b0;
+      row.push_back(beat);
+    end
+    return row;
+  endfunction
+
+  // Row with its entries in the lowest columns
+  function automatic row_beats_t make_row_entries(int entries);
+    row_beats_t row;
+    int beats;
+    beats = (entries + BEAT_LANES - 1) / BEAT_LANES;
+    if (beats < 1) beats = 1;
+    for (int b = 0; b < beats; b++) begin
+      ingest_beat_t beat;
+      beat.data = '0;
+      for (int j = 0; j < BEAT_LANES; j++)
+        if (BEAT_LANES * b + j < entries) beat.data[8*j +: 8] = 8'(generator.range(1, 255));
       beat.last = (b == beats - 1) ? 1'b1 : 1'b0;
       row.push_back(beat);
     end
@@ -1595,13 +1665,40 @@ module csr_indexer_tb;
   // Tests
   // ---------------------------------------------------------------------------
 
-  // Sustained three-row windows at 50% density with ingest running
-  task automatic test_workload();
-    int bases;
+  // Entries per reader-cycle from the 16th request after a completed count to the 16th before its last
+  task automatic measure_gather(int completed_before, int requests, output real figure);
     longint start_edge;
     longint start_entries;
     longint end_edge;
     longint end_entries;
+    figure = 0.0;
+    while (completed_minimum() < completed_before + 16 && requests_pending()) step(1);
+    start_edge = edge_count;
+    start_entries = entries_delivered;
+    while (completed_minimum() < completed_before + requests - 16 && requests_pending()) begin
+      step(1);
+      if (edge_count - start_edge > 40000) break;
+    end
+    end_edge = edge_count;
+    end_entries = entries_delivered;
+    wait_requests_done();
+    if (end_edge > start_edge) begin
+      figure = real'(end_entries - start_entries) / (real'(end_edge - start_edge) * SLICES * readers);
+      note($sformatf("%0d entries in %0d cycles", end_entries - start_entries, end_edge - start_edge));
+    end else begin
+      fail("no measured window");
+    end
+  endtask
+
+  // Sustained three-row windows at 50% density with ingest running, first 128 columns wide at the two halves of
+  // the rows, then narrower at random starts with as many windows to a row group as fill its 256 columns
+  task automatic test_workload();
+    int bases;
+    int width;
+    int windows;
+    int narrow_bases;
+    int first;
+    int completed_before;
     real figure;
     bases = 120;
     void'($value$plusargs("bases=%d", bases));
@@ -1617,25 +1714,29 @@ module csr_indexer_tb;
         if (!issue_request(b, 3, 128 * half, 128, (half == 0 && b > 0) ? 1 : 0))
           fail($sformatf("stimulus: window at row %0d refused by the planner", b));
     note($sformatf("%0d requests queued over %0d rows", 2 * bases, planned_rows()));
+    measure_gather(0, 2 * bases, figure);
+    $display("FIGURE gather_entries_per_reader_cycle %0.3f", figure);
 
-    // Measure between the 16th request and the 16th from the end
-    while (completed_minimum() < 16 && requests_pending()) step(1);
-    start_edge = edge_count;
-    start_entries = entries_delivered;
-    while (completed_minimum() < 2 * bases - 16 && requests_pending()) begin
-      step(1);
-      if (edge_count - start_edge > 40000) break;
-    end
-    end_edge = edge_count;
-    end_entries = entries_delivered;
-    wait_requests_done();
-    if (end_edge > start_edge) begin
-      figure = real'(end_entries - start_entries) / (real'(end_edge - start_edge) * SLICES * readers);
-      note($sformatf("%0d entries in %0d cycles", end_entries - start_entries, end_edge - start_edge));
-      $display("FIGURE gather_entries_per_reader_cycle %0.3f", figure);
-    end else begin
-      fail("no measured window");
-    end
+    // Continue over the next rows with narrow windows, freeing the rows of the first phase with the first request
+    width = 64;
+    void'($value$plusargs("narrow_width=%d", width));
+    if (width < 1 || width > 128) fail($sformatf("narrow window width %0d is outside 1 to 128", width));
+    windows = (width < 128) ? 256 / width : 2;
+    if (windows < 2) windows = 2;
+    narrow_bases = 2 * bases / windows;
+    first = plan_max_read + 1;
+    if (planned_rows() < first + narrow_bases + 2 + 40) add_rows(first + narrow_bases + 2 + 40 - planned_rows(), 50);
+    completed_before = completed_minimum();
+    for (int b = 0; b < narrow_bases; b++)
+      for (int w = 0; w < windows; w++) begin
+        int release_count;
+        release_count = (w > 0) ? 0 : ((b == 0) ? first - plan_released : 1);
+        if (!issue_request(first + b, 3, generator.range(0, 256 - width), width, release_count))
+          fail($sformatf("stimulus: %0d-column window at row %0d refused by the planner", width, first + b));
+      end
+    note($sformatf("%0d requests of %0d columns at random starts queued", narrow_bases * windows, width));
+    measure_gather(completed_before, narrow_bases * windows, figure);
+    $display("FIGURE gather_entries_per_reader_cycle_%0d %0.3f", width, figure);
     check_counters();
     finish_run();
   endtask
@@ -1925,6 +2026,50 @@ module csr_indexer_tb;
     last_beat_probe = 1;
   endtask
 
+  // Two-row windows whose rows start in one value bank, each after a one-row request whose reader leaves that bank's
+  // priority with the next reader, which takes window row 0. Every bank meets every pair of neighbouring readers.
+  task automatic contention_windows();
+    int windows_before;
+    windows_before = order_windows;
+    for (int n = 0; n < 4 * VALUE_BANKS; n++) begin
+      int bank;
+      int first;
+      int release_count;
+      bank = n / 4;
+      first = planned_rows();
+
+      // Plan a full row, a row that moves the next one to the bank, and two rows of eight words
+      for (int k = 0; k < SLICES; k++) begin
+        int pad;
+        add_row(k, make_row(ROW_BEATS, 100, 1'b1));
+        pad = (bank + VALUE_BANKS - planned_next_word(k) % VALUE_BANKS) % VALUE_BANKS;
+        if (pad == 0) pad = VALUE_BANKS;
+        add_row(k, make_row_entries(WORD_ENTRIES * pad));
+        add_row(k, make_row_entries(WORD_ENTRIES * VALUE_BANKS));
+        add_row(k, make_row_entries(WORD_ENTRIES * VALUE_BANKS));
+      end
+      wait_ingest_done();
+      step(32);
+
+      // Walk the full row through every bank on one reader
+      release_count = first - plan_released;
+      if (plan_released + release_count > plan_max_read + 1) release_count = plan_max_read + 1 - plan_released;
+      if (!issue_request(first, 1, 0, 128, release_count)) fail("stimulus: one-row request ahead of a bank window refused");
+      wait_requests_done(400);
+      step(4);
+
+      // Start both window rows in the bank on the next two readers
+      order_probe = 1;
+      if (!issue_request(first + 2, 2, 0, 2 * BEAT_LANES, 0)) fail("stimulus: bank window refused");
+      wait_requests_done(400);
+      order_probe = 0;
+      step(4);
+    end
+    note($sformatf("%0d lane answers of two-row windows started in one bank, every first beat from window row 0",
+                   order_windows - windows_before));
+    if (order_windows == windows_before) fail("no two-row window started in one bank was answered");
+  endtask
+
   // Isolated one-row requests at every beat phase
   task automatic test_latency();
     int phases[7] = '{0, 4, 9, 15, 20, 26, 31};
@@ -2019,6 +2164,7 @@ module csr_indexer_tb;
     end
     latency_windows();
     latency_probe = 0;
+    contention_windows();
     if (aligned_latency_measured == 0) fail("no aligned window had an entry");
     if (windows_unmodelled > 0)
       fail($sformatf("%0d windows of more rows than the %0d readers, which the latency model does not cover", windows_unmodelled,
@@ -2392,7 +2538,65 @@ module csr_indexer_tb;
       step(16);
       expect_register(ADDR_STATUS, 32'h3, "STATUS when idle");
     end
+    test_mode_access();
     finish_run();
+  endtask
+
+  // One read on the AXI port while clk clocks it, which answers on the second clk edge after the address is taken
+  task automatic test_mode_read(logic [11:0] address, logic [31:0] expected, string name);
+    int edges;
+
+    // Offer the address until an edge takes it
+    axi_araddr_drive = address;
+    axi_arvalid_drive = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (!(axi_arvalid === 1'b1 && axi_arready === 1'b1) && edges < 16);
+    axi_arvalid_drive = 1'b0;
+    if (edges >= 16) begin
+      fail($sformatf("read of %s not taken in test mode", name));
+      return;
+    end
+
+    // Take the data
+    @(posedge clk);
+    if (axi_rvalid !== 1'b0) fail($sformatf("axi_rvalid is %b one clk edge after the read of %s was taken in test mode", axi_rvalid, name));
+    @(posedge clk);
+    if (axi_rvalid !== 1'b1)
+      fail($sformatf("axi_rvalid is %b two clk edges after the read of %s was taken in test mode", axi_rvalid, name));
+    else if (axi_rdata !== expected)
+      fail($sformatf("%s reads 0x%08h in test mode, expected 0x%08h", name, axi_rdata, expected));
+    step(2);
+  endtask
+
+  // AXI reads with test_mode high and the core idle. The clock mux is switched in a cycle that ends on an axi_clk
+  // edge, where both of its clocks are low, so that neither switch makes an edge.
+  task automatic test_mode_access();
+    note("AXI reads with test_mode high");
+    wait_requests_done();
+    wait_ingest_done();
+    step(16);
+    axi_ready_percent = 100;
+    axi_direct = 1;
+
+    // Switch to clk
+    do step(1); while (div_phase !== 1'b1);
+    test_mode = 1'b1;
+    step(4);
+    test_mode_read(ADDR_ID, ID_VALUE, "ID");
+    test_mode_read(ADDR_CTRL, ctrl_value, "CTRL");
+    test_mode_read(ADDR_CONFIG, config_value, "CONFIG");
+    note($sformatf("test mode: %0d changes of the AXI outputs after rising clk edges, %0d after falling ones",
+                   test_mode_changes, test_mode_fall_changes));
+    if (test_mode_changes == 0) fail("AXI outputs never changed in test mode");
+
+    // Switch back with the port idle
+    do step(1); while (div_phase !== 1'b1);
+    test_mode = 1'b0;
+    step(8);
+    axi_direct = 0;
   endtask
 
   // Store full, back-to-back overlapping windows with releases, gather stalls
