@@ -12,6 +12,57 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+# Pointer banks one stage early
+# The tree clocks the pointer banks about 40 ps after the walk registers that
+# their read data loads, which set the slice's worst setup. Each bank's leaf
+# buffer is fed from one level higher. Paths into the banks keep over 70 ps.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set block [ord::get_db_block]
+set found 0
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+        continue
+    }
+    set leaf [clock_driver [[$inst findITerm clk] getNet]]
+    if {$leaf eq "NULL" || [[$leaf getMaster] getName] ni $cts_buffers} {
+        error "cts: [$inst getName] is not clocked by a tree buffer"
+    }
+    incr found
+    if {[$leaf getName] in $leaves} {
+        continue
+    }
+    lappend leaves [$leaf getName]
+    set parent [clock_driver [[$leaf findITerm A] getNet]]
+    if {$parent eq "NULL"} {
+        error "cts: leaf [$leaf getName] of [$inst getName] hangs on the clock port"
+    }
+
+    # Feed the leaf from the level above
+    set upper_net [[$parent findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $upper_net
+    puts "cts: [$inst getName] leaf [$leaf getName] now fed by [$upper_net getName]"
+
+    # Remove a parent left without loads
+    set parent_net [[$parent findITerm Y] getNet]
+    if {[llength [$parent_net getITerms]] == 1} {
+        puts "cts: removed [$parent getName], left without loads"
+        odb::dbInst_destroy $parent
+        odb::dbNet_destroy $parent_net
+    }
+}
+if {$found != 4} {
+    error "cts: found $found pointer banks, expected 4"
+}
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints

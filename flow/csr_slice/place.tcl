@@ -18,7 +18,7 @@ buffer_ports -buffer_cell $port_buffer
 repair_design
 
 # Repair setup on the ideal clock
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 
 # Legalize
 detailed_placement

@@ -63,10 +63,15 @@ set scan_chains 8
 # Placement
 set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_R
-set setup_margin 0
+# Placement repair aims at zero slack. Aimed at 20 ps, it gave a clock tree
+# about 30 ps later, and the top's clock balance rests on the slice's insertion.
+set place_setup_margin 0
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
+# Setup repair from the tree on aims 20 ps past zero, because the paths from
+# the SRAMs rest on a typical-only timing view.
+set setup_margin 20
 set hold_margin 10
