@@ -103,26 +103,52 @@ check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Top DRC markers on the memories' pins
-# The top's DRC reads each slice from its GDS, in which the memories are empty
-# cells, so the via enclosures on their M4 pins stand alone there. Every marker
-# of the two rules that this leaves must lie on a memory pin inside a slice.
+# DRC markers on the memories' own pins
+# The GDS draws each memory as its LEF pins. That LEF puts each value bank's
+# signal pins 24 nm from the supply bar beside them, and leaves an unconnected
+# 36 nm pin of a pointer bank standing alone, so M4.S.2 and M4.W.5 markers
+# remain at both levels. Each must touch a memory pin rectangle.
 .PHONY: check-memory-markers check-memory-markers-selftest
 
+SLICE_MARKERS = $(BUILD)/signoff/csr_slice/drc/violations.txt
 TOP_MARKERS = $(BUILD)/signoff/csr_indexer/drc/violations.txt
-MEMORY_MARKERS = python3 scripts/memory_pin_markers.py --rules M4.W.3 M4.S.2 --margin 0.1 \
-  --top-def $(BUILD)/csr_indexer/6_final.def --block-def $(BUILD)/csr_slice/6_final.def \
-  --block-lef $(BUILD)/csr_slice/csr_slice.lef \
+MEMORY_MARKERS = python3 scripts/memory_pin_markers.py --rules M4.S.2 M4.W.5 --margin 0.001 \
+  --block-def $(BUILD)/csr_slice/6_final.def --block-lef $(BUILD)/csr_slice/csr_slice.lef \
   --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+TOP_MEMORY_MARKERS = $(MEMORY_MARKERS) --top-def $(BUILD)/csr_indexer/6_final.def
 
 check-memory-markers:
-	$(MEMORY_MARKERS) --markers $(TOP_MARKERS)
+	$(MEMORY_MARKERS) --markers $(SLICE_MARKERS)
+	$(TOP_MEMORY_MARKERS) --markers $(TOP_MARKERS)
 
 check-memory-markers-selftest:
 	@mkdir -p $(SELFTEST)
 	@passed=0; failed=0; \
 	echo "selftest: making the bad inputs"; \
+	cat $(SLICE_MARKERS) tests/cases/slice_marker_off_pins.txt > $(SELFTEST)/slice_marker_off_pins.txt || failed=$$((failed + 1)); \
 	cat $(TOP_MARKERS) tests/cases/marker_off_pins.txt > $(SELFTEST)/marker_off_pins.txt || failed=$$((failed + 1)); \
-	$(call expect_failure,memory_pin_markers,$(MEMORY_MARKERS) --markers $(SELFTEST)/marker_off_pins.txt,off pins M4.W.3 228 200); \
+	$(call expect_failure,slice_memory_pin_markers,$(MEMORY_MARKERS) --markers $(SELFTEST)/slice_marker_off_pins.txt,off pins M4.S.2 65.128 82.992); \
+	$(call expect_failure,memory_pin_markers,$(TOP_MEMORY_MARKERS) --markers $(SELFTEST)/marker_off_pins.txt,off pins M4.S.2 228 200); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Cell count as placed
+# Taps, decap and fill are listed apart and left out. The design total adds
+# four slices to the top and stands beside the specification's 304,000.
+.PHONY: cell-count cell-count-selftest
+
+CELL_COUNT = python3 scripts/cell_count.py --lef $(NETLIST_LEFS) $(SLICE_VIEWS)/csr_slice.lef
+
+cell-count:
+	$(CELL_COUNT) --level csr_indexer=$(BUILD)/csr_indexer/6_final.def,$(BUILD)/csr_indexer/1_synth.v \
+	  --level csr_slice=$(BUILD)/csr_slice/6_final.def,$(BUILD)/csr_slice/1_synth.v
+
+cell-count-selftest:
+	@mkdir -p $(SELFTEST)
+	@passed=0; failed=0; \
+	echo "selftest: making the bad inputs"; \
+	sed '/^END COMPONENTS/,$$d' $(BUILD)/csr_slice/6_final.def > $(SELFTEST)/cut_components.def || failed=$$((failed + 1)); \
+	$(call expect_failure,cell_count_missing,$(CELL_COUNT) --level csr_slice=$(SELFTEST)/no_such.def,FAIL no DEF); \
+	$(call expect_failure,cell_count_cut,$(CELL_COUNT) --level csr_slice=$(SELFTEST)/cut_components.def,no complete COMPONENTS section); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -232,11 +232,15 @@ def check(options):
             slice_shapes.append(place((x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y), *location))
         slice_outlines.append((name, place((0, 0, width, height), *location)))
 
-    # Place every slice copy in the top
-    say(f"reading {options.top_def}")
-    top = read_def(options.top_def, {block_name})
-    if not top["components"]:
-        raise InputError(f"{options.top_def}: no instance of {block_name}")
+    # Place every slice copy in the top, or the slice alone in its own frame
+    if options.top_def:
+        say(f"reading {options.top_def}")
+        top = read_def(options.top_def, {block_name})
+        if not top["components"]:
+            raise InputError(f"{options.top_def}: no instance of {block_name}")
+    else:
+        say(f"no top given: the markers are {block_name}'s own")
+        top = {"components": [(block_name, block_name, 0.0, 0.0, "N")]}
     for name, _, x, y, orientation in top["components"]:
         say(f"{name} placed at ({x:g}, {y:g}) {orientation}")
     shapes = []
@@ -319,7 +323,7 @@ def main():
     parser = argparse.ArgumentParser(description="Show that every DRC marker of the named rules lies on a memory pin")
     parser.add_argument("--markers", required=True, help="the sign-off's DRC markers, one 'RULE x0 y0 x1 y1' a line")
     parser.add_argument("--rules", nargs="+", required=True, help="rules whose markers must lie on memory pins")
-    parser.add_argument("--top-def", required=True, help="the top's routed DEF")
+    parser.add_argument("--top-def", help="the top's routed DEF; without it the markers are the slice's")
     parser.add_argument("--block-def", required=True, help="the slice's routed DEF")
     parser.add_argument("--block-lef", required=True, help="the slice's abstract LEF")
     parser.add_argument("--lef", nargs="+", required=True, help="the memories' LEF files")

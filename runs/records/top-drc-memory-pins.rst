@@ -1,11 +1,12 @@
 Top DRC markers on the memories' pins
 =====================================
 
-Runs: the top's whole sign-off run 2, its DRC check again alone (``--only
-drc``) with the memories' LEF and Liberty views named in the top's
-configuration, a slice DRC and LVS check (``--only drc,lvs``) on a trial
-GDS with the memories' pin shapes drawn, and ``make check-memory-markers``
-on the markers of run 2.
+Runs: the top's whole sign-off runs 2 and 5, its DRC check again alone
+(``--only drc``) with the memories' LEF and Liberty views named in the top's
+configuration, the slice's DRC and LVS (``--only drc,lvs``) on a GDS with
+the memories' pins drawn, a scan of the M4 around the memories in the top's
+GDS, and ``make check-memory-markers``. The top's DRC on the GDS with the
+pins drawn was started and had not finished when this was written.
 
 Run 2 of the top failed two M4 rules that stock blocks do not break:
 
@@ -24,54 +25,54 @@ LEF pins, and the enclosure merges with the bar there. The top's DRC reads
 the slice from its GDS, where the bar is missing, and the enclosure stands
 alone.
 
-Two ways round it were tried and dropped:
+Naming the memories' LEF and Liberty under the top's ``[[macro]]`` gave the
+same 66 and 11,419 markers, so the item was opened as a limit of the sign-off
+command, in ``signoff/pending`` with a reason that starts with ``tool:``.
 
-.. list-table::
-   :header-rows: 1
+Memories drawn as their pins
+----------------------------
 
-   * - Trial
-     - Result
-   * - name the memories' LEF and Liberty under the top's ``[[macro]]``
-     - the same 66 and 11,419 markers
-   * - draw each memory's LEF pins into its cell in the slice's GDS
-     - slice LVS passes, but the slice's DRC then fails M4.S.2 (104 markers)
-       and M4.W.5 (2), so the GDS merge was left as it was
-
-The item is therefore open as a limit of the sign-off command, in
-``signoff/pending`` with a reason that starts with ``tool:``. The smallest
-own check stands in for it: ``scripts/memory_pin_markers.py`` transforms
-every M4 pin of the 48 memories into top coordinates (16,848 rectangles)
-and requires each marker of the two rules to lie on one, within 0.1 um.
+The GDS merge now fills each memory's cell with its LEF pins, drawn at build
+time, and both configurations name that layout under the memory's
+``[[macro]]``. The bars are then in the slice's GDS, and the enclosures merge
+with them. A scan of all M4 within 2 um of the 48 memories in the top's GDS
+(slice run 7 in top run 5's layout) finds no M4.W.3 edge left. It finds the
+memories' own faults instead, which the slice's check also reports now (record
+"Slice DRC with the memories' pins drawn"):
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - Markers in run 2
-     - On memory pins
-     - u_slice0
-     - u_slice1
-     - u_slice2
-     - u_slice3
+     - Top run 5, memories empty
+     - Whole top, pins drawn (scan)
+     - Shapes with the pins drawn
    * - M4.W.3
-     - 11,419
-     - 11,419
-     - 3,663
-     - 2,651
-     - 3,116
-     - 1,989
-   * - M4.S.2
-     - 66
-     - 66
-     - 22
-     - 18
-     - 26
+     - 10,873
      - 0
+     - none
+   * - M4.S.2
+     - 52
+     - 2,144 pairs
+     - a value bank's signal pin and the supply bar 24 nm beside it in its
+       LEF, 67 in each of the 32 value banks
+   * - M4.W.5
+     - 0
+     - 8 pins
+     - the unloaded 36 nm ``rd_out[27]`` of pointer banks 1 and 3 in each
+       slice
 
-The top's final run 5 reports 10,873 M4.W.3 and 52 M4.S.2 markers, and the
-check finds all 10,925 on memory pins (1.3 s).
+Run 5 checked 387 of the die's 1,932 windows, and the scan covers the whole
+die, so the two columns are not counts of the same area.
 
-Its self-test adds one M4.W.3 marker in the spine at (228, 200) and the
-check fails on it. The check shows where the markers are, not that the
-layout is clean around the pins: the slice's own DRC, which takes the
-memories as their LEF pins and passes, is the evidence for that.
+The top's DRC on this GDS had not finished when this was written, so its
+counts are not given here.
+
+The stand-in check, ``scripts/memory_pin_markers.py``, transforms every M4
+pin of the memories into the frame of each level (4,212 rectangles in the
+slice, 16,848 in the top) and requires each marker of M4.S.2 and M4.W.5 to
+touch one within 1 nm. On the markers of the slice's run it passes all 106
+(0.3 s). Its self-test adds one M4.S.2 marker in the top's spine at
+(228, 200) and one 24 nm east of a value bank's pin in the slice, and the
+check fails on each. The check shows where the markers are. The scan, not
+the check, shows that no slice wire or via takes part in them.
