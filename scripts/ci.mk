@@ -62,12 +62,14 @@ gate-selftest: $(BUILD)/csr_slice/5_route.odb
 	fi
 
 # Whole sign-off: every level to GDS, the sign-off command, then the own checks
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) slice-final slice-gds slice-equiv
-	signoff run signoff/csr_slice.toml -j $(THREADS)
+	signoff run signoff/csr_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) slice-abstract top-final top-gds
-	signoff run signoff/csr_indexer.toml -j $(THREADS)
+	signoff run signoff/csr_indexer.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff handoff-check
-	$(MAKE) check-flat check-clock check-scan-slice check-scan-top check-fourstate check-slvt \
-	  check-memory-markers check-memory-markers-selftest
+	$(MAKE) check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate \
+	  check-slvt check-memory-markers check-memory-markers-selftest cell-count
