@@ -99,7 +99,9 @@ set_multicycle_path -hold 1 -start -from $axi_gate -to $axi_outputs
 # axi_rst_n reaches the divider clear through a two-flop synchronizer on clk,
 # because axi_clk stops while the divider is cleared and no axi_clk edge can
 # sample it then. The first stage may go metastable, so the path gets one
-# axi_clk period without clock latency and no hold check.
+# axi_clk period and no hold check. Both ends keep their clock latency,
+# because the port delay already counts from the AXI registers' mean arrival,
+# which lies some 120 ps after the clk registers'.
 set axi_reset_sync [get_pins {u_axi_rst_sync.first_q*/D}]
-set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_reset_sync
+set_max_delay [expr {2 * $period}] -from [get_ports axi_rst_n] -to $axi_reset_sync
 set_false_path -hold -from [get_ports axi_rst_n] -to $axi_reset_sync

@@ -35,17 +35,25 @@ every mode.
 Clock tree
 ~~~~~~~~~~
 
-The clock tree script places the top's trunk and taps from the positions
-of the clock port and the slices' pins, and the clock tree builder only
-makes the trees behind the spine and AXI heads and their clock gates. The
-``clk`` pin is at y = 10.33 um on the west edge. The trunk runs 226.7 um east along the south
-channel to the spine centre line at x = 228.69 um, and then 300.1 um north
-up the centre of the spine to the height of the north slices' ``clk`` pins.
-At y = 112.67 um and 310.43 um a tap buffer drives the pins of the south and
-north pair, 63.5 um east and west. The far pins are therefore
-526.7 + 63.5 = 590 um from the root, and the near pins 392 um. The near pair
-gets delay cells in front of its tap until its pins see the arrival of the
-far pair.
+The specification's insertion figures, 646 ps for ``clk`` and 765 ps for
+``axi_clk`` through both levels at the slow corner with the late derate, are
+those of the PE array's tree. The indexer's tree must match them and not
+merely stay below them, because every port budget counts from the mean clock
+arrival at the top's registers, and the budgets hold at the neighbours only
+when that mean is where their registers are clocked. The tree is therefore
+built to land every sink inside a window that ends at the figure, with the
+port registers in its upper half.
+
+The clock tree script places the root, the trunk and the taps from the
+positions of the clock port and the slices' pins, and the clock tree builder
+only makes the trees behind the spine and AXI heads and their clock gates.
+The ``clk`` pin is at y = 10.33 um on the west edge. Delay cells at the pin
+form the common root. The trunk then runs 226.7 um east along the south
+channel to the spine centre line at x = 228.69 um, and 300.1 um north up the
+centre of the spine to the height of the north slices' ``clk`` pins. At
+y = 112.67 um and 310.43 um a tap buffer drives the pins of the south and
+north pair, 63.5 um east and west. The far pins are 526.7 + 63.5 = 590 um
+from the root, and the near pins 392 um.
 
 .. list-table:: Top clock tree, final route
    :header-rows: 1
@@ -53,88 +61,124 @@ far pair.
    * - Part
      - Cells
      - Built
+   * - Common root
+     - 4 delay cells (``BUFx4_ASAP7_75t_SL``, the last trimmed)
+     - at the ``clk`` pin, in front of the first trunk buffer, under the
+       trunk's rule
    * - Trunk
      - ``BUFx16f_ASAP7_75t_L``, one at the start of each segment
      - 526.7 um in 5 segments of 105.3 um, on M6 and M7 under a rule of double
        width and spacing
    * - Slice taps
      - ``BUFx12f_ASAP7_75t_L``
-     - south tap behind 2 delay cells (``BUFx4_ASAP7_75t_L``), north tap at
-       the trunk's end
+     - south tap behind 3 delay cells, north tap at the trunk's end
    * - Early tap
      - ``BUFx12f_ASAP7_75t_L``
      - on the south-channel leg at the point nearest the divider, driving
        the divider and the mux's test input
    * - Spine branch heads
      - ``BUFx12f_ASAP7_75t_L``, one for each quarter of the die's height
-     - behind 6, 5, 3 and 2 delay cells, south to north
+     - behind 8, 7, 4 and 3 delay cells, south to north
    * - AXI head
      - ``BUFx12f_ASAP7_75t_L`` after ``clock_mux``
-     - behind 8 delay cells
+     - behind 16 delay cells
    * - Mux test input
-     - ``BUFx4_ASAP7_75t_L``
+     - ``BUFx4_ASAP7_75t_SL``
      - behind 3 delay cells
 
-Inside a slice the tree starts at the mid-edge pin and reaches the far
-banks' clock pins about 240 um away. In the slice's own flow the tree
-reaches its registers at 245 to 261 ps, with 16 ps of skew in the tree.
+Delay cells are added one at a time in front of a head until its sinks reach
+their aim, and the last one is then swapped for the variant (``BUFx4`` in
+SLVT, LVT or RVT, or ``BUFx2`` in SLVT) that lands nearest the aim. A head
+therefore lands within about 6 ps of its aim at the placement estimate. The
+delay cells are SLVT because their delay changes less between the corners
+than that of LVT cells, which keeps the cell-heavy south bands closer to the
+wire-heavy north ones at the fast corner.
 
-The spine registers hang on four branches, one for each quarter of the die's
-height, each fed from the trunk at the middle of its quarter. The trees
-behind the clock gates are built first, so that the tree of each branch
-balances the gated registers against the others. Each branch then gets its
-delay once, at its head, until its registers reach the mean arrival of the
-slices' registers. That mean is the slice pins' arrival plus the middle of
-the slice's own window, which the flow reads from the slice's timing view
-(the earliest and latest register of its tree at the slow corner). In the
-final route the slice pins were at 273.2 ps and the slice's registers 218.7
-to 265.5 ps later, so the heads were aimed at 515.2 ps.
+Inside a slice the tree starts at the mid-edge pin and reaches the far
+banks' clock pins about 240 um away. In flat timing the slice's registers
+land 219.3 to 273.7 ps after its pin at SS.
+
+The aims are set at the placement estimate and are listed with the flow's
+clock settings. They are:
+
+- the far slices' latest register at 608 ps, which sets the root's delay;
+- the near pair's pins 8 ps after the far pair's, because the router slows
+  the far pair's longer trunk about that much more than the estimate shows;
+- each spine band at the slices' register mean plus its own allowance of
+  10, 8, 2 and -8 ps, south to north, for the same effect along the trunk;
+- the AXI registers at 720 ps.
+
+The slices' register mean is the mean arrival of their pins plus the middle
+of the slice's own window, which the flow reads from the slice's timing view
+(the earliest and latest register of its tree at the slow corner). A band
+that holds port registers, a tenth of its registers or more, is balanced on
+those alone, so that the ports land on the aim. The south band holds the
+ingest registers, and the north band the request and gather registers.
 
 Insertion
 ~~~~~~~~~
 
-The specification limits insertion through both levels to 646 ps for
-``clk`` and 765 ps for ``axi_clk``, measured at the latest register at the
-slow corner with the late derate. Every sink counts, the SRAM clock pins and
-spine registers included. The budget per level and the flat clock check's
-figures (SS, late derate) are:
+``make check-clock`` times both levels flat on the routed layouts, with each
+slice's netlist and parasitics under its instance, and fails on any of the
+limits below. Every sink counts, SRAM clock pins and spine registers
+included. The port registers of an interface are the top's registers that
+its input ports reach through buffers and gates, and those that drive its
+output ports, on the interface's own clock.
 
-.. list-table::
+.. list-table:: Clock limits, SS with the late derate
    :header-rows: 1
 
    * - Part
-     - Budget
-     - With the 5% late derate
+     - Limit
      - Measured
-   * - Top tree, ``clk`` port to a slice's ``clk`` pin
-     - 270 ps
-     - 283.5 ps
-     - 262.6 to 274.4 ps
+   * - Common root, ``clk`` port to the trunk
+     - none, set by the flow to land the window
+     - 87.3 ps
+   * - Top tree, trunk to a slice's ``clk`` pin
+     - 270 ps, 283.5 ps derated
+     - 277.3 to 277.9 ps
    * - Slice tree, ``clk`` pin to the latest sink
-     - 315 ps
-     - 330.75 ps
-     - 273.6 ps at most
-   * - Both levels, ``clk``
-     - 585 ps
-     - 614.25 ps, 31.75 ps below 646 ps
-     - 548.0 ps at the latest sink
-   * - Both levels, ``axi_clk``
-     - 765 ps
-     -
-     - 487.6 ps at the latest sink
+     - 315 ps, 330.75 ps derated
+     - 273.7 ps at most
+   * - Every ``clk`` sink, both levels
+     - 526 to 646 ps
+     - 584.1 to 638.7 ps
+   * - Every ``axi_clk`` sink, both levels
+     - 645 to 765 ps
+     - 734.4 to 735.8 ps
+   * - Mean of each ``clk`` interface's port registers
+     - 586 ps or more
+     - ingest 607.9, request 607.7, gather 608.8 ps
+   * - Mean of the AXI port registers
+     - 705 ps or more
+     - 734.9 ps
+   * - Skew through both levels, at SS and at FF
+     - 120 ps
+     - 54.5 ps at SS, 46.0 ps at FF
 
-An RVT trunk, or a trunk on M5, does not fit this budget, so the clock
-cells are LVT and the trunk stays on M6 and M7. The project's own script
-measures insertion and skew flat across both levels and reports each level
-and the sum. The figures above come from ``make check-clock`` on the slice
-of sign-off run 6 and the top of sign-off run 5.
+The lower end of each window is the figure less the skew limit, and the port
+means may lie at most 60 ps below the figure. The root's delay is put in on
+purpose and is reported apart, so the top tree is held to its own budget
+from the trunk on. The root lies ahead of every sink, so pessimism removal
+takes its variation out of every path between two registers. Port paths get
+no such credit, because their launch is counted from the reference
+register's late arrival and their capture from the port register's early
+one (see Port paths below).
+
+The check reports the same means at FF without a limit: ingest 385.9,
+request 395.3, gather 398.3 and AXI 439.4 ps. It also logs each mean as the
+midpoint of early and late arrival, the measure that the constraints' own
+reference register is chosen by (566.0 to 567.1 ps for ``clk``, 688.8 ps for
+``axi_clk`` at SS).
+
+These figures come from ``make check-clock`` in the release run (record
+release-1.0).
 
 Skew
 ~~~~
 
-Skew across both levels is at most 120 ps at every corner. The flat clock
-check counts 60,258 ``clk`` sinks, and they land between 481.8 and 548.0 ps
-at SS. The skew was shared as follows.
+The flat clock check counts 60,258 ``clk`` sinks, and they land between
+584.1 and 638.7 ps at SS. The skew was shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -144,58 +188,96 @@ at SS. The skew was shared as follows.
      - Measured, SS
    * - Spread of the sinks inside a slice, SRAM clock pins included
      - 60 ps
-     - 54.2 ps (219.4 to 273.6 ps after the pin)
+     - 54.4 ps (219.3 to 273.7 ps after the pin)
    * - Spread of the four slices' ``clk`` pins
      - 20 ps
-     - 11.8 ps
+     - 0.6 ps
    * - Spine registers outside the slices' spread
      - 40 ps
-     - none, the spine's 488.6 to 518.5 ps lie inside the slices' spread
+     - none, the spine's 596.5 to 617.3 ps lie inside the slices' spread
    * - Total
      - 120 ps
-     - 66.2 ps
+     - 54.5 ps
 
-The 85 ``axi_clk`` registers land within 1.8 ps of each other. At FF the
-``clk`` skew is 56.6 ps.
+The 85 ``axi_clk`` registers land within 1.4 ps of each other.
 
-Every spine register, the port stations included, lands near the slices'
-register mean, at 488.6 to 518.5 ps in the flat check. The plan first put the top's edge registers at
-616 to 646 ps, to meet the neighbours' trees at 646 ps. The built tree does not do that, and the edge registers land with
-the rest of the spine. The top's outside delays count from the mean arrival
-of its registers, as every budget does, so the integration notes give that
-arrival to chip integration. Slice port registers stay within 30 ps of
-their mean in the slice's own tree.
+At FF the north half of the design comes out later than the south half,
+because its clock runs over more trunk wire, whose delay does not scale with
+the corner, while the south bands make up the same delay with cells. The
+request and gather registers sit 9 to 12 ps after the ingest registers at
+FF, while all three land within 1.1 ps of each other at SS.
+
+Port paths
+~~~~~~~~~~
+
+The window is paid for at the ports. A port path's launch counts from the
+reference register's late arrival and its capture from the port register's
+early arrival, with no common path between them, so the 5% derate takes
+about a tenth of the clock's insertion out of the setup and hold margins
+together (about 60 ps at SS and 37 ps at FF). The hold repair pads the
+inputs for the reference that the flow computes, which can lie some 10 ps
+from the one that sign-off computes. On the final layout sign-off's setup
+misses by 3.0 ps at one ingest input (``in_data[960]``) and its hold passes
+by 0.7 ps at the request inputs, which carry the 390 ps budget.
 
 Divider and early tap
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_divider`` is a toggle register on ``clk``. Its clock comes from the
-early tap, on the trunk's south-channel leg beside the divider
-and its register is clocked at 63.5 ps in the flat check. The divider's output passes ``clock_mux`` and drives the
-``axi_clk`` tree in the south end of the spine, where ``axi_regs`` is placed.
-The plan estimated the unbalanced arrival of the ``axi_clk`` registers at
-about (110 + 60 + 30 + 150) x 1.05 = 368 ps, for the tap, the divider's
-clock-to-output, the mux and the tree. Eight delay cells at the AXI head
-then move them toward the slices' register mean, where they land at 485.8
-to 487.6 ps, which leaves 277.4 ps below the cap of 765 ps.
+early tap, on the trunk's south-channel leg beside the divider, and its
+register is clocked at 148.8 ps in the flat check. The divider's output
+passes ``clock_mux`` and drives the ``axi_clk`` tree in the south end of the
+spine, where ``axi_regs`` is placed. The early tap sits behind the common
+root, so the divider moved with every other sink. Sixteen delay cells at the
+AXI head then take the ``axi_clk`` registers to 734.4 to 735.8 ps, about
+100 ps after the core registers and inside their window below 765 ps.
 
-A divider clocked from a spine leaf at about 510 ps instead would put the
-``axi_clk`` registers at about 510 + (60 + 30 + 150) x 1.05 = 762 ps, at the
-cap with no margin.
+Without the delay cells the ``axi_clk`` registers would clock about 186 ps
+after the divider's clock pin. A divider clocked from a spine leaf at about
+600 ps instead would put them near 790 ps, past the figure, so the divided
+clock's own delay stays after the mux, where it serves both modes.
 
 The divider register is a clock source and not part of the window, so the
 skew script leaves it out. No register in the window samples its output,
-because the 430 ps between the early tap and the window would be a hold
+because the 450 ps between the early tap and the window would be a hold
 violation of that size. ``div_phase`` is therefore taken from a second
 toggle register in the window, cleared by the same signal as the divider,
 which copies the divider's state without sampling it. The register that
 drives the divider's clear sits beside the divider but is clocked in the
 window. Its path runs from the window to the early tap of the next cycle,
-and leaves about 709.2 + 85 - 525 - 21 - 63 - 25 = 160 ps for the wire at
+and leaves about 709.2 + 150 - 617 - 21 - 63 - 25 = 133 ps for the wire at
 the slow corner.
 
 ``axi_clk`` is the generated clock at the output of ``clock_mux``, divided
 by two from ``clk``.
+
+Crossings between ``clk`` and ``axi_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clocks are synchronous, and their paths are timed like any other.
+The ``axi_clk`` registers clock about 100 ps after the core registers, so
+the paths into the AXI domain need that much more hold at the slow corner,
+and about 45 ps more at the fast one. The flow's hold repair pads them, which
+takes part of the setup that they gained.
+
+.. list-table:: Worst crossing paths, flat, func
+   :header-rows: 1
+
+   * - Path
+     - Before (core and AXI registers together)
+     - After
+   * - ``clk`` to ``axi_clk``, setup at SS
+     - 158.2 ps
+     - 135.9 ps
+   * - ``axi_clk`` to ``clk``, setup at SS
+     - 28.0 ps
+     - 25.3 ps
+   * - ``clk`` to ``axi_clk``, hold at FF
+     - 36.2 ps
+     - 47.2 ps
+   * - ``axi_clk`` to ``clk``, hold at FF
+     - 27.0 ps
+     - 32.1 ps
 
 Clock mux
 ~~~~~~~~~
@@ -209,6 +291,17 @@ same time in ``shift`` as in ``func``, and the paths between them and the
 core registers keep their hold margin in both modes. Without those cells the
 first top route missed hold in ``shift`` by 28 ps at FF on 64 paths from
 AXI registers to core registers.
+
+In ``shift`` the AXI registers clock as late as in ``func``, but the shift
+constraints count the AXI inputs from the core registers' mean, which lies
+about 135 ps earlier at SS. The inputs into the AXI registers therefore need
+that much hold delay in ``shift`` alone, which the functional repair never
+sees. The clock tree script gives the AXI inputs the core reference as a
+second minimum delay, 30 ps early, repairs hold once more and marks the
+buffers that this adds as fixed, so that the later repairs leave them in
+place. The 30 ps cover flat timing, whose reference over both levels has sat
+about 20 ps earlier than the top's own. The functional setup of those inputs
+has some 400 ps to spare, so the padding costs nothing there.
 
 Resets
 ~~~~~~
@@ -234,11 +327,14 @@ through a reset of either domain alone. The clear stops ``axi_clk``, so
 change at any ``clk`` edge. Checked against the next ``clk`` edge, the
 700 ps outside delay leaves 709.2 - 700 - 21 = -11.8 ps before any wire or
 setup. The path into the synchronizer's first stage therefore has a maximum
-delay of one ``axi_clk`` period (1418.4 ps), ignoring clock latency, and no
-hold check, with that reason written beside the exception. It meets that
-limit with 41.6 ps to spare in flat timing at SS. After the divider
-restarts, the AXI domain is held in reset for four more ``axi_clk`` edges,
-so that every AXI register sees an edge with reset asserted.
+delay of one ``axi_clk`` period (1418.4 ps) and no hold check, with that
+reason written beside the exception. Both ends keep their clock latency.
+The outside delay already counts from the AXI registers' mean arrival, about
+735 ps, so a limit that ignored the latency at the capture end alone would
+take those 735 ps from the period. The path meets the limit with 364.9 ps to
+spare in flat timing at SS. After the divider restarts, the AXI domain is
+held in reset for four more ``axi_clk`` edges, so that every AXI register
+sees an edge with reset asserted.
 
 The AXI registers get no edge while the divider is cleared, so from power-on
 to that fourth edge a ``clk`` register beside the divider holds the AXI

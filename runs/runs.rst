@@ -188,3 +188,33 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 7,719
      - top-ir-grid
+   * - pointer banks clocked one level early, repair aims 20 ps from the tree on
+     - slice
+     - sign-off slack, clocks, electrical
+     - +28.7
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 
+     - slice-setup-pointer-path
+   * - memories' LEF pins drawn into the GDS
+     - slice
+     - sign-off macros, drc, lvs (drc open, tool rows)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - slice-memory-pin-drc
+   * - common root, port bands on their registers, AXI head at 720 ps
+     - top
+     - sign-off slack, clocks, electrical
+     - -3.0
+     - 
+     - +0.7
+     - none
+     - 0
+     - 
+     - top-clock-insertion

@@ -6,12 +6,16 @@ file mkdir $reports
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # Limits in ps
-# The per-level budgets are given before the late derate, and the arrivals
-# here carry it, so those budgets are scaled by it.
+# Each clock's sinks must land in a window that ends at its insertion figure
+# and is as wide as the skew limit, and the registers next to each interface's
+# ports must reach the figure less the port allowance on average. Both hold at
+# the insertion corner. The per-level budgets are given before the late
+# derate, and the arrivals here carry it, so those budgets are scaled by it.
 set derate $::env(CLOCK_LATE_DERATE)
-set limit_clk $::env(CLOCK_INSERTION_CLK)
-set limit_axi $::env(CLOCK_INSERTION_AXI)
+set insertion_corner [expr {$corner eq $::env(CLOCK_INSERTION_CORNER)}]
 set limit_skew $::env(CLOCK_SKEW)
+set limit_port $::env(CLOCK_PORT_WINDOW)
+set figures [dict create clk $::env(CLOCK_INSERTION_CLK) axi_clk $::env(CLOCK_INSERTION_AXI)]
 set limit_top [expr {$::env(CLOCK_TOP_TREE) * $derate}]
 set limit_slice [expr {$::env(CLOCK_SLICE_TREE) * $derate}]
 
@@ -109,26 +113,82 @@ proc sinks_of {clock} {
     return $pins
 }
 
+# Clock pins of the top's registers next to an interface's ports, on its clock
+# The walk crosses buffers and gates from each input port to the registers it
+# reaches, and back from each output port to the registers that drive it. It
+# goes 32 cells deep, because hold repair puts long buffer chains on some ports.
+proc port_registers {patterns clock} {
+    set clock_pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set found {}
+    set seen {}
+    foreach {direction toward away} {input input output output output input} {
+        set frontier [get_ports -quiet -filter "direction == $direction" $patterns]
+        for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach pin $frontier {
+                set net [get_nets -quiet -of_objects $pin]
+                if {![llength $net]} {
+                    continue
+                }
+                foreach other [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+                    set cell [get_cells -of_objects $other]
+                    set name [get_full_name $cell]
+                    if {[dict exists $seen $name]} {
+                        continue
+                    }
+                    dict set seen $name 1
+                    if {$name in $::slices} {
+                        continue
+                    }
+                    if {[dict exists $clock_pins $name]} {
+                        dict set found $name [dict get $clock_pins $name]
+                        continue
+                    }
+                    set pins [get_pins -quiet -of_objects $cell -filter "direction == $away"]
+                    if {1 in [lmap pin $pins {sta::is_clock $pin}]} {
+                        continue
+                    }
+                    lappend next {*}$pins
+                }
+            }
+            set frontier $next
+        }
+    }
+    return [dict values $found]
+}
+
 set failed 0
 set passed 0
 set table [open [file join $reports clock.rpt] w]
-set heading [format "%-34s %6s %9s %9s %9s %9s  %s" part sinks earliest latest figure limit result]
+set heading [format "%-36s %6s %9s %9s %9s %13s  %s" part sinks earliest latest figure limit result]
 puts $heading
 puts $table $heading
-proc row {part sinks earliest latest figure limit} {
-    if {$limit eq ""} {
+
+# One row of the table, judged against a floor, a ceiling, both or neither
+proc row {part sinks earliest latest figure {floor ""} {ceiling ""}} {
+    if {$floor eq "" && $ceiling eq ""} {
         set result "-"
         set shown "-"
-    } elseif {$figure <= $limit} {
-        set result PASS
-        incr ::passed
-        set shown [format %.1f $limit]
     } else {
-        set result FAIL
-        incr ::failed
-        set shown [format %.1f $limit]
+        if {($floor eq "" || $figure >= $floor) && ($ceiling eq "" || $figure <= $ceiling)} {
+            set result PASS
+            incr ::passed
+        } else {
+            set result FAIL
+            incr ::failed
+        }
+        if {$floor eq ""} {
+            set shown [format "<= %.1f" $ceiling]
+        } elseif {$ceiling eq ""} {
+            set shown [format ">= %.1f" $floor]
+        } else {
+            set shown [format "%.1f-%.1f" $floor $ceiling]
+        }
     }
-    set line [format "%-34s %6d %9.1f %9.1f %9.1f %9s  %s" $part $sinks $earliest $latest $figure $shown $result]
+    set line [format "%-36s %6d %9.1f %9.1f %9.1f %13s  %s" $part $sinks $earliest $latest $figure $shown $result]
     puts $line
     puts $::table $line
 }
@@ -136,15 +196,29 @@ proc span {pins} {
     set arrivals [lsort -real [lmap pin $pins {late $pin}]]
     return [list [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 }
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
 
-# Top tree, clk port to each slice pin
+# Common root, clk port to the trunk
+# The root's delay is put in on purpose, to land the window, and is reported
+# apart from the tree behind it.
+set root_pin [get_pins -quiet $::env(CLOCK_TRUNK_START)]
+if {![llength $root_pin]} {
+    puts "FAIL no trunk start $::env(CLOCK_TRUNK_START) in the top's netlist"
+    exit 1
+}
+set root [late $root_pin]
+row "root, clk port to the trunk" 1 $root $root $root
+
+# Top tree, trunk to each slice pin
 # A slice pin is measured at its first cell inside the slice.
 set slice_pins {}
 foreach instance $slices {
     set leaves [get_pins -of_objects [get_nets $instance/clk]]
     lassign [span $leaves] count earliest latest
     dict set slice_pins $instance $latest
-    row "top tree to $instance/clk" $count $earliest $latest $latest $limit_top
+    row "top tree to $instance/clk" $count $earliest $latest [expr {$latest - $root}] "" $limit_top
 }
 
 # Slice trees, slice pin to each sink
@@ -152,21 +226,48 @@ foreach instance $slices {
     set pin_arrival [dict get $slice_pins $instance]
     lassign [span [dict get $sinks [list clk $instance]]] count earliest latest
     set inside [expr {$latest - $pin_arrival}]
-    row "$instance tree" $count [expr {$earliest - $pin_arrival}] $inside $inside $limit_slice
+    row "$instance tree" $count [expr {$earliest - $pin_arrival}] $inside $inside "" $limit_slice
 }
 
 # Spine registers and divider
 lassign [span [dict get $sinks {clk top}]] count earliest latest
-row "spine registers on clk" $count $earliest $latest $latest ""
+row "spine registers on clk" $count $earliest $latest $latest
 lassign [span $sources] count earliest latest
-row "divider register (clock source)" $count $earliest $latest $latest ""
+row "divider register (clock source)" $count $earliest $latest $latest
 
-# Insertion and skew through both levels
-foreach {clock limit} [list clk $limit_clk axi_clk $limit_axi] {
+# Port registers of each interface, by their mean late arrival
+# The constraints' reference register sits at the mean of early and late
+# arrival, which is logged beside each row.
+foreach {interface patterns clock} {ingest in_* clk request req_* clk gather out_* clk AXI axi_* axi_clk} {
+    set pins [port_registers $patterns $clock]
+    if {![llength $pins]} {
+        puts "FAIL no $clock registers next to the $interface ports ($patterns)"
+        incr failed
+        continue
+    }
+    lassign [span $pins] count earliest latest
+    set late_mean [mean [lmap pin $pins {late $pin}]]
+    set middle_mean [mean [lmap pin $pins {expr {([late $pin] + [get_property $pin arrival_min_rise]) / 2}}]]
+    if {$insertion_corner} {
+        row "$interface port registers, mean" $count $earliest $latest $late_mean \
+            [expr {[dict get $figures $clock] - $limit_port}]
+    } else {
+        row "$interface port registers, mean" $count $earliest $latest $late_mean
+    }
+    puts [format "clock: %s port registers on %s, mean of early and late %.1f ps" $interface $clock $middle_mean]
+}
+
+# Insertion window and skew through both levels
+dict for {clock figure} $figures {
     set all [sinks_of $clock]
     lassign [span $all] count earliest latest
-    row "$clock insertion, both levels" $count $earliest $latest $latest $limit
-    row "$clock skew, both levels" $count $earliest $latest [expr {$latest - $earliest}] $limit_skew
+    if {$insertion_corner} {
+        row "$clock insertion, both levels" $count $earliest $latest $latest "" $figure
+        row "$clock earliest sink, both levels" $count $earliest $latest $earliest [expr {$figure - $limit_skew}]
+    } else {
+        row "$clock insertion, both levels" $count $earliest $latest $latest
+    }
+    row "$clock skew, both levels" $count $earliest $latest [expr {$latest - $earliest}] "" $limit_skew
 }
 close $table
 

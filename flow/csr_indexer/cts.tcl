@@ -113,6 +113,57 @@ for {set band 0} {$band < $spine_branches} {incr band} {
     lappend trunk_cells clock_spine_head_$band
 }
 
+# Clock pins of the registers next to an interface's ports, on its clock
+# The walk crosses buffers and gates from each input port to the registers it
+# reaches, and back from each output port to the registers that drive it. It
+# goes 32 cells deep, because hold repair puts long buffer chains on some ports.
+proc port_registers {patterns clock} {
+    set clock_pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set found {}
+    set seen {}
+    foreach {direction toward away} {input input output output output input} {
+        set frontier [get_ports -quiet -filter "direction == $direction" $patterns]
+        for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach pin $frontier {
+                set net [get_nets -quiet -of_objects $pin]
+                if {![llength $net]} {
+                    continue
+                }
+                foreach other [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+                    set cell [get_cells -of_objects $other]
+                    set name [get_full_name $cell]
+                    if {[dict exists $seen $name]} {
+                        continue
+                    }
+                    dict set seen $name 1
+                    if {[dict exists $clock_pins $name]} {
+                        dict set found $name [dict get $clock_pins $name]
+                        continue
+                    }
+                    if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
+                        continue
+                    }
+                    set pins [get_pins -quiet -of_objects $cell -filter "direction == $away"]
+                    if {1 in [lmap pin $pins {sta::is_clock $pin}]} {
+                        continue
+                    }
+                    lappend next {*}$pins
+                }
+            }
+            set frontier $next
+        }
+    }
+    return [dict values $found]
+}
+set port_groups {}
+foreach {group patterns clock} {ingest in_* clk request req_* clk gather out_* clk axi_port axi_* axi_clk} {
+    lappend port_groups $group [port_registers $patterns $clock]
+}
+
 # Move the sinks from the port net to their taps
 # The divider and the mux's test input take the early tap, the slices the tap
 # at their height, and every other register and clock gate the head of its band.
@@ -155,6 +206,28 @@ foreach sinks $band_sinks {
     }
     lappend band_registers $registers
     puts "cts: spine band [llength $band_registers], [llength $sinks] clock pins, [llength $registers] registers"
+}
+
+# Port registers of each band
+# A band that holds port registers, a tenth of its registers or more, is
+# balanced on them alone, so that the ports land at the target and the rest of
+# the band near it.
+set port_names {}
+foreach {group pins} $port_groups {
+    foreach pin $pins {
+        dict set port_names [string map {\\ {}} [get_full_name $pin]] 1
+    }
+}
+set band_targets {}
+foreach registers $band_registers {
+    set ports [lmap pin $registers {
+        if {![dict exists $port_names [string map {\\ {}} $pin]]} {
+            continue
+        }
+        set pin
+    }]
+    lappend band_targets [expr {[llength $ports] * 10 >= [llength $registers] ? $ports : $registers}]
+    puts "cts: spine band [llength $band_targets], [llength $ports] port registers"
 }
 
 # AXI clock head after the mux
@@ -234,8 +307,13 @@ puts [format "cts: %d spine and %d AXI registers" [llength $spine_pins] [llength
 
 # Delay a tap or head until its sinks reach a target
 # Delay cells go one at a time in front of the head, because each one's delay
-# depends on the slew and load of its neighbours.
-proc delay_until {head pins target} {
+# depends on the slew and load of its neighbours. The last one is then swapped
+# for the variant that lands nearest the target, which cuts the step of about
+# 25 ps to some 6 ps.
+proc delay_until {head pins target {name ""}} {
+    if {$name eq ""} {
+        set name ${head}_delay
+    }
     set count 0
     set arrival [mean_arrival $pins]
     lassign [[[ord::get_db_block] findInst $head] getLocation] x y
@@ -243,7 +321,7 @@ proc delay_until {head pins target} {
     while {$arrival < $target} {
         set before $arrival
         insert_buffer -load_pins [get_pins $head/A] -buffer_cell $::clock_delay_cell \
-            -location $location -buffer_name ${head}_delay -net_name ${head}_delay
+            -location $location -buffer_name $name -net_name $name
         estimate_parasitics -placement
         set arrival [mean_arrival $pins]
         incr count
@@ -253,6 +331,24 @@ proc delay_until {head pins target} {
         if {$target - $arrival < ($arrival - $before) / 2} {
             break
         }
+    }
+
+    # Trim the last delay cell
+    if {$count} {
+        set last [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $head/A]] \
+            -filter "direction == output"]]
+        set best [list [expr {abs($arrival - $target)}] $::clock_delay_cell $arrival]
+        foreach cell $::clock_trim_cells {
+            replace_cell $last $cell
+            estimate_parasitics -placement
+            set trial [mean_arrival $pins]
+            if {abs($trial - $target) < [lindex $best 0]} {
+                set best [list [expr {abs($trial - $target)}] $cell $trial]
+            }
+        }
+        replace_cell $last [lindex $best 1]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
     }
     puts [format "cts: %s delayed by %d cells, sinks at %.1f ps for %.1f" $head $count $arrival $target]
 }
@@ -264,12 +360,11 @@ foreach pin $slice_pins {
     lassign $pin iterm x y
     lappend [expr {$y == $south_pin_y ? "south_pins" : "north_pins"}] [get_pins [[$iterm getInst] getName]/clk]
 }
-delay_until clock_south_tap $south_pins [mean_arrival $north_pins]
+delay_until clock_south_tap $south_pins [expr {[mean_arrival $north_pins] + $clock_south_bias}]
 
-# Land the spine and AXI registers among the slices' registers
+# Slice register window
 # The slice view gives the earliest and latest register of its own tree at the
-# slow corner, by the slew at its clock pin, and the spine registers are aimed
-# at the middle of that window.
+# slow corner, by the slew at its clock pin.
 set slice_lib [lsearch -inline -glob $env(LIBS_SLOW) *csr_slice*]
 set handle [open $slice_lib]
 set text [read $handle]
@@ -292,14 +387,44 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
     lassign [lrange $values $index [expr {$index + 1}]] low_value high_value
     lappend window [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
 }
+lassign $window window_early window_late
+puts [format "cts: slice registers %.1f to %.1f ps after the pin at %.1f ps slew" $window_early $window_late $slew]
+
+# Delay the common root until the far slices' latest register reaches its aim
+# The delay sits between the clk port and the trunk, so every sink shares it
+# and pessimism removal takes its variation out of every internal path.
+set root_before [mean_arrival [list [get_pins clock_trunk_0/A]]]
+delay_until clock_trunk_0 $north_pins [expr {$clock_slice_latest - $window_late}] clock_root_delay
+set root_delay [expr {[mean_arrival [list [get_pins clock_trunk_0/A]]] - $root_before}]
+
+# Slice registers behind the root
 set slice_arrival [mean_arrival $slice_clock_pins]
-set slice_register_mean [expr {$slice_arrival + ([lindex $window 0] + [lindex $window 1]) / 2}]
-puts [format "cts: slice pins at %.1f ps with %.1f ps slew, slice registers %.1f to %.1f ps later" \
-    $slice_arrival $slew {*}$window]
-foreach head $branch_heads registers $band_registers {
-    delay_until $head [get_pins $registers] $slice_register_mean
+set slice_register_mean [expr {$slice_arrival + ($window_early + $window_late) / 2}]
+puts [format "cts: root delay %.1f ps, slice pins at %.1f ps, slice registers %.1f to %.1f ps, mean %.1f ps" \
+    $root_delay $slice_arrival [expr {$slice_arrival + $window_early}] [expr {$slice_arrival + $window_late}] \
+    $slice_register_mean]
+
+# Route the root like the trunk
+set net [[[$block findInst clock_trunk_0] findITerm A] getNet]
+while {$net ne $clock_net} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend trunk_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
 }
-delay_until $axi_head $axi_pins $slice_register_mean
+
+# Land the spine registers at the slices' register mean
+# Each band's aim carries its own allowance for the delay that the router adds
+# beyond the estimate, which grows along the trunk.
+foreach head $branch_heads registers $band_targets offset $clock_band_offsets {
+    delay_until $head [get_pins $registers] [expr {$slice_register_mean + $offset}]
+}
+
+# Land the AXI registers on the divided clock's own aim
+delay_until $axi_head $axi_pins $clock_axi_target
 
 # Delay the mux's test input as much as the divider delays its functional one
 # In shift the mux passes the early tap straight on, so without this the AXI
@@ -339,13 +464,47 @@ report_stage 4_tree
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold at the AXI inputs for shift too
+# In shift the AXI registers clock through the mux's test input as late as in
+# operation, while the shift constraints count the AXI inputs' hold from the
+# core registers' mean, so the functional repair never sees those paths. The
+# AXI inputs get that reference as a second minimum delay for this repair, and
+# the constraints are read anew after it. That delay is 30 ps early, because
+# flat timing counts these ports from the mean of both levels' registers,
+# which has sat about 20 ps earlier at the slow corner than the top's own.
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set_input_delay {*}[at_mean_arrival clk] -min -30 -add_delay $axi_inputs
+set before [lmap inst [$block getInsts] {$inst getName}]
+repair_timing -hold -hold_margin $hold_margin
+
+# Keep the shift repair's buffers
+# The later repairs see the functional constraints alone, and would size these
+# buffers down or take them out again.
+set known {}
+foreach name $before {
+    dict set known $name 1
+}
+set added [lmap inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]]} {
+        continue
+    }
+    set inst
+}]
+foreach inst $added {
+    $inst setDoNotTouch 1
+}
+puts "cts: [llength $added] hold buffers for the AXI inputs in shift, kept as placed"
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 detailed_placement
 check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
 report_stage 4_cts
-report_clock_arrivals 4_cts [clock_sink_groups]
+report_clock_arrivals 4_cts [concat [clock_sink_groups] $port_groups]
 report_clock_skew > [report_file 4_cts_skew.rpt]
 
 write_stage 4_cts

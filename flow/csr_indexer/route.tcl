@@ -16,9 +16,27 @@ estimate_parasitics -global_routing
 report_stage 5_global
 
 # Repair on the global routes
+# Setup repair keeps every buffer, because removing buffers took the input
+# buffer off a port (axi_araddr[7]) and left the port on logic.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+
+# Buffer every port that repair left bare, as after placement
+set bare 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [$term getName] eq "clk"} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] > 1 || ([llength $cells] == 1 && ![string match BUF* [lindex $cells 0]])} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name route_port_buffer \
+            -net_name route_port_net
+        incr bare
+    }
+}
+puts "route: $bare bare ports buffered"
 detailed_placement
 global_route -end_incremental
 

@@ -46,20 +46,42 @@ set clock_layers M4-M7
 # The trunk and its taps are LVT, under a rule of double width and spacing,
 # which the router lays on M6 and M7. A trunk buffer stands every 130 um at most,
 # because one stage fewer brought the far slices' pins under the top tree's 270 ps.
+# The delay cells are SLVT, whose delay changes less between the corners, which
+# keeps the cell-heavy south bands nearer the wire-heavy north ones at FF.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
-set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_cell BUFx4_ASAP7_75t_SL
+set clock_trim_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 set trunk_step 130.0
 set spine_branches 4
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
+
+# Clock arrival aims, at the slow corner with the late derate
+# The aims hold at the placement estimate. On the routed pair, flat, the far
+# slices' latest register came out about 28 ps later than this estimate. The
+# router adds more along the trunk: 8 ps more at the far pair's pins than at
+# the near pair's, and from 9 ps at the south spine band to 27 ps at the north
+# one. The near tap and each band are aimed so that all of them land together.
+set clock_slice_latest 614
+set clock_south_bias 8
+set clock_band_offsets {10 2 2 -8}
+set clock_axi_target 720
+
+# Repair margins
 # Sign-off reads hold at the fast corner about 10 ps below this flow, which
-# loads both corners in one session, so repair keeps 12 ps in hand. Setup at
+# loads both corners in one session, so repair keeps 15 ps in hand. Setup at
 # the request register's inputs read 11 ps worse in sign-off than here, so
-# repair keeps 20 ps of setup in hand as well.
-set hold_margin 12
-set setup_margin 20
+# repair keeps 24 ps of setup in hand as well.
+set hold_margin 15
+set setup_margin 24
+
+# Hold ECO at the input ports, on the routed wires
+# Sign-off reads the request inputs' hold about 2 ps below the flow.
+set eco_hold_target 6
+set eco_setup_floor 10
+set eco_depth 4
 
 # Routing
 # The kit's quarter of every layer is held back, as in its own flow.
