@@ -78,7 +78,7 @@ from the root, and the near pins 392 um.
        the divider and the mux's test input
    * - Spine branch heads
      - ``BUFx12f_ASAP7_75t_L``, one for each quarter of the die's height
-     - behind 8, 7, 4 and 3 delay cells, south to north
+     - behind 7, 6, 3 and 2 delay cells, south to north
    * - AXI head
      - ``BUFx12f_ASAP7_75t_L`` after ``clock_mux``
      - behind 16 delay cells
@@ -96,16 +96,17 @@ wire-heavy north ones at the fast corner.
 
 Inside a slice the tree starts at the mid-edge pin and reaches the far
 banks' clock pins about 240 um away. In flat timing the slice's registers
-land 219.3 to 273.7 ps after its pin at SS.
+land 186.5 to 270.4 ps after its pin at SS. The slice's pointer banks are
+clocked one tree level early, which opens the lower end of that window.
 
 The aims are set at the placement estimate and are listed with the flow's
 clock settings. They are:
 
-- the far slices' latest register at 608 ps, which sets the root's delay;
+- the far slices' latest register at 614 ps, which sets the root's delay;
 - the near pair's pins 8 ps after the far pair's, because the router slows
   the far pair's longer trunk about that much more than the estimate shows;
 - each spine band at the slices' register mean plus its own allowance of
-  10, 8, 2 and -8 ps, south to north, for the same effect along the trunk;
+  10, 2, 2 and -8 ps, south to north, for the same effect along the trunk;
 - the AXI registers at 720 ps.
 
 The slices' register mean is the mean arrival of their pins plus the middle
@@ -133,28 +134,28 @@ output ports, on the interface's own clock.
      - Measured
    * - Common root, ``clk`` port to the trunk
      - none, set by the flow to land the window
-     - 87.3 ps
+     - 95.0 ps
    * - Top tree, trunk to a slice's ``clk`` pin
      - 270 ps, 283.5 ps derated
-     - 277.3 to 277.9 ps
+     - 270.5 to 271.7 ps
    * - Slice tree, ``clk`` pin to the latest sink
      - 315 ps, 330.75 ps derated
-     - 273.7 ps at most
+     - 270.4 ps at most
    * - Every ``clk`` sink, both levels
      - 526 to 646 ps
-     - 584.1 to 638.7 ps
+     - 551.9 to 637.2 ps
    * - Every ``axi_clk`` sink, both levels
      - 645 to 765 ps
-     - 734.4 to 735.8 ps
+     - 725.7 to 727.2 ps
    * - Mean of each ``clk`` interface's port registers
      - 586 ps or more
-     - ingest 607.9, request 607.7, gather 608.8 ps
+     - ingest 589.8, request 599.9, gather 591.5 ps
    * - Mean of the AXI port registers
      - 705 ps or more
-     - 734.9 ps
+     - 726.6 ps
    * - Skew through both levels, at SS and at FF
      - 120 ps
-     - 54.5 ps at SS, 46.0 ps at FF
+     - 85.2 ps at SS, 69.2 ps at FF
 
 The lower end of each window is the figure less the skew limit, and the port
 means may lie at most 60 ps below the figure. The root's delay is put in on
@@ -165,10 +166,10 @@ no such credit, because their launch is counted from the reference
 register's late arrival and their capture from the port register's early
 one (see Port paths below).
 
-The check reports the same means at FF without a limit: ingest 385.9,
-request 395.3, gather 398.3 and AXI 439.4 ps. It also logs each mean as the
+The check reports the same means at FF without a limit: ingest 375.1,
+request 387.2, gather 385.9 and AXI 436.8 ps. It also logs each mean as the
 midpoint of early and late arrival, the measure that the constraints' own
-reference register is chosen by (566.0 to 567.1 ps for ``clk``, 688.8 ps for
+reference register is chosen by (550.3 to 559.8 ps for ``clk``, 680.9 ps for
 ``axi_clk`` at SS).
 
 These figures come from ``make check-clock`` in the release run (record
@@ -178,7 +179,7 @@ Skew
 ~~~~
 
 The flat clock check counts 60,258 ``clk`` sinks, and they land between
-584.1 and 638.7 ps at SS. The skew was shared as follows.
+551.9 and 637.2 ps at SS. The skew was shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -188,24 +189,25 @@ The flat clock check counts 60,258 ``clk`` sinks, and they land between
      - Measured, SS
    * - Spread of the sinks inside a slice, SRAM clock pins included
      - 60 ps
-     - 54.4 ps (219.3 to 273.7 ps after the pin)
+     - 83.9 ps (186.5 to 270.4 ps after the pin), over its share because
+       the pointer banks are clocked early
    * - Spread of the four slices' ``clk`` pins
      - 20 ps
-     - 0.6 ps
+     - 1.2 ps
    * - Spine registers outside the slices' spread
      - 40 ps
-     - none, the spine's 596.5 to 617.3 ps lie inside the slices' spread
+     - none, the spine's 577.0 to 605.9 ps lie inside the slices' spread
    * - Total
      - 120 ps
-     - 54.5 ps
+     - 85.2 ps
 
-The 85 ``axi_clk`` registers land within 1.4 ps of each other.
+The 85 ``axi_clk`` registers land within 1.5 ps of each other.
 
 At FF the north half of the design comes out later than the south half,
 because its clock runs over more trunk wire, whose delay does not scale with
 the corner, while the south bands make up the same delay with cells. The
-request and gather registers sit 9 to 12 ps after the ingest registers at
-FF, while all three land within 1.1 ps of each other at SS.
+request and gather registers sit 11 to 12 ps after the ingest registers at
+FF, and 2 to 10 ps after them at SS.
 
 Port paths
 ~~~~~~~~~~
@@ -216,20 +218,24 @@ early arrival, with no common path between them, so the 5% derate takes
 about a tenth of the clock's insertion out of the setup and hold margins
 together (about 60 ps at SS and 37 ps at FF). The hold repair pads the
 inputs for the reference that the flow computes, which can lie some 10 ps
-from the one that sign-off computes. On the final layout sign-off's setup
-misses by 3.0 ps at one ingest input (``in_data[960]``) and its hold passes
-by 0.7 ps at the request inputs, which carry the 390 ps budget.
+from the one that sign-off computes. The flow therefore keeps 15 ps of hold
+and 24 ps of setup in hand, and a hold ECO in the final stage swaps cells next
+to input ports whose hold is under 6 ps for a slower flavour of the same
+footprint (7 cells on the request inputs). In the release run the top's
+sign-off passes these inputs with 4.9 ps of setup at SS and 0.8 ps of hold at
+FF. Flat timing counts them from the mean of all registers, slices included,
+about 12 ps later, and misses setup there by 2.1 ps on five inputs.
 
 Divider and early tap
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_divider`` is a toggle register on ``clk``. Its clock comes from the
 early tap, on the trunk's south-channel leg beside the divider, and its
-register is clocked at 148.8 ps in the flat check. The divider's output
+register is clocked at 155.1 ps in the flat check. The divider's output
 passes ``clock_mux`` and drives the ``axi_clk`` tree in the south end of the
 spine, where ``axi_regs`` is placed. The early tap sits behind the common
 root, so the divider moved with every other sink. Sixteen delay cells at the
-AXI head then take the ``axi_clk`` registers to 734.4 to 735.8 ps, about
+AXI head then take the ``axi_clk`` registers to 725.7 to 727.2 ps, about
 100 ps after the core registers and inside their window below 765 ps.
 
 Without the delay cells the ``axi_clk`` registers would clock about 186 ps
@@ -265,19 +271,19 @@ takes part of the setup that they gained.
 
    * - Path
      - Before (core and AXI registers together)
-     - After
+     - Release run
    * - ``clk`` to ``axi_clk``, setup at SS
      - 158.2 ps
-     - 135.9 ps
+     - 117.1 ps
    * - ``axi_clk`` to ``clk``, setup at SS
      - 28.0 ps
-     - 25.3 ps
+     - 29.3 ps
    * - ``clk`` to ``axi_clk``, hold at FF
      - 36.2 ps
-     - 47.2 ps
+     - 31.5 ps
    * - ``axi_clk`` to ``clk``, hold at FF
      - 27.0 ps
-     - 32.1 ps
+     - 39.1 ps
 
 Clock mux
 ~~~~~~~~~
@@ -330,9 +336,10 @@ setup. The path into the synchronizer's first stage therefore has a maximum
 delay of one ``axi_clk`` period (1418.4 ps) and no hold check, with that
 reason written beside the exception. Both ends keep their clock latency.
 The outside delay already counts from the AXI registers' mean arrival, about
-735 ps, so a limit that ignored the latency at the capture end alone would
-take those 735 ps from the period. The path meets the limit with 364.9 ps to
-spare in flat timing at SS. After the divider restarts, the AXI domain is
+727 ps, so a limit that ignored the latency at the capture end alone would
+take those 727 ps from the period. The path met the limit with 364.9 ps
+to spare in flat timing at SS on the first layout with this tree, and it
+passes in the release run's flat timing too. After the divider restarts, the AXI domain is
 held in reset for four more ``axi_clk`` edges, so that every AXI register
 sees an edge with reset asserted.
 

@@ -228,3 +228,74 @@ run that covers it.
      - bench run ``+test=latency``, 640 windows of two to four rows with
        empty leading rows at every phase and width
      - closed: the latency run passes with a worst case of 17
+
+Closure review
+~~~~~~~~~~~~~~
+
+A reading of the routed design against the requirements, after the second
+review, raised the cases C1 to C4. They concern the built layout rather than
+the plan's logic, and C1 changed the clock plan, so they are kept here in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The specification's insertion figures are those of the PE array's
+       tree, which the indexer must match. The built tree clocked the top's
+       port registers at a mean of about 500 ps at SS and the latest sink at
+       548 ps, so the indexer launched gather outputs about 150 ps before
+       the PE array captured them, and its inputs had that much less time
+       than its own timing showed.
+     - serious
+     - Delay cells at the ``clk`` pin form a common root in front of the
+       trunk, the spine bands are balanced on their port registers, and the
+       AXI head gets its own aim. Every ``clk`` sink lands between 526 and
+       646 ps, every ``axi_clk`` sink between 645 and 765 ps, and each
+       interface's port registers within 60 ps of its figure.
+     - ``make check-clock``, which fails outside these windows (and on a
+       netlist with the root bypassed), flat timing, and the top's sign-off
+     - closed: in the release run every ``clk`` sink lands at 551.9 to
+       637.2 ps and every ``axi_clk`` sink at 725.7 to 727.2 ps, with port
+       means of 589.8 to 599.9 ps and 726.6 ps (record top-clock-insertion)
+   * - C2
+     - The slice's DRC left out every marker inside the box of a memory's
+       pins, because the memories are empty cells in the GDS, and the top's
+       DRC then found the slice's via enclosures standing alone on them.
+       Neither showed the spacing between the slice's metal and the pins.
+     - moderate
+     - The flow draws each memory's LEF pins into its cell of the GDS, and
+       both levels name that layout under the memory's ``[[macro]]``.
+     - the DRC and LVS of both sign-offs, and ``make check-memory-markers``
+     - open as a limit of the sign-off command: the remaining markers lie
+       between a memory's own LEF pins (slice 104 and 2, top 392 and 2),
+       none with the block's metal (record slice-memory-pin-drc)
+   * - C3
+     - The gather figure was measured on 128-column windows only. Narrow
+       windows were estimated at 2.75 entries per reader-cycle, below the
+       goal of 2.85.
+     - moderate
+     - None in the RTL yet. The workload run now measures 64-column windows
+       at random starts and prints its own figure, and the specification
+       states the window widths for which the goal holds.
+     - bench run ``+test=workload``, figure
+       ``gather_entries_per_reader_cycle_64``
+     - open: 2.411, held by the packer's two queue heads a cycle
+       (record narrow-window-throughput)
+   * - C4
+     - The slice's setup margin of 2.8 ps at SS rested on the SRAMs'
+       typical-only view. Its worst paths ran from the pointer banks, which
+       were clocked 42 ps after the readers' walk registers.
+     - moderate
+     - Each pointer bank's leaf buffer is fed from one tree level up, and
+       repair from the tree on keeps 20 ps of setup in hand.
+     - the slice's sign-off
+     - closed: setup +28.7 ps at SS and hold +11.4 ps at FF in the release
+       run (record slice-setup-pointer-path)

@@ -428,9 +428,9 @@ bumps per rail. Each bump is a 16 um pad that feeds every M9 strap of its
 rail under it, modelled as source points 6 um apart along those straps,
 because a single point per bump overstates the drop in the thin M9. This is
 an assumption that chip integration must confirm. With each slice drawing
-its own run's 106.4 mW, the top's static drop is 0.86% (VDD) and 1.15%
-(VSS) in the top's sign-off run 5, and the slice's own drop is 0.82% and
-0.85% in its run 6.
+its own run's 105.8 mW, the top's static drop is 0.85% (VDD) and 1.14%
+(VSS) in the release run (record release-1.0), and the slice's own drop is
+0.80% and 0.83%.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -459,52 +459,52 @@ register at the pin, so the slice keeps ample slack.
 
    * - Group
      - Ports
-     - Worst flat figure
+     - Worst flat figure, release run
      - Budget
      - Left to the slice
    * - ingest in
      - ``in_valid``, ``in_data``, ``in_last``
-     - 271.5 ps
+     - 292.2 ps
      - 300 ps
      - 388 ps
    * - ingest out
      - ``in_ready``
-     - 354.8 ps
+     - 292.2 ps
      - 390 ps
      - 298 ps
    * - requests in
      - ``req_valid``, ``req_desc``
-     - 188.6 ps
+     - 130.9 ps
      - 220 ps
      - 468 ps
    * - requests out
      - ``req_ready``
-     - 251.1 ps
+     - 251.9 ps
      - 280 ps
      - 408 ps
    * - gather in
      - ``out_ready``
-     - 213.9 ps
+     - 217.7 ps
      - 240 ps
      - 448 ps
    * - gather out
      - ``out_valid``, ``out_data``
-     - 337.0 ps
+     - 304.3 ps
      - 370 ps
      - 318 ps
    * - counter events out
      - ``evt_nonzero``, ``evt_bank_stall``
-     - 298.5 ps
+     - 327.1 ps
      - 400 ps
      - 288 ps
    * - configuration in
      - ``cfg_threshold``
-     - 298.8 ps
+     - 291.4 ps
      - 400 ps
      - 288 ps
    * - reset in
      - ``rst_n``
-     - 173.8 ps
+     - 173.6 ps
      - 300 ps
      - 388 ps
    * - test, ``func`` mode
@@ -532,10 +532,13 @@ minimum delay is 0 ps on every port, and the top closes hold against the
 slices' real arrivals in flat timing, with hold buffers counted in its own
 cells.
 
-The slice signs off with these budgets (sign-off run 4, SIGNOFF PASS, setup
-slack +20.8 ps at SS and hold slack +10.8 ps at FF). The flat figures above
-come from a slice closed to the first budgets. Flat timing has not yet been
-repeated with the slice and the top both built to the new ones.
+The slice's own sign-off uses these budgets, and flat timing in the release
+run (record release-1.0) confirms them: every slice port lies within its
+budget, the closest being ``in_data`` of ``u_slice1`` at 292.2 ps against
+300 ps. The first flat figures, from which the budgets were set, came from an
+earlier layout pair (in_ready 354.8 ps, gather out 337.0 ps). The top's
+clock now lands its spine registers later than before, so the top's side of
+most ports got shorter.
 
 Top edge margins
 ~~~~~~~~~~~~~~~~
@@ -577,6 +580,10 @@ are estimates.
 The longest internal leg of the top, from a south input register to the
 station beside a north slice, is about 260 um north plus 65 um east or west,
 which is 195 ps of wire against 709.2 - 21 - 63 - 25 - 30 = 570 ps. In flat
-timing on the routed layouts the worst setup path of the design lies at the
-top's I/O, with 2.3 ps of slack in ``func`` at SS, and the worst hold slack
-is 8.5 ps at FF.
+timing in the release run the worst setup paths of the design lie at the
+top's request inputs, 2.1 ps short in ``func`` at SS, because flat timing
+counts them from the mean of all registers, slices included, which lies
+about 12 ps after the top's own mean that the top's sign-off counts from.
+The top's sign-off passes them with 4.9 ps of setup and 0.8 ps of hold
+(Cheraw-CSR clocking, section Port paths). The worst flat hold slack is
+4.5 ps at FF.

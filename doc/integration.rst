@@ -1,19 +1,252 @@
 Cheraw-CSR integration notes
 ----------------------------
 
-``csr_indexer`` is a hard block of 457.38 x 415.8 um in ASAP7, one for each NPU
-core, placed between the core's vector unit and its sparse-convolution PE
-array. It routes signals on M1 to M7 and its power on M8 and M9, and it has
-no pins on its east edge. These notes give what you need to place and
-connect it. The figures are measured on the routed block unless they are
-marked as estimates. The slice signs off on its own, but the top level has
-not yet had a whole sign-off run, so the block as a whole is not signed
-off.
+``csr_indexer`` is a hard block of 457.38 x 415.80 um in ASAP7, one for each
+NPU core, placed between the core's vector unit (south) and its
+sparse-convolution PE array and sequencer (north). It routes signals on M1 to
+M7 and its power on M8 and M9, and it has no pins on its east edge. It holds
+four copies of the hardened partition ``csr_slice``, two of them mirrored,
+and 48 SRAMs. These notes give what you need to place, connect, clock, power
+and test it. Figures are measured on the routed block in the release run
+(record release-1.0) unless they are marked as estimates.
 
-Hand-off views
-~~~~~~~~~~~~~~
+Edges
+~~~~~
 
-The repository's Makefile builds every view from a clean checkout.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Neighbour
+   * - north
+     - gather output ``out_valid[3:0]``, ``out_ready[3:0]``,
+       ``out_data[1119:0]``, and window requests ``req_valid``,
+       ``req_ready``, ``req_desc[63:0]``
+     - PE array and sequencer
+   * - south
+     - ingest ``in_valid[3:0]``, ``in_ready[3:0]``, ``in_data[1023:0]``,
+       ``in_last[3:0]``, with ``test_mode``, ``scan_en``, ``scan_in[35:0]``
+       and ``scan_out[35:0]`` to their west
+     - vector unit, test controller
+   * - west, in the southwest corner
+     - ``clk``, ``rst_n``, ``div_phase``, ``axi_rst_n`` and the AXI4-Lite
+       ports
+     - clock spine, reset controller, AXI master
+   * - east
+     - none
+     -
+
+Ingest lane k and gather lane k belong to slice k. The buses are centred on
+the spine at x = 228.69 um. The order, layer, position range and pitch of
+every pin are listed in the Cheraw-CSR pin order, which is generated from the
+final layouts, and the ports themselves in the Cheraw-CSR interface, section
+Top-level ports.
+
+Budgets
+~~~~~~~
+
+The top's port budgets are the specification's outside delays. Each applies
+both ways on its interface and counts from the mean clock arrival at the
+block's port registers of that interface. Drivers are ``BUFx4_ASAP7_75t_R``
+and loads 10 fF, and ``clk`` is driven by ``BUFx8_ASAP7_75t_R``.
+
+.. list-table:: Top port budgets, maximum delay outside the block
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+   * - ingest
+     - ``in_*``
+     - ``clk``
+     - 285 ps
+   * - window requests
+     - ``req_*``
+     - ``clk``
+     - 390 ps
+   * - gather output
+     - ``out_*``
+     - ``clk``
+     - 320 ps
+   * - AXI4-Lite
+     - ``axi_*``
+     - ``axi_clk``
+     - 700 ps
+   * - reset, divider phase, test in ``func``
+     - ``rst_n``, ``div_phase``, ``test_mode``, ``scan_*``
+     - ``clk``
+     - 50% of the period, 354.6 ps
+   * - every port in ``shift``
+     -
+     - ``clk`` at 5 ns
+     - 50% of the period, 2,500 ps
+
+The minimum delay is 0 ps on every port. The slices' own port budgets, which
+the slice's sign-off uses, are derived in the Cheraw-CSR floorplan, section
+Slice port budgets. They are internal to the block.
+
+Clock
+~~~~~
+
+``clk`` enters at the southwest corner on M4, at y = 10.33 um. Deliver it to
+this pin at the same moment as to the roots of the PE array's and the vector
+unit's trees. The block's tree matches the PE array's insertion, 646 ps for
+``clk`` and 765 ps for ``axi_clk`` at SS with the late derate, as the
+Cheraw-CSR clocking document describes in section Insertion. Its sinks and
+port registers land as follows.
+
+.. list-table:: Clock arrival from the ``clk`` pin, flat through both levels
+   :header-rows: 1
+
+   * - Registers
+     - SS, late derate
+     - FF
+   * - every ``clk`` sink, slices and SRAM clock pins included
+     - 551.9 to 637.2 ps
+     - 349.5 to 418.7 ps
+   * - every ``axi_clk`` sink
+     - 725.7 to 727.2 ps
+     - 436.0 to 437.7 ps
+   * - ingest port registers, mean
+     - 589.8 ps
+     - 375.1 ps
+   * - request port registers, mean
+     - 599.9 ps
+     - 387.2 ps
+   * - gather port registers, mean
+     - 591.5 ps
+     - 385.9 ps
+   * - AXI port registers, mean
+     - 726.6 ps
+     - 436.8 ps
+   * - skew over all ``clk`` sinks
+     - 85.2 ps
+     - 69.2 ps
+
+At FF the north registers (requests, gather) come out 11 to 12 ps after the
+south ones (ingest), because their clock runs over more trunk wire. Allow
+for that difference on the north interfaces at the fast corner.
+
+``axi_clk`` is made inside the block by dividing ``clk`` by two, so the AXI
+master must run on ``clk``. It drives and samples the AXI ports only on
+``clk`` edges at which it samples ``div_phase`` high, as the Cheraw-CSR
+interface describes in section Clocks. Because ``div_phase`` is a port, the
+master finds the phase again after any reset without a handshake of its own.
+
+Resets
+~~~~~~
+
+Both resets are synchronous, active low, and need ``clk`` running. At
+power-on:
+
+1. Start ``clk`` and hold ``rst_n`` and ``axi_rst_n`` low together for at
+   least 16 ``clk`` cycles. This also clears the clock divider, which stops
+   ``axi_clk`` low while both are low.
+2. Release both resets, in either order.
+3. Make AXI accesses from the fifth ``axi_clk`` edge after the later of
+   ``axi_rst_n`` rising and the divider restarting. The five AXI handshake
+   outputs stay low until then.
+4. Send ingest beats and requests only while ``in_ready`` and ``req_ready``
+   are high. They rise at the 12th ``clk`` edge after ``rst_n`` is sampled
+   high.
+
+.. list-table:: Resets alone
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - every ``clk`` register is reset, the store is emptied and row
+       numbering restarts; the AXI registers keep their values
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles (16 ``clk`` cycles)
+     - the AXI interface and register file return to their reset values;
+       the ``clk`` domain and its counters keep running
+
+``rst_n`` reaches the ports through a two-register pipeline, so the ports
+may still take a transfer on the first two edges of a core reset, and drop
+it. The Cheraw-CSR interface gives the exact edges in section Resets.
+
+Test
+~~~~
+
+``test_mode`` is static and low in functional operation. For scan, set
+``test_mode`` high and shift at up to 200 MHz with ``scan_en`` high, through
+the 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. In test mode the
+configuration domain is clocked by ``clk`` and the SRAMs are disabled.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Length
+   * - 8 in each slice k
+     - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``
+     - 1,507 or 1,508 flops
+   * - 4 in the top
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - 3,014 to 3,016 flops
+
+One load takes 3,016 x 5 ns = 15.1 us. ASAP7's scan flop has only an
+inverted output, so data inverts at each flop of a chain. The divider
+register is not in a chain.
+
+Power
+~~~~~
+
+The block's sign-off assumes bumps on M9, one per rail in every 50 x 50 um
+cell, with the two rails offset by half a pitch. You must confirm them for
+the chip.
+
+.. list-table:: Bumps assumed
+   :header-rows: 1
+
+   * - Rail
+     - Positions from the block's origin
+     - Count
+   * - VDD
+     - (25 + 50i, 25 + 50j) um
+     - 72
+   * - VSS
+     - (50i, 50j) um
+     - 72
+
+Each bump is taken as a 16 um pad that feeds the M9 straps under it. The
+specification's 3% static drop per rail is shared as 1.5% in each slice and
+1.5% in the top, at the typical supply of 0.70 V.
+
+.. list-table:: Power and static drop, sustained workload, TT
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Drop VDD
+     - Drop VSS
+   * - each slice
+     - 105.8 mW
+     - 0.80%
+     - 0.83%
+   * - top, with the four slices
+     - 452.7 mW
+     - 0.85%
+     - 1.14%
+
+The SRAMs count as 4 mW for each value bank and 1 mW for each pointer bank
+(144 mW for the block), the specification's estimates, because their views
+have no real power data. The power and drop figures are therefore estimates.
+The drop in the chip's bumps and package is outside this share.
+
+Views
+~~~~~
+
+``make handoff`` builds the views from the final databases of both levels
+into ``build/handoff``, with a manifest that gives each file's source, run,
+commit and hash. ``make handoff-check`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -21,137 +254,58 @@ The repository's Makefile builds every view from a clean checkout.
    * - View
      - Content
    * - GDS
-     - merged layout of the top with the four slices
+     - the top with the four slices merged, and the slice alone; each SRAM
+       cell holds only the pins of its LEF, because the kit has no SRAM
+       layout
    * - LEF
-     - abstract with outline, signal pins on M4 to M7, supply pins on M9
-       and obstructions on M1 to M9
+     - the top, and the slice's one abstract for its R0 and MY copies
    * - Liberty
-     - timing views at the slow, fast and typical corners
+     - both levels at SS, TT and FF, each written in a session with one
+       corner loaded, from constraints without the ports' driving cells
    * - Netlist
-     - Verilog of the top, with ``csr_slice`` as a module of its own
+     - Verilog of both levels, without fill, decap and tap cells
    * - SPEF
-     - parasitics at each corner, for the top and for each slice instance
+     - both levels; the kit has one set of extraction rules, so one file
+       serves every corner
    * - SDC
-     - constraints for the modes ``func`` and ``shift``
+     - both levels for ``func`` and ``shift`` at each corner, as signed off,
+       in ps
 
-Each timing view is written in a session that has one corner loaded, from
-constraints without the ports' driving cells, so that the clock port's
-driver is not counted into every arc. The SRAM models have typical data
-only, so figures that depend on them are estimates.
+Note these limits of the views:
 
-Pins and sides
-~~~~~~~~~~~~~~
+- The SRAM views have typical timing only, at every corner, so every figure
+  on an SRAM path is an estimate, and so are the Liberty arcs that pass one.
+- The top's Liberty leaves out the exceptions that end inside the block: the
+  two-cycle path onto the AXI handshake outputs and the synchronizer on
+  ``axi_rst_n``. Its hold at the AXI handshake outputs is 22 to 55 ps
+  optimistic. Time those ports from the netlist, or with the exceptions
+  restated.
+- The top's Liberty carries no on-chip variation derate in its arcs. Apply
+  the 5% early and late derates in your own session.
 
-.. list-table::
-   :header-rows: 1
+Open items
+~~~~~~~~~~
 
-   * - Edge
-     - Ports
-   * - north
-     - gather output ``out_*`` and window requests ``req_*``
-   * - south
-     - ingest ``in_*``, with ``test_mode`` and the scan ports to their west
-   * - west, in the southwest corner
-     - ``clk``, ``rst_n``, ``div_phase``, ``axi_rst_n`` and the AXI4-Lite
-       ports
-   * - east
-     - none
+The block is not signed off. These items are open in the release run:
 
-The order, layers and spans of the pins are given in the Cheraw-CSR
-floorplan, section Pins. The buses are centred on the spine at
-x = 228.69 um, so the vector unit should sit south of the block and the PE
-array and sequencer north of it. Ingest lane k and gather lane k belong to
-the same slice.
-
-Power
-~~~~~
-
-The block's sign-off assumes the following bumps on M9. You must confirm
-them for the chip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Assumption
-   * - Pitch
-     - one bump per rail in every 50 x 50 um cell
-   * - VDD positions
-     - (25 + 50i, 25 + 50j) um from the block's origin, 72 bumps
-   * - VSS positions
-     - (50i, 50j) um, half a pitch from VDD, 72 bumps
-   * - Feed
-     - each bump feeds the M9 strap under its pad over the pad's width
-
-The specification's 3% static drop per rail is shared as 1.5% in each
-slice and 1.5% in the top, both at the typical supply of 0.70 V. The slice
-measures 0.86% on VDD and 0.94% on VSS, an estimate because the SRAM power is
-assumed. The top's share has not been computed yet. The drop in the chip's
-own bumps and package is outside this share.
-
-Clock
-~~~~~
-
-``clk`` enters at the southwest corner on M4, at y = 10.33 um. Drive it
-with the equivalent of ``BUFx8_ASAP7_75t_R``. The specification limits the
-block's insertion from that pin to 646 ps at the latest ``clk`` register and
-765 ps at the latest ``axi_clk`` register, at the slow corner with the late
-derate, to match the PE array's tree. The block's measured arrivals at SS
-are given below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Arrival, SS, late derate
-   * - every ``clk`` register, slices included
-     - 496.6 to 545.0 ps
-   * - spine registers, the port stations included
-     - 496.6 to 525.2 ps
-   * - ``axi_clk`` registers
-     - 516.1 to 517.5 ps
-
-The outside delays of every interface count from the mean arrival of the
-registers on each side. The block's port registers are clocked more than
-100 ps before 646 ps, so if the neighbours' registers are clocked at 646 ps
-you must allow for that difference on each interface. Deliver ``clk`` to
-this pin at the same moment as to the roots of the PE array's and the
-vector unit's trees.
-
-``axi_clk`` is made inside the block by dividing ``clk`` by two, so the AXI
-master must run on ``clk``. It drives and samples the AXI ports only on
-``clk`` edges at which it samples ``div_phase`` high, as the Cheraw-CSR
-interface describes in section Clocks. Because ``div_phase`` is a port, the
-master finds the phase again after any reset without a handshake of its
-own.
-
-Reset sequencing
-~~~~~~~~~~~~~~~~
-
-Both resets are synchronous and need ``clk`` running. At power-on:
-
-1. Start ``clk`` and hold ``rst_n`` and ``axi_rst_n`` low together for at
-   least the minimum length that the Cheraw-CSR interface gives in section
-   Resets. This clears the clock divider as well.
-2. Release both resets, in either order.
-3. Make AXI accesses only once the interface's count of ``axi_clk`` edges
-   after the divider restarts has passed. ``STATUS.CORE_READY`` then shows
-   when the ``clk`` domain is out of reset.
-4. Send ingest beats and requests only while ``in_ready`` and ``req_ready``
-   are high.
-
-Later, either domain can be reset alone. A reset of ``rst_n`` alone empties
-the store and restarts row numbering, and keeps the AXI registers. A reset
-of ``axi_rst_n`` alone keeps the ``clk`` domain and its counters running.
-``rst_n`` reaches the ports through a two-register pipeline, so the ports
-still take transfers on the first edges of a core reset and drop them. The
-interface gives the exact edges in section Resets.
-
-Test
-~~~~
-
-``test_mode`` is static, and it is low in functional operation. For scan,
-set ``test_mode`` high and shift at up to 200 MHz with ``scan_en`` high,
-through the 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. The
-longest chain holds 3,016 flops, so one load takes 15.1 us. The
-configuration domain is then clocked by ``clk``, and the SRAMs are off.
+- The DRC of both levels reports M4 markers between a memory's own LEF pins
+  (M4.S.2, a value bank's signal pin 24 nm from its supply bar, and M4.W.5,
+  an unloaded 36 nm pointer bank pin): 104 and 2 at the slice, 392 and 2 at
+  the top. The kit has no memory layout, so the GDS draws the memories as
+  their LEF pins, and the sign-off command judges those pins as the block's
+  metal. No marker involves a wire or via of the block
+  (``make check-memory-markers``). The top's levels check stays open
+  because the slice's run is open on these rows alone.
+- Flat timing misses setup at SS by 2.1 ps on five request and gather
+  inputs, because it counts them from the mean of all registers, slices
+  included. The top's own sign-off passes them with 4.9 ps of setup and
+  0.8 ps of hold. The request inputs have about 5 ps between setup and
+  hold, so treat their 390 ps budget as exact.
+- Gather throughput on 64-column windows at random starts is 2.411 entries
+  per reader-cycle, below the goal of 2.85, which holds for 128-column
+  windows (3.129). The output packer's two queue heads a cycle set the
+  rate.
+- The design places 281,333 standard cells, against about 304,000 planned,
+  with ``READERS`` at its maximum of 4.
+- SRAM timing, power and drop figures are estimates, because the SRAM views
+  are typical-only and their power is assumed.

@@ -218,3 +218,23 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 
      - top-clock-insertion
+   * - release 1.0, make signoff from a clean clone
+     - slice
+     - sign-off OPEN (drc, tool rows)
+     - +28.7
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 8,473
+     - release-1.0
+   * - release 1.0, make signoff from a clean clone
+     - top
+     - sign-off OPEN (drc and levels, tool rows)
+     - +4.9
+     - 0
+     - +0.8
+     - none
+     - 0
+     - 8,215
+     - release-1.0

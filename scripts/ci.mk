@@ -62,7 +62,8 @@ gate-selftest: $(BUILD)/csr_slice/5_route.odb
 	fi
 
 # Whole sign-off: every level to GDS, the sign-off command, then the own checks
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs. The own
+# checks run with -k, so that one failure still leaves the others' results.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
@@ -71,5 +72,5 @@ signoff:
 	$(MAKE) slice-abstract top-final top-gds
 	signoff run signoff/csr_indexer.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff handoff-check
-	$(MAKE) check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate \
+	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate \
 	  check-slvt check-memory-markers check-memory-markers-selftest cell-count
