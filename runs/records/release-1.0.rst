@@ -9,7 +9,8 @@ both levels from the RTL to GDS, ran the sign-off command on each with
 checks. The first own check, ``check-flat``, failed on its listed miss, and
 ``make`` stopped there, so the remaining own checks were run in the same
 clone with ``make -k`` (93 s). ``make signoff`` now runs its own checks with
-``-k``. Neither level had nothing pending, so no ``--release`` run was made.
+``-k``. Both levels have rows in the pending list, so no ``--release`` run
+was made.
 
 Verdicts
 --------

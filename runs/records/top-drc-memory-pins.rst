@@ -6,7 +6,7 @@ Runs: the top's whole sign-off runs 2 and 5, its DRC check again alone
 configuration, the slice's DRC and LVS (``--only drc,lvs``) on a GDS with
 the memories' pins drawn, a scan of the M4 around the memories in the top's
 GDS, and ``make check-memory-markers``. The top's DRC on the GDS with the
-pins drawn was started and had not finished when this was written.
+pins drawn ran in the release run (record release-1.0).
 
 Run 2 of the top failed two M4 rules that stock blocks do not break:
 
@@ -65,8 +65,16 @@ memories' own faults instead, which the slice's check also reports now (record
 Run 5 checked 387 of the die's 1,932 windows, and the scan covers the whole
 die, so the two columns are not counts of the same area.
 
-The top's DRC on this GDS had not finished when this was written, so its
-counts are not given here.
+In the release run, on the same 387 windows, the top's DRC reports only
+these two rules beyond a stock block's:
+
+.. code-block:: text
+
+   fail rule/M4.S.2: 392 of 'Min. horizontal spacing between M4 : 40nm' at (424.72, 154.24) in csr_indexer ...
+   fail rule/M4.W.5: 2 of 'Min. horizontal width of M4 : 44nm' at (118.15, 122.89) in csr_indexer ...
+
+``make check-memory-markers`` finds all 394 on memory pins, and the
+M4.W.3 markers of run 5 (10,873) are gone.
 
 The stand-in check, ``scripts/memory_pin_markers.py``, transforms every M4
 pin of the memories into the frame of each level (4,212 rectangles in the
