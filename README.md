@@ -23,7 +23,8 @@ freeze).
 ## Targets and results
 
 Every figure below comes from the release run of commit `ba27cfe` unless the
-run column says otherwise. `runs/signoff.csv` holds the recorded sign-off
+run column says otherwise. The tag `v1.0` adds only documents and records to
+that commit, and `-k` to the own checks of `make signoff`. `runs/signoff.csv` holds the recorded sign-off
 figures, and `runs/runs.rst` the table of runs.
 
 | Target | Requirement | Measured | Run |
@@ -33,7 +34,7 @@ figures, and `runs/runs.rst` the table of runs.
 | Flat timing across both levels, each slice's SPEF by path | every path and slice port | func setup -2.1 ps at SS on five top inputs (a miss, see Open); func hold +25.6 ps (SS) and +4.5 ps (FF); shift hold +4.0 ps (FF); every slice port within its budget, the closest 7.8 ps inside it | `make check-flat` |
 | Insertion through both levels, SS, late derate | matched to 646 ps `clk` and 765 ps `axi_clk`: every sink in the 120 ps below, port means within 60 ps | `clk` sinks 551.9 to 637.2 ps, `axi_clk` sinks 725.7 to 727.2 ps; port means: ingest 589.8, request 599.9, gather 591.5, AXI 726.6 ps (375.1, 387.2, 385.9 and 436.8 ps at FF) | `make check-clock` |
 | Skew through both levels | 120 ps | 85.2 ps at SS and 69.2 ps at FF over 60,258 sinks | `make check-clock` |
-| Gather throughput, 50%-dense three-row windows | at least 2.85 entries per reader-cycle | 3.129 on 128-column windows; 2.411 on 64-column windows at random starts (a miss, see Open items) | bench `+test=workload`, both sign-offs |
+| Gather throughput, 50%-dense three-row windows | at least 2.85 entries per reader-cycle | 3.129 on 128-column windows; 2.411 on 64-column windows at random starts (a miss, see Open) | bench `+test=workload`, both sign-offs |
 | Request to first entry, no contention | at most 17 cycles | 17 | bench `+test=latency`, both sign-offs |
 | Static IR drop, slice share | 1.5% per rail | VDD 0.80%, VSS 0.83% | slice sign-off |
 | Static IR drop, top share, each slice at its own run's power | 1.5% per rail | VDD 0.85%, VSS 1.14% | top sign-off |
