@@ -34,9 +34,10 @@ export CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(ta
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export KIT_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-# The kit ships no layout for the SRAM macros, so each gets one drawn from its
-# LEF pins, and the GDS merge fills the memories' cells with it.
-export MACRO_GDS := $(foreach macro,$(MACROS),$(BUILD)/macros/$(macro).gds)
+# The kit ships no layout for the SRAM macros, so their cells stay empty in
+# the GDS, for chip assembly to fill, and the sign-off takes them as black
+# boxes by their LEF pins.
+export BLACK_BOXES := $(MACROS)
 export COMMON_DIR := flow/common
 
 include tools/tools.mk
@@ -105,11 +106,8 @@ $(BUILD)/%/stamps/final.hash: $(BUILD)/%/5_route.odb FORCE
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final.hash
 	$(call layout,final)
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/gds.py $(MACRO_GDS)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/gds.py
 	$(stage_env) python3 flow/common/gds.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
-
-$(BUILD)/macros/%.gds: $(PLATFORM_DIR)/lef/%.lef flow/common/macro_gds.py
-	python3 flow/common/macro_gds.py $< $@
 
 # Equivalence of the final netlist with the RTL
 # Scan is held off, and scan_out leaves both sides, since the RTL ties it low.

@@ -103,34 +103,41 @@ check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# DRC markers on the memories' own pins
-# The GDS draws each memory as its LEF pins. That LEF puts each value bank's
-# signal pins 24 nm from the supply bar beside them, and leaves an unconnected
-# 36 nm pin of a pointer bank standing alone, so M4.S.2 and M4.W.5 markers
-# remain at both levels. Each must touch a memory pin rectangle.
+# DRC markers on the memories' pins at the top
+# The memories are empty cells in the GDS. The slice's sign-off takes them as
+# black boxes, but the top's takes black boxes from its own instances only, so
+# the slice's via enclosures and wires on memory pins inside the slices stand
+# alone there (M4.W.3, M4.S.2). Each marker must touch a memory pin rectangle.
 .PHONY: check-memory-markers check-memory-markers-selftest
 
-SLICE_MARKERS = $(BUILD)/signoff/csr_slice/drc/violations.txt
 TOP_MARKERS = $(BUILD)/signoff/csr_indexer/drc/violations.txt
-MEMORY_MARKERS = python3 scripts/memory_pin_markers.py --rules M4.S.2 M4.W.5 --margin 0.001 \
+MEMORY_MARKER_RULES = M4.W.3 M4.S.2
+TOP_MEMORY_MARKERS = python3 scripts/memory_pin_markers.py --rules $(MEMORY_MARKER_RULES) --margin 0.001 \
   --block-def $(BUILD)/csr_slice/6_final.def --block-lef $(BUILD)/csr_slice/csr_slice.lef \
-  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
-TOP_MEMORY_MARKERS = $(MEMORY_MARKERS) --top-def $(BUILD)/csr_indexer/6_final.def
+  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+  --top-def $(BUILD)/csr_indexer/6_final.def
 
 check-memory-markers:
-	$(MEMORY_MARKERS) --markers $(SLICE_MARKERS)
 	$(TOP_MEMORY_MARKERS) --markers $(TOP_MARKERS)
 
 check-memory-markers-selftest:
 	@mkdir -p $(SELFTEST)
 	@passed=0; failed=0; \
 	echo "selftest: making the bad inputs"; \
-	cat $(SLICE_MARKERS) tests/cases/slice_marker_off_pins.txt > $(SELFTEST)/slice_marker_off_pins.txt || failed=$$((failed + 1)); \
 	cat $(TOP_MARKERS) tests/cases/marker_off_pins.txt > $(SELFTEST)/marker_off_pins.txt || failed=$$((failed + 1)); \
-	$(call expect_failure,slice_memory_pin_markers,$(MEMORY_MARKERS) --markers $(SELFTEST)/slice_marker_off_pins.txt,off pins M4.S.2 65.128 82.992); \
 	$(call expect_failure,memory_pin_markers,$(TOP_MEMORY_MARKERS) --markers $(SELFTEST)/marker_off_pins.txt,off pins M4.S.2 228 200); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Memory pin layouts
+# Drawn for the M4 scan of the slice's DRC record, outside the signed-off flow.
+.PHONY: memory-pin-gds
+
+memory-pin-gds: $(foreach macro,$(MACROS),$(BUILD)/memory-pins/$(macro).gds)
+
+$(BUILD)/memory-pins/%.gds: $(PLATFORM_DIR)/lef/%.lef scripts/memory_pin_gds.py
+	@mkdir -p $(@D)
+	python3 scripts/memory_pin_gds.py $< $@
 
 # Cell count as placed
 # Taps, decap and fill are listed apart and left out. The design total adds

@@ -26,17 +26,15 @@ lef = "$slice_views/csr_slice.lef"
 gds = "$slice_views/6_final.gds"
 lib = { slow = "$slice_views/csr_slice_SS.lib", typical = "$slice_views/csr_slice_TT.lib", fast = "$slice_views/csr_slice_FF.lib" }
 
-# The kit has no layout for the memories, so their GDS holds only the pins of
-# their LEF, drawn by the flow.
+# The kit has no layout for the memories, so their cells stay empty in the GDS
+# and the sign-off takes them as black boxes by their LEF pins.
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
-gds = "build/macros/fakeram_256x128.gds"
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
-gds = "build/macros/fakeram7_64x28.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

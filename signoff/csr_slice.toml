@@ -84,17 +84,15 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# The kit has no layout for the memories, so their GDS holds only the pins of
-# their LEF, drawn by the flow.
+# The kit has no layout for the memories, so their cells stay empty in the GDS
+# and the sign-off takes them as black boxes by their LEF pins.
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
-gds = "build/macros/fakeram_256x128.gds"
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
-gds = "build/macros/fakeram7_64x28.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

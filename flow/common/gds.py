@@ -13,6 +13,7 @@ gds_file = os.path.join(build, "6_final.gds")
 lef_files = [os.path.abspath(path) for path in
              [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
 kit_gds = os.environ["KIT_GDS"].split()
+black_boxes = set(os.environ.get("BLACK_BOXES", "").split())
 
 # Read the routed layout with the platform's layer map
 # The LEF files are named here with their absolute paths, because the reader
@@ -38,17 +39,18 @@ for lef in lef_files[1:]:
 used = {layout.cell(index).name for index in top.called_cells()}
 for name in sorted(used & masters):
     layout.cell(name).clear()
-print(f"gds: {len(used & masters)} masters placed")
+print(f"gds: {len(used & masters)} masters placed, {len(used & black_boxes)} of them black boxes")
 
 # Merge the kit's cell layouts
 for gds in kit_gds:
     print(f"gds: merging {gds}")
     layout.read(gds)
 
-# Fill the memories and hardened blocks from their own GDS
-# A block's GDS holds the kit cells and memories too: its instances are
-# pointed at the cells already merged, so that no cell is drawn twice.
-for source_gds in os.environ.get("MACRO_GDS", "").split() + os.environ.get("BLOCK_GDS", "").split():
+# Fill the hardened blocks from their own GDS
+# A block's GDS holds the kit cells and the memories' empty cells too: its
+# instances are pointed at the cells already merged, so that no cell is drawn
+# twice.
+for source_gds in os.environ.get("BLOCK_GDS", "").split():
     print(f"gds: merging {source_gds}")
     source = db.Layout()
     source.read(source_gds)
@@ -75,10 +77,10 @@ merged = db.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(block).copy_tree(top)
 
-# Every placed cell needs a layout
+# Every placed cell needs a layout, except the black boxes
 missing = []
 for cell in merged.each_cell():
-    if cell.name != block and cell.is_empty():
+    if cell.name != block and cell.is_empty() and cell.name not in black_boxes:
         missing.append(cell.name)
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, first {sorted(missing)[:5]}")

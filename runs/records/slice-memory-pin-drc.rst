@@ -7,13 +7,12 @@ its cell, once with the memories' pin layouts named under their
 ``[[macro]]`` and once without; a scan of all M4 within 2 um of the 12
 memories, in the slice's GDS and in the top's.
 
-The kit has no layout for the memories. The flow now draws one for each
-memory from its LEF (``flow/common/macro_gds.py``), with every pin rectangle
+The kit has no layout for the memories. For this analysis each memory was
+drawn from its LEF (``scripts/memory_pin_gds.py``, ``make memory-pin-gds``), with every pin rectangle
 on its metal, pin and label layers and the outline on the boundary layer.
 The obstructions are not drawn, because on M1 to M4 they cover the whole
-macro and would join every pin. The GDS merge fills the memories' cells with
-these layouts, so the slice's GDS and the top's hold the same M4 that the
-router saw.
+macro and would join every pin. With the memories' cells filled from these
+layouts, the slice's GDS and the top's hold the same M4 that the router saw.
 
 The slice's DRC then fails two rules, with or without the layouts named under
 ``[[macro]]``:
@@ -80,3 +79,9 @@ its self-test fails on a marker 24 nm east of value bank 2's ``we_in`` pin.
 LVS was run on the drawn GDS and passed. The DRC checked 65 of 323 windows,
 and no other draw was run. The scan is an analysis outside the sign-off
 command and covers only the two rules.
+
+Since release 1.1 the signed-off flow leaves the memories' cells empty again,
+and both levels take the memories as black boxes by their LEF pins, as the
+sign-off command's guide for a kit's memory without layout describes. The
+drawn layouts stay outside the flow, for this record only. The slice's
+layout is the same as the one scanned here, so the scan was not repeated.

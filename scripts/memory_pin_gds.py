@@ -1,4 +1,8 @@
-# Memory pin layouts
+# Memory pin layouts for the DRC scan
+
+# The signed-off flow leaves the memories' cells empty. These layouts, each
+# memory drawn as its LEF pins, serve only the M4 scan of the slice's DRC
+# record (make memory-pin-gds).
 
 import os
 import re
@@ -24,11 +28,11 @@ with open(lef_file) as text:
     lef = text.read()
 macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1", lef, re.M | re.S)
 if macro is None:
-    sys.exit(f"macro_gds: no MACRO in {lef_file}")
+    sys.exit(f"memory_pin_gds: no MACRO in {lef_file}")
 name, body = macro.group(1), macro.group(2)
 size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
 if size is None or re.search(r"^\s*ORIGIN\s+(?!0(\.0*)?\s+0(\.0*)?\s*;)", body, re.M):
-    sys.exit(f"macro_gds: {name} needs a SIZE and an ORIGIN at 0 0")
+    sys.exit(f"memory_pin_gds: {name} needs a SIZE and an ORIGIN at 0 0")
 
 pins = []
 for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
@@ -43,9 +47,9 @@ for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.
             elif words[0] == "RECT" and len(words) == 5:
                 pins.append((pin.group(1), layer, [float(value) for value in words[1:]]))
             else:
-                sys.exit(f"macro_gds: {name} pin {pin.group(1)}: cannot read '{line.strip()}'")
+                sys.exit(f"memory_pin_gds: {name} pin {pin.group(1)}: cannot read '{line.strip()}'")
 if not pins:
-    sys.exit(f"macro_gds: no pin shapes in {name}")
+    sys.exit(f"memory_pin_gds: no pin shapes in {name}")
 
 # Draw each pin on its metal, pin and label layers
 layout = db.Layout()
@@ -71,4 +75,4 @@ save_options = db.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False
 os.makedirs(os.path.dirname(os.path.abspath(gds_file)), exist_ok=True)
 layout.write(gds_file, save_options)
-print(f"macro_gds: {name}: {len(pins)} pin shapes of {len(labelled)} pins to {gds_file}")
+print(f"memory_pin_gds: {name}: {len(pins)} pin shapes of {len(labelled)} pins to {gds_file}")
