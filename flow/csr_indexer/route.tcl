@@ -22,6 +22,82 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
+# Take the hold buffers off the request and ready inputs
+# These ports are timed from a reference register's clock without pessimism
+# removal, which leaves each only a few ps between setup at the slow corner
+# and hold at the fast one. Their RVT hold buffers are replaced by SLVT
+# padding at each register's D pin.
+set window_ports [get_ports $window_ports]
+set hold_buffers {}
+foreach port $window_ports {
+    set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    for {set depth 0} {$depth < $window_depth && [llength $pins]} {incr depth} {
+        set next {}
+        foreach pin $pins {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_sequential]} {
+                continue
+            }
+            if {[string match hold* [get_full_name $cell]]} {
+                lappend hold_buffers [get_full_name $cell]
+            }
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] \
+                    -filter "direction == input"]
+            }
+        }
+        set pins [lsort -unique $next]
+    }
+}
+set hold_buffers [lsort -unique $hold_buffers]
+if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+}
+puts "route: [llength $hold_buffers] hold buffers taken off [llength $window_ports] request and ready inputs"
+
+# Give those ports SLVT input buffers
+foreach port $window_ports {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        replace_cell [get_cells -of_objects $pin] $window_port_buffer
+    }
+}
+
+# Pad each register behind them with SLVT buffers up to the hold target
+# A register stops taking padding when its setup falls to the ECO floor.
+set pads {}
+set short {}
+set ends [find_timing_paths -from $window_ports -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $window_hold_target]
+foreach end [lmap path $ends {get_full_name [get_property $path endpoint]}] {
+    set pin [get_pins $end]
+    set count 0
+    while {[get_property $pin slack_min] < $window_hold_target} {
+        if {$count == $window_pad_limit || [get_property $pin slack_max] < $eco_setup_floor} {
+            lappend short [format "%s (hold %.1f, setup %.1f ps)" $end [get_property $pin slack_min] \
+                [get_property $pin slack_max]]
+            break
+        }
+        insert_buffer -load_pins $pin -buffer_cell $window_pad_cell -buffer_name window_pad -net_name window_pad
+        lappend pads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        incr count
+    }
+}
+puts "route: [llength $pads] SLVT pads at [llength $ends] registers behind the request and ready inputs"
+foreach line $short {
+    puts "route: padding stopped short at $line"
+}
+
+# Repair what taking the hold buffers off left short, with the pads kept
+# The margin is the padding's own, since the repair would otherwise pad these
+# registers on up to the general margin, and swap the pads to a slower flavour.
+if {[llength $pads]} {
+    set_dont_touch $pads
+}
+repair_timing -hold -hold_margin $window_hold_target
+if {[llength $pads]} {
+    unset_dont_touch $pads
+}
+
 # Buffer every port that repair left bare, as after placement
 set bare 0
 foreach term [$block getBTerms] {
