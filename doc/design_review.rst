@@ -271,12 +271,18 @@ same form.
        DRC then found the slice's via enclosures standing alone on them.
        Neither showed the spacing between the slice's metal and the pins.
      - moderate
-     - The flow draws each memory's LEF pins into its cell of the GDS, and
-       both levels name that layout under the memory's ``[[macro]]``.
-     - the DRC and LVS of both sign-offs, and ``make check-memory-markers``
-     - open as a limit of the sign-off command: the remaining markers lie
-       between a memory's own LEF pins (slice 104 and 2, top 392 and 2),
-       none with the block's metal (record slice-memory-pin-drc)
+     - A scan of the slice's layout with each memory drawn as its LEF pins
+       showed no slice wire or via too close to a pin (record
+       slice-memory-pin-drc). The signed-off GDS keeps the memories as
+       black boxes, as the sign-off command's guide takes a kit's memory
+       without layout.
+     - the DRC and LVS of both sign-offs, the scan, and
+       ``make check-memory-markers`` at the top
+     - closed at the slice, whose DRC passes with the memories as black
+       boxes. Open at the top as a limit of the sign-off command, which
+       takes black boxes from the top's own instances only: the slice's
+       M4 on memory pins stands alone there (M4.W.3, M4.S.2), every marker
+       on a memory pin (record top-drc-memory-pins)
    * - C3
      - The gather figure was measured on 128-column windows only. Narrow
        windows were estimated at 2.75 entries per reader-cycle, below the

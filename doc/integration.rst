@@ -254,9 +254,8 @@ commit and hash. ``make handoff-check`` reads them back.
    * - View
      - Content
    * - GDS
-     - the top with the four slices merged, and the slice alone; each SRAM
-       cell holds only the pins of its LEF, because the kit has no SRAM
-       layout
+     - the top with the four slices merged, and the slice alone; the SRAM
+       cells are empty (see Memory layouts below)
    * - LEF
      - the top, and the slice's one abstract for its R0 and MY copies
    * - Liberty
@@ -270,6 +269,34 @@ commit and hash. ``make handoff-check`` reads them back.
    * - SDC
      - both levels for ``func`` and ``shift`` at each corner, as signed off,
        in ps
+
+Memory layouts
+~~~~~~~~~~~~~~
+
+The kit has no layout for its SRAMs, so both GDS files hold the memories as
+empty cells of their LEF names, placed as in the DEF. The sign-off takes them
+as black boxes by their LEF pins. Before tape-out, chip assembly must merge
+each memory's own layout into these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - In a slice
+     - In the top
+   * - ``fakeram_256x128``
+     - value bank
+     - 8
+     - 32
+   * - ``fakeram7_64x28``
+     - pointer bank
+     - 4
+     - 16
+
+Until then, a DRC of the top's GDS reports the slice's via enclosures and
+wires on the memories' M4 pins as standing alone (M4.W.3, M4.S.2), because
+the memories' own pin shapes are missing under them.
 
 Note these limits of the views:
 

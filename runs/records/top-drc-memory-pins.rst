@@ -84,3 +84,32 @@ touch one within 1 nm. On the markers of the slice's run it passes all 106
 (228, 200) and one 24 nm east of a value bank's pin in the slice, and the
 check fails on each. The check shows where the markers are. The scan, not
 the check, shows that no slice wire or via takes part in them.
+
+Memories as black boxes again
+-----------------------------
+
+For release 1.1 the memories' cells are empty again and neither level names
+a memory layout, since the sign-off command's guide takes a kit's memory
+without layout as a black box (record slice-memory-pin-drc). The slice's DRC,
+LVS and macro checks pass that way (``--only drc,lvs,macros`` on the slice of
+release 1.0). At the top the command takes black boxes from the top's own
+instances only, so the memories inside the slices have no pin shapes there,
+and the markers of run 5 come back. A DRC run alone (``--only
+drc,lvs,macros``) on the top's layout with the padded request inputs (record
+top-request-input-window), on the same 387 windows:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 10626 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (417.78, 153.46) in csr_indexer ...
+   fail rule/M4.S.2: 52 of 'Min. horizontal spacing between M4 : 40nm' at (391.24, 39.80) in csr_indexer ...
+
+The M4.W.3 markers are the slice's grid via enclosures on the value banks'
+supply bars, as in run 5. Each M4.S.2 marker lies between a slice wire that
+ends on a value bank's signal pin (at x = 391.220 um in ``u_slice2``) and a
+grid via enclosure on the supply bar that starts 24 nm east of it
+(391.244 um), the gap between pin and bar in the memory's LEF.
+``make check-memory-markers`` now checks the top alone, for M4.W.3 and
+M4.S.2, and finds all 10,678 markers on memory pins inside a slice (1.3 s).
+Its self-test, the marker at (228, 200) in the spine, fails as before. Both
+rules stay open at the top as a limit of the sign-off command, and the
+figures of release 1.1 are in its record.
