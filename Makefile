@@ -172,3 +172,4 @@ bench:
 include scripts/flat.mk
 include scripts/ci.mk
 include scripts/handoff.mk
+include tools/mutant_equiv.mk
