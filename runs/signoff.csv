@@ -2,20 +2,20 @@ name,figure,value
 csr_indexer,bench_first_entry_latency_cycles,17
 csr_indexer,bench_gather_entries_per_reader_cycle,3.129
 csr_indexer,bench_gather_entries_per_reader_cycle_64,2.411
-csr_indexer,cell_area_um2,8215.04
+csr_indexer,cell_area_um2,8205.94
 csr_indexer,core_area_um2,188297
 csr_indexer,die_area_um2,190179
 csr_indexer,excepted_endpoints,77
 csr_indexer,exceptions,11
-csr_indexer,hold_slack_ns,0.000794
+csr_indexer,hold_slack_ns,0.004726
 csr_indexer,max_delays_ns,1.4184
 csr_indexer,multicycles,3
 csr_indexer,period_ns,0.7092
-csr_indexer,power_mw,452.73
-csr_indexer,setup_slack_ns,0.004855
+csr_indexer,power_mw,452.688
+csr_indexer,setup_slack_ns,0.010469
 csr_indexer,synth_cells,32147
 csr_indexer,timed_endpoints,53186
-csr_indexer,wire_length_um,585921
+csr_indexer,wire_length_um,585940
 csr_slice,bench_first_entry_latency_cycles,17
 csr_slice,bench_gather_entries_per_reader_cycle,3.129
 csr_slice,bench_gather_entries_per_reader_cycle_64,2.411
