@@ -134,28 +134,28 @@ output ports, on the interface's own clock.
      - Measured
    * - Common root, ``clk`` port to the trunk
      - none, set by the flow to land the window
-     - 95.0 ps
+     - 94.9 ps
    * - Top tree, trunk to a slice's ``clk`` pin
      - 270 ps, 283.5 ps derated
-     - 270.5 to 271.7 ps
+     - 271.5 to 272.8 ps
    * - Slice tree, ``clk`` pin to the latest sink
      - 315 ps, 330.75 ps derated
-     - 270.4 ps at most
+     - 270.5 ps at most
    * - Every ``clk`` sink, both levels
      - 526 to 646 ps
-     - 551.9 to 637.2 ps
+     - 552.9 to 638.2 ps
    * - Every ``axi_clk`` sink, both levels
      - 645 to 765 ps
-     - 725.7 to 727.2 ps
+     - 725.4 to 726.8 ps
    * - Mean of each ``clk`` interface's port registers
      - 586 ps or more
-     - ingest 589.8, request 599.9, gather 591.5 ps
+     - ingest 590.7, request 601.0, gather 592.0 ps
    * - Mean of the AXI port registers
      - 705 ps or more
-     - 726.6 ps
+     - 726.3 ps
    * - Skew through both levels, at SS and at FF
      - 120 ps
-     - 85.2 ps at SS, 69.2 ps at FF
+     - 85.4 ps at SS, 69.2 ps at FF
 
 The lower end of each window is the figure less the skew limit, and the port
 means may lie at most 60 ps below the figure. The root's delay is put in on
@@ -167,19 +167,19 @@ register's late arrival and their capture from the port register's early
 one (see Port paths below).
 
 The check reports the same means at FF without a limit: ingest 375.1,
-request 387.2, gather 385.9 and AXI 436.8 ps. It also logs each mean as the
+request 387.8, gather 386.3 and AXI 436.6 ps. It also logs each mean as the
 midpoint of early and late arrival, the measure that the constraints' own
-reference register is chosen by (550.3 to 559.8 ps for ``clk``, 680.9 ps for
+reference register is chosen by (551.2 to 560.7 ps for ``clk``, 680.6 ps for
 ``axi_clk`` at SS).
 
-These figures come from ``make check-clock`` in the release run (record
-release-1.0).
+These figures come from ``make check-clock`` in the release run of
+release 1.1 (record release-1.1).
 
 Skew
 ~~~~
 
 The flat clock check counts 60,258 ``clk`` sinks, and they land between
-551.9 and 637.2 ps at SS. The skew was shared as follows.
+552.9 and 638.2 ps at SS. The skew was shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -189,19 +189,19 @@ The flat clock check counts 60,258 ``clk`` sinks, and they land between
      - Measured, SS
    * - Spread of the sinks inside a slice, SRAM clock pins included
      - 60 ps
-     - 83.9 ps (186.5 to 270.4 ps after the pin), over its share because
+     - 84.0 ps (186.5 to 270.5 ps after the pin), over its share because
        the pointer banks are clocked early
    * - Spread of the four slices' ``clk`` pins
      - 20 ps
-     - 1.2 ps
+     - 1.4 ps
    * - Spine registers outside the slices' spread
      - 40 ps
-     - none, the spine's 577.0 to 605.9 ps lie inside the slices' spread
+     - none, the spine's 578.4 to 606.3 ps lie inside the slices' spread
    * - Total
      - 120 ps
-     - 85.2 ps
+     - 85.4 ps
 
-The 85 ``axi_clk`` registers land within 1.5 ps of each other.
+The 85 ``axi_clk`` registers land within 1.4 ps of each other.
 
 At FF the north half of the design comes out later than the south half,
 because its clock runs over more trunk wire, whose delay does not scale with
@@ -221,10 +221,19 @@ inputs for the reference that the flow computes, which can lie some 10 ps
 from the one that sign-off computes. The flow therefore keeps 15 ps of hold
 and 24 ps of setup in hand, and a hold ECO in the final stage swaps cells next
 to input ports whose hold is under 6 ps for a slower flavour of the same
-footprint (7 cells on the request inputs). In the release run the top's
-sign-off passes these inputs with 4.9 ps of setup at SS and 0.8 ps of hold at
-FF. Flat timing counts them from the mean of all registers, slices included,
-about 12 ps later, and misses setup there by 2.1 ps on five inputs.
+footprint.
+
+The request and ready inputs (``req_valid``, ``req_desc``, ``out_ready``) are
+captured by registers whose clock runs about 20 ps before the reference at
+SS and 19 ps after it at FF, and with the derate their window between setup
+and hold came to 9 ps. Their hold is therefore padded with SLVT buffers,
+which take about 1.8 ps at SS for each ps at FF where RVT buffers take 2.3,
+at each register behind them, to 8 ps of hold in the flow (record
+top-request-input-window). Flat timing counts these ports from the mean of
+all registers, slices included, which gives them about 6 ps less setup at SS
+than the top's own sign-off. In release 1.1 the worst of them has 24.3 ps of
+setup at SS in the top alone and 12.9 ps flat, and 5.9 ps of hold at FF,
+measured in a timing session of each (record top-request-input-window).
 
 Divider and early tap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -271,19 +280,19 @@ takes part of the setup that they gained.
 
    * - Path
      - Before (core and AXI registers together)
-     - Release run
+     - Release 1.1
    * - ``clk`` to ``axi_clk``, setup at SS
      - 158.2 ps
-     - 117.1 ps
+     - 114.3 ps
    * - ``axi_clk`` to ``clk``, setup at SS
      - 28.0 ps
-     - 29.3 ps
+     - 31.4 ps
    * - ``clk`` to ``axi_clk``, hold at FF
      - 36.2 ps
-     - 31.5 ps
+     - 30.1 ps
    * - ``axi_clk`` to ``clk``, hold at FF
      - 27.0 ps
-     - 39.1 ps
+     - 38.1 ps
 
 Clock mux
 ~~~~~~~~~

@@ -262,9 +262,10 @@ same form.
        interface's port registers within 60 ps of its figure.
      - ``make check-clock``, which fails outside these windows (and on a
        netlist with the root bypassed), flat timing, and the top's sign-off
-     - closed: in the release run every ``clk`` sink lands at 551.9 to
-       637.2 ps and every ``axi_clk`` sink at 725.7 to 727.2 ps, with port
-       means of 589.8 to 599.9 ps and 726.6 ps (record top-clock-insertion)
+     - closed: in the release run of release 1.1 every ``clk`` sink lands
+       at 552.9 to 638.2 ps and every ``axi_clk`` sink at 725.4 to
+       726.8 ps, with port means of 590.7 to 601.0 ps and 726.3 ps (records
+       top-clock-insertion, release-1.1)
    * - C2
      - The slice's DRC left out every marker inside the box of a memory's
        pins, because the memories are empty cells in the GDS, and the top's

@@ -429,8 +429,8 @@ rail under it, modelled as source points 6 um apart along those straps,
 because a single point per bump overstates the drop in the thin M9. This is
 an assumption that chip integration must confirm. With each slice drawing
 its own run's 105.8 mW, the top's static drop is 0.85% (VDD) and 1.14%
-(VSS) in the release run (record release-1.0), and the slice's own drop is
-0.80% and 0.83%.
+(VSS) in the release run of release 1.1 (record release-1.1), and the
+slice's own drop is 0.80% and 0.83%.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -459,52 +459,52 @@ register at the pin, so the slice keeps ample slack.
 
    * - Group
      - Ports
-     - Worst flat figure, release run
+     - Worst flat figure, release 1.1
      - Budget
      - Left to the slice
    * - ingest in
      - ``in_valid``, ``in_data``, ``in_last``
-     - 292.2 ps
+     - 297.7 ps
      - 300 ps
      - 388 ps
    * - ingest out
      - ``in_ready``
-     - 292.2 ps
+     - 287.1 ps
      - 390 ps
      - 298 ps
    * - requests in
      - ``req_valid``, ``req_desc``
-     - 130.9 ps
+     - 128.1 ps
      - 220 ps
      - 468 ps
    * - requests out
      - ``req_ready``
-     - 251.9 ps
+     - 251.4 ps
      - 280 ps
      - 408 ps
    * - gather in
      - ``out_ready``
-     - 217.7 ps
+     - 219.1 ps
      - 240 ps
      - 448 ps
    * - gather out
      - ``out_valid``, ``out_data``
-     - 304.3 ps
+     - 289.4 ps
      - 370 ps
      - 318 ps
    * - counter events out
      - ``evt_nonzero``, ``evt_bank_stall``
-     - 327.1 ps
+     - 318.4 ps
      - 400 ps
      - 288 ps
    * - configuration in
      - ``cfg_threshold``
-     - 291.4 ps
+     - 278.5 ps
      - 400 ps
      - 288 ps
    * - reset in
      - ``rst_n``
-     - 173.6 ps
+     - 171.4 ps
      - 300 ps
      - 388 ps
    * - test, ``func`` mode
@@ -533,9 +533,9 @@ slices' real arrivals in flat timing, with hold buffers counted in its own
 cells.
 
 The slice's own sign-off uses these budgets, and flat timing in the release
-run (record release-1.0) confirms them: every slice port lies within its
-budget, the closest being ``in_data`` of ``u_slice1`` at 292.2 ps against
-300 ps. The first flat figures, from which the budgets were set, came from an
+run of release 1.1 (record release-1.1) confirms them: every slice port lies
+within its budget, the closest being ``in_data`` of ``u_slice1`` at 297.7 ps
+against 300 ps. The first flat figures, from which the budgets were set, came from an
 earlier layout pair (in_ready 354.8 ps, gather out 337.0 ps). The top's
 clock now lands its spine registers later than before, so the top's side of
 most ports got shorter.
@@ -579,11 +579,11 @@ are estimates.
 
 The longest internal leg of the top, from a south input register to the
 station beside a north slice, is about 260 um north plus 65 um east or west,
-which is 195 ps of wire against 709.2 - 21 - 63 - 25 - 30 = 570 ps. In flat
-timing in the release run the worst setup paths of the design lie at the
-top's request inputs, 2.1 ps short in ``func`` at SS, because flat timing
-counts them from the mean of all registers, slices included, which lies
-about 12 ps after the top's own mean that the top's sign-off counts from.
-The top's sign-off passes them with 4.9 ps of setup and 0.8 ps of hold
-(Cheraw-CSR clocking, section Port paths). The worst flat hold slack is
-4.5 ps at FF.
+which is 195 ps of wire against 709.2 - 21 - 63 - 25 - 30 = 570 ps. Flat
+timing counts the top's ports from the mean of all registers, slices
+included, which gives the request inputs about 6 ps less setup at SS than
+the top's own sign-off. Their hold is padded with SLVT buffers for that
+reason (Cheraw-CSR clocking, section Port paths). In the release run of
+release 1.1 the worst flat setup slack is 0.9 ps in ``func`` at SS, on a
+scan input into an ingest register's scan pin, and the worst flat hold slack
+is 3.5 ps at FF in ``shift``.

@@ -7,8 +7,8 @@ sparse-convolution PE array and sequencer (north). It routes signals on M1 to
 M7 and its power on M8 and M9, and it has no pins on its east edge. It holds
 four copies of the hardened partition ``csr_slice``, two of them mirrored,
 and 48 SRAMs. These notes give what you need to place, connect, clock, power
-and test it. Figures are measured on the routed block in the release run
-(record release-1.0) unless they are marked as estimates.
+and test it. Figures are measured on the routed block in the release run of
+release 1.1 (record release-1.1) unless they are marked as estimates.
 
 Edges
 ~~~~~
@@ -104,25 +104,25 @@ port registers land as follows.
      - SS, late derate
      - FF
    * - every ``clk`` sink, slices and SRAM clock pins included
-     - 551.9 to 637.2 ps
-     - 349.5 to 418.7 ps
+     - 552.9 to 638.2 ps
+     - 350.1 to 419.3 ps
    * - every ``axi_clk`` sink
-     - 725.7 to 727.2 ps
-     - 436.0 to 437.7 ps
+     - 725.4 to 726.8 ps
+     - 435.8 to 437.5 ps
    * - ingest port registers, mean
-     - 589.8 ps
-     - 375.1 ps
+     - 590.7 ps
+     - 375.8 ps
    * - request port registers, mean
-     - 599.9 ps
-     - 387.2 ps
+     - 601.0 ps
+     - 387.8 ps
    * - gather port registers, mean
-     - 591.5 ps
-     - 385.9 ps
+     - 592.0 ps
+     - 386.3 ps
    * - AXI port registers, mean
-     - 726.6 ps
-     - 436.8 ps
+     - 726.3 ps
+     - 436.6 ps
    * - skew over all ``clk`` sinks
-     - 85.2 ps
+     - 85.4 ps
      - 69.2 ps
 
 At FF the north registers (requests, gather) come out 11 to 12 ps after the
@@ -313,26 +313,24 @@ Note these limits of the views:
 Open items
 ~~~~~~~~~~
 
-The block is not signed off. These items are open in the release run:
+The top is not signed off; the slice is (SIGNOFF PASS, with ``--release``
+too). These items are open in the release run:
 
-- The DRC of both levels reports M4 markers between a memory's own LEF pins
-  (M4.S.2, a value bank's signal pin 24 nm from its supply bar, and M4.W.5,
-  an unloaded 36 nm pointer bank pin): 104 and 2 at the slice, 392 and 2 at
-  the top. The kit has no memory layout, so the GDS draws the memories as
-  their LEF pins, and the sign-off command judges those pins as the block's
-  metal. No marker involves a wire or via of the block
-  (``make check-memory-markers``). The top's levels check stays open
-  because the slice's run is open on these rows alone.
-- Flat timing misses setup at SS by 2.1 ps on five request and gather
-  inputs, because it counts them from the mean of all registers, slices
-  included. The top's own sign-off passes them with 4.9 ps of setup and
-  0.8 ps of hold. The request inputs have about 5 ps between setup and
-  hold, so treat their 390 ps budget as exact.
+- The top's DRC reports the slice's M4 on the memories' pins as standing
+  alone (M4.W.3 10,626 and M4.S.2 52 markers in 387 of 1,932 windows),
+  because the sign-off command takes black boxes from the top's own
+  instances only and the memories inside the slices have no shapes at the
+  top. Every marker lies on a memory pin (``make check-memory-markers``).
+  These markers go once the memories' own layouts are merged (see Memory
+  layouts). The slice is signed off.
+- The request inputs' window between setup at SS and hold at FF rests on
+  SLVT hold padding, and the worst of them keeps 5.9 ps of hold at FF and
+  12.9 ps of flat setup at SS. Treat their 390 ps budget as exact.
 - Gather throughput on 64-column windows at random starts is 2.411 entries
   per reader-cycle, below the goal of 2.85, which holds for 128-column
   windows (3.129). The output packer's two queue heads a cycle set the
   rate.
-- The design places 281,333 standard cells, against about 304,000 planned,
+- The design places 281,351 standard cells, against about 304,000 planned,
   with ``READERS`` at its maximum of 4.
 - SRAM timing, power and drop figures are estimates, because the SRAM views
   are typical-only and their power is assumed.

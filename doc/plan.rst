@@ -16,17 +16,17 @@ Size and skew as built
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The design was planned at about 304,000 cells. With ``READERS`` at 4 it comes
-to 281,333 standard cells as placed, taps, decap and fill left out: 55,661 in
-each slice and 58,689 in the top (release 1.0, ``make cell-count``). No logic
+to 281,351 standard cells as placed, taps, decap and fill left out: 55,661 in
+each slice and 58,707 in the top (release 1.1, ``make cell-count``). No logic
 was added to reach the planned size.
 
 The 120 ps skew limit was planned as 60 ps for the spread of the registers
 inside a slice, 20 ps for the spread of the four slices' ``clk`` pins and
 40 ps for spine registers outside the slices' spread. As built, a slice's
-registers spread over 83.9 ps at SS, over their share, because the pointer
+registers spread over 84.0 ps at SS, over their share, because the pointer
 banks are clocked one tree level early to meet setup into the walk
-registers. The slices' pins spread over 1.2 ps and the spine registers land
-inside the slices' spread, so the total is 85.2 ps (release 1.0,
+registers. The slices' pins spread over 1.4 ps and the spine registers land
+inside the slices' spread, so the total is 85.4 ps (release 1.1,
 ``make check-clock``).
 
 RTL freeze

@@ -238,3 +238,63 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 8,215
      - release-1.0
+   * - memories as black boxes again
+     - slice
+     - sign-off macros, drc, lvs (pass)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - slice-memory-pin-drc
+   * - request inputs padded to 15 ps in the flow (attempt 1)
+     - top
+     - fill; flat timing
+     - -6.2 (flat)
+     - 
+     - +1.0 (flat, shift)
+     - none
+     - 0
+     - 
+     - top-request-input-window
+   * - request inputs padded with SLVT to 8 ps (attempt 2)
+     - top
+     - sign-off slack, electrical; flat timing
+     - +10.5
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 8,206
+     - top-request-input-window
+   * - memories as black boxes at the top
+     - top
+     - sign-off macros, drc, lvs (drc open, tool rows)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - top-drc-memory-pins
+   * - release 1.1, make signoff from a clean clone
+     - slice
+     - sign-off PASS, also with --release
+     - +28.7
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 8,473
+     - release-1.1
+   * - release 1.1, make signoff from a clean clone
+     - top
+     - sign-off OPEN (drc, tool rows)
+     - +10.5
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 8,206
+     - release-1.1
