@@ -66,13 +66,13 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, about 35 minutes: sign-off's lock, design, bench, coverage and mutant checks at both levels, both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check, the equivalence of each level's final netlist with its RTL, the scan shift, four-state and SLVT checks, and the bad-input tests of the project's own checks |
+| `make ci` | The test command, 26 minutes in a clean-clone trial of commit `5cdb274` (28 minutes, 1,661 s, in CI at the landing of release 1.0): sign-off's lock, design, bench, coverage and mutant checks at both levels, both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check, the equivalence of each level's final netlist with its RTL, the scan shift, four-state and SLVT checks, and the bad-input tests of the project's own checks |
 | `make slice-final slice-gds slice-equiv` | The slice from RTL to GDS, and its equivalence with the RTL |
 | `make slice-abstract top-final top-gds` | The slice's LEF and SS, TT and FF Liberty, then the top to GDS |
 | `make check-flat check-clock` | Flat timing and clock insertion across both levels |
 | `make handoff handoff-check` | The hand-off views in `build/handoff`, with a manifest, and their read-back |
 | `make cell-count` | Standard cells as placed at each level and in all, against 304,000 |
-| `make mutant-equiv` | Sequential equivalence proofs of the surviving mutants against the frozen slice, an analysis outside the sign-off that takes up to about two hours (`-j 4 THREADS=1` runs four at once) |
+| `make mutant-equiv` | Sequential equivalence proofs of the surviving mutants against the frozen slice, an analysis outside the sign-off; each proof has a 30-minute budget, and `-j 4 THREADS=1` runs four at once |
 | `make pin-order` | The pin tables of `doc/pin_order.rst`, from the final layouts |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, the hand-off views, then the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
 
