@@ -281,6 +281,60 @@ come in ascending column order. Entries of different window rows of one
 request may interleave, and their relative order is free. Beats of one
 request are never mixed with those of another.
 
+Packing. Each reader walks one window row and queues, in column order, every
+word of the row that keeps an entry of the window. It also queues the row's
+last walked word when that word keeps none, as an empty row-end head that only
+closes the row. The packer serves one request at a time, in the order in
+which requests were taken. In every cycle in which the lane has room for a
+beat, it takes up to two queue heads of that request, from two readers in
+rotating reader order, heads that carry entries before empty ones, and joins
+their entries into one beat. A cycle that takes only empty heads gives no beat
+unless it ends the request.
+
+A row normally ends when its last queued head is taken. When the head that
+carries a row's last entries has the row's empty row-end head queued right
+behind it, the row ends with that entry head instead. The two leave the
+queue together, and the empty head takes no place in the packer. The last
+beat of a request is the one packed in the cycle in which its last row ends,
+and it may carry none.
+
+.. list-table:: Queue heads that meet in the packer
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A head with entries, with its row's empty row-end head queued right
+       behind it
+     - The row ends in the cycle in which the entry head is taken. The empty
+       head leaves with it and adds no beat.
+   * - A row's empty row-end head queued after the row's last entry head has
+       left
+     - The empty head is taken as in release 1.1. It takes one of the two
+       places, after the heads that carry entries, and ends the row in that
+       cycle. If that ends the request, its last beat may carry none.
+   * - Heads of the next request at the front of some queues
+     - They are not taken until the current request's last beat is packed. No
+       beat carries entries of two requests.
+   * - A request whose rows all keep no entry
+     - Its empty heads give no beat until the last of them ends the request.
+       The request gives exactly one beat, with ``COUNT`` 0 and ``LAST``.
+   * - Several rows of one request ending in one cycle
+     - Every one of them counts, up to all four rows of a window, so the
+       request sends ``LAST`` in the cycle in which its last row ends and the
+       lane goes on with the next request.
+
+A lane packs up to nine beats ahead of its port, three in the slice and two in
+each of the three stations of the top, and then waits while ``out_ready[k]`` is
+low. If you hold ``out_ready[k]`` low until every reader has queued the whole
+of its row, a request whose rows all keep entries ends with a beat that
+carries entries, unless the lane packed a row's last entries before that
+row's empty row-end head was queued.
+
+Release 1.1 has no such rule. Its empty row-end heads always take a place of
+their own, so a request held as above usually ends with an extra beat that
+carries none. Release 1.1 can still be built from the same sources, and the
+rest of this page holds for both releases.
+
 A lane that has sent the last beat of a request sends nothing of the next
 request until the other three lanes have sent the last beat of that request,
 so the four lanes stay within one request of each other.
@@ -301,11 +355,10 @@ most for any other c.
 
 In a window of several rows each row follows this rule, and window rows 2
 and 3 one edge later, because they reach their readers one cycle after rows
-0 and 1. The packer takes the queue heads of at most two rows a cycle, in
-rotating reader order, and it takes heads that carry entries before the
-empty heads that only close a row. The first beat that carries an entry of
-the request therefore comes with the row whose rule gives the earliest edge,
-at edge 17 at the latest.
+0 and 1. Because the packer takes heads that carry entries first, the first
+beat that carries an entry of the request comes with the row whose rule gives
+the earliest edge, at edge 17 at the latest. The packing rule of release 1.2
+leaves these edges unchanged.
 
 Contention and ordering
 -----------------------

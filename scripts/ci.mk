@@ -61,12 +61,25 @@ gate-selftest: $(BUILD)/csr_slice/5_route.odb
 	  echo "selftest: the gate failed for another reason, see $(BUILD)/selftest/gate.log"; exit 1; \
 	fi
 
-# Whole sign-off: every level to GDS, the sign-off command, then the own checks
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs. The own
-# checks run with -k, so that one failure still leaves the others' results.
-.PHONY: signoff
+# Whole sign-off of release 1.2: the frozen databases of release 1.1, the ECO
+# on the slice, both levels signed off with the ECO slice, then the own checks
+# on the ECO design. SIGNOFF_FLAGS passes --record or --release to both
+# sign-off runs. The own checks run with -k, so that one failure still leaves
+# the others' results.
+.PHONY: signoff signoff-1.1
 SIGNOFF_FLAGS ?=
 signoff:
+	$(MAKE) slice-final slice-gds slice-abstract top-final top-gds
+	$(MAKE) eco-slice-logic-equiv eco-slice-gds
+	signoff run signoff/csr_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-slice-abstract eco-lef-check eco-top-gds
+	signoff run signoff/csr_indexer_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-handoff eco-handoff-check
+	$(MAKE) -k eco-check-flat eco-check-clock eco-pin-order eco-own-checks eco-check-fourstate eco-memory-markers-selftest
+
+# Release 1.1 as it was signed off: every level to GDS, the sign-off command,
+# then the own checks
+signoff-1.1:
 	$(MAKE) slice-final slice-gds slice-equiv
 	signoff run signoff/csr_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) slice-abstract top-final top-gds

@@ -41,15 +41,66 @@ for tool in signoff make python3 tclsh openroad verilator; do
 done
 make -s tools-check || { echo "ci: the in-house tools are missing, see tools/README.rst"; exit 1; }
 
-# Function: lock, design, bench, coverage and mutants at each level
-signoff_step slice-function signoff/csr_slice.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/slice-function" -j "$THREADS"
-signoff_step top-function signoff/csr_indexer.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/top-function" -j "$THREADS"
+# Queue steps for one background worker, which runs them in turn, and judge
+# them when collected
+background=()
+queue_background() {
+    background+=("$*")
+}
+
+start_background() {
+    ( for entry in "${background[@]}"; do
+        set -- $entry
+        local name=$1
+        shift
+        local start=$(date +%s) status
+        if "$@" > "$LOG_DIR/$name.log" 2>&1; then status=pass; else status=FAIL; fi
+        echo "$status $(( $(date +%s) - start ))" > "$LOG_DIR/$name.status"
+      done ) &
+}
+
+collect_background() {
+    wait
+    local entry name status seconds
+    for entry in "${background[@]}"; do
+        name=${entry%% *}
+        read -r status seconds < "$LOG_DIR/$name.status" || status=FAIL
+        if [ "$status" = pass ]; then
+            passed=$((passed + 1))
+            echo "ci: $name: pass ($seconds s, in the background)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "ci: $name: FAIL (in the background), last lines of $LOG_DIR/$name.log:"
+            tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/    /'
+        fi
+    done
+    background=()
+}
+
+signoff_function() {
+    signoff run "$1" --only lock,design,bench,coverage,mutants --out "$2" -j 6 2>&1 | tail -n 40 | tee /dev/stderr \
+        | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+# Function: lock, design, bench, coverage and mutants at each level, release
+# 1.1 and the ECO design, beside the layouts
+step eco-sources make eco-sources
+queue_background slice-function signoff_function signoff/csr_slice.toml "$BUILD/ci/slice-function"
+queue_background top-function signoff_function signoff/csr_indexer.toml "$BUILD/ci/top-function"
+queue_background slice-eco-function signoff_function signoff/csr_slice_eco.toml "$BUILD/ci/slice-eco-function"
+queue_background top-eco-function signoff_function signoff/csr_indexer_eco.toml "$BUILD/ci/top-eco-function"
+start_background
 
 # Layout of the slice, as far as the flow goes
 step slice-flow make THREADS="$THREADS" slice-ci
 signoff_step slice-early signoff/csr_slice.toml --early "$BUILD/csr_slice/3_place.def" --out "$BUILD/ci/slice-early"
 step slice-floorplan make slice-check-floorplan
 step slice-equiv make THREADS="$THREADS" slice-equiv
+
+# The release 1.2 ECO on the slice, through detailed routing
+step eco-slice-logic make THREADS="$THREADS" eco-slice-logic-equiv
+step eco-slice-flow make THREADS="$THREADS" eco-slice-ci
 
 # Layout of the top, as far as the flow goes
 step top-flow make THREADS="$THREADS" top-ci
@@ -62,6 +113,8 @@ step floorplan-selftest make check-floorplan-selftest
 step gate-selftest make gate-selftest
 step own-checks make check-scan-slice check-scan-top check-fourstate check-slvt
 step own-selftest make check-selftest
+
+collect_background
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,190 @@
+# csr_slice functional ECO, logic
+
+source $::env(FLOW_DIR)/setup.tcl
+puts "read: $::env(ECO_START)"
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Remove fill and decap
+# The start layout is filled, so the new cells would find no free site.
+set removed_fill 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DECAP* $master] || [string match FILLER* $master]} {
+        odb::dbInst_destroy $inst
+        incr removed_fill
+    }
+}
+puts "eco: removed $removed_fill fill and decap cells"
+
+# Nets of the changed cones
+# A cone ends at nets of the start layout: ports, state points' outputs and
+# nets proved equal to the cone's own. Every other net of a cone is new.
+array set cone_net {}
+set new_cells {}
+set cut_nets {}
+
+proc eco_leaf_net {net name} {
+    set found [$::block findNet $name]
+    if {$found eq "NULL"} {
+        error "eco: no net $name in the start layout"
+    }
+    set ::cone_net($net) $found
+}
+
+proc cone_net {net} {
+    if {![info exists ::cone_net($net)]} {
+        set name "eco_[string trim [regsub -all {[^A-Za-z0-9_]} $net _] _]"
+        set ::cone_net($net) [odb::dbNet_create $::block $name]
+    }
+    return $::cone_net($net)
+}
+
+proc eco_cell {name master connections} {
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no master $master"
+    }
+    set inst [odb::dbInst_create $::block $cell $name]
+    foreach {pin net} $connections {
+        [$inst findITerm $pin] connect [cone_net $net]
+    }
+    lappend ::new_cells $inst
+}
+
+proc eco_point {inst pin net} {
+    set found [$::block findInst $inst]
+    if {$found eq "NULL"} {
+        error "eco: no point $inst in the start layout"
+    }
+    set iterm [$found findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [cone_net $net]
+    if {$old ne "NULL"} {
+        lappend ::cut_nets $old
+    }
+    puts "eco: $inst/$pin moved to the new cone"
+}
+
+# Copy the cones
+source $::env(ECO_PLAN)
+global_connect
+puts "eco: [llength $new_cells] cells copied"
+
+# Remove the gates left dead
+# A gate whose outputs now reach no pin and no port is removed, and so on back
+# through its inputs. State points, the clock tree and physical cells stay.
+proc net_has_loads {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc removable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCore]} {
+        return 0
+    }
+    if {[$inst isDoNotTouch]} {
+        return 0
+    }
+    set name [$master getName]
+    foreach pattern {*DFF* ICG* TAPCELL* TIE*} {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set removed_file [open [stage_file eco_removed txt] w]
+set removed_gates 0
+set work $cut_nets
+set touched_inputs {}
+while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[$net isSpecial] || [net_has_loads $net]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![removable $driver]} {
+        continue
+    }
+    set dead 1
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_has_loads [$iterm getNet]]} {
+            set dead 0
+        }
+    }
+    if {!$dead} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    puts $removed_file [$driver getName]
+    odb::dbInst_destroy $driver
+    incr removed_gates
+    set work [concat $work $inputs]
+    set touched_inputs [concat $touched_inputs $inputs]
+}
+close $removed_file
+
+# Nets whose pins changed, for the router
+set touched_names {}
+foreach net [concat $cut_nets $touched_inputs] {
+    lappend touched_names [$net getName]
+}
+foreach {name net} [array get cone_net] {
+    lappend touched_names [$net getName]
+}
+
+# Drop nets left with no pin
+set removed_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr removed_nets
+    }
+}
+puts "eco: removed $removed_gates dead gates and $removed_nets empty nets"
+set touched_file [open [stage_file eco_nets txt] w]
+foreach name [lsort -unique $touched_names] {
+    if {[$block findNet $name] ne "NULL"} {
+        puts $touched_file $name
+    }
+}
+close $touched_file
+
+# Name the removed gates for the sign-off's frozen placement
+set removed_list [open [stage_file eco_removed txt]]
+set except [open [stage_file frozen toml] w]
+puts $except "# Generated by flow/csr_slice/eco_logic.tcl: the gates that the ECO removed"
+puts $except "\[frozen\]"
+set names {}
+while {[gets $removed_list name] >= 0} {
+    lappend names "\"[string map {\\ \\\\ \" \\\"} $name]\""
+}
+puts $except "except = \[[join $names {, }]\]"
+close $except
+close $removed_list
+
+write_stage 7_eco_logic
+write_verilog [stage_file 7_eco_logic v]
