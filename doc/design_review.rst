@@ -306,3 +306,87 @@ same form.
      - the slice's sign-off
      - closed: setup +28.7 ps at SS and hold +11.4 ps at FF in the release
        run (record slice-setup-pointer-path)
+
+Release 1.2 review
+~~~~~~~~~~~~~~~~~~
+
+The release 1.2 change, in which a row's end travels with its last head that
+carries entries, was reviewed with only the requirements, the plan, and the
+design's interface, packer and reader as built. The plan first had the packer
+pop every empty row-end head of the current request at no cost. The cases R11
+to R14 changed that. The same rules apply to their status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R11
+     - With four readers each reader holds at most one row of a request, so
+       the heads that an empty row-end head holds back belong to the next
+       request and are not eligible anyway. A three-row window whose rows
+       each end in five entry heads and an empty head takes 9 beats with the
+       free pop and without it, because the last empty head reaches the
+       front of its queue only after the row's last entry head has left.
+       Even one cycle saved per request gives at most 2.68 entries per
+       reader-cycle on 64-column windows.
+     - serious
+     - A row's end travels with its last entry head. The queue shows the
+       packer the entry behind its head, and an empty row-end head of the
+       same row leaves together with it. The plan states the expected rate
+       of about 2.80 and the two larger changes that would reach 2.85,
+       measured in RTL simulation only.
+     - RTL simulation of the change at 32 to 128 columns before layout, and
+       the ECO sign-off's goal ``bench_gather_entries_per_reader_cycle_64``
+       of at least 2.85
+     - open: 2.616 on 64-column windows in the simulator (release 1.1:
+       2.419). A reader that packs a row's entries across words gives 2.930
+       in RTL simulation and needs more than an ECO (Cheraw-CSR design
+       plan, section Release 1.2 gather rate)
+   * - R12
+     - Each reader's head register is clocked through a clock gate whose
+       enable follows ``head_pop``. An ECO that copies only the fan-in cones
+       of registers whose D logic changed leaves the gate on the old pop.
+       The queue pointers then move past the next request's heads while the
+       head register keeps the empty head, which is counted again until the
+       request ends early with rows unsent.
+     - serious
+     - Clock-gate enables are state points when the changed cones are
+       chosen, and the patched netlist is proved equal to the changed RTL
+       before placement.
+     - the cone selection, which compares every state-point input, enables
+       of clock gates included, with the signed-off layout's netlist by
+       random values and a SAT solver, then ``make eco-slice-logic-equiv``
+       before placement, and the ECO sign-off's equiv and rtl checks on the
+       final netlist
+     - open until the equiv and rtl checks pass in the ECO sign-off run.
+       The cone selection lists the head-register clock-gate enables of all
+       four readers among its 38 changed points
+   * - R13
+     - With free pops, four rows of one request can end in one cycle, and
+       the two-bit count of rows ending wraps to zero. The request never
+       sends ``LAST``, and lane alignment then stops every lane until reset.
+     - moderate
+     - The free pop is not taken. The packer's two places end at most two
+       rows a cycle, so no count wraps.
+     - bench run ``+test=backpressure``, which holds the gather lanes while
+       a four-row request whose rows are all empty is queued behind another
+       request, and checks that it gives exactly one beat with ``COUNT`` 0
+       and ``LAST`` and that the requests behind it end
+     - open until the backpressure run passes in the ECO sign-off run
+   * - R14
+     - The start database is filled, so with every unchanged cell locked no
+       site is free for the new cells, and a repair after the incremental
+       route and fill lands on filler with unrouted nets.
+     - moderate
+     - The ECO's logic step removes fill and decap before the new cells are
+       placed. Timing is repaired before the incremental route, threshold
+       swaps on the routed layout keep every footprint, and fill comes last.
+       The removed fill is listed as an exception of the frozen placement.
+     - the ECO sign-off run's placement, routing and frozen checks
+     - open until those checks pass in the ECO sign-off run

@@ -240,6 +240,163 @@ beat. The request ends once the row-end flags of all its rows have been taken.
 Its last beat carries ``LAST``, and the release of the next request is then
 applied.
 
+Release 1.2 changes where a row ends. A reader queues the row's last walked
+word even when it keeps no entry of the window, as an empty row-end head, and
+in release 1.1 such a head takes one of the packer's two places. In release
+1.2 each reader also shows the packer whether the entry right behind its head
+is the empty row-end head of the same row. If it is, the row ends in the
+cycle in which the entry head is taken, and the two leave the queue together.
+The empty entry is dropped from the ring and returns its queue credit, and the
+head register stays empty for one cycle before it loads the next entry. An
+empty row-end head that is queued after the row's last entry head has left is
+taken on its own, as in release 1.1. The packer has two places, so it ends
+at most two rows a cycle and the count of ended rows cannot wrap. The rule
+seen at the port is in the Cheraw-CSR interface, section Gather output.
+
+The change is a patch to a copy of the frozen RTL, made as a functional ECO on
+the signed-off slice. Release 1.1 is still built from the same sources.
+
+Release 1.2 gather rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the counts of release 1.1 in the record Narrow-window gather throughput,
+the change was expected to give about 2.80 entries per reader-cycle on
+64-column windows. That is still below the goal of 2.85, because a request
+with an odd number of heads takes a half-empty beat, and the port and lane
+alignment hold the packer on about 13% of cycles. The rates below were
+measured in the simulator with the bench's workload run
+(``+test=workload +narrow_width=W``). Windows have three rows at 50% density and a random
+``COL_START``, except for the main figure's 128-column windows at
+``COL_START`` 0 and 128. Section Measured rate below still gives the figures
+of release 1.1's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows
+     - Release 1.1
+     - Release 1.2
+   * - 32 columns
+     - 1.816
+     - 2.113
+   * - 48 columns
+     - 2.195
+     - 2.461
+   * - 64 columns
+     - 2.419
+     - 2.616
+   * - 96 columns
+     - 2.705
+     - 2.909
+   * - 128 columns
+     - 2.875
+     - 3.053
+   * - main figure
+     - 3.133
+     - 3.160
+   * - first-entry latency, worst case
+     - 17 cycles
+     - 17 cycles
+
+The 64-column rate stops at 2.616 rather than 2.80. Counters on slice 0 over
+1,500 cycles of the 64-column phase show why. They were taken in simulation
+with a temporary monitor that is not part of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packer count
+     - Release 1.1
+     - Release 1.2
+   * - cycles held with no load
+     - 193
+     - 250
+   * - cycles that take heads
+     - 1,307
+     - 1,250
+   * - of which one head only
+     - 81
+     - 129
+   * - empty heads taken
+     - 348
+     - 0
+   * - beats
+     - 1,273
+     - 1,250
+   * - entries
+     - 14,253
+     - 15,721
+   * - entries per beat
+     - 11.2
+     - 12.6
+
+No empty head takes a place any more. What limits the rate now is that a beat
+takes at most two heads, and a head carries about 6.3 entries on average at
+64 columns, because the words at a window's edges are only partly inside
+it. Port and lane alignment
+also hold the packer on about 17% of cycles, more than the 13% of release
+1.1, because the faster packers wait more often for the other lanes.
+
+Two variants on top of the change were tried in simulation and not taken.
+Letting the head also see a row-end head that arrives in the same cycle while
+its ring is empty gives 2.611. Loading the head register in the cycle in which
+the two heads leave, without the empty cycle, gives 2.630, and needs a second
+read port and 130-bit multiplexers on every ring. The 64-column figure varies
+by about 0.03 either way from seed to seed, which covers both gains.
+
+Two larger changes were measured in RTL simulation only, and their RTL is kept
+outside the repository. Change A is a reader that packs a row's entries
+across words before its queue. Change B is a packer that takes a third head
+when it fits the beat. Cells are synthesized cells added to a slice, which
+has 40,462 before either change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - 32 columns
+     - 48 columns
+     - 64 columns
+     - 96 columns
+     - 128 columns
+     - Main figure
+     - Latency (cycles)
+     - Cells added
+   * - release 1.2
+     - 2.113
+     - 2.461
+     - 2.616
+     - 2.909
+     - 3.053
+     - 3.160
+     - 17
+     -
+   * - A
+     - 2.515
+     - 2.707
+     - 2.930
+     - 3.116
+     - 3.214
+     - 3.237
+     - 17
+     - 2,497
+   * - B
+     - 2.307
+     - 2.542
+     - 2.724
+     - 2.993
+     - 3.124
+     - 3.200
+     - 17
+     - 4,772
+
+Together, A and B give 2.952 at 64 columns and 3.275 on the main figure, for
+5,552 added cells. Change A passes all twelve bench runs. The cell count of B
+is that of the form that keeps the packer's timing. A serial form adds only
+2,465 cells but misses the clock by far in synthesis. The goal of 2.85 therefore needs change
+A. It changes every bit of the reader's queue, so it does not fit an ECO, and
+it is the basis of a later release.
+
 Top level
 ---------
 
