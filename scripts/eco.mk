@@ -88,7 +88,7 @@ eco-slice-logic-equiv: $(ECO_SLICE)/equiv_logic/report.json
 
 # Place, repair, route and fill, once the patched netlist is proved
 $(ECO_SLICE)/stamps/eco_route.hash: $(ECO_SLICE)/7_eco_logic.odb $(ECO_SLICE)/equiv_logic/report.json FORCE
-	$(call stamp,$(ECO_SLICE)/7_eco_logic.odb $(csr_slice_SDC) $(wildcard flow/csr_slice/setup.tcl flow/csr_slice/settings.tcl flow/csr_slice/eco_route.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
+	$(call stamp,$(ECO_SLICE)/7_eco_logic.odb $(csr_slice_SDC) $(wildcard flow/csr_slice/setup.tcl flow/csr_slice/settings.tcl flow/csr_slice/eco_route.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl $(HOOKS_DIR)/eco/*.tcl),$(LAYOUT_RUN))
 
 $(ECO_SLICE)/7_eco_routed.odb: $(ECO_SLICE)/stamps/eco_route.hash
 	$(call eco_layout,eco_route)

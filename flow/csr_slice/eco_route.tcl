@@ -5,7 +5,6 @@ read_stage 7_eco_logic
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-run_hook eco
 set block [ord::get_db_block]
 
 # Split new cells from the start layout's
@@ -160,8 +159,7 @@ foreach inst [$block getInsts] {
 }
 read_extracted 7_eco_routed
 report_stage 7_eco_routed
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
-    -skip_last_gasp -skip_cell_moves
+run_hook eco/swap
 set swaps [open [stage_file 7_eco_swaps txt] w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
