@@ -78,3 +78,40 @@ mutant-equiv: $(MUTANT_EQUIV)/frozen/proof/exit_code $(foreach mutant,$(MUTANT_N
 	      "$$(grep -m1 -o 'Verdict: [A-Z-]*' $$dir/run.log)"; \
 	  done; } | tee $(MUTANT_EQUIV)/summary.txt
 	@! awk 'NR > 1 && $$2 > 2' $(MUTANT_EQUIV)/summary.txt | grep -q . || { echo "mutant-equiv: FAIL a proof could not run"; exit 1; }
+
+# Survivors of the release 1.2 design, against its own netlist
+# The copies are made from the patched RTL under $(ECO_DIR), and the changed
+# design as written takes the place of the frozen one.
+MUTANT_ECO := $(MUTANT_EQUIV)/eco
+MUTANT_ECO_NAMES := eco107
+
+$(MUTANT_ECO)/%/rtl/files.f: scripts/mutant_rtl.py $(ECO_DIR)/sources.done models/fakeram7_64x28.sv
+	python3 scripts/mutant_rtl.py $* $(@D) --memory-models --root $(ECO_DIR)
+
+$(MUTANT_ECO)/%/ref.v: $(MUTANT_ECO)/%/rtl/files.f tools/mutant_equiv.mk
+	$(call MUTANT_REF,$(@D)) 2>&1 | grep -v '^Note' || true
+	test -s $@
+
+$(MUTANT_ECO)/frozen/net.v: $(MUTANT_ECO)/frozen/rtl/files.f tools/mutant_equiv.mk
+	rm -rf $(@D)/stages
+	$(call MUTANT_SYNTH,$(@D)) > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
+	python3 flow/common/logic_netlist.py $(@D)/synth.v $@ --remove-port scan_out
+
+$(MUTANT_ECO)/%/proof/exit_code: $(MUTANT_ECO)/%/ref.v $(MUTANT_ECO)/frozen/net.v $(MUTANT_EQUIV_JOB)
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(MUTANT_ECO)/$*/ref.v $(MUTANT_ECO)/$*/ref.v.boxes $(@D)/in/
+	cp $(MUTANT_ECO)/frozen/net.v $(@D)/in/net.v
+	cp -r $(MUTANT_ECO)/frozen/stages $(@D)/in/stages
+	$(call MUTANT_JOB,$(@D),$(if $(filter frozen,$*),$(CONTROL_BUDGET_S),$(MUTANT_BUDGET_S)),scan_en: 0)
+	$(call MUTANT_RUN,$(@D),eco $*)
+
+.PHONY: mutant-equiv-eco
+mutant-equiv-eco: $(MUTANT_ECO)/frozen/proof/exit_code $(foreach mutant,$(MUTANT_ECO_NAMES),$(MUTANT_ECO)/$(mutant)/proof/exit_code)
+	@test "$$(cat $(MUTANT_ECO)/frozen/proof/exit_code)" = 0 || { echo "mutant-equiv-eco: FAIL changed netlist against changed RTL"; exit 1; }
+	@{ printf '%-18s %-5s %-7s %s\n' run exit wall_s verdict; \
+	  for mutant in $(MUTANT_ECO_NAMES); do \
+	    dir=$(MUTANT_ECO)/$$mutant/proof; \
+	    printf '%-18s %-5s %-7s %s\n' eco/$$mutant $$(cat $$dir/exit_code) $$(cat $$dir/wall_s) \
+	      "$$(grep -m1 -o 'Verdict: [A-Z-]*' $$dir/run.log)"; \
+	  done; } | tee $(MUTANT_ECO)/summary.txt
+	@! awk 'NR > 1 && $$2 > 2' $(MUTANT_ECO)/summary.txt | grep -q . || { echo "mutant-equiv-eco: FAIL a proof could not run"; exit 1; }
