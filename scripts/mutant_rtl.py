@@ -92,6 +92,18 @@ MUTANTS = {
             "            else if (q != 3)\n                queue_wait_q[q] <= 4'd0;",
         )],
     },
+    "eco107": {
+        "place": "rtl/output_packer.sv:92",
+        "change": "second_found forced low in the branch taken while first_found is low, on the release 1.2 RTL",
+        "edits": [
+            (
+                "rtl/output_packer.sv",
+                "                    if (!first_found) begin\n                        first_found = 1'b1;",
+                "                    if (!first_found) begin\n                        second_found = 1'b0;\n"
+                "                        first_found = 1'b1;",
+            ),
+        ],
+    },
 }
 
 parser = argparse.ArgumentParser()
@@ -99,6 +111,7 @@ parser.add_argument("mutant", choices=sorted(MUTANTS))
 parser.add_argument("output")
 parser.add_argument("--design", default="designs/csr_slice.json")
 parser.add_argument("--memory-models", action="store_true")
+parser.add_argument("--root", default=".", help="folder that holds the rtl/ copy to mutate")
 arguments = parser.parse_args()
 
 with open(arguments.design) as source:
@@ -106,7 +119,7 @@ with open(arguments.design) as source:
 
 texts = {}
 for name in files:
-    with open(name) as source:
+    with open(os.path.join(arguments.root, name)) as source:
         texts[name] = source.read()
 
 # Apply the edits
