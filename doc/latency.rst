@@ -311,3 +311,10 @@ about 42% of their cycles. A head carries 5.7 entries on average, because the
 words at both ends of the window are only partly kept and 14% of the heads are
 empty row ends, so a beat carries 11.0 entries where the sizing workload fills
 14.3. The run record Narrow-window gather throughput gives the figures.
+
+These are release 1.1's figures. In release 1.2 an empty row end leaves
+together with its row's last entry head, so it no longer takes a head's place
+(plan, section Release 1.2 gather rate). In the simulator the workload run
+then gives 3.16 on the sizing workload, 3.05 at 128 columns at random starts,
+2.91 at 96, 2.62 at 64 and 2.11 at 32, with first-entry latency unchanged.
+Every width gains, but 64-column windows still stay below the goal.
