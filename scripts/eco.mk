@@ -231,3 +231,12 @@ $(ECO_SLICE)/gate/gate.log: $(ECO_SLICE)/7_eco_routed.odb scripts/flow_gate.tcl 
 
 .PHONY: eco-slice-ci
 eco-slice-ci: $(ECO_SLICE)/gate/gate.log
+
+# Picture of the ECO slice, with its new cells in red
+$(ECO_SLICE)/images/eco.png: $(ECO_SLICE)/6_final.odb scripts/eco_picture.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_picture.py --def $(ECO_SLICE)/6_final.def --start-def $(BUILD)/csr_slice/6_final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@
+
+.PHONY: eco-image
+eco-image: $(ECO_SLICE)/images/eco.png
