@@ -182,7 +182,7 @@ $(ECO_TREE)/linked: FORCE
 
 eco_tree_make = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) SLICE_VIEWS=$(ECO_TREE)/csr_slice \
   HANDOFF=$(BUILD)/handoff_eco HANDOFF_CHECK=$(BUILD)/handoff-check_eco CHECKS=$(BUILD)/checks_eco \
-  HANDOFF_RUNS=$(ECO_TREE)/signoff
+  HANDOFF_RUNS=$(ECO_TREE)/signoff HANDOFF_RUN_BUILD=$(BUILD)
 
 .PHONY: eco-handoff eco-handoff-check eco-own-checks eco-pin-order eco-check-fourstate
 eco-handoff: $(ECO_TREE)/linked

@@ -4,6 +4,7 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_RUNS ?= $(BUILD)/signoff
+HANDOFF_RUN_BUILD ?= $(BUILD)
 HANDOFF_LEVELS := csr_slice csr_indexer
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -39,7 +40,7 @@ handoff:
 	done; test $$missing -eq 0
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-views
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --runs $(HANDOFF_RUNS) \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --run-build $(HANDOFF_RUN_BUILD) --runs $(HANDOFF_RUNS) \
 	  --slice-views $(SLICE_VIEWS) --views $(notdir $(HANDOFF_VIEWS))
 
 handoff-views: $(HANDOFF_VIEWS)

@@ -62,6 +62,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--run-build", help="folder that the runs' build/ stands for, if not --build")
     parser.add_argument("--runs", required=True)
     parser.add_argument("--slice-views", required=True)
     parser.add_argument("--views", nargs="+", required=True)
@@ -82,11 +83,12 @@ def main():
     # Check that the databases are the ones the runs signed off
     # The runs list their inputs relative to the project with the build
     # folder as build/, which stands for the folder given here.
+    run_build = arguments.run_build or arguments.build
     for level in LEVELS:
         for listed, digest in runs[level]["report"].get("inputs", {}).items():
             if not listed.startswith("build/"):
                 continue
-            path = os.path.join(arguments.build, listed[len("build/"):])
+            path = os.path.join(run_build, listed[len("build/"):])
             if not os.path.exists(path):
                 say(f"FAIL {path}, an input of the {level} sign-off run, is missing")
                 failed += 1
