@@ -298,3 +298,53 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 8,206
      - release-1.1
+   * - ECO attempt 1, whole cones copied (development build)
+     - slice
+     - ECO routed
+     - -42.7
+     - 
+     - +11.7
+     - none
+     - 0
+     - 
+     - slice-eco-packer
+   * - ECO attempt 2, cones cut at proved-equal layout nets (development build)
+     - slice
+     - ECO routed
+     - -8.3
+     - -13.1
+     - +11.6
+     - none
+     - 0
+     - 
+     - slice-eco-packer
+   * - ECO attempt 3, with threshold swaps (development build, same layout as release 1.2)
+     - slice
+     - ECO filled
+     - +5.5
+     - 0
+     - +11.7
+     - none
+     - 0
+     - 
+     - slice-eco-packer
+   * - release 1.2, make signoff from a clean clone
+     - slice ECO
+     - sign-off OPEN (goals: 64-column rate)
+     - +14.0
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 8,534
+     - release-1.2
+   * - release 1.2, make signoff from a clean clone, top signed off again
+     - top with the ECO slice
+     - sign-off OPEN (drc tool rows, levels, goals)
+     - +10.5
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 8,206
+     - release-1.2

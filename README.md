@@ -8,49 +8,51 @@ in ASAP7 at a 1.41 GHz core clock as the top level `csr_indexer` (457.38 x
 415.8 um) around four copies of the hardened partition `csr_slice` (164.16 x
 185.76 um, 8 value banks and 4 pointer banks each).
 
-![Slice layout](runs/csr_slice/layout.png)
+![Slice after the release 1.2 ECO, its new cells in red](runs/csr_slice/eco_layout.png)
 
-**Status: release 1.1. The slice `csr_slice` is signed off; the top is
-not.** In the release run (commit `703b50e`, record
-`runs/records/release-1.1.rst`) the slice gives SIGNOFF PASS, and SIGNOFF PASS
-again with `--release`. The top gives SIGNOFF OPEN: every check passes except
-two DRC rules listed in `signoff/pending` as limits of the sign-off command
-(rows marked `tool:`). The sign-off command takes black boxes only from the
-top's own instances, so the memories inside the slices have no pin shapes
-there, and the slice's M4 on their pins stands alone. Every one of those
-markers lies on a memory pin (`make check-memory-markers`). The project's
-own checks, flat timing included, all pass. The RTL is frozen (Cheraw-CSR
-design plan, section RTL freeze).
+**Status: release 1.2. Neither level is signed off.** Release 1.2 raises
+the gather rate on narrow windows by a functional ECO on the signed-off
+slice of release 1.1: a row's end now travels with its last head that
+carries entries (`eco/rtl.patch`, applied to a copy of the frozen RTL). In
+the release run (commit `c349522`, record `runs/records/release-1.2.rst`)
+the ECO slice gives SIGNOFF OPEN on one goal alone: 2.644 entries per
+reader-cycle on 64-column windows against 2.85, listed in `signoff/pending`.
+With `--release`, which allows nothing open, it gives SIGNOFF FAIL on that
+goal and passes every other check. The top, whose own layout is release
+1.1's, gives SIGNOFF OPEN with the ECO slice: its two DRC rows are limits of
+the sign-off command (rows marked `tool:`, with `make check-memory-markers`
+standing in), and the 64-column goal and the slice's open level stand with
+them. Release 1.1 still builds and signs off from this checkout (`make
+signoff-1.1`): its slice gave SIGNOFF PASS (record release-1.1).
 
 ## Targets and results
 
-Every figure below comes from the release run of commit `703b50e` unless the
-run column says otherwise. The tag `v1.1` adds documents, records and the
-mutant proof analysis (`make mutant-equiv`) to that commit, none of which
-changes a layout. `runs/signoff.csv` holds the recorded sign-off figures,
-and `runs/runs.rst` the table of runs.
+Every figure below comes from the release run of commit `c349522` (`make
+signoff SIGNOFF_FLAGS=--record`, then the slice ECO's `--release` run; the
+top's sign-off was run again after its DRC rows were listed under the ECO
+configuration's name, see the record) unless the run column says otherwise.
+`runs/signoff.csv` holds the recorded sign-off figures, and `runs/runs.rst`
+the table of runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Slice timing, SS 0.63 V 100 C, 5% OCV, extracted | 709.2 ps, hold at SS and FF | setup +28.7 ps at SS, hold +11.4 ps at FF (func and shift) | slice sign-off |
-| Top timing, same corners, slices by their Liberty | 709.2 ps | setup +10.5 ps at SS; hold +28.9 ps at SS and +4.7 ps at FF (func); shift hold +18.3 ps at SS and +5.0 ps at FF | top sign-off |
-| Flat timing across both levels, each slice's SPEF by path | every path and slice port | func setup +0.9 ps at SS; func hold +25.6 ps (SS) and +8.5 ps (FF); shift hold +18.5 ps (SS) and +3.5 ps (FF); every slice port within its budget, the closest 2.3 ps inside it | `make check-flat` |
-| Insertion through both levels, SS, late derate | matched to 646 ps `clk` and 765 ps `axi_clk`: every sink in the 120 ps below, port means within 60 ps | `clk` sinks 552.9 to 638.2 ps, `axi_clk` sinks 725.4 to 726.8 ps; port means: ingest 590.7, request 601.0, gather 592.0, AXI 726.3 ps (375.8, 387.8, 386.3 and 436.6 ps at FF) | `make check-clock` |
-| Skew through both levels | 120 ps | 85.4 ps at SS and 69.2 ps at FF over 60,258 sinks | `make check-clock` |
-| Gather throughput, 50%-dense three-row windows | at least 2.85 entries per reader-cycle | 3.129 on 128-column windows; 2.411 on 64-column windows at random starts (a miss, see Open) | bench `+test=workload`, both sign-offs |
+| Slice timing, SS 0.63 V 100 C, 5% OCV, extracted | 709.2 ps, hold at SS and FF | setup +14.0 ps at SS (release 1.1: +28.7); hold +24.5 ps at SS and +11.4 ps at FF (func and shift) | slice ECO sign-off |
+| Top timing, same corners, slices by their Liberty | 709.2 ps | setup +10.5 ps at SS; hold +28.9 ps at SS and +4.7 ps at FF (func); shift hold +18.3 ps at SS and +5.0 ps at FF, as in release 1.1 | top ECO sign-off |
+| Flat timing across both levels, each slice's SPEF by path | every path and slice port | func setup +0.8 ps at SS; func hold +25.6 ps (SS) and +9.5 ps (FF); shift hold +19.6 ps (SS) and +2.1 ps (FF); every slice port within its budget, the closest 4.4 ps inside it (`in_data[247]` of `u_slice1`) | `make eco-check-flat` |
+| Insertion through both levels, SS, late derate | matched to 646 ps `clk` and 765 ps `axi_clk`: every sink in the 120 ps below, port means within 60 ps | `clk` sinks 552.9 to 638.2 ps, `axi_clk` sinks 725.4 to 726.8 ps; port means: ingest 590.7, request 601.0, gather 592.0, AXI 726.3 ps; skew 85.4 ps at SS and 69.2 ps at FF over 60,258 sinks, all as in release 1.1 | `make eco-check-clock` |
+| Gather throughput, 50%-dense three-row windows | at least 2.85 entries per reader-cycle; the ECO's goals: at least 3.0 on 128-column windows and 2.85 on 64-column windows | 3.142 on 128-column windows (release 1.1: 3.129); 2.644 on 64-column windows at random starts (release 1.1: 2.411; a miss, see Open) | bench `+test=workload`, both sign-offs |
 | Request to first entry, no contention | at most 17 cycles | 17 | bench `+test=latency`, both sign-offs |
-| Static IR drop, slice share | 1.5% per rail | VDD 0.80%, VSS 0.83% | slice sign-off |
-| Static IR drop, top share, each slice at its own run's power | 1.5% per rail | VDD 0.85%, VSS 1.14% | top sign-off |
-| Power, sustained workload, TT | (reported) | slice 105.8 mW; top 452.7 mW with the four slices | both sign-offs |
+| ECO size, against the signed-off slice | ports, pins, pin order, outline, clock tree and every unchanged cell's place kept | 836 cells added, 141 removed, 48 resized, none moved, 1,666 nets rerouted; LEF equal to release 1.1's | slice ECO sign-off (frozen), `make eco-lef-check` |
+| Static IR drop, slice share | 1.5% per rail | VDD 0.82%, VSS 0.84% | slice ECO sign-off |
+| Static IR drop, top share | 1.5% per rail | VDD 0.86%, VSS 1.15% | top ECO sign-off |
+| Power, sustained workload, TT | (reported) | slice 106.5 mW; top 455.7 mW with the four slices | both sign-offs |
 | Coverage, lines and branches | the sign-off's bars | slice 100% and 100%; top 100% and 100% | both sign-offs |
-| Mutants caught | the sign-off's bars | slice 29 of 30 and 20 of 20 (control); top 28 of 30 and 18 of 20 | both sign-offs |
+| Mutants caught | the sign-off's bars | slice 29 of 30 and 19 of 20 (control); top 28 of 30 and 18 of 20 | both sign-offs |
 | DRC | no rule beyond a stock block's | slice clean, memories as black boxes; top M4.W.3 10,626 and M4.S.2 52 markers, all on memory pins inside the slices (a limit of the sign-off command, see Open) | both sign-offs, `make check-memory-markers` |
 | LVS | clean | slice and top clean | both sign-offs |
-| SLVT share | at most 32% of cells | slice 16.8%, top 5.5%, design 14.4% | `make check-slvt` |
-| Slice starting utilization | 63% | 63% | slice flow |
+| SLVT share | at most 32% of cells | slice 17.7%, top 5.5%, design 15.2% | `make check-slvt` on the ECO design |
 | Top outline | about 1.1:1 | 457.38 x 415.8 um, 1.100 | top flow |
-| Channels between slices | at most 12 um | 12.0 um | top flow |
-| Cells as placed | about 304,000 | 281,351 as placed (92.5%): slice 55,661 each, top 58,707, with taps, decap and fill left out; 193,715 synthesized | `make cell-count` |
+| Cells as placed | about 304,000 | 284,131 as placed (93.5%): slice 56,356 each, top 58,707, with taps, decap and fill left out; 193,947 synthesized | `make cell-count` on the ECO design |
 
 The SRAM views have one typical timing and power model, so SRAM timing, power
 and IR figures are estimates. The bumps are an assumption of the plan.
@@ -66,15 +68,16 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, 26 minutes in a clean-clone trial of commit `5cdb274` (28 minutes, 1,661 s, in CI at the landing of release 1.0): sign-off's lock, design, bench, coverage and mutant checks at both levels, both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check, the equivalence of each level's final netlist with its RTL, the scan shift, four-state and SLVT checks, and the bad-input tests of the project's own checks |
-| `make slice-final slice-gds slice-equiv` | The slice from RTL to GDS, and its equivalence with the RTL |
-| `make slice-abstract top-final top-gds` | The slice's LEF and SS, TT and FF Liberty, then the top to GDS |
-| `make check-flat check-clock` | Flat timing and clock insertion across both levels |
-| `make handoff handoff-check` | The hand-off views in `build/handoff`, with a manifest, and their read-back |
-| `make cell-count` | Standard cells as placed at each level and in all, against 304,000 |
-| `make mutant-equiv` | Sequential equivalence proofs of the surviving mutants against the frozen slice, an analysis outside the sign-off; each proof has a 30-minute budget, and `-j 4 THREADS=1` runs four at once |
-| `make pin-order` | The pin tables of `doc/pin_order.rst`, from the final layouts |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, the hand-off views, then the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make ci` | The test command, 30 minutes in a clean-clone trial of commit `cbfb386` (19 steps): sign-off's lock, design, bench, coverage and mutant checks of both levels for release 1.1 and for the ECO design, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check, the equivalence of each level's final netlist with its RTL; the slice's ECO through its proof before placement and through detailed routing, with the flow gate on the ECO's routed layout; the scan shift, four-state and SLVT checks, and the bad-input tests of the project's own checks |
+| `make eco-sources eco-bench` | The changed RTL and bench under `build/eco`, from the patches in `eco/`, and the twelve bench runs on them |
+| `make eco-slice-logic-equiv` | The changed RTL synthesized, the changed cones copied into the slice's signed-off layout, and the patched netlist proved equal to the changed RTL |
+| `make eco-slice-gds eco-slice-abstract eco-lef-check` | The ECO placed, repaired, routed and filled, its GDS and views, and the check that its LEF equals release 1.1's |
+| `make eco-check-flat eco-check-clock` | Flat timing and clock insertion with the ECO slice |
+| `make eco-handoff eco-handoff-check` | The hand-off views of the ECO design in `build/handoff_eco`, and their read-back |
+| `make mutant-equiv-eco` | The proof that survivor 107 of the slice's ECO sign-off is equivalent to the changed design |
+| `make signoff` | Release 1.2: the frozen databases, the ECO, `signoff run` on both ECO configurations, the hand-off views, then the project's own checks on the ECO design; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff-1.1` | Release 1.1 as it was signed off, from the same checkout |
+| `make slice-final top-final`, `make check-flat check-clock`, `make handoff handoff-check`, `make cell-count`, `make mutant-equiv`, `make pin-order` | The same steps for release 1.1's layouts |
 
 Make `build/` a link to a folder outside the checkout before a long run. A
 stage is redone when the content of its inputs changes, not its date.
@@ -90,63 +93,66 @@ stage is redone when the content of its inputs changes, not its date.
 
 ## Closed
 
-- The slice is signed off. Its sign-off gives SIGNOFF PASS in the release
-  run and again with `--release` (record release-1.1). Every check of the
-  top's sign-off passes too except its two DRC rows below, the levels check
-  included.
-- The memories are black boxes again at both levels, as the sign-off
-  command's guide takes a kit's memory without a layout. The slice's DRC
-  passes that way, and a scan of the slice's layout with the memories drawn
-  as their LEF pins found no slice wire or via too close to a pin (record
-  slice-memory-pin-drc).
-- Flat timing passes in both modes at SS and FF. The request and ready
-  inputs, which missed by 2.1 ps in release 1.0, now have SLVT hold padding
-  at their registers, and the worst of them has 12.9 ps of flat setup at SS
-  (record top-request-input-window). The top's setup at SS rose from 4.9 to
-  10.5 ps and its hold at FF from 0.8 to 4.7 ps.
-- The clock matches the PE array's tree. Every `clk` sink lands between 526
-  and 646 ps and every `axi_clk` sink between 645 and 765 ps, with each
-  interface's port registers within 60 ps of its figure (record
-  top-clock-insertion).
-- The hand-off views are built and read back: the top's views give its
-  sign-off setup and hold at every corner within 2 ps, and its Liberty
-  agrees with flat timing at the ports within 2 ps
-  (`make handoff-check`, 16 of 16).
-- The own checks pass in the release run: flat timing, clock insertion, the
-  scan shift through all 36 chains, the four-state power-on check (90 of
-  90), SLVT share, the memory marker check, the cell count, and the
-  bad-input test of each.
+- The release 1.2 change is specified (interface document, section Gather
+  output), measured in simulation before any layout (2.616 at 64 columns
+  from 2.419, with no width worse and latency unchanged), and built as an
+  ECO on the signed-off slice: 38 changed state points, the head registers'
+  clock-gate enables among them, 385 cells copied, the patched netlist
+  proved equal to the changed RTL before placement, and no start cell moved
+  (record slice-eco-packer).
+- The ECO slice passes every sign-off check but the 64-column goal: timing
+  in both modes at every corner, equivalence with its synthesis and RTL,
+  the frozen check, DRC, LVS, IR, coverage 100% and mutants. Its LEF and
+  pin order are release 1.1's, so the top's floorplan stands.
+- The one new mutant survivor of the ECO slice (`output_packer.sv:92`) is
+  proved equivalent to the changed design (`make mutant-equiv-eco`).
+- The two larger changes that would reach 2.85 were measured in RTL
+  simulation only, their RTL kept outside the repository: a reader that
+  packs a row's entries across words, 2.930 at 64 columns with 2,497 more
+  cells a slice, and a packer that takes a third head, 2.724 with 4,772
+  more (plan, section Release 1.2 gather rate).
+- The own checks pass on the ECO design in the release run: flat timing
+  (4 of 4) and clock insertion (2 of 2) with the ECO slice's netlist and
+  SPEF, the scan shift through all 8 and 36 chains, the four-state check
+  (90 of 90), SLVT share, the memory marker check (all 10,678 markers on
+  memory pins), the cell count, the unchanged pin order, and the bad-input
+  tests. The ECO design's hand-off views are built and read back (16 of 16).
+- CI runs the ECO configurations' function checks and the ECO through
+  detailed routing, in 30 minutes.
+- Release 1.1 stays buildable: the frozen slice rebuilt from this checkout
+  equals release 1.1's layout byte for byte, and `make signoff-1.1` signs it
+  off as before.
 
 ## Open
 
-- The top is not signed off. Its DRC reports M4.W.3 (10,626) and M4.S.2 (52)
-  markers in 387 of 1,932 windows. The sign-off command takes black boxes
-  only from the top's own instances, so the memories inside the slices have
-  no pin shapes at the top, and the slice's via enclosures and wire ends on
-  their M4 pins stand alone. These are `tool:` rows in `signoff/pending`,
-  with `make check-memory-markers` standing in: every marker lies on a memory
-  pin inside a slice. Chip assembly must merge the memories' own layouts
-  into their empty cells (integration notes, section Memory layouts).
-- Gather throughput on 64-column windows at random starts is 2.411 entries
-  per reader-cycle, below the goal of 2.85. The goal holds on 128-column
-  windows (3.129). The output packer, at two queue heads a cycle, sets the
-  rate, and either fix is an architecture change (record
-  narrow-window-throughput).
-- Five surviving mutants have no test that sees them and no proof: top
-  `rtl/bank_crossbar.sv:68`, `rtl/clock_gate.sv:9`,
-  `rtl/write_stager.sv:148`, `rtl/row_reader.sv:113`; slice
-  `rtl/write_stager.sv:274`. Sequential proofs against the frozen slice
-  were undecided within their budgets, except that the first shows a
-  difference at the slice ports when `test_mode` rises during traffic,
-  which the interface leaves unspecified, so no test checks it (record
-  mutant-directed-tests).
-- The request inputs' window rests on their SLVT hold padding, with 5.9 ps
-  of hold at FF on the worst of them, and the closest slice port in flat
-  timing is 2.3 ps inside its budget (`in_data[247]` of `u_slice1`).
-- The slice's register window is 84.0 ps wide, over its 60 ps share of the
-  skew budget, because the pointer banks are clocked early. The total skew
-  is 85.4 ps against 120 ps.
-- The design places 281,351 standard cells against the planned 304,000,
+- The 64-column gather rate is 2.644 in the sign-off's bench, below 2.85. A
+  beat still takes at most two queue heads of about 6.3 entries each on
+  64-column windows, and port and lane alignment hold the packer on about
+  17% of cycles. The reader that packs across words (2.930 in RTL
+  simulation) is an architecture change, the basis of a later release.
+- Neither level is signed off: the ECO slice is open on that goal, and the
+  top on it, on the slice's open level, and on its DRC rows. The DRC rows
+  are M4.W.3 (10,626) and M4.S.2 (52) markers in 387 of 1,932 windows: the
+  sign-off command takes black boxes only from the top's own instances, so
+  the memories inside the slices have no pin shapes at the top, and the
+  slice's via enclosures and wire ends on their M4 pins stand alone. These
+  are `tool:` rows in `signoff/pending`, with `make check-memory-markers`
+  standing in. Chip assembly must merge the memories' own layouts into
+  their empty cells (integration notes, section Memory layouts).
+- The ECO slice's setup margin is 14.0 ps at SS, from 28.7 ps, on a path
+  from the packer's request count through the readers' pop logic into the
+  new credit adder.
+- Five surviving mutants of release 1.1 stay in the ECO design's runs
+  without a test or a proof, all in unchanged logic: top
+  `bank_crossbar.sv:68`, `clock_gate.sv:9`, `write_stager.sv:148`,
+  `row_reader.sv:114` (113 before the patch); slice `write_stager.sv:274`
+  (record mutant-directed-tests).
+- The request inputs' window rests on their SLVT hold padding, with 4.7 ps
+  of hold at FF on the worst of them, flat shift hold at FF is 2.1 ps, and
+  the closest slice port in flat timing is 4.4 ps inside its budget.
+- The slice's register window is 84.0 ps wide in release 1.1, over its
+  60 ps share of the skew budget.
+- The design places 284,131 standard cells against the planned 304,000,
   with `READERS` at its maximum of 4. No logic was added to reach a size.
 - The top's equivalence proof in CI runs with the checker's pulse and
   crossing guards off, because the top has two clocks (tools/README.rst).
