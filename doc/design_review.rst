@@ -344,8 +344,8 @@ to R14 changed that. The same rules apply to their status.
      - RTL simulation of the change at 32 to 128 columns before layout, and
        the ECO sign-off's goal ``bench_gather_entries_per_reader_cycle_64``
        of at least 2.85
-     - open: 2.616 on 64-column windows in the simulator (release 1.1:
-       2.419). A reader that packs a row's entries across words gives 2.930
+     - open: 2.616 on 64-column windows in the simulator and 2.644 in the
+       release 1.2 sign-off run (release 1.1: 2.419). A reader that packs a row's entries across words gives 2.930
        in RTL simulation and needs more than an ECO (Cheraw-CSR design
        plan, section Release 1.2 gather rate)
    * - R12
@@ -364,9 +364,10 @@ to R14 changed that. The same rules apply to their status.
        random values and a SAT solver, then ``make eco-slice-logic-equiv``
        before placement, and the ECO sign-off's equiv and rtl checks on the
        final netlist
-     - open until the equiv and rtl checks pass in the ECO sign-off run.
-       The cone selection lists the head-register clock-gate enables of all
-       four readers among its 38 changed points
+     - closed: the cone selection lists the head-register clock-gate
+       enables of all four readers among its 38 changed points, the patched
+       netlist is proved equal before placement, and the equiv and rtl
+       checks pass in the release 1.2 sign-off run of the slice
    * - R13
      - With free pops, four rows of one request can end in one cycle, and
        the two-bit count of rows ending wraps to zero. The request never
@@ -378,7 +379,9 @@ to R14 changed that. The same rules apply to their status.
        a four-row request whose rows are all empty is queued behind another
        request, and checks that it gives exactly one beat with ``COUNT`` 0
        and ``LAST`` and that the requests behind it end
-     - open until the backpressure run passes in the ECO sign-off run
+     - closed: the backpressure run passes in the release 1.2 sign-off run
+       of the slice, and fails on release 1.1's RTL, which ends a held
+       request with an empty beat
    * - R14
      - The start database is filled, so with every unchanged cell locked no
        site is free for the new cells, and a repair after the incremental
@@ -387,6 +390,9 @@ to R14 changed that. The same rules apply to their status.
      - The ECO's logic step removes fill and decap before the new cells are
        placed. Timing is repaired before the incremental route, threshold
        swaps on the routed layout keep every footprint, and fill comes last.
-       The removed fill is listed as an exception of the frozen placement.
+       The frozen check does not count fill, so only the removed gates are
+       listed as exceptions.
      - the ECO sign-off run's placement, routing and frozen checks
-     - open until those checks pass in the ECO sign-off run
+     - closed: placement, routing and frozen pass in the release 1.2
+       sign-off run of the slice, with 836 cells added, 141 gates removed
+       and no start cell moved

@@ -10,6 +10,14 @@ and 48 SRAMs. These notes give what you need to place, connect, clock, power
 and test it. Figures are measured on the routed block in the release run of
 release 1.1 (record release-1.1) unless they are marked as estimates.
 
+Release 1.2 changes the slices' logic by an ECO and nothing at the block's
+edge. The top's layout, its ports, pins, outline and clock tree, and the
+slice's LEF are those of release 1.1, and the timing, clock and drop figures
+below hold within a few picoseconds and hundredths of a percent (record
+release-1.2). The release 1.2 views are built by ``make eco-handoff`` into
+``build/handoff_eco``; take those, since the slices' GDS, netlist and
+Liberty are new.
+
 Edges
 ~~~~~
 
