@@ -154,6 +154,7 @@ reads its levels through a tree of links, and the sign-off runs' inputs
 under ``build/`` (the frozen start layout among them) were looked up in that
 tree. The manifest now takes the real build folder for them (``--run-build``).
 
-CI: a clean-clone trial of commit ``cbfb386`` (``.ci/run``) passed 19 steps
-in 30 minutes, the four function checks in the background beside the
+CI: clean-clone trials (``.ci/run``) of commit ``cbfb386``, beside the
+release run, and of commit ``9d284cf``, alone, passed 19 steps in 30 and 25
+minutes, with the four function checks in the background beside the
 layouts.

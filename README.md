@@ -68,7 +68,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, 30 minutes in a clean-clone trial of commit `cbfb386` (19 steps): sign-off's lock, design, bench, coverage and mutant checks of both levels for release 1.1 and for the ECO design, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check, the equivalence of each level's final netlist with its RTL; the slice's ECO through its proof before placement and through detailed routing, with the flow gate on the ECO's routed layout; the scan shift, four-state and SLVT checks, and the bad-input tests of the project's own checks |
+| `make ci` | The test command, 25 minutes in a clean-clone trial of commit `9d284cf` (19 steps; 30 minutes for commit `cbfb386` beside the release run): sign-off's lock, design, bench, coverage and mutant checks of both levels for release 1.1 and for the ECO design, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check, the equivalence of each level's final netlist with its RTL; the slice's ECO through its proof before placement and through detailed routing, with the flow gate on the ECO's routed layout; the scan shift, four-state and SLVT checks, and the bad-input tests of the project's own checks |
 | `make eco-sources eco-bench` | The changed RTL and bench under `build/eco`, from the patches in `eco/`, and the twelve bench runs on them |
 | `make eco-slice-logic-equiv` | The changed RTL synthesized, the changed cones copied into the slice's signed-off layout, and the patched netlist proved equal to the changed RTL |
 | `make eco-slice-gds eco-slice-abstract eco-lef-check` | The ECO placed, repaired, routed and filled, its GDS and views, and the check that its LEF equals release 1.1's |
@@ -118,7 +118,7 @@ stage is redone when the content of its inputs changes, not its date.
   memory pins), the cell count, the unchanged pin order, and the bad-input
   tests. The ECO design's hand-off views are built and read back (16 of 16).
 - CI runs the ECO configurations' function checks and the ECO through
-  detailed routing, in 30 minutes.
+  detailed routing, in 25 minutes (trial of commit `9d284cf`).
 - Release 1.1 stays buildable: the frozen slice rebuilt from this checkout
   equals release 1.1's layout byte for byte, and `make signoff-1.1` signs it
   off as before.
