@@ -85,6 +85,10 @@ figure = "bench_gather_entries_per_reader_cycle"
 min = 2.85
 
 [[goal]]
+figure = "bench_gather_entries_per_reader_cycle_64"
+min = 2.85
+
+[[goal]]
 figure = "bench_first_entry_latency_cycles"
 max = 17
 
