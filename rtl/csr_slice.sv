@@ -256,6 +256,7 @@ module csr_slice
     logic [1:0]                              head_window_row [READERS];
     logic [SEQ_BITS-1:0]                     head_seq        [READERS];
     logic [READERS-1:0]                      head_row_end;
+    logic [READERS-1:0]                      head_next_end;
     logic [READERS-1:0]                      head_pop;
 
     for (genvar r = 0; r < READERS; r++) begin : g_reader
@@ -284,6 +285,7 @@ module csr_slice
             .head_window_row(head_window_row[r]),
             .head_seq       (head_seq[r]),
             .head_row_end   (head_row_end[r]),
+            .head_next_end  (head_next_end[r]),
             .head_pop       (head_pop[r])
         );
     end
@@ -380,6 +382,7 @@ module csr_slice
         .head_window_row  (head_window_row),
         .head_seq         (head_seq),
         .head_row_end     (head_row_end),
+        .head_next_end    (head_next_end),
         .head_pop         (head_pop),
         .release_valid    (release_valid),
         .release_count    (release_count),

@@ -19,6 +19,7 @@ module output_packer
     input  logic [1:0]                          head_window_row [READERS],
     input  logic [SEQ_BITS-1:0]                 head_seq        [READERS],
     input  logic [READERS-1:0]                  head_row_end,
+    input  logic [READERS-1:0]                  head_next_end,
     output logic [READERS-1:0]                  head_pop,
 
     output logic                                release_valid,
@@ -136,7 +137,9 @@ module output_packer
             else
                 beat_entries[OUT_ENTRY_BITS*j +: OUT_ENTRY_BITS] = shifted_b[j];
         end
-        rows_ending = {1'b0, first_found && head_row_end[first_reader]} + {1'b0, second_found && head_row_end[second_reader]};
+        // An entry head ends its row also when its row's empty end is queued behind it
+        rows_ending = {1'b0, first_found && (head_row_end[first_reader] || head_next_end[first_reader])}
+                    + {1'b0, second_found && (head_row_end[second_reader] || head_next_end[second_reader])};
         rows_total = {1'b0, rows_ended_q} + {1'b0, rows_ending};
         request_end = first_found && (rows_total == {1'b0, current_rows_m1} + 3'd1);
         beat_emit = pack_load && first_found && (request_end || beat_count != 5'd0);

@@ -29,6 +29,7 @@ module row_reader
     output logic [1:0]                      head_window_row,
     output logic [SEQ_BITS-1:0]             head_seq,
     output logic                            head_row_end,
+    output logic                            head_next_end,
     input  logic                            head_pop
 );
 
@@ -144,13 +145,14 @@ module row_reader
     // Queue credits
     logic [3:0] credit_q;
     logic       credit_return;
+    logic       skip;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             credit_q <= 4'(QUEUE_CREDITS);
             credit_ok_q <= 1'b1;
         end else begin
-            credit_q <= credit_q - {3'd0, token_issue} + {3'd0, head_pop} + {3'd0, credit_return};
+            credit_q <= credit_q - {3'd0, token_issue} + {3'd0, head_pop} + {3'd0, credit_return} + {3'd0, skip};
             credit_ok_q <= (credit_q >= 4'd2) || (credit_q == 4'd1 && !token_issue);
         end
     end
@@ -305,9 +307,19 @@ module row_reader
     logic                  head_from_push;
     logic                  store_push;
 
+    // Show the packer an empty row end queued right behind an entry head. The
+    // two leave together, and the empty entry is dropped from the ring.
+    logic [QUEUE_BITS-1:0] behind;
+    logic                  behind_end;
+
+    assign behind = store[store_read_q];
+    assign behind_end = head_valid_q && !head_q[QUEUE_BITS-1] && store_count_q != '0
+                        && behind[QUEUE_BITS-1] && behind[WORD_ENTRIES*RENTRY_BITS +: 4] == 4'd0;
+    assign skip = head_pop && behind_end;
+
     always_comb begin
         head_free = !head_valid_q || head_pop;
-        head_from_store = head_free && store_count_q != '0;
+        head_from_store = head_free && store_count_q != '0 && !skip;
         head_from_push = head_free && store_count_q == '0 && push;
         store_push = push && !head_from_push;
     end
@@ -321,11 +333,11 @@ module row_reader
         end else begin
             if (head_free)
                 head_valid_q <= head_from_store || head_from_push;
-            if (head_from_store)
+            if (head_from_store || skip)
                 store_read_q <= store_read_q + 1'b1;
             if (store_push)
                 store_write_q <= store_write_q + 1'b1;
-            store_count_q <= store_count_q + {STORE_BITS'(0), store_push} - {STORE_BITS'(0), head_from_store};
+            store_count_q <= store_count_q + {STORE_BITS'(0), store_push} - {STORE_BITS'(0), head_from_store || skip};
         end
     end
 
@@ -362,6 +374,7 @@ module row_reader
     end
 
     assign head_valid = head_valid_q;
+    assign head_next_end = behind_end;
     assign {head_row_end, head_seq, head_window_row, head_count, head_entries} = head_q;
 
 endmodule
