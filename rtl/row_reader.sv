@@ -63,6 +63,8 @@ module row_reader
     logic                     wait_valid_q;
     logic [ROW_INFO_BITS-1:0] wait_info_q;
     logic                     credit_ok_q;
+    logic                     walk_started_q;
+    logic                     issue_hold_q;
 
     // Find the last word of the walk
     logic row_empty;
@@ -76,7 +78,7 @@ module row_reader
     always_comb begin
         row_empty = (walk_index_q > walk_end_q) || (walk_index_q > walk_count_last_q);
         last_word = (walk_index_q == walk_end_q) || (walk_index_q == walk_count_last_q);
-        request_active = walk_valid_q && credit_ok_q;
+        request_active = walk_valid_q && credit_ok_q && !issue_hold_q;
         issue_empty = request_active && row_empty;
         issue_read = request_active && !row_empty && granted;
         finish = issue_empty || (issue_read && last_word);
@@ -115,6 +117,22 @@ module row_reader
             else if (row_load && walk_valid_q)
                 wait_valid_q <= 1'b1;
             row_done <= finish;
+        end
+    end
+
+    // Keep the slot after a row's last read free
+    // A row read over several words can owe the queue a full head and a
+    // remainder at its last word, and the remainder is written in this slot.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            walk_started_q <= 1'b0;
+            issue_hold_q <= 1'b0;
+        end else begin
+            if (walk_load)
+                walk_started_q <= 1'b0;
+            else if (issue_read)
+                walk_started_q <= 1'b1;
+            issue_hold_q <= issue_read && last_word && walk_started_q;
         end
     end
 
@@ -262,38 +280,101 @@ module row_reader
         word_q <= rebased;
     end
 
-    // Move the kept run to slot 0
+    // Rotate the kept run to follow the partial head
     logic [3:0]              kept_count;
-    logic [RENTRY_BITS-1:0]  shift [4][WORD_ENTRIES];
-    logic [WORD_ENTRIES*RENTRY_BITS-1:0] filtered;
+    logic [2:0]              merge_count_q;
+    logic                    merge_flush_q;
+    logic [RENTRY_BITS-1:0]  merge_q [WORD_ENTRIES];
+    logic [2:0]              rotate;
+    logic [RENTRY_BITS-1:0]  masked [WORD_ENTRIES];
+    logic [RENTRY_BITS-1:0]  rotated [4][WORD_ENTRIES];
+    logic [RENTRY_BITS-1:0]  joined [WORD_ENTRIES];
+    logic [RENTRY_BITS-1:0]  remainder [WORD_ENTRIES];
+    logic [4:0]              total;
+    logic                    total_full;
 
     always_comb begin
         kept_count = 4'd0;
         for (int i = 0; i < WORD_ENTRIES; i++)
             kept_count = kept_count + {3'd0, keep_q[i]};
+        total = {2'd0, merge_count_q} + {1'b0, kept_count};
+        total_full = total >= 5'd8;
+        rotate = merge_count_q - first_kept_q;
         for (int i = 0; i < WORD_ENTRIES; i++)
-            shift[0][i] = keep_q[i] ? word_q[i] : '0;
+            masked[i] = keep_q[i] ? word_q[i] : '0;
+        rotated[0] = masked;
         for (int s = 0; s < 3; s++) begin
-            for (int i = 0; i < WORD_ENTRIES; i++) begin
-                if (first_kept_q[s] && i + (1 << s) < WORD_ENTRIES)
-                    shift[s+1][i] = shift[s][i + (1 << s)];
-                else if (first_kept_q[s])
-                    shift[s+1][i] = '0;
-                else
-                    shift[s+1][i] = shift[s][i];
-            end
+            for (int i = 0; i < WORD_ENTRIES; i++)
+                rotated[s+1][i] = rotate[s] ? rotated[s][(i + WORD_ENTRIES - (1 << s)) % WORD_ENTRIES] : rotated[s][i];
         end
-        for (int i = 0; i < WORD_ENTRIES; i++)
-            filtered[RENTRY_BITS*i +: RENTRY_BITS] = shift[3][i];
+        for (int i = 0; i < WORD_ENTRIES; i++) begin
+            joined[i] = (3'(i) < merge_count_q) ? merge_q[i] : rotated[3][i];
+            remainder[i] = (3'(i) < merge_count_q) ? rotated[3][i] : '0;
+        end
     end
 
-    // Queue the filtered word, or drop it when it carries nothing
+    // Queue a head, or hold the entries as a partial head
+    // Entries are merged only while the queue holds a head, so that a lone
+    // request keeps the edges of a reader without merging. A word that fills
+    // the partial head queues eight and keeps the rest. At the row's end the
+    // rest follows in the free slot after the last read.
+    logic                  merge_mode;
+    logic                  word_push;
+    logic                  idle_push;
     logic                  push;
+    logic                  push_end;
+    logic [3:0]            push_count;
+    logic [2:0]            merge_count_next;
+    logic [1:0]            credits_held;
+    logic [1:0]            credits_used;
+    logic [WORD_ENTRIES*RENTRY_BITS-1:0] push_entries;
     logic [QUEUE_BITS-1:0] push_entry;
 
-    assign push = t2_valid_q && (kept_count != 4'd0 || t2_row_end_q);
-    assign credit_return = t2_valid_q && !push;
-    assign push_entry = {t2_row_end_q, t2_seq_q, t2_window_row_q, kept_count, filtered};
+    always_comb begin
+        merge_mode = head_valid_q;
+        word_push = t2_valid_q && (total_full || t2_row_end_q || (!merge_mode && total != 5'd0));
+        idle_push = !t2_valid_q && (merge_flush_q || (merge_count_q != 3'd0 && !merge_mode));
+        push = word_push || idle_push;
+        push_end = merge_flush_q || (t2_valid_q && t2_row_end_q && total <= 5'd8);
+        push_count = total_full ? 4'd8 : total[3:0];
+        if (t2_valid_q && total_full)
+            merge_count_next = total[2:0];
+        else if (push)
+            merge_count_next = 3'd0;
+        else
+            merge_count_next = total[2:0];
+        for (int i = 0; i < WORD_ENTRIES; i++)
+            push_entries[RENTRY_BITS*i +: RENTRY_BITS] = joined[i];
+        push_entry = {push_end, t2_seq_q, t2_window_row_q, push_count, push_entries};
+
+        // A partial head keeps the credit of the read that opened it
+        credits_held = {1'b0, merge_count_q != 3'd0} + {1'b0, t2_valid_q};
+        credits_used = {1'b0, push} + {1'b0, merge_count_next != 3'd0};
+        credit_return = credits_held != credits_used;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            merge_count_q <= 3'd0;
+            merge_flush_q <= 1'b0;
+        end else begin
+            merge_count_q <= merge_count_next;
+            merge_flush_q <= t2_valid_q && t2_row_end_q && total > 5'd8;
+        end
+    end
+
+    logic merge_clk;
+
+    clock_gate u_gate_merge (
+        .clk      (clk),
+        .enable   (t2_valid_q),
+        .scan_en  (scan_en),
+        .gated_clk(merge_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
+        merge_q <= total_full ? remainder : joined;
+    end
 
     // Output queue: head register and a ring behind it
     logic [QUEUE_BITS-1:0] store [QUEUE_STORE];
