@@ -281,10 +281,20 @@ come in ascending column order. Entries of different window rows of one
 request may interleave, and their relative order is free. Beats of one
 request are never mixed with those of another.
 
-Packing. Each reader walks one window row and queues, in column order, every
-word of the row that keeps an entry of the window. It also queues the row's
-last walked word when that word keeps none, as an empty row-end head that only
-closes the row. The packer serves one request at a time, in the order in
+Packing. Each reader walks one window row, reads its words in column order
+and keeps the entries that lie inside the window. It queues them in heads of
+up to eight entries of that row, in column order. While its queue already
+holds a head, it merges the kept entries of consecutive words into one
+partial head, and queues that head once it holds eight. Entries beyond the
+eighth start the next partial head. While its queue is empty, it queues a
+word's kept entries at once, together with what the partial head holds, so a
+request that finds the reader idle waits for no later word. At the row's
+last word the reader queues what it holds with the row's end, as one head,
+or as a head of eight followed by the rest in the next cycle. When the last
+word keeps none and nothing is held, it queues an empty row-end head that
+only closes the row. No head holds entries of two rows.
+
+The packer serves one request at a time, in the order in
 which requests were taken. In every cycle in which the lane has room for a
 beat, it takes up to two queue heads of that request, from two readers in
 rotating reader order, heads that carry entries before empty ones, and joins
@@ -330,10 +340,12 @@ of its row, a request whose rows all keep entries ends with a beat that
 carries entries, unless the lane packed a row's last entries before that
 row's empty row-end head was queued.
 
-Release 1.1 has no such rule. Its empty row-end heads always take a place of
-their own, so a request held as above usually ends with an extra beat that
-carries none. Release 1.1 can still be built from the same sources, and the
-rest of this page holds for both releases.
+Earlier releases queue every word that keeps an entry as a head of its own,
+so a head carries about six entries on 64-column windows. Release 1.1 also
+gives every empty row-end head a place of its own, so a request held as
+above usually ends with an extra beat that carries none. Releases 1.1 and 1.2
+are built from their own tags, and the rest of this page holds for every
+release.
 
 A lane that has sent the last beat of a request sends nothing of the next
 request until the other three lanes have sent the last beat of that request,
@@ -357,8 +369,8 @@ In a window of several rows each row follows this rule, and window rows 2
 and 3 one edge later, because they reach their readers one cycle after rows
 0 and 1. Because the packer takes heads that carry entries first, the first
 beat that carries an entry of the request comes with the row whose rule gives
-the earliest edge, at edge 17 at the latest. The packing rule of release 1.2
-leaves these edges unchanged.
+the earliest edge, at edge 17 at the latest. The readers merge nothing while
+their queues are empty, so the merge leaves these edges unchanged.
 
 Contention and ordering
 -----------------------

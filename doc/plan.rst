@@ -240,21 +240,56 @@ beat. The request ends once the row-end flags of all its rows have been taken.
 Its last beat carries ``LAST``, and the release of the next request is then
 applied.
 
-Release 1.2 changes where a row ends. A reader queues the row's last walked
-word even when it keeps no entry of the window, as an empty row-end head, and
-in release 1.1 such a head takes one of the packer's two places. In release
-1.2 each reader also shows the packer whether the entry right behind its head
-is the empty row-end head of the same row. If it is, the row ends in the
-cycle in which the entry head is taken, and the two leave the queue together.
-The empty entry is dropped from the ring and returns its queue credit, and the
-head register stays empty for one cycle before it loads the next entry. An
-empty row-end head that is queued after the row's last entry head has left is
-taken on its own, as in release 1.1. The packer has two places, so it ends
-at most two rows a cycle and the count of ended rows cannot wrap. The rule
-seen at the port is in the Cheraw-CSR interface, section Gather output.
+A reader's queue entries come from its merge stage, which sits between the
+registered read word and the queue write. The stage holds a partial head of up
+to seven entries of the row being walked, with their count. For each word
+that reaches it, the kept run is rotated so that it follows the partial head,
+which takes one 3-bit rotation by the partial count minus the run's first
+slot, and then joined with it.
 
-The change is a patch to a copy of the frozen RTL, made as a functional ECO on
-the signed-off slice. Release 1.1 is still built from the same sources.
+.. list-table:: Merge stage, per cycle
+   :header-rows: 1
+
+   * - Case
+     - Queued
+     - Partial head after
+   * - queue holds a head, word does not end its row, partial and kept entries
+       below eight
+     - nothing
+     - all entries
+   * - queue empty, word does not end its row, entries below eight
+     - all entries, if any
+     - empty
+   * - partial and kept entries eight or more, row not ending
+     - a head of eight
+     - the rest
+   * - word ends its row, entries eight or fewer
+     - all entries with the row end (an empty row-end head if none)
+     - empty
+   * - word ends its row, entries over eight
+     - a head of eight
+     - the rest, queued in the next cycle with the row end
+   * - no word, queue empty, partial head not empty
+     - the partial head
+     - empty
+
+The queue count that chooses between merging and queuing at once is the
+registered one, so the packer's pop path stays out of the merge. With an
+empty queue the stage therefore adds no cycle, and a lone request keeps the
+edges of release 1.2 (design review R15). A row's last read can owe the queue
+two heads, so the read slot after it is left free whenever the row had an
+earlier read, and the remainder is written in that slot (R16).
+
+Release 1.2 changed where a row ends, and release 1.3 keeps the rule. Each
+reader shows the packer whether the entry right behind its head is the empty
+row-end head of the same row. If it is, the row ends in the cycle in which the
+entry head is taken, and the two leave the queue together. The empty entry is
+dropped from the ring and returns its queue credit, and the head register
+stays empty for one cycle before it loads the next entry. An empty row-end
+head that is queued after the row's last entry head has left is taken on its
+own, as in release 1.1. The packer has two places, so it ends at most two rows
+a cycle and the count of ended rows cannot wrap. The rule seen at the port is
+in the Cheraw-CSR interface, section Gather output.
 
 Release 1.2 gather rate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +430,66 @@ Together, A and B give 2.952 at 64 columns and 3.275 on the main figure, for
 is that of the form that keeps the packer's timing. A serial form adds only
 2,465 cells but misses the clock by far in synthesis. The goal of 2.85 therefore needs change
 A. It changes every bit of the reader's queue, so it does not fit an ECO, and
-it is the basis of a later release.
+release 1.3 takes it.
+
+Release 1.3 gather rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is change A with two rules that the measured form lacked: no
+merge while the queue is empty (R15), and a free read slot after a row's last
+read (R16). It is built from the RTL at both levels. The rates below come
+from ``make gather-rates``, which runs the bench's workload run in the
+simulator at each width with seed 1, and the 64-column phase with seeds 2 and
+3 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows
+     - Release 1.2
+     - Change A as measured
+     - Release 1.3
+   * - 32 columns
+     - 2.113
+     - 2.515
+     - 2.355
+   * - 48 columns
+     - 2.461
+     - 2.707
+     - 2.693
+   * - 64 columns, seeds 1, 2 and 3
+     - 2.616
+     - 2.930
+     - 2.913, 2.921, 2.911
+   * - 96 columns
+     - 2.909
+     - 3.116
+     - 3.119
+   * - 128 columns
+     - 3.053
+     - 3.214
+     - 3.224
+   * - main figure
+     - 3.160
+     - 3.237
+     - 3.218
+   * - first-entry latency, worst case
+     - 17 cycles
+     - 17 cycles
+     - 17 cycles
+
+Two copies of the release 1.3 RTL, kept outside the repository, show what
+each rule costs. With merging also while the queue is empty, the rates are
+2.392 at 32 columns, 2.926 at 64 and 3.237 on the main figure, but the
+latency run fails: an isolated request's first entry waits for later words
+and comes one edge late. With the free slot taken only after a last word that
+really owes two heads, which needs the word's kept count before the bank
+request and does not fit the cycle, the rates are 2.462 at 32 columns, 2.898
+at 64 and 3.218 on the main figure. The R15 rule therefore costs about 0.02
+on the main figure and 0.04 at 32 columns, and the free slot costs about 0.11
+at 32 columns, where rows are one or two words long and the slot is a large
+share of each row's reads. At 64 columns and above both costs are within the
+0.03 that the figure varies from seed to seed.
 
 Top level
 ---------
@@ -584,7 +678,8 @@ on a beat and the row's first word holding a kept entry.
      - crossbar select, window compares
    * - 5
      - reader queue head
-     - kept run moved to slot 0
+     - kept run rotated behind the partial head and joined with it, queued
+       at once because the queue is empty
    * - 6
      - packer beat register
      - two queue heads joined into one beat
@@ -674,8 +769,13 @@ cycle. The window compare uses the value
 as well as the column, because padding entries are zero and a kept activation
 never is. A word with no kept entry is dropped unless it ends the row.
 
-Each reader queue holds nine words: a head register and eight slots. A reader
-asks for a bank only while it has a credit for the word's queue place. The
+Each reader queue holds nine heads: a head register and eight slots. A reader
+asks for a bank only while it has one of its nine credits, and each read takes
+one. A word returns its credit when it is merged into a partial head that an
+earlier word opened, or when it keeps nothing and ends no row. A partial head
+keeps the credit of the read that opened it, and a popped head returns its
+own, so the heads queued, the partial head and the reads in flight never
+need more than nine places. The
 size follows from the packer, which takes at most 16 entries a cycle from the
 current request. A 128-column window at 50% density is about 64 entries in
 nine words, so nine places let a reader finish its row of a later request and
