@@ -170,7 +170,6 @@ bench:
 # Own checks and continuous integration
 -include scripts/checks.mk
 include scripts/flat.mk
-include scripts/eco.mk
 include scripts/ci.mk
 include scripts/handoff.mk
 include scripts/rates.mk

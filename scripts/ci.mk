@@ -61,29 +61,17 @@ gate-selftest: $(BUILD)/csr_slice/5_route.odb
 	  echo "selftest: the gate failed for another reason, see $(BUILD)/selftest/gate.log"; exit 1; \
 	fi
 
-# Whole sign-off of release 1.2: the frozen databases of release 1.1, the ECO
-# on the slice, both levels signed off with the ECO slice, then the own checks
-# on the ECO design. SIGNOFF_FLAGS passes --record or --release to both
-# sign-off runs. The own checks run with -k, so that one failure still leaves
-# the others' results.
-.PHONY: signoff signoff-1.1
+# Whole sign-off: both levels from the RTL to GDS, the sign-off command on
+# each, the hand-off views, then the own checks. SIGNOFF_FLAGS passes --record
+# or --release to both sign-off runs. The own checks run with -k, so that one
+# failure still leaves the others' results.
+.PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) slice-final slice-gds slice-abstract top-final top-gds
-	$(MAKE) eco-slice-logic-equiv eco-slice-gds
-	signoff run signoff/csr_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-slice-abstract eco-lef-check eco-top-gds
-	signoff run signoff/csr_indexer_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-handoff eco-handoff-check
-	$(MAKE) -k eco-check-flat eco-check-clock eco-pin-order eco-own-checks eco-check-fourstate eco-memory-markers-selftest
-
-# Release 1.1 as it was signed off: every level to GDS, the sign-off command,
-# then the own checks
-signoff-1.1:
 	$(MAKE) slice-final slice-gds slice-equiv
 	signoff run signoff/csr_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) slice-abstract top-final top-gds
 	signoff run signoff/csr_indexer.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff handoff-check
 	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate \
-	  check-slvt check-memory-markers check-memory-markers-selftest cell-count
+	  check-slvt check-memory-markers check-memory-markers-selftest cell-count pin-order merge-bench

@@ -83,13 +83,11 @@ signoff_function() {
         | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# Function: lock, design, bench, coverage and mutants at each level, release
-# 1.1 and the ECO design, beside the layouts
-step eco-sources make eco-sources
+# Function: lock, design, bench, coverage and mutants at each level, and the
+# merge bench, beside the layouts
 queue_background slice-function signoff_function signoff/csr_slice.toml "$BUILD/ci/slice-function"
 queue_background top-function signoff_function signoff/csr_indexer.toml "$BUILD/ci/top-function"
-queue_background slice-eco-function signoff_function signoff/csr_slice_eco.toml "$BUILD/ci/slice-eco-function"
-queue_background top-eco-function signoff_function signoff/csr_indexer_eco.toml "$BUILD/ci/top-eco-function"
+queue_background merge-bench make THREADS=2 merge-bench
 start_background
 
 # Layout of the slice, as far as the flow goes
@@ -97,10 +95,6 @@ step slice-flow make THREADS="$THREADS" slice-ci
 signoff_step slice-early signoff/csr_slice.toml --early "$BUILD/csr_slice/3_place.def" --out "$BUILD/ci/slice-early"
 step slice-floorplan make slice-check-floorplan
 step slice-equiv make THREADS="$THREADS" slice-equiv
-
-# The release 1.2 ECO on the slice, through detailed routing
-step eco-slice-logic make THREADS="$THREADS" eco-slice-logic-equiv
-step eco-slice-flow make THREADS="$THREADS" eco-slice-ci
 
 # Layout of the top, as far as the flow goes
 step top-flow make THREADS="$THREADS" top-ci
