@@ -33,9 +33,10 @@ The slice contains eight value banks and four pointer banks.
      -
      - 11,587
 
-The outline is sized from the synthesized netlist, about 40,000 cells of
-which 12,057 are flops. The floorplan script counts every flop at the size
-of the scan flop that replaces it, which gives 7,347 um\ :sup:`2` of cells.
+The outline is sized from the synthesized netlist of release 1.3, 44,218
+cells of which 12,502 are flops. The floorplan script counts every flop at
+the size of the scan flop that replaces it, which gives 7,839 um\ :sup:`2`
+of cells.
 
 The bank stack sets the height. Two rows of value banks and a routing strip
 of at least 17 um take 2 x 84 + 17 = 185 um, which is rounded up to whole
@@ -45,13 +46,14 @@ the strip 17.76 um.
 The width follows from the 63% starting utilization, less the 0.43% of each
 row that the tap cells take (0.108 um every 25 um):
 
-   (7,347 + 11,587) / (0.63 - 0.0043) / 185.76 = 162.9 um
+   (7,839 + 11,587) / (0.63 - 0.0043) / 185.76 = 167.1 um
 
 This is rounded up to whole steps of 1.728 um (32 sites, or 9 steps of the
 0.192 um pitch common to M4 and M6), so that mirrored copies land on the
-top's tracks. The slice is therefore 164.16 x 185.76 um (30,494
+top's tracks. The slice is therefore 167.616 x 185.76 um (31,136
 um\ :sup:`2`), and the core fills the die so that the banks can stand flush
-with its edges.
+with its edges. Releases 1.1 and 1.2, with about 3,800 fewer cells, came to
+164.16 um, so the readers' merge adds two width steps.
 
 .. list-table:: Slice utilization, layout of sign-off run 4
    :header-rows: 1
@@ -99,8 +101,8 @@ has room for their hold buffers.
      - near pin channel
    * - 79.92 to 96.64
      - near bank, R0, pins west
-   * - 96.64 to 164.16
-     - logic, 67.52 um wide
+   * - 96.64 to 167.616
+     - logic, 70.976 um wide
 
 The south bank row spans y = 0 to 84 and the north row y = 101.76 to
 185.76, so both rows sit flush with the core edges and the 17.76 um strip
@@ -174,7 +176,7 @@ Top outline
 
 The slices are placed as follows, with ``u_slice2`` and ``u_slice3`` MY so
 that every spine edge faces the spine. The origins are those of the routed
-slice abstract, 164.16 x 185.76 um, in a core that starts 1.08 um inside the
+slice abstract, 167.616 x 185.76 um, in a core that starts 1.08 um inside the
 die.
 
 .. list-table::
@@ -195,18 +197,18 @@ die.
    * - ``u_slice2``
      - southeast
      - MY
-     - (292.14, 20.16)
+     - (288.684, 20.16)
    * - ``u_slice3``
      - northeast
      - MY
-     - (292.14, 217.92)
+     - (288.684, 217.92)
 
 Vertically the die holds the south channel, two slices, the channel between
 them and the north channel. With the slice origins on the 0.192 um grid and
 the die on whole rows of 0.27 um, its height is
 20.16 + 185.76 + 12.00 + 185.76 + 12.12 = 415.8 um. The aspect ratio of
 1.1:1 then gives a width of 1.1 x 415.8 = 457.38 um, and the spine takes
-what the two slice columns leave, 457.38 - 2 x 1.08 - 2 x 164.16 = 126.9 um.
+what the two slice columns leave, 457.38 - 2 x 1.08 - 2 x 167.616 = 119.988 um.
 The die is 457.38 x 415.8 um (0.190 mm\ :sup:`2`). The floorplan script
 derives all of these from the abstract's size and the ratio, so they follow
 the slice.
@@ -214,15 +216,16 @@ the slice.
 The first plan gave the spine about 85 um, from a slice estimated at
 185 um wide. With the measured slice, an 85 um spine would give a die of
 W:H 1.0, so the ratio of 1.1:1 in the requirements and the slice's 63%
-starting utilization set the spine at 126.9 um instead.
+starting utilization set the spine at 126.9 um instead. Release 1.3 keeps
+the die, so the spine narrows to 119.988 um by what the wider slices take.
 
 The spine is sized by its wiring, not by its cells. At mid-height it carries
 the ingest lanes of the north slices (2 x 258 bits north, 2 readies south),
 the gather lanes of the south slices (2 x 281 bits north, 2 readies south),
 the requests to the south slices, the counter events, configuration, reset
 and scan wires of the north slices, about 1,230 vertical wires in all. In
-126.9 um, M5 offers 2,643 tracks and M7 1,982. After the power straps (about
-7% of each) about 4,300 remain, so the buses use 29% of them and the rest
+119.988 um, M5 offers 2,499 tracks and M7 1,874. After the power straps
+(about 7% of each) about 4,070 remain, so the buses use 30% of them and the rest
 serves the local routing of the stations and the clock trunk. In the final
 route the top's own cells (51,737 without taps and fill, 13,664 of them
 hold buffers) take 7,630 um\ :sup:`2`, about 15% of the spine.
