@@ -173,4 +173,5 @@ include scripts/flat.mk
 include scripts/ci.mk
 include scripts/handoff.mk
 include scripts/rates.mk
+include scripts/merge_bench.mk
 include tools/mutant_equiv.mk
