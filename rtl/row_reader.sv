@@ -331,7 +331,7 @@ module row_reader
     logic [QUEUE_BITS-1:0] push_entry;
 
     always_comb begin
-        merge_mode = head_valid_q;
+        merge_mode = head_valid_q || store_count_q != '0;
         word_push = t2_valid_q && (total_full || t2_row_end_q || (!merge_mode && total != 5'd0));
         idle_push = !t2_valid_q && (merge_flush_q || (merge_count_q != 3'd0 && !merge_mode));
         push = word_push || idle_push;
