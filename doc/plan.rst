@@ -452,27 +452,27 @@ simulator at each width with seed 1, and the 64-column phase with seeds 2 and
    * - 32 columns
      - 2.113
      - 2.515
-     - 2.355
+     - 2.365
    * - 48 columns
      - 2.461
      - 2.707
-     - 2.693
+     - 2.733
    * - 64 columns, seeds 1, 2 and 3
      - 2.616
      - 2.930
-     - 2.913, 2.921, 2.911
+     - 2.942, 2.933, 2.923
    * - 96 columns
      - 2.909
      - 3.116
-     - 3.119
+     - 3.107
    * - 128 columns
      - 3.053
      - 3.214
-     - 3.224
+     - 3.222
    * - main figure
      - 3.160
      - 3.237
-     - 3.218
+     - 3.237
    * - first-entry latency, worst case
      - 17 cycles
      - 17 cycles
@@ -484,12 +484,12 @@ each rule costs. With merging also while the queue is empty, the rates are
 latency run fails: an isolated request's first entry waits for later words
 and comes one edge late. With the free slot taken only after a last word that
 really owes two heads, which needs the word's kept count before the bank
-request and does not fit the cycle, the rates are 2.462 at 32 columns, 2.898
-at 64 and 3.218 on the main figure. The R15 rule therefore costs about 0.02
-on the main figure and 0.04 at 32 columns, and the free slot costs about 0.11
-at 32 columns, where rows are one or two words long and the slot is a large
-share of each row's reads. At 64 columns and above both costs are within the
-0.03 that the figure varies from seed to seed.
+request and does not fit the cycle, the rates are 2.495 at 32 columns, 2.916
+at 64 and 3.237 on the main figure. The R15 rule therefore costs about 0.03
+at 32 columns and nothing measurable elsewhere. The free slot costs about
+0.13 at 32 columns, where rows are one or two words long and the slot is a
+large share of each row's reads. At 64 columns and above both costs are
+within the 0.03 that the figure varies from seed to seed.
 
 Top level
 ---------
