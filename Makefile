@@ -50,7 +50,8 @@ csr_slice_SDC = constraints/csr_slice_func.sdc constraints/csr_slice_shift.sdc
 
 # Content stamps
 # A stage's stamp is rewritten only when the sha256 of its inputs, command and
-# tool versions changes, so stages follow content and not file dates.
+# tool versions changes, so stages follow content and not file dates. A level
+# built on hardened partitions also hashes their views into every stage.
 define stamp
 @mkdir -p $(@D)
 @{ echo '$(strip $(2))'; echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
@@ -65,7 +66,7 @@ layout = mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports && \
 
 # Synthesis
 $(BUILD)/%/stamps/synth.hash: FORCE
-	$(call stamp,$($*_RTL) $($*_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_RUN) $(LIBS_SLOW))
+	$(call stamp,$($*_RTL) $($*_VIEWS) $($*_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_RUN) $(LIBS_SLOW))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.hash
 	@mkdir -p $(@D)/synth $(@D)/logs
@@ -73,35 +74,35 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.hash
 
 # Floorplan, grid, taps, scan swap
 $(BUILD)/%/stamps/floorplan.hash: $(BUILD)/%/1_synth.v FORCE
-	$(call stamp,$< $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl flow/$*/scan_swap.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
+	$(call stamp,$< $($*_VIEWS) $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl flow/$*/scan_swap.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan.hash
 	$(call layout,floorplan)
 
 # Placement, scan stitch, repair
 $(BUILD)/%/stamps/place.hash: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$< $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/place.tcl flow/$*/scan_stitch.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
+	$(call stamp,$< $($*_VIEWS) $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/place.tcl flow/$*/scan_stitch.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place.hash
 	$(call layout,place)
 
 # Clock tree
 $(BUILD)/%/stamps/cts.hash: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/cts.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
+	$(call stamp,$< $($*_VIEWS) $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/cts.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts.hash
 	$(call layout,cts)
 
 # Routing
 $(BUILD)/%/stamps/route.hash: $(BUILD)/%/4_cts.odb FORCE
-	$(call stamp,$< $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/route.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
+	$(call stamp,$< $($*_VIEWS) $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/route.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route.hash
 	$(call layout,route)
 
 # Fill, netlist, GDS
 $(BUILD)/%/stamps/final.hash: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$< $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/final.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
+	$(call stamp,$< $($*_VIEWS) $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/final.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final.hash
 	$(call layout,final)

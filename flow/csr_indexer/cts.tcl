@@ -257,8 +257,15 @@ lappend trunk_cells $axi_head
 detailed_placement
 
 # Trunk routing
+# The south and north taps' nets to the slice pins keep the default rule. A
+# double-spaced wire takes three tracks where the slice's pins stand at the
+# 0.192 um pitch, so the global router sent one of them 180 um round the
+# slice's corner, 69 ps late.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $trunk_nets {
+    if {$name in [list [$south_tap_net getName] [$north_tap_net getName]]} {
+        continue
+    }
     assign_ndr -ndr clock_trunk -net $name
 }
 
