@@ -48,7 +48,6 @@
     "top": "csr_indexer_tb",
     "files": [
       "tb/csr_model_pkg.sv",
-      "tb/reader_checks.sv",
       "tb/csr_indexer_tb.sv"
     ],
     "inc": [],

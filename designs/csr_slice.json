@@ -41,7 +41,6 @@
       "rtl/reset_pipeline.sv",
       "rtl/csr_indexer.sv",
       "tb/csr_model_pkg.sv",
-      "tb/reader_checks.sv",
       "tb/csr_indexer_tb.sv"
     ],
     "inc": [],

@@ -7,15 +7,106 @@ read_constraints
 set_propagated_clock [all_clocks]
 run_hook final
 
+# Port budget ECO at the slice inputs
+# The slice's views time its inputs against its own registers, so the top's
+# repair sees plenty of slack on a spine wire into a slice pin that runs past
+# the pin's budget, as a weak driver on a long wire can. Cells on such a path
+# are swapped for a faster flavour of the same footprint, which needs no new
+# routing, while the pin's hold stays above the ECO target.
+foreach corner [sta::corners] {
+    read_spef -corner [$corner name] [stage_file 5_route spef]
+}
+proc faster_flavour {master} {
+    foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+# Read the budgets from the slice's constraints
+set budget_values {}
+set budgets {}
+set sdc [open [file join [file dirname $env(SDC_FUNC)] csr_slice_func.sdc]]
+while {[gets $sdc line] >= 0} {
+    if {[regexp {^set (\w+) (\d+)$} $line -> name value]} {
+        dict set budget_values $name $value
+    } elseif {[regexp {^set_input_delay .* -max \$(\w+) \[get_ports \{?([^\]\}]*)\}?\]} $line -> name ports]
+              && [dict exists $budget_values $name]} {
+        foreach port $ports {
+            lappend budgets $port [dict get $budget_values $name]
+        }
+    }
+}
+close $sdc
+
+# Time each slice input from the mean arrival of the top's registers
+set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set total 0.0
+foreach pin $clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set register_mean [expr {$total / [llength $clock_pins]}]
+proc budget_figure {pin mean} {
+    set path [find_timing_paths -through $pin -path_delay max]
+    if {$path eq ""} {
+        return -1e9
+    }
+    return [expr {[get_property $path arrival] - $mean}]
+}
+set swapped 0
+set short {}
+foreach slice [get_cells -filter "ref_name == csr_slice"] {
+    foreach {pattern budget} $budgets {
+        foreach pin [get_pins -quiet [get_full_name $slice]/$pattern] {
+            set limit [expr {$budget - $port_budget_margin}]
+            set figure [budget_figure $pin $register_mean]
+            if {$figure <= $limit} {
+                continue
+            }
+            set before $figure
+            set cell [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
+                -filter "direction == output"] 0]]
+            for {set depth 0} {$depth < $eco_depth && $figure > $limit && $cell ne ""} {incr depth} {
+                if {[get_property $cell is_sequential]} {
+                    break
+                }
+                set master [get_property $cell ref_name]
+                while {[set faster [faster_flavour $master]] ne ""} {
+                    replace_cell $cell $faster
+                    if {[get_property $pin slack_min] < $eco_hold_target} {
+                        replace_cell $cell $master
+                        break
+                    }
+                    set master $faster
+                    incr swapped
+                }
+                set figure [budget_figure $pin $register_mean]
+                set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+                set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
+                    -filter "direction == output"] 0]
+                set cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+            }
+            puts [format "final: %s %.1f to %.1f ps of %s" [get_full_name $pin] $before $figure $budget]
+            if {$figure > $limit} {
+                lappend short [get_full_name $pin]
+            }
+        }
+    }
+}
+puts [format "final: %d cells swapped for the slice input budgets, from a register mean of %.1f ps" \
+    $swapped $register_mean]
+if {[llength $short]} {
+    puts "final: still within $port_budget_margin ps of the budget or over: $short"
+}
+
 # Hold ECO at the input ports
 # The port paths get no pessimism removal against the clock reference, so the
 # request inputs close with only a few ps between setup and hold, and the
 # repairs leave some of them a ps or two short of hold in sign-off. Cells near
 # such a port are swapped for a slower flavour of the same footprint, which
 # needs no new routing, while the setup through each stays above a floor.
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] [stage_file 5_route spef]
-}
 proc slower_flavour {master} {
     foreach {from to} {_75t_SL _75t_L _75t_L _75t_R} {
         if {[string match *$from $master]} {

@@ -22,6 +22,32 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair hold at the AXI inputs for shift once more
+# The setup repairs since the tree rebuild logic on these paths, and the
+# shift paths into the AXI registers lose the hold that the tree step gave
+# them (axi_arvalid into ar_pending_q missed by 36 ps). The reference is the
+# one the tree step uses, and the added buffers are kept as placed. It runs
+# ahead of the request inputs' padding, which takes off what a hold repair
+# puts on those inputs.
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set_input_delay {*}[at_mean_arrival clk] -min -30 -add_delay $axi_inputs
+set before [lmap inst [$block getInsts] {$inst getName}]
+repair_timing -hold -hold_margin $hold_margin
+set known {}
+foreach name $before {
+    dict set known $name 1
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr added
+    }
+}
+puts "route: $added hold buffers for the AXI inputs in shift"
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Take the hold buffers off the request and ready inputs
 # These ports are timed from a reference register's clock without pessimism
 # removal, which leaves each only a few ps between setup at the slow corner

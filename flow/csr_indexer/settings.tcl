@@ -89,13 +89,17 @@ set window_pad_limit 12
 # The padding aims lower than the repair margin, because this flow read the
 # request inputs' hold about 4 ps below sign-off once they were padded, and
 # each ps of hold over the need costs about 1.8 ps of setup at SS.
-set window_hold_target 8
+set window_hold_target 16
 
 # Hold ECO at the input ports, on the routed wires
-# Sign-off reads the request inputs' hold about 2 ps below the flow.
-set eco_hold_target 6
-set eco_setup_floor 10
+# Sign-off reads the request inputs' hold about 2 ps below the flow, and flat
+# timing about 7 ps below it.
+set eco_hold_target 16
+set eco_setup_floor 8
 set eco_depth 4
+# A slice input is sped up when its spine path comes this close to the pin's
+# budget, since flat timing reads it a few ps later than the top's own.
+set port_budget_margin 15
 
 # Routing
 # The kit's quarter of every layer is held back, as in its own flow.
