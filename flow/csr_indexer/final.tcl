@@ -101,6 +101,44 @@ if {[llength $short]} {
     puts "final: still within $port_budget_margin ps of the budget or over: $short"
 }
 
+# Slew ECO
+# Sign-off's extraction reads a few long nets' slew above the flow's, so
+# drivers within a margin of the kit's limit take a faster flavour of the same
+# footprint (the test_mode port buffer reached 336 ps against 320). The
+# flow's constraints hold test_mode constant, which leaves its net untimed, so
+# it is freed here.
+unset_case_analysis [get_ports test_mode]
+set_max_transition $slew_eco_limit [current_design]
+set slow_pins {}
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+        lappend slow_pins $name
+    }
+}
+set swapped 0
+foreach name [lsort -unique $slow_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    while {[set faster [faster_flavour $master]] ne ""} {
+        replace_cell $cell $faster
+        set master $faster
+        incr swapped
+    }
+}
+puts "final: $swapped cells swapped for slew within [expr {$slew_eco_limit}] ps, at [llength $slow_pins] pins"
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Hold ECO at the input ports
 # The port paths get no pessimism removal against the clock reference, so the
 # request inputs close with only a few ps between setup and hold, and the

@@ -100,6 +100,9 @@ set eco_depth 4
 # A slice input is sped up when its spine path comes this close to the pin's
 # budget, since flat timing reads it a few ps later than the top's own.
 set port_budget_margin 15
+# Drivers of pins whose slew comes within this many ps of the kit's 320 ps
+# limit take a faster flavour.
+set slew_eco_limit 290
 
 # Routing
 # The kit's quarter of every layer is held back, as in its own flow.
