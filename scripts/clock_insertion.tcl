@@ -18,6 +18,7 @@ set limit_port $::env(CLOCK_PORT_WINDOW)
 set figures [dict create clk $::env(CLOCK_INSERTION_CLK) axi_clk $::env(CLOCK_INSERTION_AXI)]
 set limit_top [expr {$::env(CLOCK_TOP_TREE) * $derate}]
 set limit_slice [expr {$::env(CLOCK_SLICE_TREE) * $derate}]
+set limit_window [expr {$::env(CLOCK_SLICE_WINDOW) * $derate}]
 
 # Late arrival of the rising edge at a pin, derate included
 proc late {pin} {
@@ -227,6 +228,25 @@ foreach instance $slices {
     lassign [span [dict get $sinks [list clk $instance]]] count earliest latest
     set inside [expr {$latest - $pin_arrival}]
     row "$instance tree" $count [expr {$earliest - $pin_arrival}] $inside $inside "" $limit_slice
+}
+
+# Register window inside each slice, SRAM clock pins apart
+# The skew budget gives the spread of a slice's registers a share of its own,
+# and the SRAMs, whose clocks are placed on purpose, are shown beside it.
+foreach instance $slices {
+    set registers {}
+    set memories {}
+    foreach pin [dict get $sinks [list clk $instance]] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend memories $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    lassign [span $registers] count earliest latest
+    row "$instance register window" $count $earliest $latest [expr {$latest - $earliest}] "" $limit_window
+    lassign [span $memories] count earliest latest
+    row "$instance SRAM clock pins" $count $earliest $latest [expr {$latest - $earliest}]
 }
 
 # Spine registers and divider
