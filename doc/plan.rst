@@ -10,24 +10,27 @@ ports and registers is in the Cheraw-CSR interface document, which this plan
 does not repeat.
 
 ``READERS`` is 4, the top of its range, because four slices and the top come
-to about 193,000 cells against the 304,000 planned.
+to about 209,000 synthesized cells against the 304,000 planned.
 
 Size and skew as built
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The design was planned at about 304,000 cells. With ``READERS`` at 4 it comes
-to 281,351 standard cells as placed, taps, decap and fill left out: 55,661 in
-each slice and 58,707 in the top (release 1.1, ``make cell-count``). No logic
-was added to reach the planned size.
+The design was planned at about 304,000 cells. With ``READERS`` at 4 and the
+merging readers of release 1.3 it comes to 305,664 standard cells as placed,
+taps, decap and fill left out: 60,235 in each slice and 64,724 in the top
+(``make cell-count``). No logic was added to reach the planned size.
 
 The 120 ps skew limit was planned as 60 ps for the spread of the registers
 inside a slice, 20 ps for the spread of the four slices' ``clk`` pins and
 40 ps for spine registers outside the slices' spread. As built, a slice's
-registers spread over 84.0 ps at SS, over their share, because the pointer
-banks are clocked one tree level early to meet setup into the walk
-registers. The slices' pins spread over 1.4 ps and the spine registers land
-inside the slices' spread, so the total is 85.4 ps (release 1.1,
-``make check-clock``).
+registers spread over 38.1 ps at SS, and its SRAM clock pins, which start
+4.8 ps before the earliest register, over 32.8 ps. The slices' pins spread
+over 1.6 ps and the spine registers land inside the slices' spread, so the
+total is 44.7 ps (``make check-clock``). In release 1.1 the slice's registers
+spread over 84.0 ps, because each pointer bank's leaf buffer, fed from one
+tree level up, took a whole level of 30 to 60 ps off the banks. In the
+release 1.3 tree a level is shorter, and the banks and the walk registers
+that they load both sit inside the window.
 
 RTL freeze
 ~~~~~~~~~~
@@ -36,7 +39,9 @@ The RTL is frozen from the commit in which the output packer takes heads
 that carry entries first, the last change that a run called for (the
 latency run's multi-row windows, design review item S5). A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
-its commit. Coverage runs in CI from the freeze on.
+its commit. Coverage runs in CI from the freeze on. Release 1.3 changes the
+readers for the gather rate (section Release 1.3 gather rate), and the slice
+outline follows from its netlist by the same rule.
 
 The outline below follows from the slice's 63% starting utilization and the
 top's 1.1:1 aspect ratio. It is fixed with the RTL, so that it can join the
@@ -50,9 +55,9 @@ limits.
      - Height
      - Die area
    * - ``csr_slice``
-     - 164.16 um
+     - 167.616 um
      - 185.76 um
-     - 30,494 um2
+     - 31,136 um2
    * - ``csr_indexer``
      - 457.38 um
      - 415.80 um
