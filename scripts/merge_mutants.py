@@ -23,6 +23,20 @@ MUTANTS = {
         "never merges, every word queued at once as in release 1.2",
         [(READER, "merge_mode = head_valid_q || store_count_q != '0;", "merge_mode = 1'b0;")],
     ),
+    "no_merge_one_reader": (
+        "reader 3 of slice 3 alone never merges, as the top sign-off's mutant 96 (row_reader.sv:334)",
+        [
+            (READER, "module row_reader\n    import csr_pkg::*;\n(",
+             "module row_reader\n    import csr_pkg::*;\n#(\n    parameter bit MUTANT = 1'b0\n)\n("),
+            (READER, "merge_mode = head_valid_q || store_count_q != '0;",
+             "merge_mode = MUTANT ? 1'b0 : (head_valid_q || store_count_q != '0);"),
+            ("rtl/csr_slice.sv", "module csr_slice\n    import csr_pkg::*;\n(",
+             "module csr_slice\n    import csr_pkg::*;\n#(\n    parameter int MUTANT_READER = -1\n)\n("),
+            ("rtl/csr_slice.sv", "        row_reader u_reader (",
+             "        row_reader #(.MUTANT(r == MUTANT_READER)) u_reader ("),
+            ("rtl/csr_indexer.sv", "    csr_slice u_slice3 (", "    csr_slice #(.MUTANT_READER(3)) u_slice3 ("),
+        ],
+    ),
     "merge_head_only": (
         "merge judged on the head register alone, not on the whole queue count",
         [(READER, "merge_mode = head_valid_q || store_count_q != '0;", "merge_mode = head_valid_q;")],
