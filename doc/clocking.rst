@@ -52,8 +52,8 @@ form the common root. The trunk then runs 226.7 um east along the south
 channel to the spine centre line at x = 228.69 um, and 300.1 um north up the
 centre of the spine to the height of the north slices' ``clk`` pins. At
 y = 112.67 um and 310.43 um a tap buffer drives the pins of the south and
-north pair, 63.5 um east and west. The far pins are 526.7 + 63.5 = 590 um
-from the root, and the near pins 392 um.
+north pair, 60.0 um east and west. The far pins are 526.7 + 60.0 = 586.7 um
+from the root, and the near pins 389 um.
 
 .. list-table:: Top clock tree, final route
    :header-rows: 1
@@ -71,33 +71,41 @@ from the root, and the near pins 392 um.
        width and spacing
    * - Slice taps
      - ``BUFx12f_ASAP7_75t_L``
-     - south tap behind 3 delay cells, north tap at the trunk's end
+     - south tap behind 3 delay cells, north tap at the trunk's end, their
+       nets to the slice pins under the default rule
    * - Early tap
      - ``BUFx12f_ASAP7_75t_L``
      - on the south-channel leg at the point nearest the divider, driving
        the divider and the mux's test input
    * - Spine branch heads
      - ``BUFx12f_ASAP7_75t_L``, one for each quarter of the die's height
-     - behind 7, 6, 3 and 2 delay cells, south to north
+     - behind 9, 8, 4 and 3 delay cells, south to north
    * - AXI head
      - ``BUFx12f_ASAP7_75t_L`` after ``clock_mux``
      - behind 16 delay cells
    * - Mux test input
      - ``BUFx4_ASAP7_75t_SL``
-     - behind 3 delay cells
+     - behind 4 delay cells
+
+The taps' nets to the slice pins keep the default rule, because a wire of
+double spacing needs three tracks where the slice pins stand 0.192 um apart.
+Under that rule the router sent the branch to ``u_slice1`` about 180 um round
+the slice's corner, 69 ps late (record top-release-1.3).
 
 Delay cells are added one at a time in front of a head until its sinks reach
 their aim, and the last one is then swapped for the variant (``BUFx4`` in
 SLVT, LVT or RVT, or ``BUFx2`` in SLVT) that lands nearest the aim. A head
-therefore lands within about 6 ps of its aim at the placement estimate. The
+therefore lands within about 8 ps of its aim at the placement estimate. The
 delay cells are SLVT because their delay changes less between the corners
 than that of LVT cells, which keeps the cell-heavy south bands closer to the
 wire-heavy north ones at the fast corner.
 
 Inside a slice the tree starts at the mid-edge pin and reaches the far
-banks' clock pins about 240 um away. In flat timing the slice's registers
-land 186.5 to 270.4 ps after its pin at SS. The slice's pointer banks are
-clocked one tree level early, which opens the lower end of that window.
+banks' clock pins about 240 um away. In flat timing the slice's sinks land
+222.7 to 265.8 ps after its pin at SS, and its registers lie within 38.1 ps
+of each other. The pointer banks are clocked one tree level early, but a
+level of the release 1.3 tree is shorter, so the SRAM clock pins start only
+about 5 ps before the earliest register.
 
 The aims are set at the placement estimate and are listed with the flow's
 clock settings. They are:
@@ -134,28 +142,31 @@ output ports, on the interface's own clock.
      - Measured
    * - Common root, ``clk`` port to the trunk
      - none, set by the flow to land the window
-     - 94.9 ps
+     - 87.3 ps
    * - Top tree, trunk to a slice's ``clk`` pin
      - 270 ps, 283.5 ps derated
-     - 271.5 to 272.8 ps
+     - 272.9 to 274.6 ps
    * - Slice tree, ``clk`` pin to the latest sink
      - 315 ps, 330.75 ps derated
-     - 270.5 ps at most
+     - 265.8 ps at most
+   * - Registers inside each slice, SRAM clock pins apart
+     - 60 ps, 63 ps derated
+     - 38.1 ps
    * - Every ``clk`` sink, both levels
      - 526 to 646 ps
-     - 552.9 to 638.2 ps
+     - 582.9 to 627.6 ps
    * - Every ``axi_clk`` sink, both levels
      - 645 to 765 ps
-     - 725.4 to 726.8 ps
+     - 722.2 to 724.1 ps
    * - Mean of each ``clk`` interface's port registers
      - 586 ps or more
-     - ingest 590.7, request 601.0, gather 592.0 ps
+     - ingest 618.4, request 607.7, gather 608.7 ps
    * - Mean of the AXI port registers
      - 705 ps or more
-     - 726.3 ps
+     - 723.3 ps
    * - Skew through both levels, at SS and at FF
      - 120 ps
-     - 85.4 ps at SS, 69.2 ps at FF
+     - 44.7 ps at SS, 39.7 ps at FF
 
 The lower end of each window is the figure less the skew limit, and the port
 means may lie at most 60 ps below the figure. The root's delay is put in on
@@ -166,20 +177,20 @@ no such credit, because their launch is counted from the reference
 register's late arrival and their capture from the port register's early
 one (see Port paths below).
 
-The check reports the same means at FF without a limit: ingest 375.1,
-request 387.8, gather 386.3 and AXI 436.6 ps. It also logs each mean as the
+The check reports the same means at FF without a limit: ingest 395.2,
+request 392.0, gather 397.9 and AXI 435.7 ps. It also logs each mean as the
 midpoint of early and late arrival, the measure that the constraints' own
-reference register is chosen by (551.2 to 560.7 ps for ``clk``, 680.6 ps for
+reference register is chosen by (566.7 to 577.0 ps for ``clk``, 677.1 ps for
 ``axi_clk`` at SS).
 
 These figures come from ``make check-clock`` in the release run of
-release 1.1 (record release-1.1).
+release 1.3 (record release-1.3).
 
 Skew
 ~~~~
 
-The flat clock check counts 60,258 ``clk`` sinks, and they land between
-552.9 and 638.2 ps at SS. The skew was shared as follows.
+The flat clock check counts 62,034 ``clk`` sinks, and they land between
+582.9 and 627.6 ps at SS. The skew was shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -187,27 +198,32 @@ The flat clock check counts 60,258 ``clk`` sinks, and they land between
    * - Item
      - Allocation
      - Measured, SS
-   * - Spread of the sinks inside a slice, SRAM clock pins included
+   * - Spread of the registers inside a slice
      - 60 ps
-     - 84.0 ps (186.5 to 270.5 ps after the pin), over its share because
-       the pointer banks are clocked early
+     - 38.1 ps, with the 12 SRAM clock pins over 32.8 ps from about 5 ps
+       before the earliest register
    * - Spread of the four slices' ``clk`` pins
      - 20 ps
-     - 1.4 ps
+     - 1.7 ps
    * - Spine registers outside the slices' spread
      - 40 ps
-     - none, the spine's 578.4 to 606.3 ps lie inside the slices' spread
+     - none, the spine's 597.7 to 625.0 ps lie inside the slices' spread
    * - Total
      - 120 ps
-     - 85.4 ps
+     - 44.7 ps
 
-The 85 ``axi_clk`` registers land within 1.4 ps of each other.
+``make check-clock`` holds each slice's registers to their 60 ps share and
+reports the SRAM clock pins apart. In release 1.1 a slice's sinks spread
+over 84.0 ps, over the share, because the pointer banks' leaf buffers, fed
+from one tree level up, took a whole level of 30 to 60 ps off the banks. The
+85 ``axi_clk`` registers land within 1.9 ps of each other.
 
-At FF the north half of the design comes out later than the south half,
-because its clock runs over more trunk wire, whose delay does not scale with
-the corner, while the south bands make up the same delay with cells. The
-request and gather registers sit 11 to 12 ps after the ingest registers at
-FF, and 2 to 10 ps after them at SS.
+At FF the north slices' pins come out about 7 ps after the south ones,
+because their clock runs over more trunk wire, whose delay does not scale
+with the corner, while the south tap makes up the same delay with cells. The
+spine's port registers follow the aims of their bands. The request and gather
+registers sit about 10 ps before the ingest registers at SS, and within
+about 3 ps of them at FF.
 
 Port paths
 ~~~~~~~~~~
@@ -216,40 +232,67 @@ The window is paid for at the ports. A port path's launch counts from the
 reference register's late arrival and its capture from the port register's
 early arrival, with no common path between them, so the 5% derate takes
 about a tenth of the clock's insertion out of the setup and hold margins
-together (about 60 ps at SS and 37 ps at FF). The hold repair pads the
+together (about 60 ps at SS and 40 ps at FF). The hold repair pads the
 inputs for the reference that the flow computes, which can lie some 10 ps
 from the one that sign-off computes. The flow therefore keeps 15 ps of hold
-and 24 ps of setup in hand, and a hold ECO in the final stage swaps cells next
-to input ports whose hold is under 6 ps for a slower flavour of the same
-footprint.
+and 24 ps of setup in hand.
 
-The request and ready inputs (``req_valid``, ``req_desc``, ``out_ready``) are
-captured by registers whose clock runs about 20 ps before the reference at
-SS and 19 ps after it at FF, and with the derate their window between setup
-and hold came to 9 ps. Their hold is therefore padded with SLVT buffers,
-which take about 1.8 ps at SS for each ps at FF where RVT buffers take 2.3,
-at each register behind them, to 8 ps of hold in the flow (record
-top-request-input-window). Flat timing counts these ports from the mean of
-all registers, slices included, which gives them about 6 ps less setup at SS
-than the top's own sign-off. In release 1.1 the worst of them has 24.3 ps of
-setup at SS in the top alone and 12.9 ps flat, and 5.9 ps of hold at FF,
-measured in a timing session of each (record top-request-input-window).
+The request and ready inputs (``req_valid``, ``req_desc``, ``out_ready``)
+have the narrowest window between setup at SS and hold at FF. The route stage
+takes the RVT hold buffers off them and pads each register behind them with
+SLVT buffers, which take about 1.8 ps at SS for each ps at FF where RVT
+buffers take 2.3 (record top-request-input-window). The padding aims at 16 ps
+of hold in the flow, and a register takes no more once its setup falls to
+8 ps. A hold ECO in the final stage then swaps the cells next to every input
+port whose hold is under 16 ps for a slower flavour of the same footprint, as
+long as the setup through each cell stays above 8 ps. Both aim that high
+because flat timing counts these ports from the mean of all registers, slices
+included, and reads their hold some 9 ps below the top's own sign-off (table
+below). In the release run the padding places 468 SLVT
+buffers at 99 registers and the ECO swaps 51 cells.
+
+.. list-table:: Worst request input, release 1.3
+   :header-rows: 1
+
+   * - Check
+     - Top's sign-off
+     - Flat, ``make check-flat``
+   * - Setup at SS, ``req_valid`` to ``u_request_register.skid_valid_q``
+     - 5.6 ps
+     - 10.4 ps
+   * - Hold at FF, ``req_valid`` to ``u_request_register.shown_q``,
+       ``func``
+     - 12.1 ps
+     - 3.5 ps
+   * - The same, ``shift``
+     - 12.9 ps
+     - 3.6 ps
+
+The final stage also speeds up the spine paths into slice inputs. Where a
+path's arrival at a slice pin, counted from the top's register mean, comes
+within 15 ps of the pin's budget, the cells on it are swapped for a faster
+flavour of the same footprint while the pin keeps 16 ps of hold. The slice's
+timing views time its inputs against the slice's own registers, so the top's
+repair saw ample slack on such a path (record top-release-1.3). In the
+release run this ECO swaps 10 cells on five ``in_data`` paths. Flat timing
+gives the slice port margins against their budgets (Cheraw-CSR floorplan,
+section Slice port budgets).
 
 Divider and early tap
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_divider`` is a toggle register on ``clk``. Its clock comes from the
 early tap, on the trunk's south-channel leg beside the divider, and its
-register is clocked at 155.1 ps in the flat check. The divider's output
+register is clocked at 148.1 ps in the flat check. The divider's output
 passes ``clock_mux`` and drives the ``axi_clk`` tree in the south end of the
 spine, where ``axi_regs`` is placed. The early tap sits behind the common
 root, so the divider moved with every other sink. Sixteen delay cells at the
-AXI head then take the ``axi_clk`` registers to 725.7 to 727.2 ps, about
+AXI head then take the ``axi_clk`` registers to 722.2 to 724.1 ps, about
 100 ps after the core registers and inside their window below 765 ps.
 
-Without the delay cells the ``axi_clk`` registers would clock about 186 ps
+Without the delay cells the ``axi_clk`` registers would clock about 215 ps
 after the divider's clock pin. A divider clocked from a spine leaf at about
-600 ps instead would put them near 790 ps, past the figure, so the divided
+600 ps instead would put them near 815 ps, past the figure, so the divided
 clock's own delay stays after the mux, where it serves both modes.
 
 The divider register is a clock source and not part of the window, so the
@@ -294,6 +337,9 @@ takes part of the setup that they gained.
      - 27.0 ps
      - 38.1 ps
 
+The crossing paths were not timed apart on the release 1.3 layouts, where
+flat timing passes in every mode and corner.
+
 Clock mux
 ~~~~~~~~~
 
@@ -307,15 +353,25 @@ core registers keep their hold margin in both modes. Without those cells the
 first top route missed hold in ``shift`` by 28 ps at FF on 64 paths from
 AXI registers to core registers.
 
+Because the constraints hold ``test_mode`` constant, the flow's repairs never
+see the slew on its net. The top's final stage therefore frees ``test_mode``
+and swaps every driver whose slew comes within 30 ps of the kit's 320 ps
+limit for a faster flavour of the same footprint. Without this the
+``test_mode`` port buffer's net reached 336 ps in sign-off (record
+top-release-1.3).
+
 In ``shift`` the AXI registers clock as late as in ``func``, but the shift
 constraints count the AXI inputs from the core registers' mean, which lies
-about 135 ps earlier at SS. The inputs into the AXI registers therefore need
+about 105 ps earlier at SS. The inputs into the AXI registers therefore need
 that much hold delay in ``shift`` alone, which the functional repair never
 sees. The clock tree script gives the AXI inputs the core reference as a
 second minimum delay, 30 ps early, repairs hold once more and marks the
 buffers that this adds as fixed, so that the later repairs leave them in
-place. The 30 ps cover flat timing, whose reference over both levels has sat
-about 20 ps earlier than the top's own. The functional setup of those inputs
+place. The route stage repeats that repair after its own setup repair, which
+can rebuild the logic on these paths and took 36 ps of shift hold off
+``axi_arvalid`` into ``ar_pending_q`` (record top-release-1.3). The 30 ps
+cover flat timing, whose reference over both levels has sat about 20 ps
+earlier than the top's own. The functional setup of those inputs
 has some 400 ps to spare, so the padding costs nothing there.
 
 Resets
@@ -380,13 +436,13 @@ stitched by location after a first placement, into 36 chains.
    * - each slice
      - 8
      - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]`` for slice k
-     - 12,057
-     - 1,507 or 1,508
+     - 12,502
+     - 1,562 or 1,563
    * - top
      - 4
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 12,062
-     - 3,014 to 3,016
+     - 12,063
+     - 3,015 or 3,016
 
 Shift runs in mode ``shift`` at 200 MHz, on ``clk`` alone, with
 ``test_mode`` and ``scan_en`` high. ``scan_en`` opens every clock gate

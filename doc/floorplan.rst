@@ -33,10 +33,10 @@ The slice contains eight value banks and four pointer banks.
      -
      - 11,587
 
-The outline is sized from the synthesized netlist of release 1.3, 44,218
-cells of which 12,502 are flops. The floorplan script counts every flop at
-the size of the scan flop that replaces it, which gives 7,839 um\ :sup:`2`
-of cells.
+The outline is sized from the synthesized netlist of release 1.3, 44,103
+cells of which 12,502 are flops (the first synthesis of the release 1.3
+readers gave 44,218). The floorplan script counts every flop at the size of
+the scan flop that replaces it, which gives 7,848 um\ :sup:`2` of cells.
 
 The bank stack sets the height. Two rows of value banks and a routing strip
 of at least 17 um take 2 x 84 + 17 = 185 um, which is rounded up to whole
@@ -46,7 +46,7 @@ the strip 17.76 um.
 The width follows from the 63% starting utilization, less the 0.43% of each
 row that the tap cells take (0.108 um every 25 um):
 
-   (7,839 + 11,587) / (0.63 - 0.0043) / 185.76 = 167.1 um
+   (7,848 + 11,587) / (0.63 - 0.0043) / 185.76 = 167.2 um
 
 This is rounded up to whole steps of 1.728 um (32 sites, or 9 steps of the
 0.192 um pitch common to M4 and M6), so that mirrored copies land on the
@@ -55,24 +55,24 @@ um\ :sup:`2`), and the core fills the die so that the banks can stand flush
 with its edges. Releases 1.1 and 1.2, with about 3,800 fewer cells, came to
 164.16 um, so the readers' merge adds two width steps.
 
-.. list-table:: Slice utilization, layout of sign-off run 4
+.. list-table:: Slice utilization, release run of release 1.3
    :header-rows: 1
 
    * - Stage
      - Cells, taps and macros (um\ :sup:`2`)
      - Utilization
    * - Floorplan, after the scan swap and taps
-     - 19,076
+     - 19,577
      - 63%
    * - Placement
-     - 19,391
+     - 19,920
      - 64%
    * - Clock tree
-     - 19,756
+     - 20,365
      - 65%
    * - Routed
-     - 20,115
-     - 66%
+     - 20,718
+     - 67%
 
 Slice arrangement
 ~~~~~~~~~~~~~~~~~
@@ -226,9 +226,10 @@ the requests to the south slices, the counter events, configuration, reset
 and scan wires of the north slices, about 1,230 vertical wires in all. In
 119.988 um, M5 offers 2,499 tracks and M7 1,874. After the power straps
 (about 7% of each) about 4,070 remain, so the buses use 30% of them and the rest
-serves the local routing of the stations and the clock trunk. In the final
-route the top's own cells (51,737 without taps and fill, 13,664 of them
-hold buffers) take 7,630 um\ :sup:`2`, about 15% of the spine.
+serves the local routing of the stations and the clock trunk. In the release
+run of release 1.3 the top's own cells (64,724 without taps, decap and fill,
+26,050 of them hold buffers) take 8,686 um\ :sup:`2`, 13.6% of the core
+outside the slices.
 
 Pins
 ~~~~

@@ -6,17 +6,15 @@ NPU core, placed between the core's vector unit (south) and its
 sparse-convolution PE array and sequencer (north). It routes signals on M1 to
 M7 and its power on M8 and M9, and it has no pins on its east edge. It holds
 four copies of the hardened partition ``csr_slice``, two of them mirrored,
-and 48 SRAMs. These notes give what you need to place, connect, clock, power
-and test it. Figures are measured on the routed block in the release run of
-release 1.1 (record release-1.1) unless they are marked as estimates.
+and 48 SRAMs, with 305,664 standard cells as placed. These notes give what you
+need to place, connect, clock, power and test it. Figures are measured on the
+routed block in the release run of release 1.3 (record release-1.3) unless
+they are marked as estimates.
 
-Release 1.2 changes the slices' logic by an ECO and nothing at the block's
-edge. The top's layout, its ports, pins, outline and clock tree, and the
-slice's LEF are those of release 1.1, and the timing, clock and drop figures
-below hold within a few picoseconds and hundredths of a percent (record
-release-1.2). The release 1.2 views are built by ``make eco-handoff`` into
-``build/handoff_eco``; take those, since the slices' GDS, netlist and
-Liberty are new.
+Release 1.3 changes the slices' row readers and rebuilds both levels from the
+RTL. The block's outline, ports and pins are those of release 1.1. Inside it
+the slices are wider (167.616 um, was 164.16 um) and the top's floorplan,
+clock tree and routing are new, so take every view of this release.
 
 Edges
 ~~~~~
@@ -47,9 +45,9 @@ Edges
 
 Ingest lane k and gather lane k belong to slice k. The buses are centred on
 the spine at x = 228.69 um. The order, layer, position range and pitch of
-every pin are listed in the Cheraw-CSR pin order, which is generated from the
-final layouts, and the ports themselves in the Cheraw-CSR interface, section
-Top-level ports.
+every pin, and the x position of each slice's spine-edge pins, are listed in
+the Cheraw-CSR pin order, which is generated from the final layouts. The
+ports themselves are in the Cheraw-CSR interface, section Top-level ports.
 
 Budgets
 ~~~~~~~
@@ -112,30 +110,31 @@ port registers land as follows.
      - SS, late derate
      - FF
    * - every ``clk`` sink, slices and SRAM clock pins included
-     - 552.9 to 638.2 ps
-     - 350.1 to 419.3 ps
+     - 582.9 to 627.6 ps
+     - 368.7 to 408.4 ps
    * - every ``axi_clk`` sink
-     - 725.4 to 726.8 ps
-     - 435.8 to 437.5 ps
+     - 722.2 to 724.1 ps
+     - 434.8 to 436.4 ps
    * - ingest port registers, mean
-     - 590.7 ps
-     - 375.8 ps
+     - 618.4 ps
+     - 395.2 ps
    * - request port registers, mean
-     - 601.0 ps
-     - 387.8 ps
+     - 607.7 ps
+     - 392.0 ps
    * - gather port registers, mean
-     - 592.0 ps
-     - 386.3 ps
+     - 608.7 ps
+     - 397.9 ps
    * - AXI port registers, mean
-     - 726.3 ps
-     - 436.6 ps
+     - 723.3 ps
+     - 435.7 ps
    * - skew over all ``clk`` sinks
-     - 85.4 ps
-     - 69.2 ps
+     - 44.7 ps
+     - 39.7 ps
 
-At FF the north registers (requests, gather) come out 11 to 12 ps after the
-south ones (ingest), because their clock runs over more trunk wire. Allow
-for that difference on the north interfaces at the fast corner.
+The figures come from ``make check-clock``. At SS the north port registers
+(requests, gather) clock about 10 ps before the south ones (ingest), and at
+FF the three means lie within 6 ps of each other. Allow for that difference
+between the north and south interfaces at the slow corner.
 
 ``axi_clk`` is made inside the block by dividing ``clk`` by two, so the AXI
 master must run on ``clk``. It drives and samples the AXI ports only on
@@ -195,10 +194,10 @@ configuration domain is clocked by ``clk`` and the SRAMs are disabled.
      - Length
    * - 8 in each slice k
      - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``
-     - 1,507 or 1,508 flops
+     - 1,562 or 1,563 flops
    * - 4 in the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 3,014 to 3,016 flops
+     - 3,015 or 3,016 flops
 
 One load takes 3,016 x 5 ns = 15.1 us. ASAP7's scan flop has only an
 inverted output, so data inverts at each flop of a chain. The divider
@@ -236,13 +235,13 @@ specification's 3% static drop per rail is shared as 1.5% in each slice and
      - Drop VDD
      - Drop VSS
    * - each slice
-     - 105.8 mW
-     - 0.80%
-     - 0.83%
+     - 108.8 mW
+     - 0.94%
+     - 1.10%
    * - top, with the four slices
-     - 452.7 mW
-     - 0.85%
-     - 1.14%
+     - 467.9 mW
+     - 0.94%
+     - 1.17%
 
 The SRAMs count as 4 mW for each value bank and 1 mW for each pointer bank
 (144 mW for the block), the specification's estimates, because their views
@@ -312,9 +311,8 @@ Note these limits of the views:
   on an SRAM path is an estimate, and so are the Liberty arcs that pass one.
 - The top's Liberty leaves out the exceptions that end inside the block: the
   two-cycle path onto the AXI handshake outputs and the synchronizer on
-  ``axi_rst_n``. Its hold at the AXI handshake outputs is 22 to 55 ps
-  optimistic. Time those ports from the netlist, or with the exceptions
-  restated.
+  ``axi_rst_n``, so its hold at the AXI handshake outputs is optimistic.
+  Time those ports from the netlist, or with the exceptions restated.
 - The top's Liberty carries no on-chip variation derate in its arcs. Apply
   the 5% early and late derates in your own session.
 
@@ -325,20 +323,20 @@ The top is not signed off; the slice is (SIGNOFF PASS, with ``--release``
 too). These items are open in the release run:
 
 - The top's DRC reports the slice's M4 on the memories' pins as standing
-  alone (M4.W.3 10,626 and M4.S.2 52 markers in 387 of 1,932 windows),
+  alone (M4.W.3 11,421 and M4.S.2 66 markers in 387 of 1,932 windows),
   because the sign-off command takes black boxes from the top's own
   instances only and the memories inside the slices have no shapes at the
   top. Every marker lies on a memory pin (``make check-memory-markers``).
   These markers go once the memories' own layouts are merged (see Memory
   layouts). The slice is signed off.
 - The request inputs' window between setup at SS and hold at FF rests on
-  SLVT hold padding, and the worst of them keeps 5.9 ps of hold at FF and
-  12.9 ps of flat setup at SS. Treat their 390 ps budget as exact.
-- Gather throughput on 64-column windows at random starts is 2.411 entries
-  per reader-cycle, below the goal of 2.85, which holds for 128-column
-  windows (3.129). The output packer's two queue heads a cycle set the
-  rate.
-- The design places 281,351 standard cells, against about 304,000 planned,
-  with ``READERS`` at its maximum of 4.
+  SLVT hold padding and a hold ECO. The worst of them keeps 5.6 ps of setup
+  at SS in the top's sign-off and 3.5 ps of hold at FF in flat timing. Treat
+  their 390 ps budget as exact.
+- Windows of 48 and 32 columns stay below the gather goal of 2.85 entries
+  per reader-cycle, at 2.733 and 2.365 in the simulator. The goal holds on
+  windows of 64 columns or more (2.929 at 64 columns, 3.227 on the sustained
+  workload's 128-column windows), as the Cheraw-CSR latency document gives in
+  section Measured rate.
 - SRAM timing, power and drop figures are estimates, because the SRAM views
   are typical-only and their power is assumed.

@@ -64,6 +64,11 @@ Latency stages
 The slice's share is the eight edges from its request register to the top's
 station, and the top adds six registers, three on each side.
 
+A reader merges the kept entries of consecutive words of a row into one queue
+head only while its queue already holds a head. An isolated request finds
+the queue empty, so each word's kept entries are queued in cycle 9 as they
+arrive, and the merge adds no cycle to the stages above.
+
 Bound for every density
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -210,13 +215,14 @@ entries per window row and 192 per request.
      - 3.56 x 0.95, against the goal of 2.85
 
 The packer's 16 entries per cycle are not the limit, but its two heads per
-cycle are, because each head carries the kept entries of one word. Narrow
-windows suffer most. For 64-column windows at a random ``COL_START``, a row
-has 32 kept entries in 5.8 words, heads carry 5.5 entries, and a slice gives
-11 entries per cycle, which is 2.75 per reader-cycle before the alignment
-loss. The measured rates below are lower, and they set the window widths for
-which the goal holds. With ``READERS`` = 2 the packer allows 7.1 per
-reader-cycle, and the rate is set by the readers.
+cycle are, because the model takes each head to carry the kept entries of one
+word. Narrow windows suffer most. For 64-column windows at a random
+``COL_START``, a row has 32 kept entries in 5.8 words, heads carry 5.5
+entries, and a slice gives 11 entries per cycle, which is 2.75 per
+reader-cycle before the alignment loss. With ``READERS`` = 2 the packer allows
+7.1 per reader-cycle, and the rate is set by the readers. Release 1.3's
+readers merge the words of a row into heads of up to eight entries whenever
+their queues are not empty, which lifts this limit (section Measured rate).
 
 Reader queue
 ~~~~~~~~~~~~
@@ -226,11 +232,15 @@ row of the next request and must not stall while the packer drains the
 current one. Each reader therefore holds credits for one whole row of the
 sizing workload, which is 9 words. A credit is taken when the reader makes
 a bank request and returned when its queue entry leaves, or at once when
-the filtered word carries nothing, so the credits cover the words in
-flight between the bank request (cycle 6) and the queue (cycle 9). The
-queue holds 9 entries, a head register that the packer reads and 8 entries
-behind it. A reader with no credit makes no bank request, so a full queue
-stalls the reader and loses nothing.
+the filtered word leaves nothing to queue or hold, so the credits cover the
+words in flight between the bank request (cycle 6) and the queue (cycle 9).
+A partial head that waits in the merge stage keeps the credit of the read
+that opened it. A row's last read can owe the queue two heads, a full one and
+the remainder, so the read slot after it is left free whenever the row had
+an earlier read, and the remainder is queued in that slot. The queue holds 9
+entries, a head register that the packer reads and 8 entries behind it. A
+reader with no credit makes no bank request, so a full queue stalls the
+reader and loses nothing.
 
 .. list-table:: Reader queue entry
    :header-rows: 1
@@ -259,12 +269,13 @@ over the next rows, ingest still running, with three-row windows of 64 columns
 at random ``COL_START``, four to a row group so that each row is read as often
 as before, and prints ``gather_entries_per_reader_cycle_64``. With
 ``+narrow_width=N`` that phase uses windows of N columns, 256 / N of them to a
-row group and at least two, and prints the figure under N. The latency run
+row group and at least two, and prints the figure under N.
+``make gather-rates`` runs it at each width in the simulator. The latency run
 (``+test=latency``) sends isolated requests at start columns of every beat
 phase, over 50%-dense rows and over dense rows whose beats start late in their
 words, and prints ``first_entry_latency_cycles`` for the worst one.
 
-.. list-table::
+.. list-table:: Release 1.3
    :header-rows: 1
 
    * - Figure
@@ -275,46 +286,56 @@ words, and prints ``first_entry_latency_cycles`` for the worst one.
        0 and 128
      - at least 2.85
      - about 3.4
-     - 3.13
+     - 3.227
    * - The same, 128-column windows at random ``COL_START``
-     - 
-     - 
-     - 2.88
+     -
+     -
+     - 3.222
    * - The same, 96-column windows at random ``COL_START``
-     - 
-     - 
-     - 2.69
+     -
+     -
+     - 3.107
    * - The same, 64-column windows at random ``COL_START``
-     - 
+     - at least 2.85
      - 2.75
-     - 2.41
+     - 2.929
+   * - The same, 48-column windows at random ``COL_START``
+     -
+     -
+     - 2.733
    * - The same, 32-column windows at random ``COL_START``
-     - 
-     - 
-     - 1.83
-   * - First entry after the request, worst start column at any density
+     -
+     -
+     - 2.365
+   * - First entry after the request, one-row windows, worst start column
+       at any density
      - at most 17 cycles
      - 16 cycles
      - 16 cycles
+   * - The same, windows of two to four rows
+     - at most 17 cycles
+     - 17 cycles
+     - 17 cycles
 
-The 3.13 and 2.41 come from the workload run of the slice's and the top's
-bench, and the other widths from that run with ``+narrow_width`` set to 128,
-96 and 32, run once on the RTL. The rate on the sizing workload lies about 8%
-below the model's estimate and 10% above the goal.
+The 3.227 and 2.929 come from the workload run of the slice's and the top's
+bench, and the latencies from the top's latency run, in the release run of
+release 1.3 (record release-1.3). The other widths come from
+``make gather-rates`` with seed 1 (Cheraw-CSR plan, section Release 1.3
+gather rate), where the 64-column figure is 2.942, 2.933 and 2.923 at seeds 1 to 3. The rate on the sizing workload lies about 5% below the
+model's estimate and 13% above the goal. At 64 columns it passes the model's
+2.75, which counts one word to a head.
 
-The gather goal holds for windows of 128 columns, at ``COL_START`` 0 and 128
-or at random starts. Windows of 96 columns or fewer stay below it, so a
-sequencer that needs 2.85 entries per reader-cycle must ask for 128-column
-windows. The limit is the packer's two queue heads a cycle. At 64 columns the
-packer never waits for a reader, while the readers wait for queue credits in
-about 42% of their cycles. A head carries 5.7 entries on average, because the
-words at both ends of the window are only partly kept and 14% of the heads are
-empty row ends, so a beat carries 11.0 entries where the sizing workload fills
-14.3. The run record Narrow-window gather throughput gives the figures.
+The gather goal holds for windows of 64 columns or more. Windows of 48 and
+32 columns stay below it, so a sequencer that needs 2.85 entries per
+reader-cycle must ask for windows of at least 64 columns. A narrow window's
+rows span few words, so a reader has little to merge, and the read slot left
+free after each row's last read is a larger share of its reads. At 32
+columns that slot costs about 0.13 (plan, section Release 1.3 gather rate).
 
-These are release 1.1's figures. In release 1.2 an empty row end leaves
-together with its row's last entry head, so it no longer takes a head's place
-(plan, section Release 1.2 gather rate). In the simulator the workload run
-then gives 3.16 on the sizing workload, 3.05 at 128 columns at random starts,
-2.91 at 96, 2.62 at 64 and 2.11 at 32, with first-entry latency unchanged.
-Every width gains, but 64-column windows still stay below the goal.
+Release 1.1 gave 3.129 on the sizing workload and 2.411 at 64 columns, limited
+by the packer's two heads a cycle, each of which carried the kept entries of
+one word (record Narrow-window gather throughput). Release 1.2 let an empty
+row end leave with its row's last entry head and gave 3.142 and 2.644 (record
+release-1.2). Release 1.3 merges a row's words into heads of up to eight
+entries (record reader-merge). The plan, sections Release 1.2 gather rate
+and Release 1.3 gather rate, gives all three releases at every width.

@@ -86,9 +86,9 @@ set window_pad_cell BUFx2_ASAP7_75t_SL
 set window_depth 8
 set window_pad_limit 12
 
-# The padding aims lower than the repair margin, because this flow read the
-# request inputs' hold about 4 ps below sign-off once they were padded, and
-# each ps of hold over the need costs about 1.8 ps of setup at SS.
+# The padding aims above the repair margin, because flat timing reads the
+# request inputs' hold about 9 to 12 ps below this flow, and each ps of hold
+# over the need costs about 1.8 ps of setup at SS.
 set window_hold_target 16
 
 # Hold ECO at the input ports, on the routed wires

@@ -64,7 +64,7 @@ request inputs' padding, and keeps the added buffers as placed.
 Request inputs at FF
 --------------------
 
-Flat timing reads the request inputs' hold about 12 ps below the top's own,
+Flat timing reads the request inputs' hold about 9 to 12 ps below the top's own,
 because it counts them from the mean of both levels' registers. The worst,
 ``req_valid`` into ``u_request_register.skid_valid_q``, was -1.8 ps at FF
 with the padding aimed at 8 ps and -2.8 ps with it aimed at 12 ps. With the
