@@ -344,10 +344,9 @@ to R14 changed that. The same rules apply to their status.
      - RTL simulation of the change at 32 to 128 columns before layout, and
        the ECO sign-off's goal ``bench_gather_entries_per_reader_cycle_64``
        of at least 2.85
-     - open: 2.616 on 64-column windows in the simulator and 2.644 in the
-       release 1.2 sign-off run (release 1.1: 2.419). A reader that packs a row's entries across words gives 2.930
-       in RTL simulation and needs more than an ECO (Cheraw-CSR design
-       plan, section Release 1.2 gather rate)
+     - closed by release 1.3: its readers merge a row's entries across
+       words, and 64-column windows give 2.929 in both levels' sign-off runs
+       of the release run (release 1.2: 2.644, release 1.1: 2.411)
    * - R12
      - Each reader's head register is clocked through a clock gate whose
        enable follows ``head_pop``. An ECO that copies only the fan-in cones
@@ -396,3 +395,57 @@ to R14 changed that. The same rules apply to their status.
      - closed: placement, routing and frozen pass in the release 1.2
        sign-off run of the slice, with 836 cells added, 141 gates removed
        and no start cell moved
+
+Release 1.3 review
+~~~~~~~~~~~~~~~~~~
+
+The release 1.3 change, a reader that merges a row's kept entries across
+words into heads of up to eight, was reviewed with the requirements, the
+plan, and the design's interface, floorplan, reader and packer sources. The
+outline step, the spine's wiring room, the merge's data path in the reader's
+cycle, the row-end rule and the cell count were found sound. The two faults
+below changed the merge as it was first measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R15
+     - An isolated one-row request of width 1 at ``COL_START`` 0, on a row
+       whose first word is fully dense, keeps one entry of word 0 while the
+       walk reads words 0 to 4. If every head but a row's last had to carry
+       eight entries, that entry would wait for word 4, arrive at edge 18
+       and fail the latency limit of 17.
+     - serious
+     - Heads are merged only while the reader's queue holds a head, judged
+       on the registered head and ring counts. With an empty queue a word's
+       kept entries are queued at once, as in release 1.2.
+     - merge bench case ``width1_dense``, the bench's latency run, and the
+       broken copy ``no_r15`` of ``make merge-bench-mutants``
+     - closed: ``width1_dense`` gives its entry at edge 14, the model's edge,
+       the latency run gives 17 in both levels' sign-off runs of the release
+       run, and ``no_r15`` fails nine of the eleven merge cases
+   * - R16
+     - On a window whose start word keeps five entries, every later head
+       leaves a partial of five, and the row's last word (six kept) owes the
+       queue a head of eight and a remainder of three in one cycle. With the
+       head register full and one free place, one of the two heads would be
+       dropped or overwrite a queued one.
+     - serious
+     - A partial head keeps the credit of the read that opened it, and the
+       read slot after a row's last read is left free, so the remainder is
+       written in the next cycle.
+     - merge bench case ``one_free_place``, which holds the gather lanes
+       until the reader's queue is one short of full, checks every entry
+       once and fails unless its cover point is reached; the reader checks
+       bound into every bench run (credit balance, one push per cycle)
+     - closed: ``one_free_place`` passes with its cover point reached once in
+       each slice, every entry arriving once (beats 8 8 8 8 8 8 8 3), and
+       ``no_issue_hold`` and ``credit_not_kept`` each fail ten of the
+       eleven cases

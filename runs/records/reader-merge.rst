@@ -112,9 +112,11 @@ The sign-off's bench check refuses a bench that reaches inside the design,
 so the bound checks run in the merge bench only, not in the sign-off's
 twelve runs.
 
-``make merge-bench-mutants`` applies 25 broken edits to copies of the RTL
+``make merge-bench-mutants`` applies 26 broken edits to copies of the RTL
 (among them no R15 rule, the merge judged on the head register alone, the
 remainder dropped, no free slot after a last read, a partial head that keeps
-no credit and one that survives reset) and runs every case on each. Every
-copy fails at least one case. Two of the bench's checks, on a missing
+no credit, one that survives reset, and one reader of one slice that never
+merges, as the top sign-off's surviving mutant 96) and runs every case on
+each. Every copy fails at least one case: ``no_r15`` nine of the eleven,
+``no_issue_hold`` and ``credit_not_kept`` ten, ``no_merge_one_reader`` six. Two of the bench's checks, on a missing
 request and an unknown port value, fail on no broken copy.
