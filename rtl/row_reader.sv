@@ -280,6 +280,10 @@ module row_reader
         word_q <= rebased;
     end
 
+    // Queue occupancy, registered in the output queue below
+    logic [STORE_BITS:0]   store_count_q;
+    logic                  head_valid_q;
+
     // Rotate the kept run to follow the partial head
     logic [3:0]              kept_count;
     logic [2:0]              merge_count_q;
@@ -380,9 +384,7 @@ module row_reader
     logic [QUEUE_BITS-1:0] store [QUEUE_STORE];
     logic [STORE_BITS-1:0] store_read_q;
     logic [STORE_BITS-1:0] store_write_q;
-    logic [STORE_BITS:0]   store_count_q;
     logic [QUEUE_BITS-1:0] head_q;
-    logic                  head_valid_q;
     logic                  head_free;
     logic                  head_from_store;
     logic                  head_from_push;
