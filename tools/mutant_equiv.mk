@@ -1,8 +1,9 @@
-# Sequential equivalence of the surviving mutants with the frozen slice
+# Sequential equivalence of the surviving mutants with the slice as written
+# The mutants whose proofs need invariants run as miters under formal/.
 
 MUTANT_EQUIV := $(BUILD)/mutant-equiv
-MUTANT_NAMES := top8 top15 top95 top103 slice0
-FUNCTIONAL_NAMES := top8
+MUTANT_NAMES := slice108
+FUNCTIONAL_NAMES :=
 MUTANT_EQUIV_JOB := tools/mutant_equiv.yaml
 comma := ,
 MUTANT_BUDGET_S ?= 1800
