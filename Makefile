@@ -176,3 +176,4 @@ include scripts/handoff.mk
 include scripts/rates.mk
 include scripts/merge_bench.mk
 include tools/mutant_equiv.mk
+include formal/formal.mk
