@@ -251,5 +251,47 @@ What the proofs rest on
   on release 1.2's reader, and the edits of top 15 and top 103 still match
   the new one, where top 103's line is now 116.
 
-The formal runs are not part of ``make ci``, and the equivalence checker's
-``mutant-equiv`` job was not run again.
+The formal runs are not part of ``make ci``.
+
+Survivors of the release 1.3 sign-off runs
+------------------------------------------
+
+The sign-off runs of the release 1.3 layouts (development runs of the current
+layouts, and the release run, record release-1.3) leave these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Place
+     - Settled by
+   * - slice 108 (control)
+     - ``output_packer.sv:92``, ``second_found`` forced low where
+       ``first_found`` is low
+     - ``make mutant-equiv`` (entry ``slice108``): equivalent in 17 s,
+       because ``second_found`` can rise only once ``first_found`` is high
+   * - top 8
+     - ``bank_crossbar.sv:68``
+     - the miter ``top8`` above, with ``test_mode`` low
+   * - top 15
+     - ``clock_gate.sv:9``
+     - the miter ``top15`` above
+   * - top 94 (control)
+     - ``write_stager.sv:148``, ``span_mask[153]``
+     - the miter ``top95`` above, the same edit
+   * - top 96 (control)
+     - ``row_reader.sv:334``, ``merge_mode`` stuck at 0 in one reader of
+       ``u_slice3``
+     - not equivalent: the reader only stops merging, which the locked
+       bench cannot tell from the rate it sums over all readers. The merge
+       bench's broken copy ``no_merge_one_reader`` makes the same change and
+       fails six of its eleven cases (record reader-merge)
+   * - top 105 (control)
+     - ``row_reader.sv:116``, ``wait_valid_q``
+     - the miter ``top103`` above, the same edit
+
+Slice 0 (``write_stager.sv:274``) no longer survives: the sign-off's own
+equivalence step proves it equivalent. A second run of ``make -j3
+formal-invariants formal-mutants`` on commit ``8564cc7`` gave the same
+verdicts, all six invariants and all five miters proved, the miters in 68 to
+241 s.
