@@ -285,7 +285,7 @@ layouts, and the release run, record release-1.3) leave these survivors:
      - not equivalent: the reader only stops merging, which the locked
        bench cannot tell from the rate it sums over all readers. The merge
        bench's broken copy ``no_merge_one_reader`` makes the same change and
-       fails six of its eleven cases (record reader-merge)
+       fails seven of its eleven cases (record reader-merge)
    * - top 105 (control)
      - ``row_reader.sv:116``, ``wait_valid_q``
      - the miter ``top103`` above, the same edit

@@ -118,5 +118,5 @@ remainder dropped, no free slot after a last read, a partial head that keeps
 no credit, one that survives reset, and one reader of one slice that never
 merges, as the top sign-off's surviving mutant 96) and runs every case on
 each. Every copy fails at least one case: ``no_r15`` nine of the eleven,
-``no_issue_hold`` and ``credit_not_kept`` ten, ``no_merge_one_reader`` six. Two of the bench's checks, on a missing
+``no_issue_hold`` and ``credit_not_kept`` ten, ``no_merge_one_reader`` seven. Two of the bench's checks, on a missing
 request and an unknown port value, fail on no broken copy.
