@@ -348,3 +348,43 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 8,206
      - release-1.2
+   * - release 1.3 readers, first layout (development build of commit ``1e1b98c``)
+     - slice
+     - fill
+     - +28.2
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 8,904
+     - reader-merge
+   * - release 1.3 top, first layout (development build)
+     - top
+     - fill
+     - +10.4 (flow)
+     - 0
+     - flat shift hold -39.9 at SS
+     - none
+     - 0
+     - 
+     - top-release-1.3
+   * - release 1.3, make signoff from a clean clone
+     - slice
+     - sign-off PASS, and PASS with ``--release``
+     - +29.3
+     - 0
+     - +11.0
+     - none
+     - 0
+     - 8,990
+     - release-1.3
+   * - release 1.3, make signoff from a clean clone, top signed off again
+     - top
+     - sign-off OPEN (drc tool rows)
+     - +5.6
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 8,686
+     - release-1.3

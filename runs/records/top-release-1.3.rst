@@ -43,8 +43,9 @@ top saw 137.6 ps of slack on a path that an ``INVx1`` drove over an 11 fF
 wire at 172 ps of slew. The top's final stage now swaps the cells on the
 spine path into a slice input for a faster flavour of the same footprint,
 which needs no new routing, wherever the path comes within 15 ps of the pin's
-budget. It read 15 such pins. ``in_data[207]`` of ``u_slice3`` went from
-308.1 to 252.5 ps in the flow's timing.
+budget. On the first layout of the final RTL ``in_data[207]`` of
+``u_slice3`` went from 308.1 to 252.5 ps in the flow's timing. In the release
+run the ECO swaps 10 cells on five ``in_data`` paths.
 
 Shift hold at the AXI inputs
 ----------------------------
