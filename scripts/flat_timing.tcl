@@ -281,12 +281,27 @@ close $table
 # Worst bit of each port group
 puts [format "%-9s %-22s %-6s %-5s %8s %8s %8s" slice pin side check budget flat margin]
 puts $summary [format "%-9s %-22s %-6s %-5s %8s %8s %8s" slice pin side check budget flat margin]
+set interfaces {}
 dict for {key entry} $worst_margin {
     lassign $key instance group direction check
     lassign $entry margin name budget flat
     set line [format "%-9s %-22s %-6s %-5s %8.1f %8.1f %8.1f" $instance $name $direction $check $budget $flat $margin]
     puts $summary $line
     judge [expr {$margin >= 0}] $line
+    set interface [list [lindex [split $group _] 0] $check]
+    if {![dict exists $interfaces $interface] || $margin < [lindex [dict get $interfaces $interface] 0]} {
+        dict set interfaces $interface [list $margin $instance/$name $budget]
+    }
+}
+
+# Worst margin of each interface over all slices
+foreach interface [lsort [dict keys $interfaces]] {
+    lassign $interface prefix check
+    lassign [dict get $interfaces $interface] margin name budget
+    set line [format "flat: interface %-5s %-5s margin %7.1f ps at %s, budget %.1f ps" \
+        ${prefix}_* $check $margin $name $budget]
+    puts $line
+    puts $summary $line
 }
 puts "flat: $untimed pin sides untimed in $mode (held constant or under an exception), $missing without a budget"
 close $summary
