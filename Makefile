@@ -170,6 +170,7 @@ bench:
 
 # Own checks and continuous integration
 -include scripts/checks.mk
+include scripts/power.mk
 include scripts/flat.mk
 include scripts/ci.mk
 include scripts/handoff.mk

@@ -1,0 +1,3 @@
+/^NETS / { nets = 1 }
+nets && !done && /\( [^ ]+ [^ ]+ \)/ && !/\( PIN / { sub(/\( [^ ]+ /, "( stray_instance "); done = 1 }
+{ print }
