@@ -1,0 +1,3 @@
+BEGIN { FS = OFS = "\t" }
+NR == 2 { $3 = "none" }
+{ print }

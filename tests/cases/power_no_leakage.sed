@@ -1,0 +1,1 @@
+1s/leakage_w/leak_w/
