@@ -1,6 +1,7 @@
 # csr_slice clock tree
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(COMMON_DIR)/scan_order.tcl
 read_stage 3_place
 read_constraints
 run_hook cts
@@ -68,6 +69,17 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+
+# Re-order the scan chains by clock leaf
+# The chains were stitched before the tree existed, so neighbours in a chain
+# often sit on different leaves, and a hop into a later leaf needs hold
+# buffers at the fast corner. Each chain keeps its flops and port ends.
+estimate_parasitics -placement
+set scan_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_ports [list scan_in\[$chain\] scan_out\[$chain\]]
+}
+scan_reorder $scan_ports [report_file scan_chains.txt]
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement
