@@ -102,7 +102,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route.hash
 
 # Fill, netlist, GDS
 $(BUILD)/%/stamps/final.hash: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$< $($*_VIEWS) $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/final.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
+	$(call stamp,$< $($*_VIEWS) $($*_SDC) $(wildcard flow/$*/setup.tcl flow/$*/settings.tcl flow/$*/final.tcl flow/$*/recover.tcl flow/common/*.tcl $(HOOKS_DIR)/*.tcl),$(LAYOUT_RUN))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final.hash
 	$(call layout,final)
