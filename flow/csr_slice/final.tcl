@@ -7,6 +7,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 run_hook final
 
+# Recover power, then repair on the rerouted wires
+source $::env(FLOW_DIR)/recover.tcl
+run_hook routed
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect

@@ -75,3 +75,8 @@ set cts_max_skew 30
 # the SRAMs rest on a typical-only timing view.
 set setup_margin 20
 set hold_margin 10
+
+# Power recovery
+# Recovery aims 5 ps past the setup margin, since the repair after the reroute
+# would otherwise buy back with buffers what the swaps gave away.
+set recover_setup_margin 25
