@@ -388,3 +388,23 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 8,686
      - release-1.3
+   * - release 1.4 slice, scan chains re-ordered by clock leaf (run A)
+     - slice
+     - fill, sign-off slack, electrical and power only
+     - +23.9
+     - 0
+     - +11.9
+     - not read
+     - 0
+     - 
+     - slice-recovery-1.4
+   * - release 1.4 slice, run A with power recovery after routing (run B)
+     - slice
+     - fill, sign-off slack, electrical and power only
+     - +23.0
+     - 0
+     - +11.8
+     - not read
+     - 0
+     - 
+     - slice-recovery-1.4
