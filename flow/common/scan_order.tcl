@@ -119,8 +119,11 @@ proc scan_clock_arrivals {flops} {
 # the last exit and crossed by nearest neighbour. A hop into a group clocked
 # more than hold_allowance later than the one it leaves costs hold buffers at
 # the fast corner, so it is weighed as hold_weight um per ps of excess.
-# Falling-edge flops keep their places at the end.
-proc scan_chain_order {flops entry arrivals {hold_allowance 10.0} {hold_weight 2.0}} {
+# Falling-edge flops keep their places at the end. With axis y the chain
+# runs north along its west half and back south along its east half instead.
+proc scan_chain_order {flops entry arrivals {axis x} {hold_allowance 10.0} {hold_weight 2.0}} {
+    set walk [expr {$axis eq "x" ? 0 : 1}]
+    set across [expr {1 - $walk}]
     set rising {}
     set falling {}
     foreach inst $flops {
@@ -156,9 +159,9 @@ proc scan_chain_order {flops entry arrivals {hold_allowance 10.0} {hold_weight 2
             set arrival [expr {$arrival + [dict get $arrivals [$inst getName]]}]
         }
         set count [llength $members]
-        dict set info $key y [expr {$y / $count}]
+        dict set info $key y [expr {($across ? $y : $x) / $count}]
         dict set info $key arrival [expr {$arrival / $count}]
-        lappend heights [expr {$y / $count}]
+        lappend heights [expr {($across ? $y : $x) / $count}]
     }
     set heights [lsort -real $heights]
     set middle [lindex $heights [expr {[llength $heights] / 2}]]
@@ -176,7 +179,8 @@ proc scan_chain_order {flops entry arrivals {hold_allowance 10.0} {hold_weight 2
     set point $entry
     set arrival {}
     set order {}
-    foreach {half direction} [list $lower -1 $upper 1] {
+    set directions [expr {$axis eq "x" ? {-1 1} : {1 -1}}]
+    foreach {half direction} [list $lower [lindex $directions 0] $upper [lindex $directions 1]] {
         while {[llength $half]} {
             set best {}
             set best_cost {}
@@ -191,7 +195,7 @@ proc scan_chain_order {flops entry arrivals {hold_allowance 10.0} {hold_weight 2
                     }
                 }
                 set cost $nearest_distance
-                set step [expr {([lindex [scan_center $nearest] 0] - [lindex $point 0]) * $direction}]
+                set step [expr {([lindex [scan_center $nearest] $walk] - [lindex $point $walk]) * $direction}]
                 if {$step < 0} {
                     set cost [expr {$cost - $step}]
                 }
@@ -307,7 +311,7 @@ proc scan_chain_connect {chain flops} {
 # Re-order chains after the clock tree
 # Each entry of ports is a pair of scan input and output port names. The
 # listing is written as the stitch writes it.
-proc scan_reorder {ports listing_file} {
+proc scan_reorder {ports listing_file {axis x} {style slice}} {
     array unset ::scan_centers
     set chains {}
     set all {}
@@ -324,14 +328,23 @@ proc scan_reorder {ports listing_file} {
         set old [dict get $chain flops]
         set head [scan_driver [dict get $chain head]]
         set entry [expr {$head eq "NULL" ? [scan_center [lindex $old 0]] : [scan_center [$head getInst]]}]
-        set new [scan_chain_order $old $entry $arrivals]
+        set new [scan_chain_order $old $entry $arrivals $axis]
+
+        # A chain must not end on a synchronizer's first stage
+        if {[string match {*_sync.first_q*} [[lindex $new end] getName]]} {
+            set new [concat [lrange $new 0 end-2] [lindex $new end] [lindex $new end-1]]
+        }
         if {[llength $new] != [llength $old] || [lsort $new] ne [lsort $old]} {
             error "scan order: chain [lindex $pair 0] lost flops"
         }
         set removed [scan_chain_connect $chain $new]
         set length [llength $new]
         set inverting [expr {($length + [dict get $chain inverters]) % 2}]
-        puts $listing "chain $index length $length inverting $inverting"
+        if {$style eq "top"} {
+            puts $listing "chain [lindex $pair 0] [lindex $pair 1] length $length"
+        } else {
+            puts $listing "chain $index length $length inverting $inverting"
+        }
         foreach inst $new {
             puts $listing "  [$inst getName]"
         }

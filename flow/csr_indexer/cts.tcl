@@ -373,27 +373,8 @@ delay_until clock_south_tap $south_pins [expr {[mean_arrival $north_pins] + $clo
 # The slice view gives the earliest and latest register of its own tree at the
 # slow corner, by the slew at its clock pin.
 set slice_lib [lsearch -inline -glob $env(LIBS_SLOW) *csr_slice*]
-set handle [open $slice_lib]
-set text [read $handle]
-close $handle
 set slew [tcl::mathfunc::max {*}[lmap pin $slice_clock_pins {get_property $pin slew_max_rise}]]
-set window {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $kind]
-    if {![regexp $pattern $text -> template values]} {
-        error "cts: no $kind in $slice_lib"
-    }
-    regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template] $text -> slews
-    set slews [split $slews ,]
-    set values [split $values ,]
-    set index 0
-    while {$index < [llength $slews] - 2 && [lindex $slews [expr {$index + 1}]] < $slew} {
-        incr index
-    }
-    lassign [lrange $slews $index [expr {$index + 1}]] low high
-    lassign [lrange $values $index [expr {$index + 1}]] low_value high_value
-    lappend window [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
-}
+set window [slice_register_window $slice_lib $slew]
 lassign $window window_early window_late
 puts [format "cts: slice registers %.1f to %.1f ps after the pin at %.1f ps slew" $window_early $window_late $slew]
 
@@ -460,6 +441,25 @@ foreach head [concat $branch_heads $axi_head $test_head] {
     set_dont_touch [get_cells $head]
 }
 
+
+# Re-order the top's scan chains by clock leaf
+# They were stitched before the tree existed, so neighbours in a chain often
+# sit on different leaves, and a hop into a later leaf needs hold buffers at
+# the fast corner. Each chain keeps its flops and port ends, and runs north and
+# back south as stitched, whose listing names the top's own chains.
+source $env(COMMON_DIR)/scan_order.tcl
+estimate_parasitics -placement
+set scan_ports {}
+set listing [open [report_file scan_chains.txt]]
+while {[gets $listing line] >= 0} {
+    if {[regexp {^chain (\S+) (\S+) length} $line -> scan_in scan_out]} {
+        lappend scan_ports [list $scan_in $scan_out]
+    }
+}
+close $listing
+scan_reorder $scan_ports [report_file scan_chains.txt] y top
+detailed_placement
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
@@ -470,7 +470,7 @@ report_stage 4_tree
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 
 # Repair hold at the AXI inputs for shift too
 # In shift the AXI registers clock through the mux's test input as late as in

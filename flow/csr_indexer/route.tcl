@@ -20,7 +20,7 @@ report_stage 5_global
 # buffer off a port (axi_araddr[7]) and left the port on logic.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 
 # Repair hold at the AXI inputs for shift once more
 # The setup repairs since the tree rebuild logic on these paths, and the
@@ -124,7 +124,125 @@ if {[llength $pads]} {
     unset_dont_touch $pads
 }
 
-# Buffer every port that repair left bare, as after placement
+# Speed up spine paths into the slices that near their port budgets
+# The slices' views time these paths against the slices' own registers, so the
+# repairs above see slack where the spine side runs close to a pin's budget.
+# The final stage can only swap flavours on the routed wires, so here each
+# cell on such a path may take any equivalent cell of another size or flavour.
+set budget_values {}
+set budgets {}
+set sdc [open [file join [file dirname $env(SDC_FUNC)] csr_slice_func.sdc]]
+while {[gets $sdc line] >= 0} {
+    if {[regexp {^set (\w+) (\d+)$} $line -> name value]} {
+        dict set budget_values $name $value
+    } elseif {[regexp {^set_input_delay .* -max \$(\w+) \[get_ports \{?([^\]\}]*)\}?\]} $line -> name ports]
+              && [dict exists $budget_values $name]} {
+        foreach port $ports {
+            lappend budgets $port [dict get $budget_values $name]
+        }
+    }
+}
+close $sdc
+set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]] \
+    / [llength $clock_pins]}]
+proc spine_budget_figure {pin mean} {
+    set path [find_timing_paths -through $pin -path_delay max]
+    if {$path eq ""} {
+        return -1e9
+    }
+    return [expr {[get_property $path arrival] - $mean}]
+}
+set resized 0
+foreach slice [get_cells -filter "ref_name == csr_slice"] {
+    foreach {pattern budget} $budgets {
+        foreach pin [get_pins -quiet [get_full_name $slice]/$pattern] {
+            set limit [expr {$budget - $port_budget_margin - $route_budget_allowance}]
+            set figure [spine_budget_figure $pin $register_mean]
+            if {$figure <= $limit} {
+                continue
+            }
+            set before $figure
+            set cell [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
+                -filter "direction == output"] 0]]
+            for {set depth 0} {$depth < $eco_depth && $figure > $limit && $cell ne ""} {incr depth} {
+                if {[get_property $cell is_sequential] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+                    break
+                }
+                set master [get_property $cell ref_name]
+                set best [list $figure $master]
+                set own [lindex [get_lib_cells */$master] 0]
+                regexp {^[A-Za-z0-9]*?(?=x\d)} $master family
+                set names {}
+                foreach candidate [get_lib_cells */${family}x*_ASAP7_75t_*] {
+                    set name [get_name $candidate]
+                    if {$name in $names || [string match *xp* $name] || [string match *x1p* $name]
+                        || ![sta::equiv_cells $own $candidate]} {
+                        continue
+                    }
+                    lappend names $name
+                    replace_cell $cell $name
+                    set trial [spine_budget_figure $pin $register_mean]
+                    if {$trial < [lindex $best 0] && [get_property $pin slack_min] >= $hold_margin} {
+                        set best [list $trial $name]
+                    }
+                }
+                replace_cell $cell [lindex $best 1]
+                set figure [spine_budget_figure $pin $register_mean]
+                incr resized
+                set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+                set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
+                    -filter "direction == output"] 0]
+                set cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+            }
+            puts [format "route: %s %.1f to %.1f ps of %s" [get_full_name $pin] $before $figure $budget]
+        }
+    }
+}
+puts "route: $resized cells sized for the slice input budgets"
+
+# Pad the slices' outputs to the slices' hold budget
+# Each slice was closed with its outputs captured no later than its mean
+# register, and flat timing holds each output to that with a margin. The
+# top's own hold check sees the slice through its view, whose clock-to-output
+# leaves these paths well inside the top's margin, so short wires from a
+# slice pin to a station register get a delay cell at the register here.
+set slice_lib [lsearch -inline -glob $env(LIBS_FAST) *csr_slice*]
+set budget_pads 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [get_pins [$inst getName]/clk]
+    lassign [slice_register_window $slice_lib [get_property $clock_pin slew_min_rise]] early late
+    with_output_to_variable text {report_arrival -scene ff -digits 3 $clock_pin}
+    if {![regexp {\(clk \^\) r [0-9.]+:([0-9.]+)} $text -> pin_late]} {
+        error "route: no fast-corner arrival at [get_full_name $clock_pin]"
+    }
+    set reference [expr {$pin_late + ($early + $late) / 2 + $slice_reference_offset}]
+    foreach pin [get_pins [$inst getName]/* -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || [get_full_name $pin] eq "[$inst getName]/scan_out"} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set count 0
+            while {$count < $slice_hold_pad_limit} {
+                set required [expr {[get_property $pin arrival_min_fall] - [get_property $pin slack_min_fall]}]
+                set required [expr {max($required, [get_property $pin arrival_min_rise] - [get_property $pin slack_min_rise])}]
+                if {$reference + 8.0 - $required >= $slice_hold_budget_margin || [get_property $load slack_max] < $setup_margin} {
+                    break
+                }
+                insert_buffer -load_pins $load -buffer_cell $slice_hold_pad_cell -buffer_name slice_hold_pad \
+                    -net_name slice_hold_pad
+                incr count
+                incr budget_pads
+            }
+        }
+    }
+}
+puts "route: $budget_pads delay cells at the slices' outputs for their hold budget"
+
 set bare 0
 foreach term [$block getBTerms] {
     set net [$term getNet]

@@ -64,9 +64,15 @@ set cts_max_skew 25
 # router adds more along the trunk: 8 ps more at the far pair's pins than at
 # the near pair's, and from 9 ps at the south spine band to 27 ps at the north
 # one. The near tap and each band are aimed so that all of them land together.
-set clock_slice_latest 614
+# The slice's view of release 1.4 puts its latest register 9 ps later than
+# release 1.3's, so its aim is 9 ps later too, which keeps the spine and the
+# request and ready registers where release 1.3 clocked them.
+# The two middle bands hold the stations that face the slices. They land 6 ps
+# earlier than the slices' mean, so that they capture from a slice earlier
+# and launch into one earlier, which the slices' port budgets favour.
+set clock_slice_latest 623
 set clock_south_bias 8
-set clock_band_offsets {10 2 2 -8}
+set clock_band_offsets {10 -4 -4 -8}
 set clock_axi_target 720
 
 # Repair margins
@@ -76,6 +82,26 @@ set clock_axi_target 720
 # repair keeps 24 ps of setup in hand as well.
 set hold_margin 15
 set setup_margin 24
+
+# Hold repair cells
+# The kit's longest delay cells give about 40 ps of hold a cell at the fast
+# corner, where a BUFx2 gives 18, for a third of its switching energy. The
+# first pass of each general hold repair takes them alone, keeping half of the
+# setup margin in hand, because they are slow at the slow corner. A second
+# pass with buffers mends what is left, as every other repair does.
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred {BUF*_ASAP7_75t_*}
+set hold_setup_margin 12
+
+# Hold padding at the slices' outputs, to the slices' own hold budget
+# The slice's mean register is taken at the fast corner's late pin arrival
+# and the middle of the view's register window, which read 9 ps earlier than
+# flat timing's late arrival of that register on a release 1.4 trial, so
+# 7 ps of it is added back.
+set slice_hold_budget_margin 15
+set slice_reference_offset 7
+set slice_hold_pad_cell HB1xp67_ASAP7_75t_R
+set slice_hold_pad_limit 3
 
 # Hold padding at the request and ready inputs
 # SLVT cells change about 15% less in delay between the corners than RVT ones,
@@ -100,6 +126,8 @@ set eco_depth 4
 # A slice input is sped up when its spine path comes this close to the pin's
 # budget, since flat timing reads it a few ps later than the top's own.
 set port_budget_margin 15
+# The routing stage aims this much further, for what detailed routing adds.
+set route_budget_allowance 5
 # Drivers of pins whose slew comes within this many ps of the kit's 320 ps
 # limit take a faster flavour.
 set slew_eco_limit 290

@@ -52,6 +52,49 @@ proc read_constraints {} {
 read_constraints
 puts "setup: $env(BLOCK) from $previous_stage"
 
+# Repair hold with the delay cells first, then with buffers
+# The input ports' paths are left to the second pass. Their hold and setup
+# are both counted from the reference register's clock without pessimism
+# removal, and a delay cell behind a port's long wire costs about twice its
+# fast-corner delay in setup.
+proc repair_hold_with_delay_cells {margin} {
+    set inputs [get_ports -filter "direction == input"]
+    set_false_path -hold -from $inputs
+    unset_dont_use $::hold_cells
+    set_dont_use $::hold_barred
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+    unset_dont_use $::hold_barred
+    set_dont_use $::hold_cells
+    unset_path_exceptions -hold -from $inputs
+    repair_timing -hold -hold_margin $margin
+}
+
+# Earliest and latest register of the slice's own tree
+# The slice view gives them by the slew at its clock pin.
+proc slice_register_window {lib slew} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set window {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $kind]
+        if {![regexp $pattern $text -> template values]} {
+            error "setup: no $kind in $lib"
+        }
+        regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template] $text -> slews
+        set slews [split $slews ,]
+        set values [split $values ,]
+        set index 0
+        while {$index < [llength $slews] - 2 && [lindex $slews [expr {$index + 1}]] < $slew} {
+            incr index
+        }
+        lassign [lrange $slews $index [expr {$index + 1}]] low high
+        lassign [lrange $values $index [expr {$index + 1}]] low_value high_value
+        lappend window [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
+    }
+    return $window
+}
+
 # Clock arrivals by group of sinks, late at the slow corner and early at the fast one
 proc report_clock_arrivals {name groups} {
     set report [open [report_file ${name}_clock.rpt] w]
