@@ -13,10 +13,11 @@ from cell_count import (DEF_CONNECTION, DEF_SECTION, DEF_STATEMENT, KEYWORDS, VE
 # Kinds of added cells by the names that the flow steps give them
 # Tie cells go by master, since the repair that adds them names each after the
 # pin it ties. port_buffer and route_port_buffer are the top's own buffers on
-# ports that buffer_ports left bare.
+# ports that buffer_ports left bare, and slice_hold_pad the top's delay cells
+# at the slices' outputs.
 KINDS = [
     ("clock tree", re.compile(r"^(clkbuf_|clock_)")),
-    ("hold repair", re.compile(r"^hold\d+$")),
+    ("hold repair", re.compile(r"^(hold|slice_hold_pad)\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|split|clone|remap)\d+$")),
     ("design repair", re.compile(r"^(load_slew|wire|max_\w*?|fanout)\d+$")),
     ("port buffers", re.compile(r"^(input\d+|output\d+|(route_)?port_buffer\d+)$")),

@@ -74,4 +74,5 @@ signoff:
 	signoff run signoff/csr_indexer.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff handoff-check
 	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate \
-	  check-slvt check-memory-markers check-memory-markers-selftest cell-count pin-order merge-bench
+	  check-slvt check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown \
+	  power-selftest pin-order merge-bench
