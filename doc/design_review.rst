@@ -449,3 +449,99 @@ below changed the merge as it was first measured.
        each slice, every entry arriving once (beats 8 8 8 8 8 8 8 3), and
        ``no_issue_hold`` and ``credit_not_kept`` each fail ten of the
        eleven cases
+
+Release 1.4 review
+~~~~~~~~~~~~~~~~~~
+
+The release 1.4 plan, power and cell recovery at equal function, was reviewed
+with the requirements, the plan and its release 1.4 section, the sign-off
+excerpts, the clock-tree, route and settings scripts, the constraints and the
+records of the request input window and of release 1.3. The order of the work
+(measure, then change), keeping the typical-only memory power out of the
+target, the functional guard and the three-attempt rule were found sound.
+Each status below names the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R17
+     - The top's own timing sees a slice through its view, so a swap to a
+       slower cell there can push a spine path past the slice pin's budget.
+     - serious
+     - The top keeps every cell on a slice boundary path out of recovery,
+       resizes cells on spine paths within the port budget margin before
+       detailed routing, and is accepted only on flat timing.
+     - ``make check-flat`` on the release layouts, worst margin of each
+       slice port group
+     - closed: every group keeps at least the smaller of its release 1.3
+       margin and 15 ps (``in_*`` setup 13.6 against 0.4, ``out_*`` setup
+       28.0 against 27.9; record release-1.4). The top's recovery stage was
+       dropped (record top-recovery-1.4)
+   * - R18
+     - ``test_mode`` and ``scan_en`` are constant in both modes, so a timed
+       swap accepts any downsizing on their trees.
+     - serious
+     - The slice's recovery holds the cells behind those ports, the clock
+       network and the registers.
+     - the sign-off's electrical check at both levels
+     - closed: electrical passes at both levels in the release run
+   * - R19
+     - Lowering the hold target or touching the request and ready inputs
+       spends margins that have no room.
+     - serious
+     - Hold targets are unchanged. The delay-cell pass leaves the input
+       ports to the buffer pass, and the repair on routed wires is release
+       1.3's, after a trial that resized the request pads showed the risk.
+     - both sign-offs' hold items and ``make check-flat`` at FF
+     - partly closed: top setup +4.2 ps (release 1.3: +5.6), flat hold at
+       FF +6.7 and +7.5 ps (+3.5 and +3.6); open: flat func setup at SS
+       +9.6 ps on ``req_desc[7]`` against the +10 ps asked of release 1.3's
+       +10.4 ps
+   * - R20
+     - An RTL change that moves the slice's synthesized area out of 7,694 to
+       7,894 um2 changes its width and every top pin.
+     - serious
+     - No RTL change is made in release 1.4.
+     - the slice's ``die_area_um2`` goal and the floorplan check
+     - closed: 167.616 x 185.76 um, 31,136 um2, synthesis unchanged
+   * - R21
+     - Hold buffers come at the tree and route stages, so placement or
+       global route misjudge the measures.
+     - serious
+     - Every measure is judged on routed layouts and the top only on the
+       slice's final views.
+     - records slice-recovery-1.4 and top-recovery-1.4, each with figures
+       before and after
+     - closed
+   * - R22
+     - Added cells as a net difference hide churn, and the synthesized count
+       differs by source.
+     - moderate
+     - Placed and synthesized counts come from the project's cell count,
+       with the kinds and the removed synthesized cells beside them.
+     - ``make cell-count``, ``make added-cells``
+     - closed: 269,646 placed and 208,547 synthesized, 61,099 added
+   * - R23
+     - Parting the stations' clocks from the slices' taps later acts on
+       little.
+     - moderate
+     - The levers taken are the cells used for hold, the scan order and the
+       stations' arrival by band.
+     - the hold buffers by unit, before and after (``make added-cells``)
+     - closed: the top's hold buffers fall from 26,050 to 13,173, the
+       ingest registers' from 9,215
+   * - R24
+     - The release 1.3 records gave no margin per slice port group, and the
+       added cells no unit.
+     - moderate
+     - Flat timing prints each interface's worst margin, and ``make
+       added-cells`` counts each added cell by the unit it drives.
+     - record power-and-cells-1.3
+     - closed

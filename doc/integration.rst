@@ -6,15 +6,14 @@ NPU core, placed between the core's vector unit (south) and its
 sparse-convolution PE array and sequencer (north). It routes signals on M1 to
 M7 and its power on M8 and M9, and it has no pins on its east edge. It holds
 four copies of the hardened partition ``csr_slice``, two of them mirrored,
-and 48 SRAMs, with 305,664 standard cells as placed. These notes give what you
+and 48 SRAMs, with 269,646 standard cells as placed. These notes give what you
 need to place, connect, clock, power and test it. Figures are measured on the
-routed block in the release run of release 1.3 (record release-1.3) unless
+routed block in the release run of release 1.4 (record release-1.4) unless
 they are marked as estimates.
 
-Release 1.3 changes the slices' row readers and rebuilds both levels from the
-RTL. The block's outline, ports and pins are those of release 1.1. Inside it
-the slices are wider (167.616 um, was 164.16 um) and the top's floorplan,
-clock tree and routing are new, so take every view of this release.
+Release 1.4 keeps release 1.3's RTL, outline, ports and pins, and rebuilds
+both levels with fewer added cells and less power. The layouts, scan chain
+orders and timing views are new, so take every view of this release.
 
 Edges
 ~~~~~
@@ -110,26 +109,26 @@ port registers land as follows.
      - SS, late derate
      - FF
    * - every ``clk`` sink, slices and SRAM clock pins included
-     - 582.9 to 627.6 ps
-     - 368.7 to 408.4 ps
+     - 582.8 to 635.9 ps
+     - 368.3 to 411.4 ps
    * - every ``axi_clk`` sink
-     - 722.2 to 724.1 ps
-     - 434.8 to 436.4 ps
+     - 726.6 to 728.9 ps
+     - 435.2 to 436.7 ps
    * - ingest port registers, mean
-     - 618.4 ps
-     - 395.2 ps
+     - 617.5 ps
+     - 392.9 ps
    * - request port registers, mean
-     - 607.7 ps
-     - 392.0 ps
+     - 605.6 ps
+     - 390.1 ps
    * - gather port registers, mean
-     - 608.7 ps
-     - 397.9 ps
+     - 609.6 ps
+     - 396.5 ps
    * - AXI port registers, mean
-     - 723.3 ps
-     - 435.7 ps
+     - 728.2 ps
+     - 436.0 ps
    * - skew over all ``clk`` sinks
-     - 44.7 ps
-     - 39.7 ps
+     - 53.1 ps
+     - 43.2 ps
 
 The figures come from ``make check-clock``. At SS the north port registers
 (requests, gather) clock about 10 ps before the south ones (ingest), and at
@@ -227,21 +226,38 @@ Each bump is taken as a 16 um pad that feeds the M9 straps under it. The
 specification's 3% static drop per rail is shared as 1.5% in each slice and
 1.5% in the top, at the typical supply of 0.70 V.
 
-.. list-table:: Power and static drop, sustained workload, TT
+.. list-table:: Power and static drop, sustained workload, TT, release 1.4
    :header-rows: 1
 
    * - Level
      - Power
+     - Standard cells
+     - Memories
      - Drop VDD
      - Drop VSS
    * - each slice
-     - 108.8 mW
-     - 0.94%
-     - 1.10%
+     - 108.2 mW
+     - 24.1 mW
+     - 84.0 mW
+     - 0.95%
+     - 1.08%
+   * - top, own cells
+     - 29.2 mW
+     - 29.2 mW
+     - none
+     - 
+     - 
    * - top, with the four slices
-     - 467.9 mW
-     - 0.94%
+     - 461.8 mW
+     - 125.7 mW
+     - 336.1 mW
+     - 0.92%
      - 1.17%
+
+The standard cells split into 71.9 mW internal, 53.4 mW switching and 0.4 mW
+leakage power over the block, of which the clock networks take 24.7 mW and
+the registers 52.1 mW (Cheraw-CSR design plan, section Release 1.4 power and
+cells). Release 1.3 drew 467.9 mW, 131.9 mW of it in standard cells.
 
 The SRAMs count as 4 mW for each value bank and 1 mW for each pointer bank
 (144 mW for the block), the specification's estimates, because their views
@@ -330,8 +346,9 @@ too). These items are open in the release run:
   These markers go once the memories' own layouts are merged (see Memory
   layouts). The slice is signed off.
 - The request inputs' window between setup at SS and hold at FF rests on
-  SLVT hold padding and a hold ECO. The worst of them keeps 5.6 ps of setup
-  at SS in the top's sign-off and 3.5 ps of hold at FF in flat timing. Treat
+  SLVT hold padding and a hold ECO. The worst of them keeps 4.2 ps of setup
+  at SS in the top's sign-off and 9.6 ps in flat timing, and 6.7 ps of hold
+  at FF in flat timing. Treat
   their 390 ps budget as exact.
 - Windows of 48 and 32 columns stay below the gather goal of 2.85 entries
   per reader-cycle, at 2.733 and 2.365 in the simulator. The goal holds on

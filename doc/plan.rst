@@ -15,10 +15,12 @@ to about 209,000 synthesized cells against the 304,000 planned.
 Size and skew as built
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The design was planned at about 304,000 cells. With ``READERS`` at 4 and the
-merging readers of release 1.3 it comes to 305,664 standard cells as placed,
-taps, decap and fill left out: 60,235 in each slice and 64,724 in the top
-(``make cell-count``). No logic was added to reach the planned size.
+The design was planned at about 304,000 cells. With ``READERS`` at 4 it comes
+to 269,646 standard cells as placed in release 1.4, 88.7% of the plan, taps,
+decap and fill left out: 54,514 in each slice and 51,590 in the top, on
+208,547 synthesized (``make cell-count``). Release 1.3 placed 305,664. The
+difference is cells that the flows no longer add (section Release 1.4 power
+and cells). No logic was added to reach the planned size.
 
 The 120 ps skew limit was planned as 60 ps for the spread of the registers
 inside a slice, 20 ps for the spread of the four slices' ``clk`` pins and
@@ -26,7 +28,8 @@ inside a slice, 20 ps for the spread of the four slices' ``clk`` pins and
 registers spread over 38.1 ps at SS, and its SRAM clock pins, which start
 4.8 ps before the earliest register, over 32.8 ps. The slices' pins spread
 over 1.6 ps and the spine registers land inside the slices' spread, so the
-total is 44.7 ps (``make check-clock``). In release 1.1 the slice's registers
+total was 44.7 ps in release 1.3 (``make check-clock``). In release 1.4 a
+slice's registers spread over 43.7 ps and the total is 53.1 ps. In release 1.1 the slice's registers
 spread over 84.0 ps, because each pointer bank's leaf buffer, fed from one
 tree level up, took a whole level of 30 to 60 ps off the banks. In the
 release 1.3 tree a level is shorter, and the banks and the walk registers
@@ -495,6 +498,108 @@ at 32 columns and nothing measurable elsewhere. The free slot costs about
 0.13 at 32 columns, where rows are one or two words long and the slot is a
 large share of each row's reads. At 64 columns and above both costs are
 within the 0.03 that the figure varies from seed to seed.
+
+Release 1.4 power and cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps the RTL of release 1.3 and changes the flows. The power
+below is the sign-off's power check at TT on the workload's activity, which
+comes from a run without delays, so glitches are not counted. The memories'
+share is the sign-off's macro figure, typical-only and partly assumed, and is
+left out of the standard cells. ``make power-breakdown`` and ``make
+added-cells`` give the tables from a sign-off run and the final layouts.
+
+.. list-table:: Standard-cell power by group, mW (release 1.3 / release 1.4)
+   :header-rows: 1
+
+   * - Group
+     - Slice
+     - Top
+     - Design
+   * - clock network with its clock gates
+     - 4.59 / 4.61
+     - 6.69 / 6.26
+     - 25.05 / 24.71
+   * - registers
+     - 9.75 / 9.81
+     - 12.77 / 12.83
+     - 51.76 / 52.06
+   * - synthesized logic
+     - 5.63 / 5.46
+     - 3.23 / 3.21
+     - 25.74 / 25.05
+   * - hold buffers
+     - 0.28 / 0.13
+     - 5.77 / 1.93
+     - 6.88 / 2.45
+   * - setup repair cells
+     - 3.86 / 3.48
+     - 1.56 / 1.79
+     - 16.99 / 15.72
+   * - port buffers, design repair and pads
+     - 0.67 / 0.66
+     - 2.80 / 3.14
+     - 5.50 / 5.76
+   * - standard cells
+     - 24.77 / 24.15
+     - 32.82 / 29.16
+     - 131.91 / 125.75
+
+Internal, switching and leakage power of the standard cells are 76.29,
+55.03 and 0.59 mW in release 1.3 and 71.92, 53.38 and 0.45 mW in release
+1.4. Leakage is under half a percent at TT, so a swap to a slower flavour
+saves little there. The memories draw 84.0 mW in each slice (336 mW in all).
+
+.. list-table:: Cells that the flows add (release 1.3 / release 1.4)
+   :header-rows: 1
+
+   * - Kind
+     - Slice
+     - Top
+   * - clock tree
+     - 791 / 791
+     - 813 / 724
+   * - hold repair
+     - 8,225 / 2,528
+     - 26,050 / 13,173
+   * - setup repair, net of removed synthesized cells
+     - 6,284 / 6,264
+     - 2,689 / 2,602
+   * - design repair (slew, capacitance, fanout)
+     - 170 / 166
+     - 368 / 264
+   * - port buffers
+     - 613 / 613
+     - 2,167 / 2,185
+   * - request input pads
+     - 0 / 0
+     - 468 / 458
+   * - tie cells
+     - 61 / 61
+     - 1 / 1
+   * - placed less synthesized
+     - 16,144 / 10,423
+     - 32,556 / 19,407
+
+Over the design the flows add 61,099 cells, 37.1% fewer than release 1.3's
+97,132. In release 1.3 most hold buffers sat at the top's ingest registers
+behind the ``in_*`` ports (9,215) and on scan inputs (about 9,600 at the top,
+6,878 in each slice). Three measures act on that cause. The top repairs
+register hold with the kit's HB3 and HB4 delay cells first, which give about
+40 ps at FF for a third of a buffer's switching energy, and leaves the input
+ports, whose hold and setup count from a reference register without
+pessimism removal, to a second pass with buffers. Both levels re-order their
+scan chains after the tree, so that neighbours in a chain share a clock leaf.
+The slice swaps cells to slower flavours and smaller sizes after routing
+where setup allows 25 ps. At the top the station bands land 6 ps before the
+slices' mean, cells on spine paths near a slice input budget may be resized
+before detailed routing, and a slice output whose station register would eat
+into the slice's hold budget gets a delay cell (117 in release 1.4).
+Registers and clock networks are 61% of the standard cells' power; 8,653 of
+a slice's 12,502 flops and 8,694 of the top's 12,064 are behind clock gates
+and switch data on the workload, so the 10% power target is not met. The
+records power-and-cells-1.3, slice-recovery-1.4, top-recovery-1.4 and
+release-1.4 give the runs.
 
 Top level
 ---------

@@ -408,3 +408,43 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 
      - slice-recovery-1.4
+   * - release 1.4 top on release 1.3 views, delay cells for register hold, input ports to the buffer pass
+     - top
+     - fill, sign-off slack, electrical and power only
+     - +3.1
+     - 0
+     - +13.6
+     - not read
+     - 0
+     - 
+     - top-recovery-1.4
+   * - release 1.4 top on release 1.4 views, scan re-order, band aims, slice budget steps
+     - top
+     - fill, sign-off slack, electrical and power only
+     - +4.2
+     - 0
+     - +11.2
+     - not read
+     - 0
+     - 
+     - top-recovery-1.4
+   * - release 1.4 release run, slice (commit fbaf04e)
+     - slice
+     - sign-off PASS, --release PASS
+     - +23.0
+     - 0
+     - +11.8
+     - none
+     - 0
+     - 8,580
+     - release-1.4
+   * - release 1.4 release run, top (commit fbaf04e)
+     - top
+     - sign-off OPEN on the tool DRC rows
+     - +4.2
+     - 0
+     - +11.2
+     - none
+     - 0
+     - 7,619
+     - release-1.4
