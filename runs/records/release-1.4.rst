@@ -16,7 +16,8 @@ top's in top-recovery-1.4.
 Verdicts
 --------
 
-- Slice: SIGNOFF PASS, 28 passed (lock included).
+- Slice: SIGNOFF PASS, 28 passed (lock included); ``--release`` PASS, 29
+  passed (its second run, 14:33 to 14:52 UTC).
 - Top: SIGNOFF OPEN, 28 passed, open only on ``drc``: M4.W.3 11,083 and
   M4.S.2 52 markers, the two ``tool:`` rows; ``make check-memory-markers``
   finds all 11,135 on memory pins inside the slices.
