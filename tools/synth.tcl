@@ -33,6 +33,15 @@ set_keep_registers
 read_rtl -top $block {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
+# Keep the revision cells
+# Synthesis would drop the unused tie of each bit and may share the other, so
+# both ties and the bit's net are held for a metal-only change of the bit.
+set revision_cells [get_cells -quiet {u_axi_regs.g_revision*.u_revision.u_*}]
+if {[llength $revision_cells] > 0} {
+    set_dont_touch $revision_cells
+    set_dont_touch [get_nets {u_axi_regs.g_revision*.u_revision.level}]
+}
+
 # Synthesize
 file mkdir $out/synth
 synthesize -stages $out/synth/stages
