@@ -19,6 +19,7 @@
     "rtl/pipe_station.sv",
     "rtl/request_splitter.sv",
     "rtl/slice_align.sv",
+    "rtl/revision_cell.sv",
     "rtl/axi_regs.sv",
     "rtl/clock_divider.sv",
     "rtl/reset_pipeline.sv",

@@ -36,6 +36,7 @@
       "rtl/pipe_station.sv",
       "rtl/request_splitter.sv",
       "rtl/slice_align.sv",
+      "rtl/revision_cell.sv",
       "rtl/axi_regs.sv",
       "rtl/clock_divider.sv",
       "rtl/reset_pipeline.sv",

@@ -421,7 +421,7 @@ zero and ignore writes. Writes to read-only registers are ignored.
      - ``ID``
      - RO
      - 0x4353_5201
-     - block identity and revision
+     - [31:8] block identity 0x435352, [7:0] revision 0x01
    * - 0x004
      - ``CTRL``
      - RW
@@ -464,6 +464,11 @@ zero and ignore writes. Writes to read-only registers are ignored.
      - RO
      - 0
      - ``clk`` cycles with ``out_valid[k]`` high and ``out_ready[k]`` low
+
+The revision in ``ID[7:0]`` is programmable in metal. Each of its bits is
+wired to one of a pair of tie cells, so a metal-only change of the block can
+give it another revision without new base layers. Read ``ID[7:0]`` to tell
+such revisions apart. ``ID[31:8]`` is the same in every revision.
 
 Counters count in the ``clk`` domain while ``COUNT_EN`` is 1 and wrap at
 2\ :sup:`32`. Events reach the counters up to 8 ``clk`` cycles after they

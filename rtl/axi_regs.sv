@@ -76,6 +76,7 @@ module axi_regs #(
     logic        write_clear;
     logic        read_core;
     logic [31:0] local_read;
+    logic [7:0]  revision;
 
     // Core domain state
     logic [5:0]  nonzero_q [SLICES];
@@ -208,12 +209,21 @@ module axi_regs #(
         end
     end
 
+    // Take the revision bits from metal-programmable cells
+    for (genvar k = 0; k < 8; k++) begin : g_revision
+        revision_cell #(
+            .VALUE(ID[k])
+        ) u_revision (
+            .level(revision[k])
+        );
+    end
+
     // Select a register of the AXI domain
     assign read_core = (ar_word_q == WORD_STATUS) | (ar_word_q[9:4] == PAGE_COUNT);
 
     always_comb begin
         case (ar_word_q)
-            WORD_ID: local_read = ID;
+            WORD_ID: local_read = {ID[31:8], revision};
             WORD_CTRL: local_read = {23'd0, count_enable_q, threshold_q};
             WORD_CONFIG: local_read = {24'd0, 4'(SLICES), 4'(READERS)};
             default: local_read = 32'd0;

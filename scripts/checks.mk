@@ -8,7 +8,7 @@ CHECKS ?= $(BUILD)/checks
 
 include tools/checks.mk
 
-.PHONY: check-scan-slice check-scan-top check-fourstate check-slvt check-selftest
+.PHONY: check-scan-slice check-scan-top check-fourstate check-slvt check-revision check-selftest
 
 # Last layout stage of each level, or the final one while none exists
 last_stage = $(or $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.def))))),6_final)
@@ -66,6 +66,13 @@ check-slvt:
 	python3 scripts/slvt_share.py --level csr_indexer=$(BUILD)/csr_indexer/$(TOP_STAGE).def \
 	  --level csr_slice=$(BUILD)/csr_slice/$(SLICE_STAGE).def
 
+# Revision cells of the ID register in the top's netlists
+REVISION_NETLISTS ?= $(BUILD)/csr_indexer/1_synth.v $(BUILD)/csr_indexer/6_final.v
+REVISION_CHECK = python3 scripts/revision_check.py --lef $(NETLIST_LEFS) $(SLICE_VIEWS)/csr_slice.lef --rtl rtl/axi_regs.sv
+
+check-revision:
+	$(REVISION_CHECK) $(addprefix --netlist ,$(REVISION_NETLISTS))
+
 # Bad inputs
 # Each check runs on its own bad input and must fail on the item that the
 # input breaks. The selftest passes only if every one of them does.
@@ -93,12 +100,16 @@ check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	sed -f tests/cases/axi_open_removed.sed rtl/axi_regs.sv > $(SELFTEST)/axi_regs_open.sv; \
 	if cmp -s rtl/axi_regs.sv $(SELFTEST)/axi_regs_open.sv; then \
 	  echo "selftest: FAIL tests/cases/axi_open_removed.sed changed nothing"; failed=$$((failed + 1)); fi; \
+	sed -f tests/cases/revision_bit_folded.sed $(BUILD)/csr_indexer/1_synth.v > $(SELFTEST)/revision_bit_folded.v; \
+	if cmp -s $(BUILD)/csr_indexer/1_synth.v $(SELFTEST)/revision_bit_folded.v; then \
+	  echo "selftest: FAIL tests/cases/revision_bit_folded.sed changed nothing"; failed=$$((failed + 1)); fi; \
 	$(call expect_failure,scan_shift,python3 scripts/scan_shift.py --top csr_slice --ports 0:7 \
 	  --netlist $(SELFTEST)/scan_si_looped.v --simulator "$(SCAN_SIM)" --work $(SELFTEST)/scan_shift $(SCAN_SOURCES),FAIL scan_out[); \
 	$(call expect_failure,fourstate,$(FOURSTATE) --work $(SELFTEST)/fourstate \
 	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs.sv,FAIL axi_bvalid unknown); \
 	$(call expect_failure,fourstate_open,$(FOURSTATE) --work $(SELFTEST)/fourstate_open \
 	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs_open.sv,FAIL axi_bvalid not low in reset); \
+	$(call expect_failure,revision,$(REVISION_CHECK) --netlist $(SELFTEST)/revision_bit_folded.v,FAIL bit 0: neither tie is read); \
 	$(call expect_failure,slvt_share,python3 scripts/slvt_share.py --level slvt_heavy=tests/cases/slvt_heavy.v,FAIL slvt_heavy); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

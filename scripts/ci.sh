@@ -105,7 +105,7 @@ step top-equiv make THREADS="$THREADS" top-final top-equiv
 # Own checks and their bad inputs
 step floorplan-selftest make check-floorplan-selftest
 step gate-selftest make gate-selftest
-step own-checks make check-scan-slice check-scan-top check-fourstate check-slvt added-cells
+step own-checks make check-scan-slice check-scan-top check-fourstate check-revision check-slvt added-cells
 step own-selftest make check-selftest
 
 collect_background
