@@ -346,7 +346,7 @@ too). These items are open in the release run:
   These markers go once the memories' own layouts are merged (see Memory
   layouts). The slice is signed off.
 - The request inputs' window between setup at SS and hold at FF rests on
-  SLVT hold padding and a hold ECO. The worst of them keeps 4.2 ps of setup
+  SLVT hold padding and a hold ECO. The worst of them keeps 8.1 ps of setup
   at SS in the top's sign-off and 9.6 ps in flat timing, and 6.7 ps of hold
   at FF in flat timing. Treat
   their 390 ps budget as exact.

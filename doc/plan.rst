@@ -601,6 +601,23 @@ and switch data on the workload, so the 10% power target is not met. The
 records power-and-cells-1.3, slice-recovery-1.4, top-recovery-1.4 and
 release-1.4 give the runs.
 
+The top's worst setup path in release 1.4 is a scan path, timed in ``func``
+at SS with +4.2 ps. It runs from ``scan_in[33]`` to the scan input (SI) of
+``g_lane[0].u_ingest_register.skid_data_q[160]``, the first flop of that
+chain, while the request inputs keep +8.1 ps. The functional constraints
+hold ``scan_en`` low by case analysis, but the kit's SDFHx1 has an SI-to-CLK
+setup arc with no condition beside the two that depend on SE, so the check
+at SI and the path from the port to it stay timed. Only the slices' scan
+pins have their setup set false in ``func``. The port's input delay there is
+half the period (354.6 ps) after the register nearest the mean clock
+arrival, and the path through the port buffer and four hold buffers takes
+228.9 ps to SI. The first flop's clock arrives 84.6 ps before that reference
+register's at SS, and 55.8 ps of the difference is the derate on the part of
+the tree that both clocks share, which a port path does not get back. The
+re-order by clock leaf starts each chain at the flop nearest its port buffer
+and weighs clock arrival only from the second leaf on, so it does not look
+at the first flop's arrival, which sets this margin.
+
 Top level
 ---------
 

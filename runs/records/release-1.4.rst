@@ -138,7 +138,7 @@ Timing
      - +23.0 / +23.9 / +11.8
    * - top setup SS
      - +5.6
-     - +4.2
+     - +4.2 (``scan_in[33]``, func)
    * - top hold SS / FF, func
      - +42.2 / +12.1
      - +45.8 / +11.2

@@ -127,7 +127,7 @@ Kept layout (release 1.4 slice, last trial): 51,590 placed cells, 13,173
 hold cells; sign-off slack and electrical pass with setup +4.2 ps at SS
 and hold +11.2 ps at FF in func, +12.4 ps in shift; standard-cell power
 29.16 mW; flat timing 4 of 4 with every port group inside its floor. Flat
-func setup at SS is +9.6 ps on ``req_desc[7]``, 0.8 ps under the +10 ps that
+func setup at SS is +9.6 ps on ``req_desc[7]``, 0.4 ps under the +10 ps that
 release 1.4 asks of a margin that was +10.4 ps in release 1.3.
 
 Dropped

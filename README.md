@@ -143,8 +143,10 @@ stage is redone when the content of its inputs changes, not its date.
   merges, is caught by the merge bench but not by the locked bench, which
   sums the rate over all readers. The formal proofs are not part of CI
   (record mutant-proofs).
-- Thin margins: top setup +4.2 ps at SS on the request inputs, whose window
-  between setup and hold rests on SLVT padding.
+- Thin margins: top setup +4.2 ps at SS in func, from `scan_in[33]` into the
+  scan input of its chain's first flop (design plan, section Release 1.4
+  power and cells). The request inputs keep +8.1 ps there and +9.6 ps in flat
+  timing, and their window between setup and hold rests on SLVT padding.
 - Windows of 48 and 32 columns stay below 2.85 (2.733 and 2.365 in the
   simulator). The free read slot after a row's last read (R16) costs about
   0.13 at 32 columns.
