@@ -174,6 +174,7 @@ include scripts/power.mk
 include scripts/flat.mk
 include scripts/ci.mk
 include scripts/handoff.mk
+include scripts/repeat.mk
 include scripts/rates.mk
 include scripts/merge_bench.mk
 include tools/mutant_equiv.mk
