@@ -7,12 +7,13 @@ import os
 import re
 import sys
 
-from cell_count import (DEF_CONNECTION, DEF_SECTION, DEF_STATEMENT, KEYWORDS, VERILOG_INSTANCE,
-                        CountError, count_level, read_def, read_lef, read_netlist)
+from cell_count import (DEF_CONNECTION, DEF_SECTION, DEF_STATEMENT, KEYWORDS, REVISION, SPARE, VERILOG_INSTANCE,
+                        CountError, count_level, plain, read_def, read_lef, read_netlist)
 
 # Kinds of added cells by the names that the flow steps give them
-# Tie cells go by master, since the repair that adds them names each after the
-# pin it ties. port_buffer and route_port_buffer are the top's own buffers on
+# Spare cells go first, since each group holds tie cells of its own. Other tie
+# cells go by master, since the repair that adds them names each after the pin
+# it ties. port_buffer and route_port_buffer are the top's own buffers on
 # ports that buffer_ports left bare, and slice_hold_pad the top's delay cells
 # at the slices' outputs.
 KINDS = [
@@ -27,18 +28,16 @@ TIE = re.compile(r"^TIE(HI|LO)")
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICGx")
 PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
-ORDER = [name for name, _ in KINDS] + ["tie cells", "other"]
-
-
-def plain(name):
-    return name.replace("\\", "")
+ORDER = [name for name, _ in KINDS] + ["spare cells", "tie cells", "other"]
 
 
 # Kind of one cell by master and name
 def kind_of(instance, master):
+    name = plain(instance)
+    if SPARE.match(name):
+        return "spare cells"
     if TIE.match(master):
         return "tie cells"
-    name = plain(instance)
     for kind, pattern in KINDS:
         if pattern.match(name):
             return kind
@@ -208,6 +207,18 @@ def level_report(name, def_path, netlist, masters, blocks, top_units):
     if len(standard) != placed:
         raise CountError(f"{def_path}: {placed} cells counted, {len(standard)} names read")
 
+    # Spares come from the layout alone, and the revision cells from the RTL alone
+    synthesized_spares = [key for key in synth_cells if SPARE.match(key)]
+    if synthesized_spares:
+        raise CountError(f"{netlist}: {len(synthesized_spares)} synthesized cells are named as spares, "
+                         f"first {synthesized_spares[0]}")
+    revision = sorted(key for key in standard if REVISION.match(key))
+    synthesized_revision = sorted(key for key in synth_cells if REVISION.match(key))
+    if revision != synthesized_revision:
+        odd = sorted(set(revision) ^ set(synthesized_revision))
+        raise CountError(f"{name}: {len(revision)} revision cells placed, {len(synthesized_revision)} synthesized, "
+                         f"first differing {odd[0]}")
+
     added = {key: value for key, value in standard.items() if key not in synth_cells}
     removed = [key for key in synth_cells if key not in standard]
     kinds = collections.Counter()
@@ -224,7 +235,9 @@ def level_report(name, def_path, netlist, masters, blocks, top_units):
         raise CountError(f"{name}: kinds sum to {net}, placed less synthesized is {placed - synthesized}")
 
     print(f"\n{name}")
+    groups = {SPARE.match(key).group(1) for key in added if SPARE.match(key)}
     print(f"  {'standard cells as placed':<44} {placed:>8,}")
+    print(f"  {'as placed, spares left out':<44} {placed - kinds['spare cells']:>8,}")
     print(f"  {'standard cells synthesized':<44} {synthesized:>8,}")
     print(f"  {'placed less synthesized':<44} {placed - synthesized:>8,}")
     for kind in ORDER:
@@ -234,6 +247,8 @@ def level_report(name, def_path, netlist, masters, blocks, top_units):
     print(f"  {'sum of the rows':<44} {net:>8,}")
     for pattern, count in unknown.most_common():
         print(f"  {'other: ' + pattern:<44} {count:>8,}")
+    print(f"  {'spare groups':<44} {len(groups):>8,}")
+    print(f"  {'revision cells, synthesized (not added)':<44} {len(revision):>8,}")
 
     # Units that the added cells drive
     print(f"added cells: tracing the loads of {name}", flush=True)
@@ -244,7 +259,7 @@ def level_report(name, def_path, netlist, masters, blocks, top_units):
     shared = collections.Counter()
     for key, (instance, master) in sorted(added.items()):
         kind = kind_of(instance, master)
-        if kind in ("clock tree", "tie cells"):
+        if kind in ("clock tree", "spare cells", "tie cells"):
             continue
         (unit, pin), spread = fanout.unit_of_cell(instance)
         units[kind][unit] += 1
@@ -316,7 +331,9 @@ def main():
             print(f"\ndesign {root} ({parts})")
             placed = sum(results[name][0] * count for name, count in factor.items())
             synthesized = sum(results[name][1] * count for name, count in factor.items())
+            spares = sum(results[name][2]["spare cells"] * count for name, count in factor.items())
             print(f"  {'standard cells as placed':<44} {placed:>8,}")
+            print(f"  {'as placed, spares left out':<44} {placed - spares:>8,}")
             print(f"  {'standard cells synthesized':<44} {synthesized:>8,}")
             print(f"  {'placed less synthesized':<44} {placed - synthesized:>8,}")
             for kind in ORDER:

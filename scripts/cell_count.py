@@ -19,10 +19,18 @@ CLOCK_GATE = re.compile(r"^ICGx")
 # not marked as clock nets, so they are found by name.
 CLOCK_NAME = re.compile(r"^(clkbuf_|clock_)")
 INVERTER = re.compile(r"^(INV|BUF)")
+# Spare cells go by name, and so do the top's revision cells, which are RTL
+# cells of the ID register.
+SPARE = re.compile(r"^spare_(\d+)_")
+REVISION = re.compile(r"^u_axi_regs[./]g_revision\[\d+\][./]u_revision[./]")
 
 
 class CountError(Exception):
     pass
+
+
+def plain(name):
+    return name.replace("\\", "")
 
 
 # Read each macro's class and output pins from the LEF files
@@ -40,11 +48,13 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
                     name = words[1]
-                    masters[name] = {"class": "", "outputs": set()}
+                    masters[name] = {"class": "", "outputs": set(), "area": 0.0}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE" and pin is None and len(words) >= 4 and words[2] == "BY":
+                    masters[name]["area"] = float(words[1]) * float(words[3].rstrip(";"))
                 elif words[0] == "PIN" and len(words) > 1:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
@@ -126,7 +136,8 @@ def count_level(path, masters, blocks):
         if master is not None and pin in masters.get(master, {}).get("outputs", ()):
             clock_cells.add(instance)
 
-    rows = {key: 0 for key in ("logic", "clock buffers", "clock gates", "clock other", "taps", "decap", "fill")}
+    rows = {key: 0 for key in ("logic", "clock buffers", "clock gates", "clock other", "spares", "taps", "decap", "fill")}
+    rows.update({"spare area": 0.0, "placed area": 0.0})
     macros = {}
     instances = {}
     for instance, master in components.items():
@@ -144,17 +155,25 @@ def count_level(path, masters, blocks):
             rows["decap"] += 1
         elif kind == "CORE SPACER" or master.startswith("FILLER"):
             rows["fill"] += 1
-        elif instance in clock_cells or CLOCK_NAME.match(instance):
-            if CLOCK_GATE.match(master):
-                rows["clock gates"] += 1
-            elif INVERTER.match(master):
-                rows["clock buffers"] += 1
-            else:
-                rows["clock other"] += 1
         else:
-            rows["logic"] += 1
+            if masters[master]["area"] <= 0:
+                raise CountError(f"{path}: master {master} of {instance} has no SIZE in the LEF files")
+            rows["placed area"] += masters[master]["area"]
+            if SPARE.match(plain(instance)):
+                rows["spares"] += 1
+                rows["spare area"] += masters[master]["area"]
+            elif instance in clock_cells or CLOCK_NAME.match(instance):
+                if CLOCK_GATE.match(master):
+                    rows["clock gates"] += 1
+                elif INVERTER.match(master):
+                    rows["clock buffers"] += 1
+                else:
+                    rows["clock other"] += 1
+            else:
+                rows["logic"] += 1
     rows["clock tree"] = rows["clock buffers"] + rows["clock gates"] + rows["clock other"]
-    rows["placed"] = rows["logic"] + rows["clock tree"]
+    rows["placed"] = rows["logic"] + rows["clock tree"] + rows["spares"]
+    rows["placed less spares"] = rows["placed"] - rows["spares"]
     if rows["placed"] == 0:
         raise CountError(f"{path}: no standard cells found")
     return rows, macros, instances
@@ -199,7 +218,9 @@ def main():
         ("clock buffers", "clock buffers and inverters"),
         ("clock gates", "clock gates"),
         ("clock other", "other cells driving clock nets"),
+        ("spares", "spare cells"),
         ("placed", "standard cells as placed"),
+        ("placed less spares", "as placed, spares left out"),
         ("taps", "tap cells (left out)"),
         ("decap", "decap cells (left out)"),
         ("fill", "fill cells (left out)"),
@@ -214,35 +235,48 @@ def main():
             print(f"  {'instances of ' + master:<34} {count:>9,}")
         if synthesized:
             print(f"  {'standard cells synthesized':<34} {synthesized['cells']:>9,}")
+        print(f"  {'spare cell area, um2':<34} {rows['spare area']:>11,.1f}")
+        print(f"  {'placed cell area, um2':<34} {rows['placed area']:>11,.1f}")
+        print(f"  {'spare share of placed area':<34} {100.0 * rows['spare area'] / rows['placed area']:>10.2f}%")
 
     # Each root level with the blocks inside it
     def totals(name):
         rows, macros, instances, synthesized = results[name]
-        placed = rows["placed"]
+        sums = {key: rows[key] for key in ("placed", "spares", "spare area", "placed area")}
         macro_count = sum(macros.values())
         synth = synthesized["cells"] if synthesized else None
         for block, count in instances.items():
             if block not in results:
                 raise CountError(f"{name} holds {count} x {block}, which has no --level")
-            block_placed, block_macros, block_synth = totals(block)
-            placed += count * block_placed
+            block_sums, block_macros, block_synth = totals(block)
+            for key in sums:
+                sums[key] += count * block_sums[key]
             macro_count += count * block_macros
             synth = None if synth is None or block_synth is None else synth + count * block_synth
-        return placed, macro_count, synth
+        return sums, macro_count, synth
 
     inside = {block for _, _, instances, _ in results.values() for block in instances}
     roots = [name for name in results if name not in inside]
     try:
         for name in roots:
-            placed, macro_count, synth = totals(name)
+            sums, macro_count, synth = totals(name)
+            placed = sums["placed"]
+            without = placed - sums["spares"]
             parts = " + ".join([f"{count} x {block}" for block, count in results[name][2].items()] + [name])
             print(f"\ndesign {name} ({parts})")
             print(f"  {'standard cells as placed':<34} {placed:>9,}")
+            print(f"  {'spare cells':<34} {sums['spares']:>9,}")
+            print(f"  {'as placed, spares left out':<34} {without:>9,}")
             print(f"  {'target':<34} {options.target:>9,}")
             print(f"  {'placed against target':<34} {100.0 * placed / options.target:>8.1f}%")
+            print(f"  {'spares left out, against target':<34} {100.0 * without / options.target:>8.1f}%")
             if synth is not None:
                 print(f"  {'standard cells synthesized':<34} {synth:>9,}")
             print(f"  {'macros':<34} {macro_count:>9,}")
+            print(f"  {'spare cell area, um2':<34} {sums['spare area']:>11,.1f}")
+            print(f"  {'spare share of placed area':<34} {100.0 * sums['spare area'] / sums['placed area']:>10.2f}%")
+        print("\nPlaced area is that of the standard cells counted as placed, spares included, "
+              "with taps, decap and fill left out.")
     except CountError as error:
         print(f"cell count: FAIL {error}")
         return 1

@@ -64,22 +64,35 @@ for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
 set source_names [lmap pin $sources {get_full_name $pin}]
 
 # Register sinks by clock and level
+# Spare flops are sinks like any other register. A register clock pin that no
+# clock reaches would drop out of every window, so it fails the check instead.
 set sram_cells $::env(FLAT_MACROS)
 set sinks {}
+set unclocked {}
+set spare_flops {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_full_name $pin] in $source_names} {
+    set name [get_full_name $pin]
+    if {$name in $source_names} {
         continue
     }
     if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_cells} {
         continue
     }
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+        lappend unclocked $name
+        continue
+    }
+    if {[regexp {(^|/)spare_\d+_[^/]*/[^/]+$} $name]} {
+        lappend spare_flops $pin
+    }
     set level top
     foreach instance $slices {
-        if {[string match $instance/* [get_full_name $pin]]} {
+        if {[string match $instance/* $name]} {
             set level $instance
         }
     }
-    foreach clock [get_property $pin clocks] {
+    foreach clock $clocks {
         dict lappend sinks [list [get_full_name $clock] $level] $pin
     }
 }
@@ -118,6 +131,8 @@ proc sinks_of {clock} {
 # The walk crosses buffers and gates from each input port to the registers it
 # reaches, and back from each output port to the registers that drive it. It
 # goes 32 cells deep, because hold repair puts long buffer chains on some ports.
+# A spare flop is never reached, because its inputs hang on its group's tie
+# nets and its output is open.
 proc port_registers {patterns clock} {
     set clock_pins {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -167,6 +182,16 @@ set table [open [file join $reports clock.rpt] w]
 set heading [format "%-36s %6s %9s %9s %9s %13s  %s" part sinks earliest latest figure limit result]
 puts $heading
 puts $table $heading
+
+# Register clock pins without a clock
+if {[llength $unclocked]} {
+    set line "FAIL [llength $unclocked] register clock pins reached by no clock, first [join [lrange $unclocked 0 3] {, }]"
+    puts $line
+    puts $table $line
+    incr failed
+} else {
+    puts "clock: every register clock pin is reached by a clock"
+}
 
 # One row of the table, judged against a floor, a ceiling, both or neither
 proc row {part sinks earliest latest figure {floor ""} {ceiling ""}} {
@@ -254,6 +279,12 @@ lassign [span [dict get $sinks {clk top}]] count earliest latest
 row "spine registers on clk" $count $earliest $latest $latest
 lassign [span $sources] count earliest latest
 row "divider register (clock source)" $count $earliest $latest $latest
+
+# Spare flops of both levels, already inside the rows above
+if {[llength $spare_flops]} {
+    lassign [span $spare_flops] count earliest latest
+    row "spare flops, both levels" $count $earliest $latest $latest
+}
 
 # Port registers of each interface, by their mean late arrival
 # The constraints' reference register sits at the mean of early and late

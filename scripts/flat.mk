@@ -39,7 +39,7 @@ clock_env = CLOCK_INSERTION_CLK=$(CLOCK_INSERTION_CLK) CLOCK_INSERTION_AXI=$(CLO
 corner_libs = case $$corner in ss) libs="$(LIBS_SLOW)";; ff) libs="$(LIBS_FAST)";; esac
 
 # Console lines of a run; the whole output stays in its log
-flat_progress = grep --line-buffered -E '^(flat:|clock:|FAIL|PASS (func|shift)|[0-9]+ passed|slice |u_slice[0-9] +(in|out) |part |root|top tree|u_slice[0-9] tree|spine|divider|(ingest|request|gather|AXI) port|(clk|axi_clk) |Error)'
+flat_progress = grep --line-buffered -E '^(flat:|clock:|FAIL|PASS (func|shift)|[0-9]+ passed|slice |u_slice[0-9] +(in|out) |part |root|top tree|u_slice[0-9] tree|spine|spare|divider|(ingest|request|gather|AXI) port|(clk|axi_clk) |Error)'
 
 # One session a mode and corner, with that corner's libraries alone
 check-flat: $(FLAT_INPUTS)
@@ -99,12 +99,15 @@ check-flat-selftest: $(FLAT_INPUTS)
 	sed -f tests/cases/config_budget_tight.sed constraints/csr_slice_func.sdc > $(FLAT_SELFTEST)/csr_slice_func.sdc; \
 	sed -f tests/cases/clock_tap_weak.sed $(FLAT_TOP_NETLIST) > $(FLAT_SELFTEST)/csr_indexer.v; \
 	sed -f tests/cases/clock_root_bypassed.sed $(FLAT_TOP_NETLIST) > $(FLAT_SELFTEST)/csr_indexer_root.v; \
+	sed -f tests/cases/register_clock_open.sed $(FLAT_SLICE_NETLIST) > $(FLAT_SELFTEST)/csr_slice_clock_open.v; \
 	if cmp -s constraints/csr_slice_func.sdc $(FLAT_SELFTEST)/csr_slice_func.sdc; then \
 	  echo "selftest: FAIL tests/cases/config_budget_tight.sed changed nothing"; failed=$$((failed + 1)); fi; \
 	if cmp -s $(FLAT_TOP_NETLIST) $(FLAT_SELFTEST)/csr_indexer.v; then \
 	  echo "selftest: FAIL tests/cases/clock_tap_weak.sed changed nothing"; failed=$$((failed + 1)); fi; \
 	if cmp -s $(FLAT_TOP_NETLIST) $(FLAT_SELFTEST)/csr_indexer_root.v; then \
 	  echo "selftest: FAIL tests/cases/clock_root_bypassed.sed changed nothing"; failed=$$((failed + 1)); fi; \
+	if cmp -s $(FLAT_SLICE_NETLIST) $(FLAT_SELFTEST)/csr_slice_clock_open.v; then \
+	  echo "selftest: FAIL tests/cases/register_clock_open.sed changed nothing"; failed=$$((failed + 1)); fi; \
 	$(call flat_expect_failure,config_budget,$(flat_env) FLAT_LIBS="$(LIBS_SLOW)" FLAT_CORNER=ss FLAT_MODE=func \
 	  FLAT_REPORTS=$(FLAT_SELFTEST)/config_budget FLAT_SDC=constraints/csr_indexer_func.sdc \
 	  FLAT_SLICE_SDC=$(FLAT_SELFTEST)/csr_slice_func.sdc $(LAYOUT_RUN) scripts/flat_timing.tcl,^FAIL u_slice[0-9] +cfg_threshold); \
@@ -114,5 +117,12 @@ check-flat-selftest: $(FLAT_INPUTS)
 	$(call flat_expect_failure,clock_root,$(flat_env) $(clock_env) FLAT_TOP_NETLIST=$(FLAT_SELFTEST)/csr_indexer_root.v \
 	  FLAT_LIBS="$(LIBS_SLOW)" FLAT_CORNER=ss FLAT_REPORTS=$(FLAT_SELFTEST)/clock_root \
 	  FLAT_SDC=constraints/csr_indexer_func.sdc $(LAYOUT_RUN) scripts/clock_insertion.tcl,^clk earliest sink.* FAIL); \
+	$(call flat_expect_failure,clock_open,$(flat_env) $(clock_env) FLAT_SLICE_NETLIST=$(FLAT_SELFTEST)/csr_slice_clock_open.v \
+	  FLAT_LIBS="$(LIBS_SLOW)" FLAT_CORNER=ss FLAT_REPORTS=$(FLAT_SELFTEST)/clock_open \
+	  FLAT_SDC=constraints/csr_indexer_func.sdc $(LAYOUT_RUN) scripts/clock_insertion.tcl,^FAIL [0-9]+ register clock pins reached by no clock); \
+	$(call flat_expect_failure,flat_clock_open,$(flat_env) FLAT_SLICE_NETLIST=$(FLAT_SELFTEST)/csr_slice_clock_open.v \
+	  FLAT_LIBS="$(LIBS_SLOW)" FLAT_CORNER=ss FLAT_MODE=func FLAT_REPORTS=$(FLAT_SELFTEST)/flat_clock_open \
+	  FLAT_SDC=constraints/csr_indexer_func.sdc FLAT_SLICE_SDC=constraints/csr_slice_func.sdc \
+	  $(LAYOUT_RUN) scripts/flat_timing.tcl,^FAIL [0-9]+ register clock pins in the slices reached by no clock); \
 	echo "selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -182,8 +182,14 @@ proc budget_of {name direction side} {
 # the mean of early and late arrival. Each side below takes that register's
 # early or late arrival, whichever favours the port, so a miss here is a miss
 # under either reading.
+# Spare flops are left out by name, because that register stands for the
+# slice's port registers and a spare flop has no data path. A register clock
+# pin that no clock reaches has no finite arrival, so it fails the check and
+# stays out of the mean.
 set sram_cells $::env(FLAT_MACROS)
 set arrivals {}
+set unclocked {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set instance [lindex [split $name /] 0]
@@ -192,10 +198,26 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
+    if {![llength [get_property $pin clocks]] || !(abs($late) < 1e20 && abs($early) < 1e20)} {
+        lappend unclocked $name
+        continue
+    }
+    if {[regexp {/spare_\d+_[^/]*/[^/]+$} $name]} {
+        incr spares
+        continue
+    }
     dict lappend arrivals $instance [list [expr {($late + $early) / 2}] $late $early $name]
 }
+if {[llength $unclocked]} {
+    judge 0 "[llength $unclocked] register clock pins in the slices reached by no clock, first [join [lrange $unclocked 0 3] {, }]"
+}
+puts "flat: $spares spare flops in the slices left out of the mean register"
 set reference {}
 foreach instance $slices {
+    if {![dict exists $arrivals $instance]} {
+        judge 0 "$instance has no clocked register for its mean"
+        exit 1
+    }
     set entries [dict get $arrivals $instance]
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
     set ranked [lsort -real -index 0 [lmap entry $entries {

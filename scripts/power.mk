@@ -37,11 +37,15 @@ power-selftest:
 	awk -f tests/cases/power_bad_row.awk $(SIGNOFF_DIR)/csr_slice/power/instances.tsv \
 	  > $(SELFTEST)/power_row/power/instances.tsv || failed=$$((failed + 1)); \
 	awk -f tests/cases/net_stray_instance.awk $(SLICE_DEF) > $(SELFTEST)/net_stray.def || failed=$$((failed + 1)); \
+	awk -f tests/cases/revision_unsynthesized.awk $(SLICE_DEF) > $(SELFTEST)/revision_unsynthesized.def || failed=$$((failed + 1)); \
+	if cmp -s $(SLICE_DEF) $(SELFTEST)/revision_unsynthesized.def; then \
+	  echo "selftest: FAIL tests/cases/revision_unsynthesized.awk changed nothing"; failed=$$((failed + 1)); fi; \
 	$(call expect_failure,power_stray,$(POWER_BREAKDOWN) --level csr_slice=$(SELFTEST)/power_stray$(COMMA)$(SLICE_DEF),stray_instance of the power table is not in); \
 	$(call expect_failure,power_column,$(POWER_BREAKDOWN) --level csr_slice=$(SELFTEST)/power_column$(COMMA)$(SLICE_DEF),no column leakage_w); \
 	$(call expect_failure,power_row,$(POWER_BREAKDOWN) --level csr_slice=$(SELFTEST)/power_row$(COMMA)$(SLICE_DEF),line 2: not a number); \
 	$(call expect_failure,power_missing,$(POWER_BREAKDOWN) --level csr_slice=$(SELFTEST)/no_such_run$(COMMA)$(SLICE_DEF),FAIL no report); \
 	$(call expect_failure,added_stray,$(ADDED_CELLS) --level csr_slice=$(SELFTEST)/net_stray.def$(COMMA)$(SLICE_SYNTH),names stray_instance$(COMMA) which is not a component); \
 	$(call expect_failure,added_missing,$(ADDED_CELLS) --level csr_slice=$(SLICE_DEF)$(COMMA)$(SELFTEST)/no_such.v,FAIL no file); \
+	$(call expect_failure,added_revision,$(ADDED_CELLS) --level csr_slice=$(SELFTEST)/revision_unsynthesized.def$(COMMA)$(SLICE_SYNTH),revision cells placed); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -10,7 +10,7 @@ import re
 import sys
 
 from added_cells import KINDS, PHYSICAL, REGISTER, TIE, plain
-from cell_count import CLOCK_GATE, CLOCK_NAME, CountError, read_def, read_lef
+from cell_count import CLOCK_GATE, CLOCK_NAME, SPARE, CountError, read_def, read_lef
 
 COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
 FIGURES = ("power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw")
@@ -23,8 +23,11 @@ LOGIC_KINDS = {
     "request pads": "request pads",
 }
 GROUPS = ["clock network", "registers", "synthesized logic", "hold buffers", "setup repair cells",
-          "design repair buffers", "port buffers", "request pads", "tie cells", "fill, taps, decap"]
+          "design repair buffers", "port buffers", "request pads", "spare cells", "tie cells", "fill, taps, decap"]
 TOLERANCE_MW = 0.01
+# The power table gives a net's switching power to the cell that drives it.
+SPARE_NOTE = ["Spare cells: their own internal and leakage power, the spare flops' clock pins included, is in 'spare cells'.",
+              "The switching power of the clock leaves into the spare flops' clock pins is in 'clock network'."]
 
 
 # Per-instance power of a sign-off run
@@ -73,6 +76,8 @@ def group_of(instance, master, clock_cells, masters, blocks):
         return "memories"
     if PHYSICAL.match(master) or masters[master]["class"] in ("CORE WELLTAP", "CORE SPACER"):
         return "fill, taps, decap"
+    if SPARE.match(instance):
+        return "spare cells"
     if instance in clock_cells or CLOCK_NAME.match(instance) or CLOCK_GATE.match(master):
         return "clock network"
     if REGISTER.match(master):
@@ -174,6 +179,8 @@ def print_level(name, result, blocks):
     print(f"  Sign-off groups: clock {figures.get('clock_power_mw', float('nan')):.3f}, "
           f"sequential {figures.get('sequential_power_mw', float('nan')):.3f}, "
           f"combinational {figures.get('combinational_power_mw', float('nan')):.3f} mW")
+    for line in SPARE_NOTE:
+        print(f"  {line}")
 
     print(f"\n{name} standard cells by flavour (mW)")
     print(f"  {'flavour':<28} {'cells':>8} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9} {'share':>7}")

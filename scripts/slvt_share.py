@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from cell_count import SPARE, plain
+
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
@@ -13,7 +15,7 @@ VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S
 DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
 
 
-# Read every instance's master from a DEF or a netlist
+# Read every instance's name and master from a DEF or a netlist
 def read_masters(path):
     with open(path) as handle:
         text = handle.read()
@@ -21,9 +23,10 @@ def read_masters(path):
         section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
         if not section:
             sys.exit(f"slvt share: no components in {path}")
-        return [match.group(2) for match in DEF_COMPONENT.finditer(section.group(1))]
+        return [(match.group(1), match.group(2)) for match in DEF_COMPONENT.finditer(section.group(1))]
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
-    return [match.group(1) for match in VERILOG_INSTANCE.finditer(text) if match.group(1) not in KEYWORDS]
+    return [(match.group(2), match.group(1)) for match in VERILOG_INSTANCE.finditer(text)
+            if match.group(1) not in KEYWORDS]
 
 
 def main():
@@ -34,7 +37,8 @@ def main():
     options = parser.parse_args()
 
     # Count each level's own cells and the blocks that it instantiates.
-    # Fill, tap and decap cells carry no logic and are left out.
+    # Fill, tap and decap cells carry no logic and are left out. Spare cells
+    # are placed cells of the RVT flavour and stay in.
     levels = {}
     for entry in options.level:
         name, path = entry.split("=", 1)
@@ -51,7 +55,8 @@ def main():
         slvt = 0
         blocks = {}
         physical = 0
-        for master in read_masters(path):
+        spares = 0
+        for instance, master in read_masters(path):
             if master in levels:
                 blocks[master] = blocks.get(master, 0) + 1
             elif PHYSICAL.match(master):
@@ -59,10 +64,11 @@ def main():
             elif CELL.match(master):
                 cells += 1
                 slvt += CELL.match(master).group(2) == "SL"
+                spares += bool(SPARE.match(plain(instance)))
         counts[name] = (cells, slvt, blocks)
         block_text = ", ".join(f"{count} x {block}" for block, count in blocks.items()) or "no blocks"
-        print(f"slvt share: {name} has {cells} cells, {slvt} SLVT, {physical} fill and tap cells left out, {block_text}",
-              flush=True)
+        print(f"slvt share: {name} has {cells} cells ({spares} spare), {slvt} SLVT, "
+              f"{physical} fill and tap cells left out, {block_text}", flush=True)
 
     # Add up each level with the blocks inside it
     def totals(name):
