@@ -2,6 +2,7 @@
 # Floorplan and scan target check
 
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -80,7 +81,9 @@ def read_def(path):
 
 
 def tcl_settings(path):
-    script = f"source {{{path}}}\nforeach name [lsort [info vars]] {{ if {{![array exists $name]}} {{ puts \"$name\\t[set $name]\" }} }}\n"
+    # Print each value on one line, since lists of pairs span several
+    script = (f"source {{{path}}}\nforeach name [lsort [info vars]] {{ if {{![array exists $name]}} "
+              f"{{ puts \"$name\\t[string map {{\\n {{ }}}} [set $name]]\" }} }}\n")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
@@ -169,6 +172,241 @@ def trace_chain(design, start_port, end_port):
     return flops, False
 
 
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+TIE_NET = re.compile(r"^spare_(\d+)_(high|low)$")
+TREE_CELL = re.compile(r"^(BUF|INV|CKINV)")
+PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
+# DEF's FIXED is FIRM in the database, or LOCKED for cells that the flow locks
+FIXED = {"FIRM", "LOCKED"}
+PHYSICAL = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
+
+
+def read_spare_facts(path):
+    facts = {"block": None, "database": None, "cells": {}, "masters": {}, "pins": {}, "nets": {}, "complete": False}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if facts["complete"] or not words:
+                raise ValueError(f"{path} line {number}: {'text after the end' if words else 'empty line'}")
+            kind = words[0]
+            if kind == "block" and len(words) == 3:
+                facts["block"], facts["database"] = words[1], words[2]
+            elif kind == "cell" and len(words) == 9:
+                name, master, status, touch = words[1:5]
+                facts["cells"][name] = (master, status, touch == "1", tuple(float(v) for v in words[5:9]))
+            elif kind == "master" and len(words) == 5:
+                facts["masters"][words[1]] = (words[2], float(words[3]), float(words[4]))
+            elif kind == "pin" and len(words) == 5:
+                facts["pins"].setdefault(words[1], {})[words[2]] = (words[3], None if words[4] == "-" else words[4])
+            elif kind == "net" and len(words) == 5:
+                facts["nets"][words[1]] = {"dont_touch": words[2] == "1", "type": words[3],
+                                           "ports": int(words[4]), "pins": []}
+            elif kind == "on" and len(words) == 6 and words[1] in facts["nets"]:
+                facts["nets"][words[1]]["pins"].append(tuple(words[2:6]))
+            elif kind == "end" and len(words) == 1:
+                facts["complete"] = True
+            else:
+                raise ValueError(f"{path} line {number}: unparsed: {line.strip()[:100]}")
+    return facts
+
+
+def some(items, count=4):
+    items = list(items)
+    if not items:
+        return ""
+    return ": " + ", ".join(items[:count]) + (" ..." if len(items) > count else "")
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+
+
+def check_spares(report, options, settings, facts):
+    cells = facts["cells"]
+    masters = facts["masters"]
+    pins = facts["pins"]
+    nets = facts["nets"]
+
+    # Read the group's roles and the reach
+    roles = dict(re.findall(r"\{\s*(\S+)\s+(\S+)\s*\}", settings.get("spare_cells", "")))
+    try:
+        reach = float(settings["spare_reach"])
+    except (KeyError, ValueError):
+        reach = None
+    usable = bool(roles) and reach is not None and {"tiehi", "tielo", "flop"} <= set(roles)
+    report.check(usable, f"spare settings: {len(roles)} cells a group ({' '.join(roles)}), reach {reach} um")
+    if not usable:
+        return
+
+    # Sort the spare cells into groups
+    groups = {}
+    strays = []
+    for name in cells:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in roles:
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
+        else:
+            strays.append(name)
+    for name in nets:
+        match = TIE_NET.match(name)
+        if name.startswith("spare_") and not (match and int(match.group(1)) in groups):
+            strays.append(name)
+    numbers = sorted(groups)
+    missing = sorted(set(range(numbers[-1] + 1)) - set(numbers)) if numbers else []
+    report.check(bool(numbers) and not missing,
+                 f"spare groups: {len(groups)}, numbered from 0 "
+                 + (f"with {len(missing)} missing{some(str(n) for n in missing)}" if missing else "without a gap"))
+    report.check(not strays, f"every spare_ cell and net belongs to a group by name and role ({len(strays)} others{some(strays)})")
+    spares = [name for number in numbers for name in groups[number].values()]
+    area = sum(masters[cells[name][0]][1] * masters[cells[name][0]][2] for name in spares)
+    print(f"check_floorplan: {len(groups)} spare groups, {len(spares)} spare cells, {area:.1f} um2", flush=True)
+
+    # Check the kinds of each group
+    wrong = []
+    for number in numbers:
+        members = groups[number]
+        lacking = [role for role in roles if role not in members]
+        other = [f"{role} is {cells[name][0]}" for role, name in members.items() if cells[name][0] != roles[role]]
+        if lacking or other:
+            wrong.append(f"group {number} " + " ".join([f"lacks {role}" for role in lacking] + other))
+    report.check(not wrong, f"every group holds the {len(roles)} set cells and masters ({len(wrong)} groups differ{some(wrong, 3)})")
+
+    # Check the cells are fixed and kept
+    loose = [name for name in spares if cells[name][1] not in FIXED]
+    report.check(not loose, f"every spare cell FIXED ({len(loose)} of {len(spares)} not{some(f'{n} {cells[n][1]}' for n in loose)})")
+    loose = [name for name in spares if not cells[name][2]]
+    report.check(not loose, f"every spare cell dont_touch ({len(loose)} of {len(spares)} not{some(loose)})")
+
+    # Check the tie nets
+    wrong = []
+    for number in numbers:
+        for level, role, pin in (("high", "tiehi", "H"), ("low", "tielo", "L")):
+            name = f"spare_{number}_{level}"
+            net = nets.get(name)
+            drivers = [(inst, term) for inst, term, _, direction in net["pins"] if direction != "INPUT"] if net else []
+            if net is None:
+                wrong.append(f"{name} missing")
+            elif not net["dont_touch"]:
+                wrong.append(f"{name} not dont_touch")
+            elif net["ports"] or drivers != [(groups[number].get(role), pin)]:
+                wrong.append(f"{name} driven by {' '.join('/'.join(d) for d in drivers) or 'nothing'}"
+                             + (" and a port" if net["ports"] else ""))
+    report.check(not wrong, f"every group's tie nets dont_touch, each driven by its own TIEHI H or TIELO L alone "
+                 f"({2 * len(groups)} nets, {len(wrong)} wrong{some(wrong)})")
+
+    # Check inputs are tied in their group and outputs are open
+    wrong = []
+    open_wrong = []
+    inputs = 0
+    for number in numbers:
+        for role, name in groups[number].items():
+            if role in ("tiehi", "tielo"):
+                continue
+            for term, (direction, net) in pins.get(name, {}).items():
+                if direction == "OUTPUT":
+                    if net is not None:
+                        open_wrong.append(f"{name}/{term} on {net}")
+                    continue
+                if role == "flop" and term == "CLK":
+                    continue
+                inputs += 1
+                allowed = [f"spare_{number}_low"] if role == "flop" and term in ("D", "SI", "SE") \
+                    else [f"spare_{number}_high", f"spare_{number}_low"]
+                if net not in allowed:
+                    wrong.append(f"{name}/{term} on {net or 'no net'}")
+    report.check(inputs > 0 and not wrong, f"every spare input on its own group's tie net, the flop's D, SI and SE low "
+                 f"({inputs} inputs, {len(wrong)} wrong{some(wrong)})")
+    report.check(not open_wrong, f"every spare output open ({len(open_wrong)} connected{some(open_wrong)})")
+
+    # Check each flop's clock is a leaf of the tree
+    # A leaf is a net that a tree buffer or inverter drives to the clock pins
+    # of other registers, so a trunk net that feeds only buffers is no leaf.
+    wrong = []
+    leaves = set()
+    for number in numbers:
+        name = groups[number].get("flop")
+        if name is None:
+            continue
+        net_name = pins.get(name, {}).get("CLK", (None, None))[1]
+        net = nets.get(net_name)
+        drivers = [(inst, master) for inst, _, master, direction in net["pins"] if direction != "INPUT"] if net else []
+        sinks = [inst for inst, term, _, direction in net["pins"]
+                 if direction == "INPUT" and term.upper() == "CLK" and not inst.startswith("spare_")] if net else []
+        if net is None:
+            wrong.append(f"{name} CLK on {net_name or 'no net'}")
+        elif net_name.startswith("spare_") or net["ports"]:
+            wrong.append(f"{name} CLK on {net_name} ({'a tie net' if net_name.startswith('spare_') else 'a port net'})")
+        elif len(drivers) != 1 or not TREE_CELL.match(drivers[0][1]) or drivers[0][0].startswith("spare_"):
+            wrong.append(f"{name} CLK on {net_name} (driven by {' '.join('/'.join(d) for d in drivers) or 'nothing'})")
+        elif not sinks:
+            wrong.append(f"{name} CLK on {net_name} (no other register's clock pin)")
+        else:
+            leaves.add(net_name)
+    report.check(not wrong, f"every spare flop's CLK on a clock tree leaf, driven by a tree buffer or inverter "
+                 f"({len(leaves)} leaves, {len(wrong)} wrong{some(wrong, 3)})")
+
+    # Check no spare flop is in a chain
+    flops = [groups[number]["flop"] for number in numbers if "flop" in groups[number]]
+    try:
+        if not options.chain_listing:
+            raise OSError("none given")
+        with open(options.chain_listing) as handle:
+            listed = {line.strip() for line in handle if line.startswith(" ")}
+    except OSError as error:
+        report.check(False, f"no spare flop in a scan chain (no chain listing: {error})")
+    else:
+        chained = [name for name in flops if name in listed]
+        chained += [f"{name}/SI" for name in flops if name not in chained
+                    and pins.get(name, {}).get("SI", (None, None))[1] != f"spare_{SPARE_NAME.match(name).group(1)}_low"]
+        report.check(bool(listed) and not chained,
+                     f"no spare flop in a scan chain, by the {len(listed)} flops of {options.chain_listing} "
+                     f"and by each SI on its own low net ({len(flops)} flops, {len(chained)} wrong{some(chained)})")
+
+    # Measure the reach from the group centres
+    # Reach counts the placed cells that carry logic. Blocks, taps, fill and
+    # decap are left out, and so are the spares.
+    centres = []
+    for number in numbers:
+        boxes = [cells[name][3] for name in groups[number].values()]
+        centres.append(centre((min(b[0] for b in boxes), min(b[1] for b in boxes),
+                               max(b[2] for b in boxes), max(b[3] for b in boxes))))
+    placed = [(name, cells[name]) for name, (master, status, _, _) in cells.items()
+              if status in PLACED and not masters[master][0].startswith(("BLOCK", "ENDCAP", "PAD", "COVER"))
+              and masters[master][0] not in PHYSICAL]
+    worst = (-1.0, None, (0.0, 0.0))
+    counted = 0
+    for name, (master, _, _, box) in placed:
+        if name.startswith("spare_"):
+            continue
+        counted += 1
+        x, y = centre(box)
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        if distance > worst[0]:
+            worst = (distance, name, (x, y))
+    report.check(counted > 0 and worst[0] <= reach,
+                 f"spare reach {worst[0]:.1f} um over {counted} placed cells (at most {reach:g}), "
+                 f"farthest {worst[1]} at ({worst[2][0]:.1f}, {worst[2][1]:.1f})")
+
+    # Check the area share
+    total = sum(masters[master][1] * masters[master][2] for _, (master, _, _, _) in placed)
+    share = 100.0 * area / total if total else 0.0
+    report.check(1.0 <= share <= 2.0, f"spare area share {share:.2f}% ({area:.1f} of {total:.1f} um2 of placed "
+                 f"standard cells with the spares, without taps, fill and decap, plan 1 to 2%)")
+
+
+def check_revision_cells(report, options, facts):
+    found = {name: cell for name, cell in facts["cells"].items() if fnmatch.fnmatchcase(name, options.revision_cells)}
+    kinds = [facts["masters"][master][0] for master, _, _, _ in found.values()]
+    high = kinds.count("CORE_TIEHIGH")
+    low = kinds.count("CORE_TIELOW")
+    loose = [name for name, (_, status, touch, _) in found.items() if status not in FIXED or not touch]
+    report.check(high == options.revision_bits and low == options.revision_bits and len(found) == high + low and not loose,
+                 f"revision cells {options.revision_cells}: {high} TIEHI and {low} TIELO of {len(found)} "
+                 f"(plan {options.revision_bits} each), {len(loose)} not FIXED and dont_touch{some(loose)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["csr_slice", "csr_indexer"])
@@ -178,6 +416,10 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", action="store_true")
+    parser.add_argument("--spares", help="spare cell facts written from the database by spare_report.tcl")
+    parser.add_argument("--chain-listing", help="the level's scan chain listing")
+    parser.add_argument("--revision-cells", help="glob of the revision cells' names")
+    parser.add_argument("--revision-bits", type=int, default=8)
     options = parser.parse_args()
 
     report = Report()
@@ -304,6 +546,8 @@ def main():
             chains = int(settings["scan_chains"])
             report.check(chains == plan, f"{chains} scan chains set (plan {plan})")
         flops = [name for name, (master, _) in design["components"].items() if is_flop(master)]
+        spare_flops = [name for name in flops if name.startswith("spare_")]
+        flops = [name for name in flops if not name.startswith("spare_")]
         plain = [name for name in flops if not design["components"][name][0].startswith("SDF")]
         report.check(not plain, f"every flop is a scan flop ({len(plain)} of {len(flops)} are not)")
         first = 0 if options.level == "csr_slice" else 32
@@ -313,7 +557,26 @@ def main():
             report.check(closed and length > 0, f"chain {index} runs from scan_in to scan_out ({length} flops)")
             lengths.append(length)
         if options.level == "csr_slice":
-            report.check(sum(lengths) == len(flops), f"chains hold every flop ({sum(lengths)} of {len(flops)})")
+            report.check(sum(lengths) == len(flops), f"chains hold every flop ({sum(lengths)} of {len(flops)}, "
+                         f"{len(spare_flops)} spare flops left out)")
+        else:
+            print(f"check_floorplan: {len(spare_flops)} spare flops left out of the chains by name", flush=True)
+
+    # Check the spares and the revision cells in the database's facts
+    if options.spares:
+        try:
+            facts = read_spare_facts(options.spares)
+        except (OSError, ValueError) as error:
+            facts = None
+            report.check(False, f"spare facts read ({error})")
+        if facts:
+            complete = facts["complete"] and facts["block"] == options.level
+            report.check(complete, f"spare facts of {facts['block']} read from {facts['database']} "
+                         f"({len(facts['cells'])} cells{'' if facts['complete'] else ', cut short'})")
+            if complete:
+                check_spares(report, options, settings, facts)
+            if complete and options.revision_cells:
+                check_revision_cells(report, options, facts)
 
     print(f"check_floorplan: {report.passes} passed, {report.failures} failed", flush=True)
     return 1 if report.failures else 0

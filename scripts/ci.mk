@@ -25,27 +25,66 @@ top-ci: $(BUILD)/csr_indexer/gate/gate.log
 floorplan_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 check_floorplan = python3 scripts/check_floorplan.py --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml
 
+# Spare cells, read from the newest layout database of each level
+# DEF carries no dont_touch, so the facts come from the database. The newest
+# file is taken, not the latest stage, because a final database left from an
+# earlier run is older than the routed one that CI has just made.
+newest_db = $(or $(firstword $(shell ls -t $(BUILD)/$(1)/[3-6]_*.odb 2>/dev/null)),$(BUILD)/$(1)/5_route.odb)
+SLICE_SPARE_DB ?= $(call newest_db,csr_slice)
+TOP_SPARE_DB ?= $(call newest_db,csr_indexer)
+SLICE_CHAIN_LISTING ?= $(BUILD)/csr_slice/reports/scan_chains.txt
+TOP_CHAIN_LISTING ?= $(BUILD)/csr_indexer/reports/scan_chains.txt
+SPARE_FACTS ?= $(CHECKS)/spares
+# A TIEHI and a TIELO for each of the eight revision bits
+REVISION_CELLS ?= u_axi_regs*revision*
+
+spare_facts = mkdir -p $(SPARE_FACTS) && rm -f $(SPARE_FACTS)/$(1).txt && \
+  SPARE_DB=$(2) SPARE_DUMP=$(SPARE_FACTS)/$(1).txt $(LAYOUT_RUN) scripts/spare_report.tcl \
+  > $(SPARE_FACTS)/$(1).log 2>&1 || { tail -5 $(SPARE_FACTS)/$(1).log; exit 1; }
+
 slice-check-floorplan: $(BUILD)/csr_slice/3_place.odb
+	$(call spare_facts,csr_slice,$(SLICE_SPARE_DB))
 	$(call check_floorplan,csr_slice) --level csr_slice --chains \
 	  --def $(BUILD)/csr_slice/3_place.def --floorplan-def $(BUILD)/csr_slice/2_floorplan.def \
-	  --lef $(floorplan_lefs)
+	  --lef $(floorplan_lefs) --spares $(SPARE_FACTS)/csr_slice.txt --chain-listing $(SLICE_CHAIN_LISTING)
 
 top-check-floorplan: $(BUILD)/csr_indexer/3_place.odb
+	$(call spare_facts,csr_indexer,$(TOP_SPARE_DB))
 	$(call check_floorplan,csr_indexer) --level csr_indexer --chains \
-	  --def $(BUILD)/csr_indexer/3_place.def --lef $(floorplan_lefs) $(SLICE_VIEWS)/csr_slice.lef
+	  --def $(BUILD)/csr_indexer/3_place.def --lef $(floorplan_lefs) $(SLICE_VIEWS)/csr_slice.lef \
+	  --spares $(SPARE_FACTS)/csr_indexer.txt --chain-listing $(TOP_CHAIN_LISTING) \
+	  --revision-cells '$(REVISION_CELLS)' --revision-bits 8
 
 # Show the floorplan check fails on damaged layouts
+# The spare case takes group 0 out of the slice's database, which the group
+# numbering and the reach must show.
+FLOORPLAN_SELFTEST ?= $(BUILD)/selftest
+
 check-floorplan-selftest: $(BUILD)/csr_slice/3_place.odb
-	@mkdir -p $(BUILD)/selftest
+	@mkdir -p $(FLOORPLAN_SELFTEST)
 	@for case in tests/cases/bank_turned.sed tests/cases/pin_moved.sed; do \
-	  sed -f $$case $(BUILD)/csr_slice/3_place.def > $(BUILD)/selftest/damaged.def; \
-	  if $(call check_floorplan,csr_slice) --level csr_slice --def $(BUILD)/selftest/damaged.def \
-	      --lef $(floorplan_lefs) > $(BUILD)/selftest/$$(basename $$case .sed).log 2>&1; then \
+	  sed -f $$case $(BUILD)/csr_slice/3_place.def > $(FLOORPLAN_SELFTEST)/damaged.def; \
+	  if $(call check_floorplan,csr_slice) --level csr_slice --def $(FLOORPLAN_SELFTEST)/damaged.def \
+	      --lef $(floorplan_lefs) > $(FLOORPLAN_SELFTEST)/$$(basename $$case .sed).log 2>&1; then \
 	    echo "selftest: $$case was not caught"; exit 1; \
 	  else \
-	    echo "selftest: $$case caught: $$(grep -m1 '^FAIL' $(BUILD)/selftest/$$(basename $$case .sed).log)"; \
+	    echo "selftest: $$case caught: $$(grep -m1 '^FAIL' $(FLOORPLAN_SELFTEST)/$$(basename $$case .sed).log)"; \
 	  fi; \
 	done
+	@echo "selftest: removing spare group 0 from $(SLICE_SPARE_DB)"
+	@SPARE_DB=$(SLICE_SPARE_DB) SPARE_GROUP=0 SPARE_DAMAGED=$(FLOORPLAN_SELFTEST)/spare_group_removed.odb \
+	  $(LAYOUT_RUN) tests/cases/spare_group_removed.tcl > $(FLOORPLAN_SELFTEST)/spare_group_removed_db.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_SELFTEST)/spare_group_removed_db.log; exit 1; }
+	@$(call spare_facts,spare_group_removed,$(FLOORPLAN_SELFTEST)/spare_group_removed.odb)
+	@log=$(FLOORPLAN_SELFTEST)/spare_group_removed.log; \
+	if $(call check_floorplan,csr_slice) --level csr_slice --def $(BUILD)/csr_slice/3_place.def --lef $(floorplan_lefs) \
+	    --spares $(SPARE_FACTS)/spare_group_removed.txt --chain-listing $(SLICE_CHAIN_LISTING) > $$log 2>&1; then \
+	  echo "selftest: the removed spare group was not caught"; exit 1; \
+	elif grep -Eq '^FAIL spare (groups|reach)' $$log; then \
+	  echo "selftest: the removed spare group was caught: $$(grep -E -m1 '^FAIL spare (groups|reach)' $$log)"; \
+	else \
+	  echo "selftest: the check failed for another reason, see $$log"; exit 1; \
+	fi
 
 # Show the flow gate fails on a net without wires
 .PHONY: gate-selftest
@@ -73,6 +112,6 @@ signoff:
 	$(MAKE) slice-abstract top-final top-gds
 	signoff run signoff/csr_indexer.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff handoff-check
-	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate \
+	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate check-revision \
 	  check-slvt check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown \
 	  power-selftest pin-order merge-bench

@@ -174,6 +174,8 @@ class Tracer:
         drivers = {}
         for cell, name, pins in module.instances:
             flop = SCAN_FLOP.match(cell)
+            if flop and name.startswith("spare_"):
+                continue
             if flop and pins.get("QN") and pins.get("SI"):
                 drivers[pins["QN"][0]] = ("flop", name, pins["SI"][0], flop.group(1))
             elif BUFFER.match(cell) and pins.get("Y") and pins.get("A"):
@@ -260,8 +262,10 @@ def main():
     if options.top not in modules:
         sys.exit(f"scan shift: no module {options.top} in the netlists")
     top = modules[options.top]
-    flops = sum(1 for cell, _, _ in top.instances if SCAN_FLOP.match(cell))
-    print(f"scan shift: {options.top} holds {flops} scan flops of its own", flush=True)
+    flops = [name for cell, name, _ in top.instances if SCAN_FLOP.match(cell)]
+    spares = [name for name in flops if name.startswith("spare_")]
+    print(f"scan shift: {options.top} holds {len(flops) - len(spares)} scan flops of its own "
+          f"and {len(spares)} spare flops, which are in no chain", flush=True)
 
     # Trace each chain back from its scan output
     tracer = Tracer(modules)
