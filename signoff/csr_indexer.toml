@@ -3,13 +3,15 @@ include = "signoff/csr_indexer.limits.toml"
 design = "designs/csr_indexer.json"
 patience = 3
 
-# Slice views; the early run may point at another abstract with -D slice_views=DIR
+# Slice views and layout stage; the early run may point at another abstract
+# with -D slice_views=DIR, and a trial run at another stage with -D stage=NAME
 [vars]
 slice_views = "build/csr_slice"
+stage = "6_final"
 
 [files]
 synth = "build/csr_indexer/1_synth.v"
-def = "build/csr_indexer/6_final.def"
+def = "build/csr_indexer/$stage.def"
 gds = "build/csr_indexer/6_final.gds"
 
 [[mode]]

@@ -2,9 +2,13 @@
 include = "signoff/csr_slice.limits.toml"
 design = "designs/csr_slice.json"
 
+# Layout stage; a trial run may point at another with -D stage=NAME
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/csr_slice/1_synth.v"
-def = "build/csr_slice/6_final.def"
+def = "build/csr_slice/$stage.def"
 gds = "build/csr_slice/6_final.gds"
 
 [[mode]]
