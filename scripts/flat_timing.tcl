@@ -48,6 +48,24 @@ foreach {check side} {setup max hold min} {
         }
     }
 }
+
+# Worst setup and hold from each group of the top's input ports
+foreach group {req_* out_ready* in_* axi_* scan_in*} {
+    set ports [get_ports -quiet -filter "direction == input" $group]
+    if {![llength $ports]} {
+        continue
+    }
+    foreach {check side} {setup max hold min} {
+        set path [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {![llength $path]} {
+            continue
+        }
+        set line [format "%s %s %s from %s: %.1f ps at %s" $mode $corner $check $group \
+            [get_property [lindex $path 0] slack] [get_full_name [get_property [lindex $path 0] endpoint]]]
+        puts "flat: $line"
+        puts $summary $line
+    }
+}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
     > [file join $reports setup.rpt]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
