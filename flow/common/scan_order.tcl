@@ -121,7 +121,10 @@ proc scan_clock_arrivals {flops} {
 # the fast corner, so it is weighed as hold_weight um per ps of excess.
 # Falling-edge flops keep their places at the end. With axis y the chain
 # runs north along its west half and back south along its east half instead.
-proc scan_chain_order {flops entry arrivals {axis x} {hold_allowance 10.0} {hold_weight 2.0}} {
+# Given an exit point, the chain ends in the group nearest to it, because the
+# hold weight can leave a far group for last, whose long wire to the scan
+# output then misses setup in func.
+proc scan_chain_order {flops entry arrivals {axis x} {exit {}} {hold_allowance 10.0} {hold_weight 2.0}} {
     set walk [expr {$axis eq "x" ? 0 : 1}]
     set across [expr {1 - $walk}]
     set rising {}
@@ -176,11 +179,26 @@ proc scan_chain_order {flops entry arrivals {axis x} {hold_allowance 10.0} {hold
             lappend upper $key
         }
     }
+    set last {}
+    if {[llength $exit]} {
+        set last_distance {}
+        foreach key $upper {
+            foreach inst [dict get $groups $key] {
+                set distance [scan_distance $exit [scan_center $inst]]
+                if {$last_distance eq "" || $distance < $last_distance} {
+                    set last $key
+                    set last_distance $distance
+                }
+            }
+        }
+        set upper [lsearch -all -inline -not -exact $upper $last]
+    }
     set point $entry
     set arrival {}
     set order {}
     set directions [expr {$axis eq "x" ? {-1 1} : {1 -1}}]
-    foreach {half direction} [list $lower [lindex $directions 0] $upper [lindex $directions 1]] {
+    foreach {half direction} [list $lower [lindex $directions 0] $upper [lindex $directions 1] \
+        [expr {$last eq "" ? {} : [list $last]}] 0] {
         while {[llength $half]} {
             set best {}
             set best_cost {}
@@ -311,7 +329,7 @@ proc scan_chain_connect {chain flops} {
 # Re-order chains after the clock tree
 # Each entry of ports is a pair of scan input and output port names. The
 # listing is written as the stitch writes it.
-proc scan_reorder {ports listing_file {axis x} {style slice}} {
+proc scan_reorder {ports listing_file {axis x} {style slice} {end_at_exit 0}} {
     array unset ::scan_centers
     set chains {}
     set all {}
@@ -328,7 +346,11 @@ proc scan_reorder {ports listing_file {axis x} {style slice}} {
         set old [dict get $chain flops]
         set head [scan_driver [dict get $chain head]]
         set entry [expr {$head eq "NULL" ? [scan_center [lindex $old 0]] : [scan_center [$head getInst]]}]
-        set new [scan_chain_order $old $entry $arrivals $axis]
+        set exit {}
+        if {$end_at_exit} {
+            set exit [scan_center [dict get $chain tail]]
+        }
+        set new [scan_chain_order $old $entry $arrivals $axis $exit]
 
         # A chain must not end on a synchronizer's first stage
         if {[string match {*_sync.first_q*} [[lindex $new end] getName]]} {

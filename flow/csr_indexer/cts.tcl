@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
+# Take the spare flops off the clock port
+# They join the nearest leaf once the tree stands, and stay out of the bands.
+source $env(COMMON_DIR)/spares.tcl
+release_spare_clocks
+
 proc box_center {box} {
     return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -441,12 +446,17 @@ foreach head [concat $branch_heads $axi_head $test_head] {
     set_dont_touch [get_cells $head]
 }
 
+# Hang each spare flop on its nearest leaf
+# The AXI corner's spares take the AXI clock's leaves, which stand nearer.
+connect_spare_clocks {clk axi_clk}
+
 
 # Re-order the top's scan chains by clock leaf
 # They were stitched before the tree existed, so neighbours in a chain often
 # sit on different leaves, and a hop into a later leaf needs hold buffers at
-# the fast corner. Each chain keeps its flops and port ends, and runs north and
-# back south as stitched, whose listing names the top's own chains.
+# the fast corner. Each chain keeps its flops and port ends, runs north and
+# back south as stitched, whose listing names the top's own chains, and ends
+# in the group nearest its scan output.
 source $env(COMMON_DIR)/scan_order.tcl
 estimate_parasitics -placement
 set scan_ports {}
@@ -457,7 +467,7 @@ while {[gets $listing line] >= 0} {
     }
 }
 close $listing
-scan_reorder $scan_ports [report_file scan_chains.txt] y top
+scan_reorder $scan_ports [report_file scan_chains.txt] y top 1
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival

@@ -42,7 +42,10 @@ while {[gets $sdc line] >= 0} {
 close $sdc
 
 # Time each slice input from the mean arrival of the top's registers
-set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+# Spare flops hold no data, so they stay out of the mean.
+set clock_pins [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    expr {[string match spare_* [get_full_name $pin]] ? [continue] : $pin}
+}]
 set total 0.0
 foreach pin $clock_pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]

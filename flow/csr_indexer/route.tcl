@@ -143,7 +143,9 @@ while {[gets $sdc line] >= 0} {
     }
 }
 close $sdc
-set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set clock_pins [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    expr {[string match spare_* [get_full_name $pin]] ? [continue] : $pin}
+}]
 set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]] \
     / [llength $clock_pins]}]
 proc spine_budget_figure {pin mean} {

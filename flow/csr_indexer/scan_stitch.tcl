@@ -27,7 +27,7 @@ puts "scan stitch: [$divider getName] left out, scan input tied low"
 set flops {}
 set falling {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL" || $inst eq $divider} {
+    if {[$inst findITerm SI] eq "NULL" || $inst eq $divider || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[string match SDFL* [[$inst getMaster] getName]]} {

@@ -36,6 +36,29 @@ set m7_strap {width 0.288 spacing 0.096 pitch 1.8 offset 2.0}
 set m8_strap {width 2.0 spacing 1.2 pitch 6.4 offset 1.0}
 set m9_strap {width 2.0 spacing 1.2 pitch 6.4 offset 1.0}
 
+# Spare cells
+# Each group holds the small fixes' cells, RVT kinds that the netlists
+# already use, one scan flop of the design's type and both tie levels. Groups
+# stand so that every placed cell lies within the reach of one, Manhattan.
+set spare_cells {
+    {tiehi TIEHIx1_ASAP7_75t_R}
+    {inv_0 INVx2_ASAP7_75t_R}
+    {inv_1 INVx2_ASAP7_75t_R}
+    {nand2_0 NAND2x1_ASAP7_75t_R}
+    {nand2_1 NAND2x1_ASAP7_75t_R}
+    {nor2_0 NOR2x1_ASAP7_75t_R}
+    {nor2_1 NOR2x1_ASAP7_75t_R}
+    {aoi22 AOI22x1_ASAP7_75t_R}
+    {oai22 OAI22x1_ASAP7_75t_R}
+    {xor2 XOR2x1_ASAP7_75t_R}
+    {buf BUFx8_ASAP7_75t_R}
+    {flop SDFHx1_ASAP7_75t_R}
+    {tielo TIELOx1_ASAP7_75t_R}
+}
+set spare_reach 30.0
+set spare_port_keepout 4.0
+set spare_trunk_keepout 4.0
+
 # Placement
 set place_density 0.5
 set port_buffer_cell BUFx4_ASAP7_75t_R
@@ -122,10 +145,15 @@ set window_hold_target 16
 # timing about 7 ps below it.
 set eco_hold_target 16
 set eco_setup_floor 8
-set eco_depth 4
+# The ECO walks up to eight cells from each port. In release 1.5 one request
+# input ended 1.5 ps short of the hold margin after four levels of swaps.
+set eco_depth 8
 # A slice input is sped up when its spine path comes this close to the pin's
-# budget, since flat timing reads it a few ps later than the top's own.
-set port_budget_margin 15
+# budget, since flat timing reads it a few ps later than the top's own. The
+# top counts from its own registers' mean, which in release 1.5 stands 3 ps
+# after the slices' mean, and two slice inputs that the top read 16 to 20 ps
+# inside their budgets kept only 3.8 and 10.3 ps in flat timing.
+set port_budget_margin 20
 # The routing stage aims this much further, for what detailed routing adds.
 set route_budget_allowance 5
 # Drivers of pins whose slew comes within this many ps of the kit's 320 ps

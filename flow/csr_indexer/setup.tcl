@@ -170,7 +170,7 @@ proc clock_sink_groups {} {
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set inst [get_cells -of_objects $pin]
         set name [get_full_name $inst]
-        if {$name eq $divider} {
+        if {$name eq $divider || [string match spare_* $name]} {
             continue
         }
         if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {

@@ -2,15 +2,20 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(COMMON_DIR)/scan_order.tcl
+source $::env(COMMON_DIR)/spares.tcl
 read_stage 3_place
 read_constraints
 run_hook cts
 
 # Build the tree from LVT cells
 # The clock wires are estimated on M5, where the tree is routed, and not with
-# the kit's default, which is that of the thinnest layers.
+# the kit's default, which is that of the thinnest layers. The spare flops
+# leave the clock net until the tree stands, because the tree builder stops
+# on a dont_touch sink.
+release_spare_clocks
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
 
 # Pointer banks one stage early
@@ -69,6 +74,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+
+# Hang each spare flop on its nearest leaf
+connect_spare_clocks clk
 
 # Re-order the scan chains by clock leaf
 # The chains were stitched before the tree existed, so neighbours in a chain

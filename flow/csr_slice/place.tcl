@@ -5,6 +5,12 @@ read_stage 2_floorplan
 read_constraints
 run_hook place
 
+# Spare groups, clear of the port edge
+source $::env(COMMON_DIR)/spares.tcl
+insert_spare_groups $spare_reach $spare_cells [spare_port_keepouts $spare_port_keepout]
+global_connect
+report_spares
+
 # Place for the scan stitch
 global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl

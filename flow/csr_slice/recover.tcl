@@ -56,19 +56,45 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# Cells that are dont_touch already, the spares among them, keep that state.
+set held [lmap inst $held {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]
 foreach inst $held {
     $inst setDoNotTouch 1
 }
 puts "recover: [llength $held] cells held"
 
 # Swap to slower flavours and smaller sizes where slack allows
-# Aimed at the setup margin itself, the recovery ended 0.1 ps under it and was
-# taken back whole.
+# The repair takes the whole recovery back when it ends with an endpoint a
+# fraction of a ps under its aim, which happens or not by chance, and more
+# often with flavour swaps, whose delay the final timing reads a little
+# longer. Aimed at the setup margin itself it ended 0.1 ps under it. So the
+# recovery aims at least 1 ps above the routed slack, and when it is taken
+# back it runs again with sizes alone, then 1 ps further with both.
+proc recover_changed {masters} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $masters $inst] || [lindex [dict get $masters $inst] 0] ne [[$inst getMaster] getName]} {
+            return 1
+        }
+    }
+    return 0
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-repair_timing -setup_margin $recover_setup_margin -recover_power 100
+set routed_slack [sta::worst_slack -max]
+set recover_margin [expr {max($recover_setup_margin, $routed_slack + 1.0)}]
+set attempts [list \
+    [list $recover_margin {}] [list $recover_margin {-skip_vt_swap}] \
+    [list [expr {$recover_margin + 1.0}] {}] [list [expr {$recover_margin + 1.0}] {-skip_vt_swap}]]
+foreach attempt $attempts {
+    lassign $attempt margin options
+    puts [format "recover: routed setup slack %.1f ps, aimed at %.1f ps %s" $routed_slack $margin $options]
+    repair_timing -setup_margin $margin -recover_power 100 {*}$options
+    if {[recover_changed $masters]} {
+        break
+    }
+}
 foreach inst $held {
     $inst setDoNotTouch 0
 }

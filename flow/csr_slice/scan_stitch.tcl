@@ -4,13 +4,16 @@
 # The flops are cut into equal horizontal bands, one chain each. A chain runs
 # west along the lower half of its band and back east along the upper half, so
 # both of its ends lie near the scan ports on the east edge. Falling-edge flops
-# go last in their chain, so that no lockup latch is needed.
+# go last in their chain, so that no lockup latch is needed. Spare flops stay
+# out of the chains.
 set block [ord::get_db_block]
 set rising {}
 set falling {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDFH* $master]} {
         lappend rising $inst
     } elseif {[string match SDFL* $master]} {
         lappend falling $inst

@@ -60,6 +60,28 @@ foreach flavour {R L SL} {
 # Scan
 set scan_chains 8
 
+# Spare cells
+# Each group holds the small fixes' cells, RVT kinds that the netlists
+# already use, one scan flop of the design's type and both tie levels. Groups
+# stand so that every placed cell lies within the reach of one, Manhattan.
+set spare_cells {
+    {tiehi TIEHIx1_ASAP7_75t_R}
+    {inv_0 INVx2_ASAP7_75t_R}
+    {inv_1 INVx2_ASAP7_75t_R}
+    {nand2_0 NAND2x1_ASAP7_75t_R}
+    {nand2_1 NAND2x1_ASAP7_75t_R}
+    {nor2_0 NOR2x1_ASAP7_75t_R}
+    {nor2_1 NOR2x1_ASAP7_75t_R}
+    {aoi22 AOI22x1_ASAP7_75t_R}
+    {oai22 OAI22x1_ASAP7_75t_R}
+    {xor2 XOR2x1_ASAP7_75t_R}
+    {buf BUFx8_ASAP7_75t_R}
+    {flop SDFHx1_ASAP7_75t_R}
+    {tielo TIELOx1_ASAP7_75t_R}
+}
+set spare_reach 20.0
+set spare_port_keepout 4.0
+
 # Placement
 set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_R
@@ -71,6 +93,11 @@ set place_setup_margin 0
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
+# The tree's cells may stand up to 120 um apart, since its wires run on M5.
+# With the builder's own spacing, release 1.5's placement took a seventh
+# level, which put the registers about 25 ps later and widened the view's
+# register window by 10 ps. At 120 um it builds six, as in release 1.4.
+set cts_buffer_distance 120
 # Setup repair from the tree on aims 20 ps past zero, because the paths from
 # the SRAMs rest on a typical-only timing view.
 set setup_margin 20
