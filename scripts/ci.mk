@@ -114,4 +114,4 @@ signoff:
 	$(MAKE) handoff handoff-check
 	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate check-revision \
 	  check-slvt check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown \
-	  power-selftest pin-order merge-bench
+	  power-selftest pin-order merge-bench slice-check-floorplan top-check-floorplan layout-digests

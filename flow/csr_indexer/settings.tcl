@@ -151,9 +151,10 @@ set eco_depth 8
 # A slice input is sped up when its spine path comes this close to the pin's
 # budget, since flat timing reads it a few ps later than the top's own. The
 # top counts from its own registers' mean, which in release 1.5 stands 3 ps
-# after the slices' mean, and two slice inputs that the top read 16 to 20 ps
+# after the slices' mean, and flat timing also loads the spine's last driver
+# with the slice's own wire. Two slice inputs that the top read 16 to 23 ps
 # inside their budgets kept only 3.8 and 10.3 ps in flat timing.
-set port_budget_margin 20
+set port_budget_margin 25
 # The routing stage aims this much further, for what detailed routing adds.
 set route_budget_allowance 5
 # Drivers of pins whose slew comes within this many ps of the kit's 320 ps
