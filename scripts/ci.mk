@@ -25,11 +25,11 @@ top-ci: $(BUILD)/csr_indexer/gate/gate.log
 floorplan_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 check_floorplan = python3 scripts/check_floorplan.py --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml
 
-# Spare cells, read from the newest layout database of each level
-# DEF carries no dont_touch, so the facts come from the database. The newest
-# file is taken, not the latest stage, because a final database left from an
-# earlier run is older than the routed one that CI has just made.
-newest_db = $(or $(firstword $(shell ls -t $(BUILD)/$(1)/[3-6]_*.odb 2>/dev/null)),$(BUILD)/$(1)/5_route.odb)
+# Spare cells, read from the last layout database of each level
+# DEF carries no dont_touch, so the facts come from the database. CI routes
+# both levels and make signoff finishes them, so the last stage is the one
+# that either has just written.
+newest_db = $(or $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.odb))),$(BUILD)/$(1)/5_route.odb)
 SLICE_SPARE_DB ?= $(call newest_db,csr_slice)
 TOP_SPARE_DB ?= $(call newest_db,csr_indexer)
 SLICE_CHAIN_LISTING ?= $(BUILD)/csr_slice/reports/scan_chains.txt
