@@ -500,7 +500,9 @@ Each status below names the run that settles it.
        ports to the buffer pass, and the repair on routed wires is release
        1.3's, after a trial that resized the request pads showed the risk.
      - both sign-offs' hold items and ``make check-flat`` at FF
-     - partly closed: top setup +4.2 ps (release 1.3: +5.6), flat hold at
+     - partly closed: top setup +4.2 ps (release 1.3: +5.6), whose worst
+       path in release 1.4 is ``scan_in[33]`` into an ingest register's scan
+       input in ``func`` and not a request input (these keep +8.1 ps), flat hold at
        FF +6.7 and +7.5 ps (+3.5 and +3.6); open: flat func setup at SS
        +9.6 ps on ``req_desc[7]`` against the +10 ps asked of release 1.3's
        +10.4 ps
@@ -545,3 +547,74 @@ Each status below names the run that settles it.
        added-cells`` counts each added cell by the unit it drives.
      - record power-and-cells-1.3
      - closed
+
+Release 1.5 review
+~~~~~~~~~~~~~~~~~~
+
+The release 1.5 plan, spare cells and a metal-programmable revision, was
+reviewed with the requirements, the plan and its release 1.5 section, the
+flow scripts, the sign-off configurations, the kit's Liberty and LEF and the
+release 1.4 record. The spares' area share at the planned reach, the tie
+nets' fanout, the GDS writer's repeatability and the pinned thread count were
+found sound. One risk could not be shown either way: spares fixed in the
+spine could move the top's +4.2 ps setup by more than 2 ps. Each status
+below names the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R25
+     - With every spare flop's clock pin tied, some 150 to 280 register clock
+       pins are reached by no clock, which fails the sign-off's constrained
+       check, and flat timing's register mean would read an unclocked pin.
+     - serious
+     - One flop a group, a sink of the nearest clock leaf, with D, SI and SE
+       tied low. Its clock power counts against the release's power
+       allowance.
+     - the placed trial of each level, both sign-offs' constrained and
+       clocks items, ``make check-flat``
+     - closed: the placed trials found every register clocked (record
+       spares-trial-1.5); in the release run both sign-offs' constrained and
+       clocks items pass, the spare flops sit on 63 slice and 52 top leaves,
+       and ``make check-flat`` reports no unclocked pin
+   * - R26
+     - The scan stitch, the chain check and the slice's power recovery
+       gather flops by type, so dont_touch spares stop the stitch or join the
+       chains, and recovery clears their dont_touch. DEF carries no
+       dont_touch.
+     - serious
+     - The stitch, the chain check, the recovery and the repairs leave out
+       ``spare_*`` by name, recovery restores each cell's own state, and the
+       project's check reads dont_touch from the database.
+     - the scan shift simulation through every chain, the floorplan and scan
+       target check in CI and its bad-input case
+     - closed: the chains hold 12,502 flops a slice and 12,063 at the top
+       with every spare flop left out, the scan shift passes through every
+       chain, and the check fails on a database with group 0 removed
+   * - R27
+     - The channels run about 140 um past the spine on both sides, and the
+       south channel holds the clock trunk, so spares along the spine alone
+       leave cells 70 um from the nearest group.
+     - moderate
+     - Reach is counted over the cells that the level places, and the top's
+       groups cover the spine, the AXI corner and every stretch of the
+       channels that holds cells, clear of the trunk.
+     - the reach figure of each level in the floorplan and scan target check
+     - closed: the farthest placed cell lies 18.6 um from a group centre in
+       the slice and 28.5 um at the top
+   * - R28
+     - With one TIELO a group there is no logic one to wire to, so a fix that
+       uses a NAND2 as an inverter must spend the group's inverter.
+     - moderate
+     - Each group holds one TIEHI and one TIELO, and the flop's D, SI and SE
+       go to the low one.
+     - the group's kinds in the floorplan and scan target check
+     - closed: every group holds its 13 cells, a TIEHI and a TIELO among
+       them, in the release run's check

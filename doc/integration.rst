@@ -108,31 +108,32 @@ port registers land as follows.
    * - Registers
      - SS, late derate
      - FF
-   * - every ``clk`` sink, slices and SRAM clock pins included
-     - 582.8 to 635.9 ps
-     - 368.3 to 411.4 ps
-   * - every ``axi_clk`` sink
-     - 726.6 to 728.9 ps
-     - 435.2 to 436.7 ps
+   * - every ``clk`` sink, slices, SRAM clock pins and spare flops included
+     - 563.2 to 633.0 ps
+     - 355.2 to 410.1 ps
+   * - every ``axi_clk`` sink, the top's four spare flops on it included
+     - 728.4 to 741.2 ps
+     - 439.1 to 447.9 ps
    * - ingest port registers, mean
-     - 617.5 ps
-     - 392.9 ps
+     - 604.6 ps
+     - 386.6 ps
    * - request port registers, mean
-     - 605.6 ps
-     - 390.1 ps
+     - 600.2 ps
+     - 387.4 ps
    * - gather port registers, mean
-     - 609.6 ps
-     - 396.5 ps
+     - 600.8 ps
+     - 391.7 ps
    * - AXI port registers, mean
-     - 728.2 ps
-     - 436.0 ps
+     - 731.5 ps
+     - 440.4 ps
    * - skew over all ``clk`` sinks
-     - 53.1 ps
-     - 43.2 ps
+     - 69.8 ps
+     - 54.9 ps
 
-The figures come from ``make check-clock``. At SS the north port registers
-(requests, gather) clock about 10 ps before the south ones (ingest), and at
-FF the three means lie within 6 ps of each other. Allow for that difference
+The figures come from ``make check-clock`` in the release 1.5 run. At SS
+the north port registers (requests, gather) clock about 4 ps before the
+south ones (ingest), and at FF the three means lie within 6 ps of each
+other. Allow for that difference
 between the north and south interfaces at the slow corner.
 
 ``axi_clk`` is made inside the block by dividing ``clk`` by two, so the AXI
@@ -226,7 +227,7 @@ Each bump is taken as a 16 um pad that feeds the M9 straps under it. The
 specification's 3% static drop per rail is shared as 1.5% in each slice and
 1.5% in the top, at the typical supply of 0.70 V.
 
-.. list-table:: Power and static drop, sustained workload, TT, release 1.4
+.. list-table:: Power and static drop, sustained workload, TT, release 1.5
    :header-rows: 1
 
    * - Level
@@ -237,27 +238,28 @@ specification's 3% static drop per rail is shared as 1.5% in each slice and
      - Drop VSS
    * - each slice
      - 108.2 mW
-     - 24.1 mW
+     - 24.2 mW
      - 84.0 mW
-     - 0.95%
-     - 1.08%
+     - 0.88%
+     - 0.94%
    * - top, own cells
-     - 29.2 mW
-     - 29.2 mW
+     - 29.9 mW
+     - 29.9 mW
      - none
      - 
      - 
    * - top, with the four slices
-     - 461.8 mW
-     - 125.7 mW
-     - 336.1 mW
+     - 462.6 mW
+     - 126.6 mW
+     - 336.0 mW
      - 0.92%
      - 1.17%
 
-The standard cells split into 71.9 mW internal, 53.4 mW switching and 0.4 mW
-leakage power over the block, of which the clock networks take 24.7 mW and
-the registers 52.1 mW (Cheraw-CSR design plan, section Release 1.4 power and
-cells). Release 1.3 drew 467.9 mW, 131.9 mW of it in standard cells.
+The standard cells split into 72.5 mW internal, 53.6 mW switching and 0.5 mW
+leakage power over the block, of which the clock networks take 25.3 mW, the
+registers 52.2 mW and the spare cells 0.2 mW (Cheraw-CSR design plan,
+sections Release 1.4 power and cells and Release 1.5 spare cells and
+revision). Release 1.4 drew 461.8 mW, 125.7 mW of it in standard cells.
 
 The SRAMs count as 4 mW for each value bank and 1 mW for each pointer bank
 (144 mW for the block), the specification's estimates, because their views
@@ -332,6 +334,55 @@ Note these limits of the views:
 - The top's Liberty carries no on-chip variation derate in its arcs. Apply
   the 5% early and late derates in your own session.
 
+Spare cells and revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry spare groups for metal-only fixes. A group is one row of
+RVT cells: two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an
+XOR2x1, a BUFx8 for a long ECO wire, one SDFHx1, and one TIEHIx1 and one
+TIELOx1. Its cells are named ``spare_<g>_<role>`` (``inv_0``, ``inv_1``,
+``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``aoi22``, ``oai22``,
+``xor2``, ``buf``, ``flop``, ``tiehi``, ``tielo``), and its tie nets
+``spare_<g>_high`` and ``spare_<g>_low``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Reach
+   * - ``csr_slice`` (each copy)
+     - 67
+     - 871
+     - every placed cell within 20 um of a group centre (farthest 18.6 um)
+   * - ``csr_indexer``
+     - 64
+     - 832
+     - every placed cell within 30 um of a group centre (farthest 28.5 um)
+
+Every spare and both tie nets are FIXED and dont_touch in the released
+databases. The NAND2 inputs sit on the high tie and every other input on
+the low one, so no spare switches, and the outputs are open. The spare flop
+is a sink of the nearest clock leaf (``clk``, or ``axi_clk`` at the top's
+AXI corner), with D, SI and SE on the low tie, and it is in no scan chain.
+A slice's spares lie inside its abstract, so a fix in a slice is made on
+the slice's own layout.
+
+To use a spare in a metal-only ECO, start from the released routed database
+of the level (README, section Rebuilding the ECO start). Clear the
+dont_touch of the cells and nets that change, move the inputs that the fix
+needs from the group's tie nets to the nets of the fix, connect the output,
+remove the wires of every touched net and route those nets again
+incrementally. The base layers stay as they are.
+
+``ID[7:0]`` reads the revision, 0x01 in this release. Each bit comes from a
+revision cell at the top, a TIEHI and a TIELO side by side beside the AXI
+registers' read multiplexer (``u_axi_regs.g_revision[k].u_revision``, with
+the cells ``u_high`` and ``u_low`` and the bit's net ``level``). To change a
+bit, move its short wire from one tie's output to the other's. ``ID[31:8]``
+is fixed logic.
+
 Open items
 ~~~~~~~~~~
 
@@ -339,15 +390,15 @@ The top is not signed off; the slice is (SIGNOFF PASS, with ``--release``
 too). These items are open in the release run:
 
 - The top's DRC reports the slice's M4 on the memories' pins as standing
-  alone (M4.W.3 11,421 and M4.S.2 66 markers in 387 of 1,932 windows),
+  alone (M4.W.3 11,252 and M4.S.2 60 markers in 387 of 1,932 windows),
   because the sign-off command takes black boxes from the top's own
   instances only and the memories inside the slices have no shapes at the
   top. Every marker lies on a memory pin (``make check-memory-markers``).
   These markers go once the memories' own layouts are merged (see Memory
   layouts). The slice is signed off.
 - The request inputs' window between setup at SS and hold at FF rests on
-  SLVT hold padding and a hold ECO. The worst of them keeps 8.1 ps of setup
-  at SS in the top's sign-off and 9.6 ps in flat timing, and 6.7 ps of hold
+  SLVT hold padding and a hold ECO. The worst of them keeps 6.5 ps of setup
+  at SS in the top's sign-off and 8.1 ps in flat timing, and 8.2 ps of hold
   at FF in flat timing. Treat
   their 390 ps budget as exact.
 - Windows of 48 and 32 columns stay below the gather goal of 2.85 entries

@@ -618,6 +618,130 @@ re-order by clock leaf starts each chain at the flop nearest its port buffer
 and weighs clock arrival only from the second leaf on, so it does not look
 at the first flop's arrival, which sets this margin.
 
+Release 1.5 spare cells and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds spare cells to both levels and takes the revision bits of
+``ID`` from cells that a metal-only change can rewire. The function is
+release 1.4's. The flows insert the spares after macro placement and before
+global placement (``flow/common/spares.tcl``), and the project's floorplan
+and scan target check holds them in CI, read from the database.
+
+Each group holds the cells below, all RVT, in one row 5.778 um long
+(1.56 um2). The kinds are those that small fixes need, in the drives that
+the release 1.4 netlists already use, counted there as shown. The TIEHI is
+new to the netlists, and the revision cells use it too.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - In a group
+     - In the release 1.4 netlists
+   * - inverter
+     - INVx2_ASAP7_75t_R
+     - 2
+     - 745
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - 16
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 96
+   * - AOI22
+     - AOI22x1_ASAP7_75t_R
+     - 1
+     - 2
+   * - OAI22
+     - OAI22x1_ASAP7_75t_R
+     - 1
+     - 53
+   * - XOR2
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 9
+   * - buffer for a long ECO wire
+     - BUFx8_ASAP7_75t_R
+     - 1
+     - 51
+   * - scan flop, the design's type
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - 23,272
+   * - tie high and tie low
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1 each
+     - 0 and 64
+
+The cells of group g are named ``spare_<g>_<role>``, and its tie nets
+``spare_<g>_high`` and ``spare_<g>_low``. The NAND2 inputs go to the high
+tie and every other input to the low one, the flop's D, SI and SE among
+them, so no spare switches. Outputs stay open. Every spare and both tie
+nets are FIXED and dont_touch. The flop's clock joins the clock port's net
+at insertion, leaves it while the tree is built, because the tree builder
+stops on a dont_touch sink, and then hangs on the nearest leaf of the tree
+that clocks registers and no memory. In the slice that is a ``clk`` leaf.
+At the top a spare flop at the AXI corner may take an ``axi_clk`` leaf.
+The scan stitch, the chain check, the scan shift, the slice's power
+recovery and the top's register means leave ``spare_*`` out by name. The
+recovery holds only cells that are not dont_touch already and clears only
+those afterwards.
+
+Groups stand on a staggered grid whose pitch is the cover radius less 2 um,
+where the cover radius is the reach less 1.2 um, and each grid point is
+moved to the nearest free place in a row. A place is free outside the
+fixed cells (macros, their halos and taps), a keep-out of 4 um along each
+edge that holds ports, and at the top 4 um either side of the clock trunk,
+which runs along the south channel and up the spine. Any part of the rows
+that is still uncovered then gets a group of its own, and groups that cover
+nothing alone are dropped. The slice covers every row. At the top the
+logic fills the spine, the south channel west of the east slices (with the
+AXI corner) and the channels' ends next to the spine, so the groups cover
+those rows only. The far stretches of the middle and north channels hold
+taps and fill alone, and a spare flop there would hang on a clock leaf over
+100 um away.
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Groups
+     - Spare cells
+     - Spare area
+     - Share of placed cell area
+     - Farthest placed cell
+   * - slice
+     - 20 um
+     - 67
+     - 871
+     - 104.5 um2
+     - 1.21%
+     - 18.6 um
+   * - top
+     - 30 um
+     - 64
+     - 832
+     - 99.8 um2
+     - 1.29%
+     - 28.5 um
+
+The reach and the share count the placed cells without taps, fill and
+decap, as the floorplan and scan target check reads them from the final
+databases of the release run (record release-1.5). Spares take 4,316 of the
+design's 271,902 placed cells.
+
+The revision cells hold the eight bits of ``ID[7:0]``. Each is a
+``revision_cell`` wrapper around a TIEHI and a TIELO side by side, and its
+bit is the output of one of them, so synthesis keeps both and cannot fold
+the bit into the read logic. The top's placement fixes each pair beside
+the gates that its bit feeds in ``axi_regs``' read multiplexer, at the AXI
+corner. ``make check-revision`` traces each bit in the synthesized and
+final netlists from its tie cell to the read data register.
+
 Top level
 ---------
 

@@ -448,3 +448,63 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 7,619
      - release-1.4
+   * - release 1.5 placed trial with spares and revision cells
+     - both
+     - placement, sign-off logic and early items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spares-trial-1.5
+   * - release 1.5 first routed slice, seven-level tree (``--only timing``)
+     - slice
+     - fill, sign-off timing only
+     - +26.1
+     - 0
+     - +11.9
+     - none
+     - 0
+     - 
+     - release-1.5
+   * - release 1.5 first routed top on that slice
+     - top
+     - fill, flow timing only
+     - -24.9
+     - -34.1
+     - +14.4
+     - none
+     - 0
+     - 
+     - release-1.5
+   * - release 1.5 slice with a six-level tree, top with chain ends at their ports and budget sizing at 25 ps (``--only timing``)
+     - top
+     - fill, sign-off timing only
+     - +6.5
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 
+     - release-1.5
+   * - release 1.5 release run, slice (commit 0c31289)
+     - slice
+     - sign-off PASS, --release PASS
+     - +26.5
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 8,667
+     - release-1.5
+   * - release 1.5 release run, top (commit 0c31289)
+     - top
+     - sign-off OPEN on the tool DRC rows
+     - +6.5
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 7,742
+     - release-1.5

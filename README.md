@@ -10,57 +10,81 @@ in ASAP7 at a 1.41 GHz core clock as the top level `csr_indexer` (457.38 x
 
 ![Top level after routing, the four slices as abstracts](runs/csr_indexer/layout.png)
 
-**Status: release 1.4. The slice is signed off; the top is open on its two
-`tool:` DRC rows alone.** Release 1.4 recovers power and cells at equal
-function: the top repairs register hold with the kit's delay cells, both
-levels re-order their scan chains by clock leaf after the tree, and the slice
-swaps cells to slower flavours and smaller sizes after routing. The cells
-that the flows add fall by 37.1% (97,132 to 61,099), past the 20% target.
-Standard-cell power on the workload falls by 4.7% (131.91 to 125.75 mW),
-short of the 10% target (see Open). The RTL and the bench figures are
-release 1.3's. In the release run (commit `fbaf04e`, record
-`runs/records/release-1.4.rst`) the slice gives SIGNOFF PASS, and PASS with
-`--release`. The top gives SIGNOFF OPEN on its DRC rows M4.W.3 and M4.S.2,
-which are limits of the sign-off command (rows marked `tool:` in
-`signoff/pending`, with `make check-memory-markers` standing in), and passes
-every other check.
+**Status: release 1.5. The slice is signed off; the top is open on its two
+`tool:` DRC rows alone.** Release 1.5 adds spare cells to both levels for
+metal-only fixes, and takes the revision bits of `ID[7:0]` from eight
+revision cells that a metal-only change can rewire. Both levels are
+re-implemented from the RTL, and the function is unchanged: `ID` reads
+0x4353_5201 and the bench gives 3.227, 2.929 and 17 as before. Each level
+holds spare groups of 13 RVT cells (inverters, NAND2, NOR2, AOI22, OAI22,
+XOR2, a BUFx8, a scan flop and both tie levels): 67 in each slice and 64 at
+the top, 1.2 to 1.3% of the placed cell area, with every placed cell within
+20 um (slice) or 30 um (top) of a group. In the release run (commit
+`0c31289`, record `runs/records/release-1.5.rst`) the slice gives SIGNOFF
+PASS, and PASS with `--release`. The top gives SIGNOFF OPEN on its DRC rows
+M4.W.3 and M4.S.2, which are limits of the sign-off command (rows marked
+`tool:` in `signoff/pending`, with `make check-memory-markers` standing in),
+and passes every other check. A second build of the release commit in a
+fresh clone gave the same routed DEF and GDS at both levels.
 
-Releases 1.1 to 1.3 build from their tags: `git checkout v1.1` (or `v1.2`,
-`v1.3`) in a fresh clone, then `make signoff` (`make signoff-1.1` on the
-`v1.2` tag for release 1.1's own layouts). Their sign-off's lock item now
-compares them with the release 1.4 lock, whose bench files are newer than
+Releases 1.1 to 1.4 build from their tags: `git checkout v1.1` (or `v1.2`,
+`v1.3`, `v1.4`) in a fresh clone, then `make signoff` (`make signoff-1.1` on
+the `v1.2` tag for release 1.1's own layouts). Their sign-off's lock item now
+compares them with the release 1.5 lock, whose bench files are newer than
 releases 1.1 and 1.2, so it fails there while every other check runs as it
 did.
 
+## Rebuilding the ECO start
+
+A metal-only ECO starts from the released routed databases, `6_final.def`,
+`6_final.gds` and `6_final.odb` of `csr_slice` and `csr_indexer`. `build/`
+is not kept with a release, so rebuild them from the tag in a fresh clone,
+with `build` linked to an empty folder and the release's thread count:
+
+```
+git clone REPOSITORY cheraw-eco && cd cheraw-eco
+git checkout v1.5
+mkdir -p /scratch/cheraw-eco && ln -s /scratch/cheraw-eco build
+make slice-gds top-gds THREADS=8
+```
+
+This takes about seven minutes on 8 threads. Save the digests of record
+release-1.5 in a file and run `make layout-digests DIGESTS=FILE`, which
+prints PASS when every file matches; `make layout-digests` alone prints the
+four digests. The builds were shown equal only at `THREADS=8` and with the
+tool versions of `tools/README.rst`, KLayout's Python module included.
+
 ## Targets and results
 
-Every figure below comes from the release run of commit `fbaf04e` (`make
+Every figure below comes from the release run of commit `0c31289` (`make
 signoff SIGNOFF_FLAGS=--record`, with the slice's `--release` run beside it
 in its own output folder) unless the run column says otherwise.
 `runs/signoff.csv` holds the recorded sign-off figures, and `runs/runs.rst`
-the table of runs. Release 1.3's figures are in its record.
+the table of runs. Release 1.4's figures are in its record.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Slice timing, SS 0.63 V 100 C, 5% OCV, extracted | 709.2 ps, hold at SS and FF | setup +23.0 ps at SS; hold +23.9 ps at SS and +11.8 ps at FF, in func and shift | slice sign-off |
-| Top timing, same corners, slices by their Liberty | 709.2 ps | setup +4.2 ps at SS; hold +45.8 ps at SS and +11.2 ps at FF (func), +47.2 and +12.4 ps (shift) | top sign-off |
-| Flat timing across both levels, each slice's SPEF by path | every path and slice port | func setup +9.6 ps at SS; hold +24.0 ps (SS) and +6.7 ps (FF) in func, +7.5 ps (FF) in shift; every slice port group inside its budget, the closest `in_*` setup by 13.6 ps and `out_*` hold by 18.3 ps | `make check-flat` |
-| Insertion through both levels, SS, late derate | matched to 646 ps `clk` and 765 ps `axi_clk`: every sink in the 120 ps below, port means within 60 ps | `clk` sinks 582.8 to 635.9 ps, `axi_clk` sinks 726.6 to 728.9 ps; port means: ingest 617.5, request 605.6, gather 609.6, AXI 728.2 ps; skew 53.1 ps at SS and 43.2 ps at FF over 62,034 sinks; slice register window 43.7 ps against its 60 ps share | `make check-clock` |
-| Gather throughput, 50%-dense three-row windows | at least 2.85 entries per reader-cycle, on the main figure and on 64-column windows | 3.227 on 128-column windows; 2.929 on 64-column windows at random starts (as release 1.3) | bench `+test=workload`, both sign-offs |
+| Slice timing, SS 0.63 V 100 C, 5% OCV, extracted | 709.2 ps, hold at SS and FF | setup +26.5 ps at SS; hold +28.9 ps at SS and +12.0 ps at FF, in func and shift | slice sign-off |
+| Top timing, same corners, slices by their Liberty | 709.2 ps | setup +6.5 ps at SS (`req_desc[32]`, func); hold +42.1 ps at SS and +12.3 ps at FF (func), +41.9 and +10.8 ps (shift) | top sign-off |
+| Flat timing across both levels, each slice's SPEF by path | every path and slice port | func setup +8.1 ps at SS (`req_desc[32]`); hold +29.6 ps (SS) and +8.2 ps (FF) in func, +8.6 ps (FF) in shift; every slice port group inside its budget, the closest `in_*` setup by 7.0 ps, `req_*` setup by 26.1 ps, `out_*` setup by 37.6 ps and `out_*` hold by 18.5 ps | `make check-flat` |
+| Insertion through both levels, SS, late derate | matched to 646 ps `clk` and 765 ps `axi_clk`: every sink in the 120 ps below, port means within 60 ps | `clk` sinks 563.2 to 633.0 ps, `axi_clk` sinks 728.4 to 741.2 ps, spare flops included; port means: ingest 604.6, request 600.2, gather 600.8, AXI 731.5 ps; skew 69.8 ps at SS and 54.9 ps at FF over 62,362 sinks; slice register window 46.3 ps against its 60 ps share (63 ps with the late derate) | `make check-clock` |
+| Gather throughput, 50%-dense three-row windows | at least 2.85 entries per reader-cycle, on the main figure and on 64-column windows | 3.227 on 128-column windows; 2.929 on 64-column windows at random starts (as release 1.4) | bench `+test=workload`, both sign-offs |
 | Request to first entry, no contention | at most 17 cycles | 17 | bench `+test=latency`, both sign-offs |
-| Slice outline | 63% starting utilization, at most 31,137 um2 | 167.616 x 185.76 um, 31,136 um2; starting utilization 62.4% ((7,848 + 11,587) / 31,136 um2 of synthesized cells and memories), 64.2% after placement repair | slice sign-off, `make slice-check-floorplan` |
-| Static IR drop, slice share | 1.5% per rail | VDD 0.95%, VSS 1.08% | slice sign-off |
+| Slice outline | 63% starting utilization, at most 31,137 um2 | 167.616 x 185.76 um, 31,136 um2, as release 1.4 | slice sign-off, `make slice-check-floorplan` |
+| Static IR drop, slice share | 1.5% per rail | VDD 0.88%, VSS 0.94% | slice sign-off |
 | Static IR drop, top share | 1.5% per rail | VDD 0.92%, VSS 1.17% | top sign-off |
-| Power, sustained workload, TT | (reported) | slice 108.2 mW; top 461.8 mW with the four slices | both sign-offs |
-| Standard-cell power, design (release 1.4 target) | at least 10% below release 1.3's 131.91 mW | 125.75 mW, 4.7% below (slice 24.15 mW each, from 24.77; top 29.16 mW, from 32.82); missed, see Open | `make power-breakdown` on both sign-offs |
-| Cells added by the flows, design (release 1.4 target) | at least 20% below release 1.3's 97,132 | 61,099, 37.1% below (slice 10,423 each, from 16,144; top 19,407, from 32,556) | `make added-cells` |
+| Power, sustained workload, TT | (reported) | slice 108.2 mW; top 462.6 mW with the four slices | both sign-offs |
+| Standard-cell power, design (release 1.5 target) | within 1% of release 1.4's 125.75 mW | 126.59 mW, 0.67% over (slice 24.18 mW each, top 29.88 mW; spare cells 0.22 mW) | `make power-breakdown` on both sign-offs |
+| Spare cells (release 1.5 target) | every placed cell within 20 um (slice) or 30 um (top) of a group, 1 to 2% of the placed cell area | slice 67 groups, 871 cells, 1.21%, farthest cell 18.6 um; top 64 groups, 832 cells, 1.29%, farthest 28.5 um; FIXED, dont_touch, tied in group, flops on clock leaves and in no chain | `make slice-check-floorplan top-check-floorplan` |
+| Revision cells (release 1.5 target) | `ID[7:0]` from eight revision cells, not folded | eight TIEHI and TIELO pairs, FIXED and dont_touch; each bit traced from its cell to `rdata_q[k]` in the synthesized and final netlists | `make check-revision`, `make top-check-floorplan` |
+| Repeatability of the routed layouts (release 1.5 target) | identical DEF and GDS from a second build | identical sha256 of both levels' `6_final.def` and `6_final.gds` in a fresh clone of `0c31289` at 8 threads | `make layout-digests`, record release-1.5 |
 | Coverage, lines and branches | the sign-off's bars | slice 100% and 100%; top 100% and 100% | both sign-offs |
 | Mutants caught | the sign-off's bars | slice 30 of 30 and 19 of 20 (control); top 28 of 30 and 17 of 20 | both sign-offs |
-| DRC | no rule beyond a stock block's | slice clean, memories as black boxes; top M4.W.3 11,083 and M4.S.2 52 markers, all on memory pins inside the slices (a limit of the sign-off command, see Open) | both sign-offs, `make check-memory-markers` |
+| DRC | no rule beyond a stock block's | slice clean, memories as black boxes; top M4.W.3 11,252 and M4.S.2 60 markers, all on memory pins inside the slices (a limit of the sign-off command, see Open) | both sign-offs, `make check-memory-markers` |
 | LVS | clean | slice and top clean | both sign-offs |
-| SLVT share | at most 32% of cells | slice 14.6%, top 5.1%, design 12.8% | `make check-slvt` |
+| SLVT share | at most 32% of cells | slice 14.6%, top 6.7%, design 13.1% | `make check-slvt` |
 | Top outline | about 1.1:1 | 457.38 x 415.8 um, 1.100 | top flow |
-| Cells as placed | about 304,000 | 269,646 as placed (88.7%): slice 54,514 each, top 51,590, with taps, decap and fill left out; 208,547 synthesized | `make cell-count` |
+| Cells as placed | about 304,000 | 271,902 as placed (89.4%), 267,586 without the 4,316 spares (88.0%): slice 54,855 each, top 52,482, with taps, decap and fill left out; 208,647 synthesized | `make cell-count` |
 
 The SRAM views have one typical timing and power model, so SRAM timing, power
 and IR figures are estimates. The bumps are an assumption of the plan.
@@ -82,6 +106,7 @@ runs each step.
 | `make gather-rates` | The workload run at 32 to 128 columns and at three seeds on 64-column windows |
 | `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, the hand-off views, then the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make slice-final top-final`, `make check-flat check-clock`, `make handoff handoff-check`, `make cell-count`, `make added-cells`, `make power-breakdown`, `make pin-order` | The steps of `make signoff` one at a time |
+| `make check-revision`, `make slice-check-floorplan top-check-floorplan`, `make layout-digests` | The revision cells in the netlists, the spare cells read from the last database of each level, and the digests of the routed layouts |
 | `make mutant-equiv`, `make formal-invariants formal-mutants` | The proofs about the sign-off's surviving mutants (record mutant-proofs) |
 
 Make `build/` a link to a folder outside the checkout before a long run. A
@@ -98,44 +123,52 @@ stage is redone when the content of its inputs changes, not its date.
 
 ## Closed
 
-- Release 1.3's power and added cells are measured by group, kind, flavour
-  and unit, with each slice port group's timing floor (record
-  power-and-cells-1.3, `make power-breakdown`, `make added-cells`).
-- The cells that the flows add fall by 37.1%. The top's hold buffers fall
-  from 26,050 to 13,173: register paths take the kit's delay cells, its scan
-  chains are re-ordered by clock leaf, and input ports keep the buffer repair
-  of release 1.3 (record top-recovery-1.4). The slice's hold buffers fall
-  from 8,225 to 2,528 by the scan re-order (record slice-recovery-1.4).
-- Every setup and hold margin above +10 ps in release 1.3 stays at +10 ps or
-  more at both levels, but flat func setup (see Open). The top's setup
-  (+4.2 ps) and flat hold at FF (+6.7 and +7.5 ps) stay positive and within
-  2 ps of release 1.3's or better. Every slice port group keeps at least the
-  smaller of its release 1.3 margin and 15 ps.
-- The clock windows, IR shares, SLVT share and both outlines hold. The slice
-  gives SIGNOFF PASS and `--release` PASS; the top is open on its `tool:`
-  DRC rows alone, restated with this run's counts.
-- The bench gives release 1.3's figures, 3.227, 2.929 and 17, and the RTL is
-  unchanged.
-- Releases 1.1 to 1.3 build from their tags.
+- Both levels hold spare groups for metal-only fixes, placed after the
+  macros and before global placement, FIXED and dont_touch, each tied to its
+  own TIEHI and TIELO, and each flop a sink of its nearest clock leaf and in
+  no scan chain (design plan, section Release 1.5 spare cells and revision;
+  integration notes, section Spare cells and revision). The placed trial of
+  each level drew no sign-off entry for the spares or the revision cells
+  (record spares-trial-1.5). The floorplan and scan target check holds them
+  in CI, read from the database, and fails on a database with a group
+  removed.
+- `ID[7:0]` comes from eight revision cells at the AXI corner, and
+  `make check-revision` traces each bit from its cell in the netlists.
+- Both levels are re-implemented from the RTL. Every setup and hold margin
+  above +10 ps in release 1.4 stays at +10 ps or more, at each level and in
+  flat timing. The margins under +10 ps stay positive and within 2 ps of
+  release 1.4's or better: top setup +6.5 ps (+4.2), flat func setup
+  +8.1 ps (+9.6), flat hold at FF +8.2 and +8.6 ps (+6.7 and +7.5).
+- The clock windows, IR shares, SLVT share and both outlines hold, spare
+  flops included. Standard-cell power is 0.67% over release 1.4's, inside
+  the 1% allowance.
+- The slice gives SIGNOFF PASS and `--release` PASS; the top is open on its
+  `tool:` DRC rows alone, restated with this run's counts.
+- A second build of the release commit in a fresh clone gave the same DEF
+  and GDS at both levels (section Rebuilding the ECO start).
+- The bench gives release 1.4's figures, 3.227, 2.929 and 17.
+- Releases 1.1 to 1.4 build from their tags.
 
 ## Open
 
-- Standard-cell power is 4.7% below release 1.3's, against the 10% target,
-  after three measures (record release-1.4, section Missed or open).
-  Registers and clock networks are 61% of it, and most registers are already
-  behind clock gates and switch data on the workload.
-- Flat func setup at SS is +9.6 ps on the request inputs, 0.4 ps under the
-  +10 ps asked of a margin that was +10.4 ps in release 1.3. The request and
-  ready inputs keep release 1.3's pads, buffers and clock placement.
-- The top is not signed off. Its DRC rows are M4.W.3 (11,083) and M4.S.2
-  (52) markers: the sign-off command takes black
-  boxes only from the top's own instances, so the memories inside the slices
-  have no pin shapes at the top, and the slice's via enclosures and wire
-  ends on their M4 pins stand alone. They were tried again with the current
-  command and stand. These are `tool:` rows in `signoff/pending`, with `make
-  check-memory-markers` standing in (all 11,135 markers on memory pins).
-  Chip assembly must merge the memories' own layouts into their empty cells
-  (integration notes, section Memory layouts).
+- The `in_*` port group of the slices keeps 7.0 ps inside its budget in flat
+  timing (`u_slice3/in_data[62]`), against the smaller of release 1.4's
+  13.6 ps and 15 ps. The spine's last driver there drives a long wire into
+  the slice, which the top's own timing reads about 16 ps lighter than flat
+  timing. Sizing the spine paths within 20 and then 25 ps of their budgets
+  raised it from 3.8 ps, and the slice's six-level tree from a worse start
+  (record release-1.5, section Missed or open).
+- Standard-cell power stays 4.0% below release 1.3's 131.91 mW, short of
+  release 1.4's 10% target (record release-1.4, section Missed or open).
+- The top is not signed off. Its DRC rows are M4.W.3 (11,252) and M4.S.2
+  (60) markers: the sign-off command takes black boxes only from the top's
+  own instances, so the memories inside the slices have no pin shapes at
+  the top, and the slice's via enclosures and wire ends on their M4 pins
+  stand alone. They were tried again with the current command in the
+  release run and stand. These are `tool:` rows in `signoff/pending`, with
+  `make check-memory-markers` standing in (all 11,312 markers on memory
+  pins). Chip assembly must merge the memories' own layouts into their
+  empty cells (integration notes, section Memory layouts).
 - The sign-off runs still count their mutant survivors: slice 108 and top
   8, 15, 94 and 105 are proved equivalent outside the sign-off (`make
   mutant-equiv`, `make formal-mutants`; top 8 only with `test_mode` low, as
@@ -143,10 +176,14 @@ stage is redone when the content of its inputs changes, not its date.
   merges, is caught by the merge bench but not by the locked bench, which
   sums the rate over all readers. The formal proofs are not part of CI
   (record mutant-proofs).
-- Thin margins: top setup +4.2 ps at SS in func, from `scan_in[33]` into the
-  scan input of its chain's first flop (design plan, section Release 1.4
-  power and cells). The request inputs keep +8.1 ps there and +9.6 ps in flat
-  timing, and their window between setup and hold rests on SLVT padding.
+- Thin margins: top setup +6.5 ps at SS on the request inputs, and flat
+  hold at FF +8.2 ps on them, whose window between setup and hold rests on
+  SLVT padding and a hold ECO.
+- The slices' output hold pads at the top rose from 117 to 723 delay cells,
+  because the release 1.5 slice view has a wider register window (70 ps at
+  the top's pin slew, against 56), whose midpoint the top takes as the
+  slices' mean register.
+- The layouts repeat only at `THREADS=8`; no other count was tried.
 - Windows of 48 and 32 columns stay below 2.85 (2.733 and 2.365 in the
   simulator). The free read slot after a row's last read (R16) costs about
   0.13 at 32 columns.
