@@ -225,3 +225,17 @@ Missed or open
   Power and cells counts them as hold repair).
 - Merge bench mutants and the formal proofs were not rerun in this release;
   the RTL of the slice is unchanged.
+
+CI
+--
+
+A clean-clone trial of ``0c31289`` (``.ci/run`` with an empty home) took
+29 min 10 s: 14 of its 15 steps passed, and the top's flow gate failed with
+setup -7.0 ps on ``req_desc[32]``. The gate read the constraints before the
+extracted wires, so their reference register was picked on unrouted clock
+arrivals, and the pick was a spare flop whose clock shares less of the tree
+with the request registers. Commit ``52a415f`` leaves the spare flops out of
+the gate and reads the constraints again on the wires. Rerun alone on the
+trial's layouts, the gate gave +7.2 ps at the top and +39.0 ps in the slice,
+and its bad-input test (an unrouted net) still failed as it must. CI was not run whole again
+after that change.

@@ -100,7 +100,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, 29 minutes in a clean-clone trial of commit `fbaf04e` (15 steps): sign-off's lock, design, bench, coverage and mutant checks of both levels and the merge bench, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check, the equivalence of each level's final netlist with its RTL; the scan shift, four-state, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
+| `make ci` | The test command, 29 min 10 s in a clean-clone trial of commit `0c31289` (15 steps, of which the top's flow gate failed there and was then fixed in commit `52a415f` and rerun alone, see Open): sign-off's lock, design, bench, coverage and mutant checks of both levels and the merge bench, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check with the spare cells, the equivalence of each level's final netlist with its RTL; the scan shift, four-state, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
 | `make bench` | The twelve runs of the locked bench on the RTL, in the simulator |
 | `make merge-bench`, `make merge-bench-mutants` | The eleven cases of the readers' merge bench, and every case on 26 broken copies of the RTL |
 | `make gather-rates` | The workload run at 32 to 128 columns and at three seeds on 64-column windows |
@@ -183,6 +183,11 @@ stage is redone when the content of its inputs changes, not its date.
   because the release 1.5 slice view has a wider register window (70 ps at
   the top's pin slew, against 56), whose midpoint the top takes as the
   slices' mean register.
+- CI was not run whole after its last change. A clean-clone trial of
+  `0c31289` took 29 min 10 s and failed on the top's flow gate alone, which
+  picked its input-delay reference before reading the wires (-7.0 ps where
+  the sign-off reads +6.5 ps). The fixed gate was rerun alone on that
+  trial's layouts: top +7.2 ps, slice +39.0 ps, and its bad-input test.
 - The layouts repeat only at `THREADS=8`; no other count was tried.
 - Windows of 48 and 32 columns stay below 2.85 (2.733 and 2.365 in the
   simulator). The free read slot after a row's last read (R16) costs about
