@@ -179,3 +179,4 @@ include scripts/rates.mk
 include scripts/merge_bench.mk
 include tools/mutant_equiv.mk
 include formal/formal.mk
+include eco/eco.mk
