@@ -484,8 +484,9 @@ passed 2\ :sup:`32`. A counter wraps in a ``clk`` cycle in which it counts
 until a write of 1 to ``CLEAR`` bit 0, which clears it with the counters, or
 until ``rst_n``. ``axi_rst_n`` does not clear it. A clear in the same cycle
 as a wrap wins, and the flag reads 0. The flag reaches ``STATUS`` with the
-same delay as a counter value reaches its register, so a read that returns
-a wrapped count also returns ``WRAPPED`` at 1. At full density
+same delay as a counter value reaches its register: it is set on the
+``clk`` edge that takes the counter past 2\ :sup:`32`, so a ``STATUS`` read
+issued after a read that returned the wrapped count returns ``WRAPPED`` at 1. At full density
 ``NONZERO_k`` can wrap every 2\ :sup:`27` cycles (95 ms), ``BANK_STALL_k``
 every 0.76 s and ``INGEST_STALL_k`` and ``OUT_STALL_k`` every 3.05 s.
 
