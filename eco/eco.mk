@@ -33,6 +33,7 @@ $(ECO_DIR)/start.digests: $(BUILD)/csr_slice/6_final.gds $(START_DIR)/6_final.gd
 
 eco-start: $(ECO_DIR)/start.digests
 
+-include eco/synth.mk
 -include eco/bench.mk
 -include eco/patch.mk
 -include eco/route.mk

@@ -210,6 +210,26 @@ def read_spare_facts(path):
     return facts
 
 
+def read_used_spares(path):
+    # Rows of instance, pin, net and purpose, tab-separated, after an optional
+    # header row; a net of "-" leaves the pin open
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+            if len(fields) < 3 or not fields[0] or not fields[1]:
+                raise ValueError(f"{path} line {number}: unparsed: {line.strip()[:100]}")
+            if not rows and fields[0].lower() == "instance":
+                continue
+            net = fields[2].replace("\\", "")
+            rows.append((fields[0].replace("\\", ""), fields[1], None if net in ("", "-") else net))
+    if not rows:
+        raise ValueError(f"{path}: no rows")
+    return rows
+
+
 def some(items, count=4):
     items = list(items)
     if not items:
@@ -263,6 +283,36 @@ def check_spares(report, options, settings, facts):
     area = sum(masters[cells[name][0]][1] * masters[cells[name][0]][2] for name in spares)
     print(f"check_floorplan: {len(groups)} spare groups, {len(spares)} spare cells, {area:.1f} um2", flush=True)
 
+    # Check the spares that a metal-only ECO wired in
+    # Each used spare must be a spare of the database, drive a net unless it
+    # is a tie cell, and hold every pin as the table's rows give it. The
+    # checks of tied inputs, open outputs and chains below then skip it.
+    used = set()
+    if options.used_spares:
+        rows = [row for row in options.used_rows if row[0].startswith("spare_")]
+        used = {instance for instance, _, _ in rows}
+        unknown = sorted(used - set(spares))
+        report.check(bool(used) and not unknown,
+                     f"{len(used)} spare cells in use by {options.used_spares}, each a spare of the database "
+                     f"({len(unknown)} unknown{some(unknown)})")
+        print(f"check_floorplan: spares in use{some(sorted(used), len(used))}", flush=True)
+        wanted = {}
+        for instance, pin, net in rows:
+            wanted[(instance, pin)] = net
+        wrong = []
+        for (instance, pin), net in sorted(wanted.items()):
+            found = pins.get(instance, {}).get(pin)
+            if found is None:
+                wrong.append(f"{instance}/{pin} missing")
+            elif (found[1] or "").replace("\\", "") != (net or ""):
+                wrong.append(f"{instance}/{pin} on {found[1] or 'no net'}, not {net or 'open'}")
+        idle = [name for name in sorted(used - set(unknown))
+                if SPARE_NAME.match(name).group(2) not in ("tiehi", "tielo")
+                and not any(direction == "OUTPUT" and net for direction, net in pins.get(name, {}).values())]
+        report.check(not wrong and not idle,
+                     f"every used spare wired as the table gives it ({len(wanted)} pins, {len(wrong)} differ"
+                     f"{some(wrong)}; {len(idle)} with an open output{some(idle)})")
+
     # Check the kinds of each group
     wrong = []
     for number in numbers:
@@ -302,7 +352,7 @@ def check_spares(report, options, settings, facts):
     inputs = 0
     for number in numbers:
         for role, name in groups[number].items():
-            if role in ("tiehi", "tielo"):
+            if role in ("tiehi", "tielo") or name in used:
                 continue
             for term, (direction, net) in pins.get(name, {}).items():
                 if direction == "OUTPUT":
@@ -316,9 +366,10 @@ def check_spares(report, options, settings, facts):
                     else [f"spare_{number}_high", f"spare_{number}_low"]
                 if net not in allowed:
                     wrong.append(f"{name}/{term} on {net or 'no net'}")
+    apart = f", {len(used)} used spares apart" if used else ""
     report.check(inputs > 0 and not wrong, f"every spare input on its own group's tie net, the flop's D, SI and SE low "
-                 f"({inputs} inputs, {len(wrong)} wrong{some(wrong)})")
-    report.check(not open_wrong, f"every spare output open ({len(open_wrong)} connected{some(open_wrong)})")
+                 f"({inputs} inputs{apart}, {len(wrong)} wrong{some(wrong)})")
+    report.check(not open_wrong, f"every spare output open ({len(open_wrong)} connected{apart}{some(open_wrong)})")
 
     # Check each flop's clock is a leaf of the tree
     # A leaf is a net that a tree buffer or inverter drives to the clock pins
@@ -357,12 +408,16 @@ def check_spares(report, options, settings, facts):
     except OSError as error:
         report.check(False, f"no spare flop in a scan chain (no chain listing: {error})")
     else:
-        chained = [name for name in flops if name in listed]
-        chained += [f"{name}/SI" for name in flops if name not in chained
+        for name in sorted(used & set(flops)):
+            print(f"check_floorplan: used spare flop {name} {'in' if name in listed else 'not in'} "
+                  f"{options.chain_listing}", flush=True)
+        unused = [name for name in flops if name not in used]
+        chained = [name for name in unused if name in listed]
+        chained += [f"{name}/SI" for name in unused if name not in chained
                     and pins.get(name, {}).get("SI", (None, None))[1] != f"spare_{SPARE_NAME.match(name).group(1)}_low"]
         report.check(bool(listed) and not chained,
                      f"no spare flop in a scan chain, by the {len(listed)} flops of {options.chain_listing} "
-                     f"and by each SI on its own low net ({len(flops)} flops, {len(chained)} wrong{some(chained)})")
+                     f"and by each SI on its own low net ({len(unused)} flops{apart}, {len(chained)} wrong{some(chained)})")
 
     # Measure the reach from the group centres
     # Reach counts the placed cells that carry logic. Blocks, taps, fill and
@@ -418,9 +473,12 @@ def main():
     parser.add_argument("--chains", action="store_true")
     parser.add_argument("--spares", help="spare cell facts written from the database by spare_report.tcl")
     parser.add_argument("--chain-listing", help="the level's scan chain listing")
+    parser.add_argument("--used-spares", help="connections table of a metal-only ECO, whose spare_ instances are in use")
     parser.add_argument("--revision-cells", help="glob of the revision cells' names")
     parser.add_argument("--revision-bits", type=int, default=8)
     options = parser.parse_args()
+    if options.used_spares and not options.spares:
+        parser.error("--used-spares needs --spares")
 
     report = Report()
     sizes = read_lef_sizes(options.lef)
@@ -569,6 +627,12 @@ def main():
         except (OSError, ValueError) as error:
             facts = None
             report.check(False, f"spare facts read ({error})")
+        if facts and options.used_spares:
+            try:
+                options.used_rows = read_used_spares(options.used_spares)
+            except (OSError, ValueError) as error:
+                facts = None
+                report.check(False, f"used spares read ({error})")
         if facts:
             complete = facts["complete"] and facts["block"] == options.level
             report.check(complete, f"spare facts of {facts['block']} read from {facts['database']} "

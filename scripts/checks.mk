@@ -10,17 +10,24 @@ include tools/checks.mk
 
 .PHONY: check-scan-slice check-scan-top check-fourstate check-slvt check-revision check-selftest
 
+# Top layout and its sign-off run
+# The checks read the top as its flow built it, unless these name another
+# database, such as the ECO's, in a folder of the build folder.
+TOP_LAYOUT ?= $(BUILD)/csr_indexer
+TOP_SIGNOFF_RUN ?= csr_indexer
+top_folder = $(patsubst $(BUILD)/%,%,$(TOP_LAYOUT))
+
 # Last layout stage of each level, or the final one while none exists
-last_stage = $(or $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.def))))),6_final)
-SLICE_STAGE ?= $(call last_stage,csr_slice)
-TOP_STAGE ?= $(call last_stage,csr_indexer)
+last_stage = $(or $(basename $(notdir $(lastword $(sort $(wildcard $(1)/[3-6]_*.def))))),6_final)
+SLICE_STAGE ?= $(call last_stage,$(BUILD)/csr_slice)
+TOP_STAGE ?= $(call last_stage,$(TOP_LAYOUT))
 
 # Layout netlists, written from each stage's DEF
 NETLIST_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
-$(CHECKS)/netlists/csr_indexer/%.v: NETLIST_LEFS += $(SLICE_VIEWS)/csr_slice.lef
+$(CHECKS)/netlists/$(top_folder)/%.v: NETLIST_LEFS += $(SLICE_VIEWS)/csr_slice.lef
 
 $(CHECKS)/netlists/%.v: $(BUILD)/%.def scripts/scan_shift.tcl
 	@mkdir -p $(@D)
@@ -48,27 +55,34 @@ check-scan-slice: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	  --simulator "$(SCAN_SIM)" --work $(CHECKS)/scan_slice $(SCAN_SOURCES)
 
 # The top runs with the slices' netlists, so that their chains are shifted through the top's pins too
-check-scan-top: $(CHECKS)/netlists/csr_indexer/$(TOP_STAGE).v $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
+check-scan-top: $(CHECKS)/netlists/$(top_folder)/$(TOP_STAGE).v $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	python3 scripts/scan_shift.py --top csr_indexer --ports 0:35 --netlist $< --netlist $(word 2,$^) \
 	  --simulator "$(SCAN_SIM) $(call check_sim_define,SCAN_TOP)" --work $(CHECKS)/scan_top $(SCAN_SOURCES)
 
 # Power-on simulation of the RTL and the synthesized netlists
-FOURSTATE = python3 scripts/fourstate.py --design designs/csr_indexer.json --testbench scripts/fourstate_tb.sv \
+# The selftest's bad inputs are copies of files in rtl/, so it keeps the
+# design description that lists them, whatever design the check runs on.
+FOURSTATE_DESIGN ?= designs/csr_indexer.json
+FOURSTATE_NETLISTS ?= $(BUILD)/csr_slice/1_synth.v $(TOP_LAYOUT)/1_synth.v
+fourstate = python3 scripts/fourstate.py --design $(1) --testbench scripts/fourstate_tb.sv \
   --models $(wildcard models/*.sv) --simulator "$(CHECK_SIM_RTL) $(call check_sim_top,fourstate_tb)"
+FOURSTATE = $(call fourstate,designs/csr_indexer.json)
 
 check-fourstate: $(CELL_MODELS)
-	$(FOURSTATE) --work $(CHECKS)/fourstate \
-	  --netlist $(BUILD)/csr_slice/1_synth.v $(BUILD)/csr_indexer/1_synth.v --netlist-models $(SRAM_MODELS) \
+	$(call fourstate,$(FOURSTATE_DESIGN)) --work $(CHECKS)/fourstate \
+	  --netlist $(FOURSTATE_NETLISTS) --netlist-models $(SRAM_MODELS) \
 	  --netlist-simulator "$(CHECK_SIM_NETLIST) $(call check_sim_library,$(CELL_MODELS)) $(call check_sim_top,fourstate_tb)"
 
 # SLVT share of the last layout of each level
 check-slvt:
-	python3 scripts/slvt_share.py --level csr_indexer=$(BUILD)/csr_indexer/$(TOP_STAGE).def \
+	python3 scripts/slvt_share.py --level csr_indexer=$(TOP_LAYOUT)/$(TOP_STAGE).def \
 	  --level csr_slice=$(BUILD)/csr_slice/$(SLICE_STAGE).def
 
 # Revision cells of the ID register in the top's netlists
-REVISION_NETLISTS ?= $(BUILD)/csr_indexer/1_synth.v $(BUILD)/csr_indexer/6_final.v
-REVISION_CHECK = python3 scripts/revision_check.py --lef $(NETLIST_LEFS) $(SLICE_VIEWS)/csr_slice.lef --rtl rtl/axi_regs.sv
+# The expected revision is read from the ID parameter of REVISION_RTL.
+REVISION_NETLISTS ?= $(TOP_LAYOUT)/1_synth.v $(TOP_LAYOUT)/6_final.v
+REVISION_RTL ?= rtl/axi_regs.sv
+REVISION_CHECK = python3 scripts/revision_check.py --lef $(NETLIST_LEFS) $(SLICE_VIEWS)/csr_slice.lef --rtl $(REVISION_RTL)
 
 check-revision:
 	$(REVISION_CHECK) $(addprefix --netlist ,$(REVISION_NETLISTS))
@@ -121,12 +135,12 @@ check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 # alone there (M4.W.3, M4.S.2). Each marker must touch a memory pin rectangle.
 .PHONY: check-memory-markers check-memory-markers-selftest
 
-TOP_MARKERS = $(BUILD)/signoff/csr_indexer/drc/violations.txt
+TOP_MARKERS = $(SIGNOFF_DIR)/$(TOP_SIGNOFF_RUN)/drc/violations.txt
 MEMORY_MARKER_RULES = M4.W.3 M4.S.2
 TOP_MEMORY_MARKERS = python3 scripts/memory_pin_markers.py --rules $(MEMORY_MARKER_RULES) --margin 0.001 \
   --block-def $(BUILD)/csr_slice/6_final.def --block-lef $(BUILD)/csr_slice/csr_slice.lef \
   --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
-  --top-def $(BUILD)/csr_indexer/6_final.def
+  --top-def $(TOP_DEF)
 
 check-memory-markers:
 	$(TOP_MEMORY_MARKERS) --markers $(TOP_MARKERS)
@@ -158,7 +172,7 @@ $(BUILD)/memory-pins/%.gds: $(PLATFORM_DIR)/lef/%.lef scripts/memory_pin_gds.py
 CELL_COUNT = python3 scripts/cell_count.py --lef $(NETLIST_LEFS) $(SLICE_VIEWS)/csr_slice.lef
 
 cell-count:
-	$(CELL_COUNT) --level csr_indexer=$(BUILD)/csr_indexer/6_final.def,$(BUILD)/csr_indexer/1_synth.v \
+	$(CELL_COUNT) --level csr_indexer=$(TOP_DEF),$(TOP_SYNTH) \
 	  --level csr_slice=$(BUILD)/csr_slice/6_final.def,$(BUILD)/csr_slice/1_synth.v
 
 cell-count-selftest:

@@ -29,14 +29,23 @@ check_floorplan = python3 scripts/check_floorplan.py --settings flow/$(1)/settin
 # DEF carries no dont_touch, so the facts come from the database. CI routes
 # both levels and make signoff finishes them, so the last stage is the one
 # that either has just written.
-newest_db = $(or $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.odb))),$(BUILD)/$(1)/5_route.odb)
-SLICE_SPARE_DB ?= $(call newest_db,csr_slice)
-TOP_SPARE_DB ?= $(call newest_db,csr_indexer)
+newest_db = $(or $(lastword $(sort $(wildcard $(1)/[3-6]_*.odb))),$(1)/5_route.odb)
+SLICE_SPARE_DB ?= $(call newest_db,$(BUILD)/csr_slice)
+TOP_SPARE_DB ?= $(call newest_db,$(TOP_LAYOUT))
 SLICE_CHAIN_LISTING ?= $(BUILD)/csr_slice/reports/scan_chains.txt
-TOP_CHAIN_LISTING ?= $(BUILD)/csr_indexer/reports/scan_chains.txt
+TOP_CHAIN_LISTING ?= $(TOP_LAYOUT)/reports/scan_chains.txt
 SPARE_FACTS ?= $(CHECKS)/spares
 # A TIEHI and a TIELO for each of the eight revision bits
 REVISION_CELLS ?= u_axi_regs*revision*
+
+# Placed top for the floorplan and chain items
+# The placed database is made first. A layout that an ECO wrote names no
+# database here, so that the check never starts a stage of the ECO.
+TOP_FLOORPLAN_DEF ?= $(BUILD)/csr_indexer/3_place.def
+TOP_FLOORPLAN_DB ?= $(basename $(TOP_FLOORPLAN_DEF)).odb
+
+# Spares that a metal-only ECO wired in, from its connections table
+USED_SPARES ?=
 
 spare_facts = mkdir -p $(SPARE_FACTS) && rm -f $(SPARE_FACTS)/$(1).txt && \
   SPARE_DB=$(2) SPARE_DUMP=$(SPARE_FACTS)/$(1).txt $(LAYOUT_RUN) scripts/spare_report.tcl \
@@ -48,16 +57,19 @@ slice-check-floorplan: $(BUILD)/csr_slice/3_place.odb
 	  --def $(BUILD)/csr_slice/3_place.def --floorplan-def $(BUILD)/csr_slice/2_floorplan.def \
 	  --lef $(floorplan_lefs) --spares $(SPARE_FACTS)/csr_slice.txt --chain-listing $(SLICE_CHAIN_LISTING)
 
-top-check-floorplan: $(BUILD)/csr_indexer/3_place.odb
-	$(call spare_facts,csr_indexer,$(TOP_SPARE_DB))
+top-check-floorplan: $(TOP_FLOORPLAN_DB)
+	$(call spare_facts,$(top_folder),$(TOP_SPARE_DB))
 	$(call check_floorplan,csr_indexer) --level csr_indexer --chains \
-	  --def $(BUILD)/csr_indexer/3_place.def --lef $(floorplan_lefs) $(SLICE_VIEWS)/csr_slice.lef \
-	  --spares $(SPARE_FACTS)/csr_indexer.txt --chain-listing $(TOP_CHAIN_LISTING) \
-	  --revision-cells '$(REVISION_CELLS)' --revision-bits 8
+	  --def $(TOP_FLOORPLAN_DEF) --lef $(floorplan_lefs) $(SLICE_VIEWS)/csr_slice.lef \
+	  --spares $(SPARE_FACTS)/$(top_folder).txt --chain-listing $(TOP_CHAIN_LISTING) \
+	  --revision-cells '$(REVISION_CELLS)' --revision-bits 8$(if $(USED_SPARES), --used-spares $(USED_SPARES))
 
 # Show the floorplan check fails on damaged layouts
 # The spare case takes group 0 out of the slice's database, which the group
-# numbering and the reach must show.
+# numbering and the reach must show. The used-spare case wires two spares of
+# group 0 as its table gives them and an output of group 1 outside it: the
+# check must pass group 0's cells and fail the output of group 1 and a row
+# of the table that the database does not hold.
 FLOORPLAN_SELFTEST ?= $(BUILD)/selftest
 
 check-floorplan-selftest: $(BUILD)/csr_slice/3_place.odb
@@ -85,6 +97,24 @@ check-floorplan-selftest: $(BUILD)/csr_slice/3_place.odb
 	else \
 	  echo "selftest: the check failed for another reason, see $$log"; exit 1; \
 	fi
+	@echo "selftest: wiring spares of groups 0 and 1 in $(SLICE_SPARE_DB)"
+	@SPARE_DB=$(SLICE_SPARE_DB) SPARE_DAMAGED=$(FLOORPLAN_SELFTEST)/spare_used.odb \
+	  $(LAYOUT_RUN) tests/cases/spare_used.tcl > $(FLOORPLAN_SELFTEST)/spare_used_db.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_SELFTEST)/spare_used_db.log; exit 1; }
+	@$(call spare_facts,spare_used,$(FLOORPLAN_SELFTEST)/spare_used.odb)
+	@log=$(FLOORPLAN_SELFTEST)/spare_used.log; \
+	if $(call check_floorplan,csr_slice) --level csr_slice --def $(BUILD)/csr_slice/3_place.def --lef $(floorplan_lefs) \
+	    --spares $(SPARE_FACTS)/spare_used.txt --chain-listing $(SLICE_CHAIN_LISTING) \
+	    --used-spares tests/cases/spare_used.tsv > $$log 2>&1; then \
+	  echo "selftest: the spare output outside the table was not caught"; exit 1; \
+	elif grep -q '^FAIL every spare output open .*spare_1_inv_0/Y' $$log \
+	    && grep -q '^FAIL every used spare wired .*spare_0_nor2_1/Y' $$log \
+	    && grep -q "^PASS every spare input on its own group's tie net" $$log \
+	    && [ $$(grep -c '^FAIL' $$log) -eq 2 ]; then \
+	  echo "selftest: the used spares were passed and the others caught:"; grep '^FAIL' $$log | cut -c1-160; \
+	else \
+	  echo "selftest: the used-spare case did not fail as expected, see $$log"; exit 1; \
+	fi
 
 # Show the flow gate fails on a net without wires
 .PHONY: gate-selftest
@@ -100,18 +130,38 @@ gate-selftest: $(BUILD)/csr_slice/5_route.odb
 	  echo "selftest: the gate failed for another reason, see $(BUILD)/selftest/gate.log"; exit 1; \
 	fi
 
-# Whole sign-off: both levels from the RTL to GDS, the sign-off command on
-# each, the hand-off views, then the own checks. SIGNOFF_FLAGS passes --record
-# or --release to both sign-off runs. The own checks run with -k, so that one
-# failure still leaves the others' results.
+# Own checks on the ECO's database
+# The top's checks read the ECO's layout, its sign-off run and its patched
+# sources. The added cells keep the start's synthesized netlist, since the ECO
+# adds no cell, and the floorplan check takes the spares that the connections
+# table wires in as used.
+.PHONY: eco-checks
+ECO_SIGNOFF_RUN ?= csr_indexer_eco
+ECO_CONNECTIONS ?= eco/connections.tsv
+eco_check_vars = TOP_LAYOUT=$(ECO_DIR) TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) TOP_STAGE=6_final \
+  TOP_SPARE_DB=$(ECO_DIR)/6_final.odb TOP_FLOORPLAN_DEF=$(ECO_DIR)/6_final.def TOP_FLOORPLAN_DB= \
+  USED_SPARES=$(ECO_CONNECTIONS) REVISION_RTL=$(ECO_SRC)/rtl/axi_regs.sv \
+  FOURSTATE_DESIGN=$(ECO_SRC)/designs/csr_indexer.json
+ECO_CHECKS := check-flat check-clock check-flat-selftest check-scan-top check-fourstate check-revision check-slvt \
+  check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown pin-order \
+  top-check-floorplan check-floorplan-selftest eco-digests
+
+eco-checks: eco-sources
+	$(MAKE) -k $(eco_check_vars) $(ECO_CHECKS)
+
+# Whole sign-off of release 1.6: the slice and release 1.5's top from the RTL
+# to GDS, which is the ECO's start, then the ECO of the top, the sign-off
+# command on the slice and the ECO, the hand-off views from the ECO, and the
+# own checks. SIGNOFF_FLAGS passes --record or --release to both sign-off
+# runs. The own checks run with -k, so that one failure still leaves the
+# others' results.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) slice-final slice-gds slice-equiv
 	signoff run signoff/csr_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) slice-abstract top-final top-gds
-	signoff run signoff/csr_indexer.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) handoff handoff-check
-	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate check-revision \
-	  check-slvt check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown \
-	  power-selftest pin-order merge-bench slice-check-floorplan top-check-floorplan layout-digests
+	$(MAKE) eco-start eco-sources eco-synth eco-patch eco-patch-equiv eco-route eco-final eco-gds eco-compare
+	signoff run signoff/csr_indexer_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) $(eco_check_vars) handoff handoff-check
+	$(MAKE) -k eco-checks check-scan-slice power-selftest merge-bench slice-check-floorplan eco-unit-bench

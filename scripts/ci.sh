@@ -83,11 +83,18 @@ signoff_function() {
         | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# Function: lock, design, bench, coverage and mutants at each level, and the
-# merge bench, beside the layouts
+# Patched copies of the RTL and bench, made once here, before any step that
+# reads them runs in the background
+step eco-sources make eco-sources
+
+# Function: lock, design, bench, coverage and mutants at each level, the
+# merge bench, and the ECO's register bench and configuration, beside the
+# layouts
 queue_background slice-function signoff_function signoff/csr_slice.toml "$BUILD/ci/slice-function"
 queue_background top-function signoff_function signoff/csr_indexer.toml "$BUILD/ci/top-function"
 queue_background merge-bench make THREADS=2 merge-bench
+queue_background eco-unit-bench make THREADS=2 eco-unit-bench
+queue_background eco-function signoff_function signoff/csr_indexer_eco.toml "$BUILD/ci/eco-function"
 start_background
 
 # Layout of the slice, as far as the flow goes
@@ -101,6 +108,17 @@ step top-flow make THREADS="$THREADS" top-ci
 signoff_step top-early signoff/csr_indexer.toml --early "$BUILD/csr_indexer/3_place.def" --out "$BUILD/ci/top-early"
 step top-floorplan make top-check-floorplan
 step top-equiv make THREADS="$THREADS" top-final top-equiv
+
+# ECO of the top, on the start that the steps above rebuilt
+# The start's digests must match release 1.5's before the patch is applied.
+# The comparison runs on the ECO's final database, which it makes.
+step start-gds make THREADS="$THREADS" slice-gds top-gds
+step eco-start make THREADS="$THREADS" eco-start
+step eco-patch make THREADS="$THREADS" eco-patch
+step eco-patch-equiv make THREADS="$THREADS" eco-patch-equiv
+step eco-route make THREADS="$THREADS" eco-route
+step eco-compare make THREADS="$THREADS" eco-compare
+step eco-compare-selftest make THREADS="$THREADS" eco-compare-selftest
 
 # Own checks and their bad inputs
 step floorplan-selftest make check-floorplan-selftest

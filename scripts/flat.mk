@@ -3,8 +3,8 @@
 .PHONY: check-flat check-clock check-flat-selftest
 
 FLAT_DIR ?= $(BUILD)/flat
-FLAT_TOP_NETLIST ?= $(BUILD)/csr_indexer/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/csr_indexer/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_LAYOUT)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_LAYOUT)/6_final.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/csr_slice/6_final.v
 FLAT_SLICE_SPEF ?= $(BUILD)/csr_slice/6_final.spef
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)

@@ -9,6 +9,12 @@ HANDOFF_LEVELS := csr_slice csr_indexer
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
+# Database and sign-off run of each level
+# The top's views keep the name csr_indexer when TOP_LAYOUT and
+# TOP_SIGNOFF_RUN name another database of the top, such as the ECO's.
+handoff_db = $(if $(filter csr_indexer,$(1)),$(TOP_LAYOUT),$(BUILD)/$(1))
+handoff_run = $(HANDOFF_RUNS)/$(if $(filter csr_indexer,$(1)),$(TOP_SIGNOFF_RUN),$(1))
+
 # Libraries of a corner, with the slice's view as a cell at the top
 handoff_libs_SS = $(LIBS_SLOW)
 handoff_libs_TT = $(LIBS_TYP)
@@ -17,10 +23,10 @@ handoff_libs = $(handoff_libs_$(2)) $(if $(filter csr_indexer,$(1)),$(SLICE_VIEW
 
 # Inputs: both levels' final databases and their sign-off runs
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS), \
-    $(addprefix $(BUILD)/$(level)/6_final.,odb gds) \
-    $(HANDOFF_RUNS)/$(level)/report.json \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(level)/parasitics/$(corner).spef \
-      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RUNS)/$(level)/timing/$(mode)/$(corner)/effective.sdc))) \
+    $(addprefix $(call handoff_db,$(level))/6_final.,odb gds) \
+    $(call handoff_run,$(level))/report.json \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(level))/parasitics/$(corner).spef \
+      $(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(level))/timing/$(mode)/$(corner)/effective.sdc))) \
   $(SLICE_VIEWS)/csr_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/csr_slice_$(corner).lib)
 
 HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS), \
@@ -28,7 +34,7 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS), \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib \
       $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
 
-handoff_view = mkdir -p $(HANDOFF)/logs && HANDOFF_VIEW=$(1) HANDOFF_TOP=$(2) HANDOFF_DB=$(BUILD)/$(2)/6_final.odb \
+handoff_view = mkdir -p $(HANDOFF)/logs && HANDOFF_VIEW=$(1) HANDOFF_TOP=$(2) HANDOFF_DB=$(call handoff_db,$(2))/6_final.odb \
   HANDOFF_OUT=$@ $(3) $(LAYOUT_RUN) -log $(HANDOFF)/logs/$(notdir $@).log scripts/handoff_views.tcl > /dev/null \
   || { tail -5 $(HANDOFF)/logs/$(notdir $@).log; exit 1; }
 
@@ -41,14 +47,15 @@ handoff:
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-views
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --run-build $(HANDOFF_RUN_BUILD) --runs $(HANDOFF_RUNS) \
-	  --slice-views $(SLICE_VIEWS) --views $(notdir $(HANDOFF_VIEWS))
+	  --slice-views $(SLICE_VIEWS) --views $(notdir $(HANDOFF_VIEWS)) \
+	  --top-layout $(TOP_LAYOUT) --top-run $(TOP_SIGNOFF_RUN)
 
 handoff-views: $(HANDOFF_VIEWS)
 
 # Layouts
 $(HANDOFF)/%.gds:
 	@mkdir -p $(@D)
-	cp $(BUILD)/$*/6_final.gds $@
+	cp $(call handoff_db,$*)/6_final.gds $@
 
 $(HANDOFF)/csr_slice.lef:
 	@mkdir -p $(@D)
@@ -70,10 +77,10 @@ $(HANDOFF)/%.v:
 $(HANDOFF)/%.spef:
 	@mkdir -p $(@D)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  cmp -s $(HANDOFF_RUNS)/$*/parasitics/SS.spef $(HANDOFF_RUNS)/$*/parasitics/$$corner.spef \
+	  cmp -s $(call handoff_run,$*)/parasitics/SS.spef $(call handoff_run,$*)/parasitics/$$corner.spef \
 	    || { echo "handoff: $* parasitics differ between SS and $$corner"; exit 1; }; \
 	done
-	cp $(HANDOFF_RUNS)/$*/parasitics/SS.spef $@
+	cp $(call handoff_run,$*)/parasitics/SS.spef $@
 
 # Timing views
 $(HANDOFF)/csr_slice_%.lib:
@@ -84,11 +91,11 @@ $(HANDOFF)/csr_slice_%.lib:
 $(HANDOFF)/csr_indexer_%.lib: $(HANDOFF)/csr_indexer_func_%.sdc
 	@echo "handoff: $(@F)"
 	@$(call handoff_view,liberty,csr_indexer,HANDOFF_LIBS="$(call handoff_libs,csr_indexer,$*)" \
-	  HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_RUNS)/csr_indexer/parasitics/$*.spef)
+	  HANDOFF_SDC=$< HANDOFF_SPEF=$(call handoff_run,csr_indexer)/parasitics/$*.spef)
 
 # Constraints of each mode and corner, as the sign-off run read them
 handoff_sdc = $(call handoff_view,sdc,$(1),HANDOFF_LIBS="$(call handoff_libs,$(1),$(word 2,$(subst _, ,$(2))))" \
-  HANDOFF_SDC=$(HANDOFF_RUNS)/$(1)/timing/$(subst _,/,$(2))/effective.sdc)
+  HANDOFF_SDC=$(call handoff_run,$(1))/timing/$(subst _,/,$(2))/effective.sdc)
 
 $(HANDOFF)/csr_slice_%.sdc:
 	@echo "handoff: $(@F)"
@@ -122,7 +129,7 @@ handoff_slice_lefs = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 handoff_top_lefs = $(TECH_LEF) $(CELL_LEFS) $(HANDOFF)/csr_slice.lef
 
 # Abstract against the DEF, in the layout tool, and against the GDS
-handoff_abstract = HANDOFF_LEVEL=$(1) HANDOFF_LEF=$(2) HANDOFF_PINS=$(3) HANDOFF_DEF=$(BUILD)/$(1)/6_final.def \
+handoff_abstract = HANDOFF_LEVEL=$(1) HANDOFF_LEF=$(2) HANDOFF_PINS=$(3) HANDOFF_DEF=$(call handoff_db,$(1))/6_final.def \
   HANDOFF_LEFS="$(4)" $(LAYOUT_RUN) scripts/handoff_layout.tcl
 handoff_gds = python3 scripts/handoff_gds.py --gds $(1) --abstract $(2) \
   --technology $(PLATFORM_DIR)/KLayout/asap7.lyt $(3)
@@ -130,7 +137,7 @@ handoff_gds = python3 scripts/handoff_gds.py --gds $(1) --abstract $(2) \
 # Top setup and hold from the views, against the sign-off run
 handoff_timing = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_TOP=csr_indexer \
   HANDOFF_LEFS="$(handoff_top_lefs)" HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(HANDOFF)/csr_indexer.v \
-  HANDOFF_SPEF=$(HANDOFF)/csr_indexer.spef HANDOFF_SDC=$(3) HANDOFF_REPORT=$(HANDOFF_RUNS)/csr_indexer/report.json \
+  HANDOFF_SPEF=$(HANDOFF)/csr_indexer.spef HANDOFF_SDC=$(3) HANDOFF_REPORT=$(call handoff_run,csr_indexer)/report.json \
   $(TIMER_RUN) scripts/handoff_timing.tcl
 
 # Top model against flat timing, at the model's corner
@@ -187,7 +194,7 @@ handoff-check:
 
 # Pin order tables, committed as doc/pin_order.rst
 pin-order:
-	python3 scripts/pin_order.py --slice-def $(BUILD)/csr_slice/6_final.def --top-def $(BUILD)/csr_indexer/6_final.def \
+	python3 scripts/pin_order.py --slice-def $(BUILD)/csr_slice/6_final.def --top-def $(TOP_DEF) \
 	  --slice-lef $(SLICE_VIEWS)/csr_slice.lef --output doc/pin_order.rst
 
 # Bad inputs

@@ -30,30 +30,32 @@ def git(*words):
 
 
 # Source and run of each view, by file name
-def origin(name, build, runs, slice_views):
+def origin(name, layouts, runs, slice_views):
     level = next(level for level in LEVELS if name == level or name.startswith(level + ".") or name.startswith(level + "_"))
     stem, suffix = os.path.splitext(name)
     tag = stem[len(level) + 1:]
+    layout = layouts[level]
+    run = runs[level]
     if suffix == ".gds" and level == "csr_slice":
-        return level, f"{build}/{level}/6_final.gds", "final layout with the kit's cells merged"
+        return level, f"{layout}/6_final.gds", "final layout with the kit's cells merged"
     if suffix == ".gds":
-        return level, f"{build}/{level}/6_final.gds", "final layout with the kit's cells and the four slices merged"
+        return level, f"{layout}/6_final.gds", "final layout with the kit's cells and the four slices merged"
     if suffix == ".lef" and level == "csr_slice":
         return level, f"{slice_views}/csr_slice.lef", "copy of the slice abstract that the top was built and signed off with"
     if suffix == ".lef":
-        return level, f"{build}/{level}/6_final.odb", "abstract written by the layout tool, every used layer blocked"
+        return level, f"{layout}/6_final.odb", "abstract written by the layout tool, every used layer blocked"
     if suffix == ".v":
-        return level, f"{build}/{level}/6_final.odb", "netlist written by the layout tool without fill, decap and tap cells"
+        return level, f"{layout}/6_final.odb", "netlist written by the layout tool without fill, decap and tap cells"
     if suffix == ".spef":
-        return level, f"{runs}/{level}/parasitics/SS.spef", "the sign-off run's extraction, which serves SS, TT and FF"
+        return level, f"{run}/parasitics/SS.spef", "the sign-off run's extraction, which serves SS, TT and FF"
     if suffix == ".lib" and level == "csr_slice":
         return level, f"{slice_views}/csr_slice_{tag}.lib", f"copy of the slice timing view at {tag} that the top was signed off with"
     if suffix == ".lib":
-        return level, f"{build}/{level}/6_final.odb", \
+        return level, f"{layout}/6_final.odb", \
             f"timing model at {tag}, functional mode, the slice as its {tag} view, sign-off parasitics"
     if suffix == ".sdc":
         mode, corner = tag.split("_")
-        return level, f"{runs}/{level}/timing/{mode}/{corner}/effective.sdc", \
+        return level, f"{run}/timing/{mode}/{corner}/effective.sdc", \
             f"constraints of the {mode} mode as the sign-off run read them at {corner}, rewritten in ps"
     raise ValueError(f"no origin known for {name}")
 
@@ -66,13 +68,19 @@ def main():
     parser.add_argument("--runs", required=True)
     parser.add_argument("--slice-views", required=True)
     parser.add_argument("--views", nargs="+", required=True)
+    parser.add_argument("--top-layout", help="folder of the top's final database, if not the build's csr_indexer")
+    parser.add_argument("--top-run", default="csr_indexer", help="folder of the top's sign-off run in --runs")
     arguments = parser.parse_args()
     failed = 0
+    layouts = {level: os.path.join(arguments.build, level) for level in LEVELS}
+    layouts["csr_indexer"] = arguments.top_layout or layouts["csr_indexer"]
+    folders = {level: os.path.join(arguments.runs, level) for level in LEVELS}
+    folders["csr_indexer"] = os.path.join(arguments.runs, arguments.top_run)
 
     # Read the sign-off runs
     runs = {}
     for level in LEVELS:
-        path = os.path.join(arguments.runs, level, "report.json")
+        path = os.path.join(folders[level], "report.json")
         with open(path) as handle:
             report = json.load(handle)
         written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
@@ -108,7 +116,7 @@ def main():
             say(f"FAIL {name} was not written")
             failed += 1
             continue
-        level, source, note = origin(name, arguments.build, arguments.runs, arguments.slice_views)
+        level, source, note = origin(name, layouts, folders, arguments.slice_views)
         rows.append((name, os.path.getsize(path), sha256(path)[:16], source, note, level))
     if failed:
         say(f"{failed} problems, no manifest written")

@@ -4,8 +4,10 @@
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SLICE_DEF ?= $(BUILD)/csr_slice/6_final.def
-TOP_DEF ?= $(BUILD)/csr_indexer/6_final.def
+TOP_DEF ?= $(TOP_LAYOUT)/6_final.def
 SLICE_SYNTH ?= $(BUILD)/csr_slice/1_synth.v
+# The top's synthesized netlist stays the one that was placed, also for a
+# layout that a metal-only ECO changed.
 TOP_SYNTH ?= $(BUILD)/csr_indexer/1_synth.v
 LEVEL_LEFS = $(NETLIST_LEFS) $(SLICE_VIEWS)/csr_slice.lef
 
@@ -14,7 +16,7 @@ ADDED_CELLS = python3 scripts/added_cells.py --lef $(LEVEL_LEFS)
 
 # Power of the sign-off's workload run by group and flavour
 power-breakdown:
-	$(POWER_BREAKDOWN) --level csr_indexer=$(SIGNOFF_DIR)/csr_indexer,$(TOP_DEF) \
+	$(POWER_BREAKDOWN) --level csr_indexer=$(SIGNOFF_DIR)/$(TOP_SIGNOFF_RUN),$(TOP_DEF) \
 	  --level csr_slice=$(SIGNOFF_DIR)/csr_slice,$(SLICE_DEF)
 
 # Cells added by the flows, by kind and by the unit they drive

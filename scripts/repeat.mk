@@ -1,8 +1,8 @@
 # Layout digests
 
-.PHONY: layout-digests
+.PHONY: layout-digests eco-digests
 
-DIGEST_LEVELS := csr_slice csr_indexer
+DIGEST_LEVELS ?= csr_slice csr_indexer
 DIGEST_FILES := $(foreach level,$(DIGEST_LEVELS),$(level)/6_final.def $(level)/6_final.gds)
 
 # Print the sha256 of each level's routed DEF and GDS
@@ -22,3 +22,12 @@ else
 	  && echo "layout-digests: PASS, $(words $(DIGEST_FILES)) files as in $(DIGESTS)" \
 	  || { echo "layout-digests: FAIL, the build differs from $(DIGESTS) (< build, > list)"; exit 1; }
 endif
+
+# Print the ECO's digests beside both levels', and compare the slice's with
+# the start's record, since the ECO of the top leaves the slice as it was
+ECO_DIGESTS = $(CHECKS)/eco/slice.digests
+
+eco-digests:
+	@$(MAKE) --no-print-directory layout-digests DIGEST_LEVELS="$(DIGEST_LEVELS) $(patsubst $(BUILD)/%,%,$(ECO_DIR))"
+	@mkdir -p $(dir $(ECO_DIGESTS)) && grep ' csr_slice/' eco/start.digests > $(ECO_DIGESTS)
+	@$(MAKE) --no-print-directory layout-digests DIGEST_LEVELS=csr_slice DIGESTS=$(ECO_DIGESTS)
