@@ -618,3 +618,92 @@ below names the run that settles it.
      - the group's kinds in the floorplan and scan target check
      - closed: every group holds its 13 cells, a TIEHI and a TIELO among
        them, in the release run's check
+
+Release 1.6 review
+~~~~~~~~~~~~~~~~~~
+
+The release 1.6 plan, a counter wrap flag added by a metal-only ECO of the
+top, was reviewed with the requirements, the plan and its release 1.6
+section, the register block, event counter, revision cell and clock gate
+RTL, the interface document, the spare-cell, placement and clock-tree
+scripts of the top, the README and the sign-off command's notes on frozen
+checks and ECOs. The wrap rule, a clear winning over a wrap, the resets, the
+read path's delay, the revision's move to 0x02, the start's digest
+comparison and the hold on the wrap terms were found sound, and no counter is
+clock-gated. Each status below names the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R29
+     - An incremental route of the routed top moves neighbouring wires and
+       the clock trunks, which wire status and dont_touch do not hold. Moved
+       wires on M6 and M7 fail the upper-layer freeze, and moved wires on M2
+       to M5 go unseen and can shift the request inputs or a clock leaf by
+       more than 2 ps.
+     - serious
+     - The patch's nets are routed in a scratch session in which every other
+       net is special wiring, on M2 to M5, and their wiring is spliced into
+       the patched database. Every unchanged net must be identical on every
+       layer, the rerouted net count must equal the patch's, and the changed
+       masks are counted from the layers that differ.
+     - ``make eco-compare`` (every unchanged net, start against ECO) and its
+       bad input, the ECO sign-off's frozen item and its rerouted net count
+     - open
+   * - R30
+     - A spare flop hangs on its nearest leaf, which can be a clock gate's
+       output or an ``axi_clk`` leaf. There the flag sees only some ``clk``
+       edges: a wrap during a stall is lost, a clear while idle leaves it
+       set, and ``rst_n`` may not reach it.
+     - serious
+     - The flag takes a spare flop whose clock reaches the ``clk`` root
+       through buffers and inverters alone, with its leaf arrival recorded
+       against ``core_read_q``'s. The patched netlist is proved equal to the
+       patched RTL before routing.
+     - the spare count with each flop's clock path, ``make eco-patch-equiv``,
+       the unit bench's clear-while-idle and reset cases
+     - open
+   * - R31
+     - Each counter's D pin takes ``count_enable_q`` and ``clear_pulse_q``
+       from ``axi_clk`` registers whose clock arrives 130 ps after the
+       counters'. Seven more stages behind them add about 250 ps at SS, and
+       a miss after routing cannot be repaired in metal.
+     - serious
+     - Each wrap term is taken ahead of the enable and clear gating, the
+       sixteen terms are ORed, and ``COUNT_EN``, ``CLEAR`` and ``rst_n``
+       enter once, in the flag's gate. Each patch path is budgeted from the
+       start database's arrival times before any wire is drawn.
+     - the pre-route budget in record eco-1.6, the ECO sign-off's setup
+       item, ``make check-flat``
+     - open
+   * - R32
+     - With the change made in ``rtl/`` and the bench dropped from the lock,
+       CI would re-implement release 1.6 from synthesis, a layout that never
+       ships, the start would need an older commit, and a weakened release
+       1.5 check would pass unseen.
+     - serious
+     - ``rtl/``, the bench and the flows stay at release 1.5 and the bench
+       stays locked. The RTL and bench changes are patches in ``eco/``
+       applied to copies, the start is built from the same checkout and
+       compared with release 1.5's digests, and the ECO has its own sign-off
+       configuration.
+     - ``signoff lock``, CI's ECO stages on the rebuilt start, the ECO
+       sign-off
+     - open
+   * - R33
+     - With its scan input and enable tied low, the flag's flop loads D
+       during shift, its value is unknown at capture and reaches the scanned
+       ``core_read_q[2]``, and no fault in the patch is observable.
+     - moderate
+     - The flag's flop is stitched by metal into the nearest chain of its
+       clock, and the scan shift simulation and chain check cover the longer
+       chain.
+     - the scan shift simulation and the chain check on the ECO database
+     - open
