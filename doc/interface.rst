@@ -398,8 +398,6 @@ Contention and ordering
      - The read returns the value from before the write.
    * - A counter event and a counter clear in the same cycle
      - The clear wins, and the counter reads zero.
-   * - A counter wrap and a counter clear in the same cycle
-     - The clear wins, and ``WRAPPED`` reads 0.
    * - Write address before data, or data before address
      - Either order is accepted. Each channel holds one transfer until the
        other arrives.
@@ -422,8 +420,8 @@ zero and ignore writes. Writes to read-only registers are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4353_5202
-     - [31:8] block identity 0x435352, [7:0] revision 0x02
+     - 0x4353_5201
+     - [31:8] block identity 0x435352, [7:0] revision 0x01
    * - 0x004
      - ``CTRL``
      - RW
@@ -433,14 +431,13 @@ zero and ignore writes. Writes to read-only registers are ignored.
      - ``CLEAR``
      - WO
      - 0
-     - writing 1 to bit 0 clears every counter and ``WRAPPED``; reads zero
+     - writing 1 to bit 0 clears every counter; reads zero
    * - 0x00C
      - ``STATUS``
      - RO
      - 
      - [0] ``CORE_READY``: the ``clk`` domain is out of reset; [1] ``IDLE``:
-       no request is in flight in any slice; [2] ``WRAPPED``: a counter has
-       wrapped since the last clear (revision 0x02)
+       no request is in flight in any slice
    * - 0x010
      - ``CONFIG``
      - RO
@@ -476,23 +473,6 @@ such revisions apart. ``ID[31:8]`` is the same in every revision.
 Counters count in the ``clk`` domain while ``COUNT_EN`` is 1 and wrap at
 2\ :sup:`32`. Events reach the counters up to 8 ``clk`` cycles after they
 happen at the ports. ``rst_n`` clears the counters. ``axi_rst_n`` does not.
-
-``STATUS[2]`` (``WRAPPED``) tells a driver that a count it reads may have
-passed 2\ :sup:`32`. A counter wraps in a ``clk`` cycle in which it counts
-(``COUNT_EN`` at 1, no clear, ``rst_n`` high) and its bit 31 goes from 1 to
-0. The flag is set by a wrap of any of the sixteen counters and stays set
-until a write of 1 to ``CLEAR`` bit 0, which clears it with the counters, or
-until ``rst_n``. ``axi_rst_n`` does not clear it. A clear in the same cycle
-as a wrap wins, and the flag reads 0. The flag reaches ``STATUS`` with the
-same delay as a counter value reaches its register: it is set on the
-``clk`` edge that takes the counter past 2\ :sup:`32`, so a ``STATUS`` read
-issued after a read that returned the wrapped count returns ``WRAPPED`` at 1. At full density
-``NONZERO_k`` can wrap every 2\ :sup:`27` cycles (95 ms), ``BANK_STALL_k``
-every 0.76 s and ``INGEST_STALL_k`` and ``OUT_STALL_k`` every 3.05 s.
-
-Revision 0x01 (release 1.5) has no flag, and its ``STATUS[2]`` reads 0.
-Revision 0x02 (release 1.6) is the same block with the flag added by a
-metal-only change, and is otherwise identical.
 
 AXI handshake. ``axi_awready`` and ``axi_wready`` are high while their
 one-entry buffer is empty. A write is performed once both buffers hold a
