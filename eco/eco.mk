@@ -37,3 +37,4 @@ eco-start: $(ECO_DIR)/start.digests
 -include eco/bench.mk
 -include eco/patch.mk
 -include eco/route.mk
+-include eco/trial.mk
