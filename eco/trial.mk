@@ -7,7 +7,7 @@
 # scratch routing and splice, final database, GDS, and the net-by-net
 # comparison with its bad input. The trial's netlist is proved equal to the
 # release 1.5 RTL.
-TRIAL_DIR := $(BUILD)/csr_indexer_eco_trial
+TRIAL_DIR := $(ECO_DIR)/trial
 TRIAL_TABLE := tests/cases/eco_trial.tsv
 
 eco-trial: $(ECO_DIR)/start.digests

@@ -149,19 +149,30 @@ ECO_CHECKS := check-flat check-clock check-flat-selftest check-scan-top check-fo
 eco-checks: eco-sources
 	$(MAKE) -k $(eco_check_vars) $(ECO_CHECKS)
 
-# Whole sign-off of release 1.6: the slice and release 1.5's top from the RTL
-# to GDS, which is the ECO's start, then the ECO of the top, the sign-off
-# command on the slice and the ECO, the hand-off views from the ECO, and the
-# own checks. SIGNOFF_FLAGS passes --record or --release to both sign-off
-# runs. The own checks run with -k, so that one failure still leaves the
-# others' results.
+# Whole sign-off: both levels from the RTL to GDS, the sign-off command on
+# each, the hand-off views, then the own checks. The wrap flag of release 1.6
+# could not be made in metal (record eco-1.6-study), so the top signed off is
+# release 1.5's. The run also takes the patched RTL and bench through the ECO
+# configuration's function group, runs the register block's unit bench, the
+# function-neutral trial of the ECO flow with its proof, and the patch budget,
+# which fails on its listed miss. SIGNOFF_FLAGS passes --record or --release to
+# both sign-off runs of the layouts. The own checks run with -k, so that one
+# failure still leaves the others' results.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) slice-final slice-gds slice-equiv
 	signoff run signoff/csr_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) slice-abstract top-final top-gds
-	$(MAKE) eco-start eco-sources eco-synth eco-patch eco-patch-equiv eco-route eco-final eco-gds eco-compare
-	signoff run signoff/csr_indexer_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) $(eco_check_vars) handoff handoff-check
-	$(MAKE) -k eco-checks check-scan-slice power-selftest merge-bench slice-check-floorplan eco-unit-bench
+	signoff run signoff/csr_indexer.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) handoff handoff-check
+	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate check-revision \
+	  check-slvt check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown \
+	  power-selftest pin-order merge-bench slice-check-floorplan top-check-floorplan layout-digests \
+	  eco-sources eco-function eco-unit-bench eco-trial eco-trial-equiv eco-budget
+
+# Function group of the patched design, through the ECO's configuration
+.PHONY: eco-function
+eco-function: eco-sources
+	signoff run signoff/csr_indexer_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff-eco-function

@@ -109,16 +109,14 @@ signoff_step top-early signoff/csr_indexer.toml --early "$BUILD/csr_indexer/3_pl
 step top-floorplan make top-check-floorplan
 step top-equiv make THREADS="$THREADS" top-final top-equiv
 
-# ECO of the top, on the start that the steps above rebuilt
-# The start's digests must match release 1.5's before the patch is applied.
-# The comparison runs on the ECO's final database, which it makes.
+# Metal-only ECO flow on the start that the steps above rebuilt
+# The start's digests must match release 1.5's. The trial rewires spare cells
+# without changing the function: patch, scratch routing and splice, the
+# net-by-net comparison and its bad input, and the proof against the RTL.
 step start-gds make THREADS="$THREADS" slice-gds top-gds
 step eco-start make THREADS="$THREADS" eco-start
-step eco-patch make THREADS="$THREADS" eco-patch
-step eco-patch-equiv make THREADS="$THREADS" eco-patch-equiv
-step eco-route make THREADS="$THREADS" eco-route
-step eco-compare make THREADS="$THREADS" eco-compare
-step eco-compare-selftest make THREADS="$THREADS" eco-compare-selftest
+step eco-trial make THREADS="$THREADS" eco-trial
+step eco-trial-equiv make THREADS="$THREADS" eco-trial-equiv
 
 # Own checks and their bad inputs
 step floorplan-selftest make check-floorplan-selftest
