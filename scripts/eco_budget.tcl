@@ -1168,3 +1168,11 @@ line [format "  attempt 3 (attempt 2, capture %+.1f ps later at SS): %+.1f ps at
 line [format "budget: best wrap path margin %+.1f ps against the +10 ps target, before wire resistance" \
     [expr {max($attempt_one_worst, [lindex $two_estimate 0], [lindex $pushed_estimate 0])}]]
 close $report
+
+# Fail below the target, so the miss shows in every run
+set best [expr {max($attempt_one_worst, [lindex $two_estimate 0], [lindex $pushed_estimate 0])}]
+if {$best < 10.0} {
+    puts [format "budget: FAIL, no design reaches +10 ps (best %+.1f ps)" $best]
+    exit 1
+}
+puts "budget: PASS"
