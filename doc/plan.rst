@@ -742,6 +742,49 @@ the gates that its bit feeds in ``axi_regs``' read multiplexer, at the AXI
 corner. ``make check-revision`` traces each bit in the synthesized and
 final netlists from its tie cell to the read data register.
 
+Release 1.6 wrap flag, studied as a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counter wraps at 2\ :sup:`32` with no trace, and ``NONZERO_k`` can wrap
+every 2\ :sup:`27` cycles (95 ms) at full density, so a driver that reads the
+counters once per network layer cannot tell a wrapped count from a small
+one. Release 1.6 was to add a sticky flag, ``STATUS[2]`` (``WRAPPED``), and
+revision 0x02, as a metal-only change of the top on release 1.5's base
+layers, with the spares and revision cells that release 1.5 placed. The
+flag is set in a ``clk`` cycle in which any counter counts and its bit 31
+goes from 1 to 0. A write of 1 to ``CLEAR`` bit 0 and ``rst_n`` clear it,
+``axi_rst_n`` does not, a clear wins over a wrap in the same cycle, and the
+flag reaches ``STATUS`` with the counters' own delay.
+
+The change is kept as patches, so that ``rtl/``, the bench and the flows
+still build release 1.5: ``eco/rtl.patch`` gives each event counter a
+``wrap`` output (bit 31 set and bit 31 of the incremented value clear), and
+``axi_regs`` their OR and the flag register, which takes ``COUNT_EN``,
+``CLEAR`` and ``rst_n`` once. ``eco/tb.patch`` makes the bench read ``ID`` as
+0x4353_5202 and ``STATUS[2]`` as 0, and adds the register block's unit bench.
+``make eco-sources`` applies both to copies in ``build/eco/src``, and the
+configuration ``signoff/csr_indexer_eco.toml`` takes the copies through the
+sign-off's function group.
+
+The flag is not made in this release. Before any wire is drawn, the flow
+budgets each patch path from the start database's arrival times, and no
+design passes. The counters' incrementers, not their enable and clear, are
+the latest inputs of each bit 31 (1,110 to 1,190 ps at SS against a
+required time of about 1,250 ps), and the flag must OR sixteen such signals
+within the same cycle. The best of three designs misses zero slack by
+77.2 ps before any wire, and the smallest needs eight OAI22 where the four
+spare groups within 30 um of the counters hold four. Record eco-1.6-study
+gives the nets, the spares in reach, the spare flops' clock paths and the
+three budgets. The flag needs new base layers, or a base whose spare grid at
+the AXI corner is denser and whose counters leave room for the OR.
+
+The ECO flow itself runs on release 1.5's top as a function-neutral trial
+(``make eco-trial``): the patch is applied from a connection table, every
+other net is held as special wiring while the patch nets are routed on M2
+to M5 in a scratch session, their wiring is spliced into the patched
+database, and ``scripts/eco_compare.py`` compares every net with the start
+and counts the masks that changed.
+
 Top level
 ---------
 
