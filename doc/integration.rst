@@ -373,8 +373,28 @@ To use a spare in a metal-only ECO, start from the released routed database
 of the level (README, section Rebuilding the ECO start). Clear the
 dont_touch of the cells and nets that change, move the inputs that the fix
 needs from the group's tie nets to the nets of the fix, connect the output,
-remove the wires of every touched net and route those nets again
-incrementally. The base layers stay as they are.
+remove the wires of every touched net and route those nets again. The base
+layers stay as they are.
+
+The project's ECO flow does this from a connection table (rows of
+instance, pin and net, tab-separated, new nets named ``eco_*``;
+``tests/cases/eco_trial.tsv`` is an example). ``make eco-patch`` applies the
+table to the rebuilt start after ``make eco-start`` has compared both
+levels' routed DEF and GDS with release 1.5's digests. ``make eco-route``
+routes only the changed nets, on M2 to M5, in a scratch session in which
+every other net is held as special wiring, and splices their wiring into
+the patched database: a net that only gains pins keeps its start wiring
+and gets a branch. ``make eco-final eco-gds`` write the final database,
+netlist and GDS, and ``make eco-compare`` fails unless every other net,
+cell, pin and special net equals the start and M6 and above are unchanged,
+and lists the masks that changed. The function-neutral trial (``make
+eco-trial``) changed V1, M2, V2 and M3 only, and the sign-off's frozen
+check passed with 3 rerouted nets of 3.
+
+Release 1.6 uses no spare. The counter wrap flag that it was to add could
+not be made from the spares at the AXI corner at the timing targets (design
+plan, section Release 1.6 wrap flag, studied as a metal-only ECO), so every
+spare and revision cell stands as release 1.5 placed it.
 
 ``ID[7:0]`` reads the revision, 0x01 in this release. Each bit comes from a
 revision cell at the top, a TIEHI and a TIELO side by side beside the AXI
