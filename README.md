@@ -10,29 +10,51 @@ in ASAP7 at a 1.41 GHz core clock as the top level `csr_indexer` (457.38 x
 
 ![Top level after routing, the four slices as abstracts](runs/csr_indexer/layout.png)
 
-**Status: release 1.5. The slice is signed off; the top is open on its two
-`tool:` DRC rows alone.** Release 1.5 adds spare cells to both levels for
-metal-only fixes, and takes the revision bits of `ID[7:0]` from eight
-revision cells that a metal-only change can rewire. Both levels are
-re-implemented from the RTL, and the function is unchanged: `ID` reads
-0x4353_5201 and the bench gives 3.227, 2.929 and 17 as before. Each level
-holds spare groups of 13 RVT cells (inverters, NAND2, NOR2, AOI22, OAI22,
-XOR2, a BUFx8, a scan flop and both tie levels): 67 in each slice and 64 at
-the top, 1.2 to 1.3% of the placed cell area, with every placed cell within
-20 um (slice) or 30 um (top) of a group. In the release run (commit
+**Status: release 1.5 is the current release. The slice is signed off; the
+top is open on its two `tool:` DRC rows alone. Release 1.6, a counter wrap
+flag (`STATUS[2]`, revision 0x02) as a metal-only ECO of the top, was not
+made:** no patch built from release 1.5's spares gives the flag's function
+at the timing target, because each counter's incrementer is the latest
+input of its bit 31 and the spare groups near the counters hold too few
+complex gates (best design -77.2 ps before wires against +10 ps, record
+`runs/records/eco-1.6-study.rst`). The RTL and bench changes stand as
+patches in `eco/`, pass the sign-off's function group through
+`signoff/csr_indexer_eco.toml`, and the ECO flow runs on the release 1.5
+top as a function-neutral trial. Release 1.5 adds spare cells to both levels
+for metal-only fixes, and takes the revision bits of `ID[7:0]` from eight
+revision cells. Each level holds spare groups of 13 RVT cells (inverters,
+NAND2, NOR2, AOI22, OAI22, XOR2, a BUFx8, a scan flop and both tie levels):
+67 in each slice and 64 at the top. In release 1.5's release run (commit
 `0c31289`, record `runs/records/release-1.5.rst`) the slice gives SIGNOFF
 PASS, and PASS with `--release`. The top gives SIGNOFF OPEN on its DRC rows
 M4.W.3 and M4.S.2, which are limits of the sign-off command (rows marked
 `tool:` in `signoff/pending`, with `make check-memory-markers` standing in),
-and passes every other check. A second build of the release commit in a
-fresh clone gave the same routed DEF and GDS at both levels.
+and passes every other check.
 
-Releases 1.1 to 1.4 build from their tags: `git checkout v1.1` (or `v1.2`,
-`v1.3`, `v1.4`) in a fresh clone, then `make signoff` (`make signoff-1.1` on
-the `v1.2` tag for release 1.1's own layouts). Their sign-off's lock item now
-compares them with the release 1.5 lock, whose bench files are newer than
-releases 1.1 and 1.2, so it fails there while every other check runs as it
-did.
+## Releases
+
+Tags do not travel with every clone, so each release is named here by its
+commits. Build one in a fresh clone with `git checkout COMMIT`, `build`
+linked to an empty folder, then `make signoff THREADS=8` (`make
+signoff-1.1` on the release 1.2 commit for release 1.1's own layouts). The
+release run commit is the one the release run built; the release commit
+adds only its records and documents, and carries the tag where the clone
+has it.
+
+| Release | Content | Release run commit | Release commit (tag) | Record |
+|---|---|---|---|---|
+| 1.0 | first full sign-off of both levels, both open on DRC rows | `ba27cfe` | `ed348a0` | release-1.0 |
+| 1.1 | slice signed off, top open on its `tool:` DRC rows | `703b50e` | `f3e1bc6` (v1.1) | release-1.1 |
+| 1.2 | narrow-window gather rate, functional ECO of the slice | `c349522` | `ecae709` (v1.2) | release-1.2 |
+| 1.3 | cross-word packing in the readers, re-implemented | `70141f9` | `5b179f4` (v1.3) | release-1.3 |
+| 1.4 | power and cell recovery at equal function | `fbaf04e` | `55d24ec` (v1.4) | release-1.4 |
+| 1.5 | spare cells and metal-programmable revision | `0c31289` | `ad41eab` (v1.5) | release-1.5 |
+| 1.6 | counter wrap flag as a metal-only ECO: not made | none | none | eco-1.6-study |
+
+The sign-off's lock item of an older release compares it with the current
+lock, whose bench files are newer than releases 1.1 and 1.2, so it fails
+there while every other check runs as it did. Releases 1.0 to 1.4 were not
+rebuilt for release 1.6.
 
 ## Rebuilding the ECO start
 
@@ -43,7 +65,7 @@ with `build` linked to an empty folder and the release's thread count:
 
 ```
 git clone REPOSITORY cheraw-eco && cd cheraw-eco
-git checkout v1.5
+git checkout ad41eab
 mkdir -p /scratch/cheraw-eco && ln -s /scratch/cheraw-eco build
 make slice-gds top-gds THREADS=8
 ```
