@@ -508,3 +508,23 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 7,742
      - release-1.5
+   * - release 1.6 patch budget on the rebuilt release 1.5 top (three designs, before wires)
+     - top
+     - budget, no wire drawn
+     - -77.2
+     - 
+     - +14.9
+     - 
+     - 
+     - 
+     - eco-1.6-study
+   * - release 1.6 ECO flow trial, function-neutral, on spare group 4 (3 nets)
+     - top
+     - metal-only ECO, routed, frozen check PASS
+     - +7.0
+     - 0
+     - +13.5
+     - none
+     - 0
+     - 7,742
+     - eco-1.6-study
