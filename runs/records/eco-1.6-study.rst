@@ -197,3 +197,49 @@ the plan states. The flag can be made by re-implementing the top from the
 changed RTL (new base layers), or in metal on a later base whose spare grid
 at the AXI corner is denser and whose counters' carry chains are timed with
 the flag's OR in mind.
+
+Trial of the ECO flow
+---------------------
+
+Run: ``make eco-trial eco-trial-equiv THREADS=8`` (82 s for the trial), then
+``signoff run signoff/csr_indexer_eco.toml --only frozen`` on the trial's
+final DEF. The trial table (``tests/cases/eco_trial.tsv``) drives a new net
+from ``spare_4_inv_0``, moves ``spare_4_inv_1``'s input onto it and moves
+``spare_4_nand2_0``'s input A from the high tie to the low one, so every
+spare output stays open and no function changes. It exercises each part of
+the flow that a real patch needs: a new net, a tie net that loses a pin and
+one that gains one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - nets rerouted against the patch's nets
+     - 3 of 3 (``eco_trial_inverted``, ``spare_4_low``, ``spare_4_high``);
+       54,213 other nets identical on every layer
+   * - cells, pins, special nets, rows, vias
+     - 264,319 components, 2,414 pins and 2 special nets identical
+   * - masks changed (GDS)
+     - V1, M2, V2, M3; M6 and above unchanged
+   * - router DRC, unrouted nets, antennas
+     - 0, 0, 0
+   * - timing, flow extraction
+     - setup +7.0 ps at SS and hold +13.5 ps at FF, as the start
+   * - comparison's bad input (one M3 wire of ``_00001_`` moved one track)
+     - fails, naming the net
+   * - equivalence of the trial's netlist with the release 1.5 RTL
+     - equivalent, ``scan_en`` held at 0
+   * - sign-off ``frozen`` (ports, clock tree, placement, base layers,
+       pins, pin order, outline, M6 to M9)
+     - PASS, 14 of 14; cells added, removed, resized and moved 0,
+       nets rerouted 3
+
+Two larger test patches gave the same kind of result while the flow was
+written: 9 nets (the revision bits and a spare NAND2) and 68 nets over four
+groups, both with V1 to M5 changed and M6 and above unchanged. The 68-net
+patch showed why a net that only gains pins must keep its start wiring: 22
+of the nets that the flag's designs would touch (``_15394_`` and ``net3701``
+among them) have wiring on M6 or M7, which a whole reroute on M2 to M5 would
+change. Such nets get a branch from the new pins to their start wiring, and
+the flow stops on a net that would lose M6 or M7 metal.
