@@ -1,6 +1,6 @@
 # Trial of the metal-only ECO flow on the start
 
-.PHONY: eco-trial eco-trial-equiv
+.PHONY: eco-trial eco-trial-equiv eco-trial-image
 
 # The trial rewires three spare inputs and one spare output of group 4, which
 # changes no function, so the whole ECO flow can run on the start: patch,
@@ -25,3 +25,10 @@ $(TRIAL_DIR)/equiv/report.json: $(TRIAL_DIR)/7_patch.odb flow/common/logic_netli
 	cd $$(realpath $(@D)) && $(EQUIV_RUN) 2>&1 | tail -3
 
 eco-trial-equiv: $(TRIAL_DIR)/equiv/report.json
+
+# Picture of the AXI corner: the counters' bit 31 flops, the spare groups
+# near them and the trial's nets
+eco-trial-image: $(TRIAL_DIR)/6_final.def flow/csr_indexer/eco_image.tcl
+	ECO_IMAGE_DEF=$< ECO_IMAGE=$(TRIAL_DIR)/images/eco_region.png ECO_IMAGE_NETS=$(TRIAL_DIR)/patch_nets.txt \
+	  MACRO_LEFS=$(SLICE_VIEWS)/csr_slice.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(THREADS) flow/csr_indexer/eco_image.tcl
