@@ -153,7 +153,8 @@ eco-checks: eco-sources
 # each, the hand-off views, then the own checks. The wrap flag of release 1.6
 # could not be made in metal (record eco-1.6-study), so the top signed off is
 # release 1.5's. The run also takes the patched RTL and bench through the ECO
-# configuration's function group, runs the register block's unit bench, the
+# configuration's function group, runs the register block's unit bench, its
+# bad designs and the flag's proof, the
 # function-neutral trial of the ECO flow with its proof, and the patch budget,
 # which fails on its listed miss. SIGNOFF_FLAGS passes --record or --release to
 # both sign-off runs of the layouts. The own checks run with -k, so that one
@@ -169,7 +170,7 @@ signoff:
 	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate check-revision \
 	  check-slvt check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown \
 	  power-selftest pin-order merge-bench slice-check-floorplan top-check-floorplan layout-digests \
-	  eco-sources eco-function eco-unit-bench eco-trial eco-trial-equiv eco-budget
+	  eco-sources eco-function eco-unit-bench eco-unit-bench-selftest eco-wrap-proof eco-top-bench eco-trial eco-trial-equiv eco-budget
 
 # Function group of the patched design, through the ECO's configuration
 .PHONY: eco-function

@@ -94,6 +94,7 @@ queue_background slice-function signoff_function signoff/csr_slice.toml "$BUILD/
 queue_background top-function signoff_function signoff/csr_indexer.toml "$BUILD/ci/top-function"
 queue_background merge-bench make THREADS=2 merge-bench
 queue_background eco-unit-bench make THREADS=2 eco-unit-bench
+queue_background eco-wrap-proof make THREADS=2 eco-wrap-proof
 queue_background eco-function signoff_function signoff/csr_indexer_eco.toml "$BUILD/ci/eco-function"
 start_background
 
