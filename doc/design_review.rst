@@ -656,7 +656,11 @@ clock-gated. Each status below names the run that settles it.
        masks are counted from the layers that differ.
      - ``make eco-compare`` (every unchanged net, start against ECO) and its
        bad input, the ECO sign-off's frozen item and its rerouted net count
-     - open
+     - closed for the flow, not run on a flag patch: on the function-neutral
+       trial (``make eco-trial``) 3 nets of 3 were rerouted, 54,213 others
+       were identical on every layer, only V1, M2, V2 and M3 changed, the
+       frozen item passed 14 of 14 with 3 nets rerouted, and the comparison
+       failed on a foreign wire moved one track (record eco-1.6-study)
    * - R30
      - A spare flop hangs on its nearest leaf, which can be a clock gate's
        output or an ``axi_clk`` leaf. There the flag sees only some ``clk``
@@ -669,7 +673,12 @@ clock-gated. Each status below names the run that settles it.
        patched RTL before routing.
      - the spare count with each flop's clock path, ``make eco-patch-equiv``,
        the unit bench's clear-while-idle and reset cases
-     - open
+     - partly closed: of the four spare flops in reach, ``spare_5_flop``
+       (605.4 ps) and ``spare_4_flop`` (605.9 ps) reach the ``clk`` root
+       through buffers alone, against ``core_read_q``'s 604.4 ps;
+       ``spare_8_flop`` is behind a clock gate and ``spare_3_flop`` on
+       ``axi_clk``. The unit bench's clear and reset cases while idle pass
+       on the changed RTL. No patched netlist exists to prove
    * - R31
      - Each counter's D pin takes ``count_enable_q`` and ``clear_pulse_q``
        from ``axi_clk`` registers whose clock arrives 130 ps after the
@@ -680,9 +689,13 @@ clock-gated. Each status below names the run that settles it.
        sixteen terms are ORed, and ``COUNT_EN``, ``CLEAR`` and ``rst_n``
        enter once, in the flag's gate. Each patch path is budgeted from the
        start database's arrival times before any wire is drawn.
-     - the pre-route budget in record eco-1.6, the ECO sign-off's setup
-       item, ``make check-flat``
-     - open
+     - the pre-route budget in record eco-1.6-study, the ECO sign-off's
+       setup item, ``make check-flat``
+     - open: the budget shows the premise does not hold on this netlist.
+       Each counter's incrementer (bit 31 of the incremented upper part at
+       1,110 to 1,190 ps at SS) is later than its enable and clear (828 to
+       1,075 ps), and no design of three reaches zero slack (best -77.2 ps
+       before wires), so the flag is not made
    * - R32
      - With the change made in ``rtl/`` and the bench dropped from the lock,
        CI would re-implement release 1.6 from synthesis, a layout that never
@@ -696,7 +709,13 @@ clock-gated. Each status below names the run that settles it.
        configuration.
      - ``signoff lock``, CI's ECO stages on the rebuilt start, the ECO
        sign-off
-     - open
+     - closed for what exists: ``rtl/``, the bench and the flows are release
+       1.5's, the changes are ``eco/rtl.patch`` and ``eco/tb.patch``,
+       ``signoff lock`` passes, and the ECO configuration's function group
+       passes on the patched copies (bench 3.227, 2.929, 17; lines 99.8%,
+       branches 99.7%; mutants 28 of 30 and 17 of 20). CI rebuilds the start,
+       compares its digests and runs the ECO flow's trial. The ECO sign-off
+       of a layout was not run, since no patch was made
    * - R33
      - With its scan input and enable tied low, the flag's flop loads D
        during shift, its value is unknown at capture and reaches the scanned
@@ -706,4 +725,6 @@ clock-gated. Each status below names the run that settles it.
        clock, and the scan shift simulation and chain check cover the longer
        chain.
      - the scan shift simulation and the chain check on the ECO database
-     - open
+     - open: no flag flop was wired. The nearest ``clk`` chain to
+       ``spare_5_flop`` runs through ``g_slice[1].u_bank_stall.count_q[24]``
+       and ``count_q[22]``
