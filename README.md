@@ -100,6 +100,10 @@ the table of runs. Release 1.4's figures are in its record.
 | Spare cells (release 1.5 target) | every placed cell within 20 um (slice) or 30 um (top) of a group, 1 to 2% of the placed cell area | slice 67 groups, 871 cells, 1.21%, farthest cell 18.6 um; top 64 groups, 832 cells, 1.29%, farthest 28.5 um; FIXED, dont_touch, tied in group, flops on clock leaves and in no chain | `make slice-check-floorplan top-check-floorplan` |
 | Revision cells (release 1.5 target) | `ID[7:0]` from eight revision cells, not folded | eight TIEHI and TIELO pairs, FIXED and dont_touch; each bit traced from its cell to `rdata_q[k]` in the synthesized and final netlists | `make check-revision`, `make top-check-floorplan` |
 | Repeatability of the routed layouts (release 1.5 target) | identical DEF and GDS from a second build | identical sha256 of both levels' `6_final.def` and `6_final.gds` in a fresh clone of `0c31289` at 8 threads | `make layout-digests`, record release-1.5 |
+| Release 1.6 wrap flag, each patch path (release 1.6 target) | at least +10 ps setup at SS and hold at FF, in metal on release 1.5's base | not made: best design -77.2 ps setup before wires, none fits the spares within 30 um (4 OAI22 in reach, 8 needed) | `make eco-budget`, record eco-1.6-study |
+| Release 1.6 function, patched copies (release 1.6 target) | the sign-off's function group on the patched RTL and bench | lock, design, bench, coverage and mutants PASS: 3.227, 2.929, 17; lines 99.8%, branches 99.7%; mutants 28 of 30 and 17 of 20 | `make eco-function` on commit `faacad7` |
+| Release 1.6 unit bench and proof (release 1.6 target) | real wraps, every wrap term shown | PASS: real wraps of the four NONZERO counters (89 s); the flag's proof over all sixteen terms and 16 of 16 covers; 9 of 9 bad designs caught; all sixteen counters wrapped for real once outside CI (76 min) | `make eco-unit-bench eco-wrap-proof eco-unit-bench-selftest` on commit `faacad7` |
+| Metal-only ECO flow (release 1.6 target) | unchanged nets identical on every layer, rerouted nets equal to the patch's, M6 and above unchanged | function-neutral trial: 3 of 3 nets rerouted, 54,213 identical, masks V1, M2, V2, M3; frozen 14 of 14; proof equal to the release 1.5 RTL | `make eco-trial eco-trial-equiv`, record eco-1.6-study |
 | Coverage, lines and branches | the sign-off's bars | slice 100% and 100%; top 100% and 100% | both sign-offs |
 | Mutants caught | the sign-off's bars | slice 30 of 30 and 19 of 20 (control); top 28 of 30 and 17 of 20 | both sign-offs |
 | DRC | no rule beyond a stock block's | slice clean, memories as black boxes; top M4.W.3 11,252 and M4.S.2 60 markers, all on memory pins inside the slices (a limit of the sign-off command, see Open) | both sign-offs, `make check-memory-markers` |
@@ -126,9 +130,13 @@ runs each step.
 | `make bench` | The twelve runs of the locked bench on the RTL, in the simulator |
 | `make merge-bench`, `make merge-bench-mutants` | The eleven cases of the readers' merge bench, and every case on 26 broken copies of the RTL |
 | `make gather-rates` | The workload run at 32 to 128 columns and at three seeds on 64-column windows |
-| `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, the hand-off views, then the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | Both levels from the RTL to GDS, `signoff run` on each, the hand-off views, then the project's own checks, release 1.6's function group, unit bench, proof, ECO flow trial and patch budget; `SIGNOFF_FLAGS=--record` records the figures |
 | `make slice-final top-final`, `make check-flat check-clock`, `make handoff handoff-check`, `make cell-count`, `make added-cells`, `make power-breakdown`, `make pin-order` | The steps of `make signoff` one at a time |
 | `make check-revision`, `make slice-check-floorplan top-check-floorplan`, `make layout-digests` | The revision cells in the netlists, the spare cells read from the last database of each level, and the digests of the routed layouts |
+| `make eco-sources`, `make eco-function` | The RTL and bench of release 1.6 as patched copies in `build/eco/src`, and the sign-off's function group on them through `signoff/csr_indexer_eco.toml` |
+| `make eco-unit-bench`, `make eco-wrap-proof`, `make eco-unit-bench-selftest` | The register block's unit bench (`ECO_WRAP=all` wraps all sixteen counters, about 80 minutes), the flag's proof, and the bench and proof on nine bad designs |
+| `make eco-start`, `make eco-nets eco-budget` | The start's digest comparison with release 1.5's, and the study of the flag's patch (fails on its listed miss) |
+| `make eco-patch eco-route eco-final eco-gds eco-compare` | The metal-only ECO flow from `eco/connections.tsv` (`ECO_TABLE=FILE` for another table); `make eco-trial eco-trial-equiv` runs it on the function-neutral trial table |
 | `make mutant-equiv`, `make formal-invariants formal-mutants` | The proofs about the sign-off's surviving mutants (record mutant-proofs) |
 
 Make `build/` a link to a folder outside the checkout before a long run. A
@@ -145,6 +153,18 @@ stage is redone when the content of its inputs changes, not its date.
 
 ## Closed
 
+- Release 1.6's change is kept as patches in `eco/`, applied to copies by
+  `make eco-sources`, so `rtl/`, the bench and the flows still build release
+  1.5 and the lock passes. The patched design passes the sign-off's function
+  group through its own configuration, the register block's unit bench
+  drives real wraps, and a proof shows each of the sixteen wrap terms
+  setting the flag.
+- The ECO start is rebuilt from this checkout and compared with release
+  1.5's digests. The metal-only ECO flow routes only the patch's nets, on M2
+  to M5, with every other net held, and its comparison with the start fails
+  on any foreign change (function-neutral trial, record eco-1.6-study).
+- The study of the flag's patch counted the spares in reach, traced every
+  spare flop's clock and budgeted three designs before any wire was drawn.
 - Both levels hold spare groups for metal-only fixes, placed after the
   macros and before global placement, FIXED and dont_touch, each tied to its
   own TIEHI and TIELO, and each flop a sink of its nearest clock leaf and in
@@ -173,6 +193,19 @@ stage is redone when the content of its inputs changes, not its date.
 
 ## Open
 
+- Release 1.6's wrap flag is not made. No patch from release 1.5's spares
+  reaches zero slack: each counter's incrementer, not its enable and clear,
+  is the latest input of bit 31, the flag must OR sixteen such signals in
+  the same cycle, and the groups within 30 um of the counters hold 4 of the
+  8 OAI22 that the smallest design needs (best -77.2 ps before wires,
+  `eco-budget` in `signoff/pending`). The flag needs new base layers or a
+  later base with a denser spare grid at the AXI corner. `ID` reads
+  0x4353_5201, and the patch, its routing on the real nets, the ECO's
+  sign-off, its scan stitch and its flat timing were not run.
+- No mutant of the sign-off's draw fell in the flag's logic, and the top
+  bench never wraps a counter, so the flag's logic rests on the unit bench,
+  its proof and their nine bad designs, which the sign-off does not run. In
+  CI the twelve stall counters' wrap terms rest on the proof.
 - The `in_*` port group of the slices keeps 7.0 ps inside its budget in flat
   timing (`u_slice3/in_data[62]`), against the smaller of release 1.4's
   13.6 ps and 15 ps. The spine's last driver there drives a long wire into
