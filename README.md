@@ -240,9 +240,10 @@ stage is redone when the content of its inputs changes, not its date.
   slices' mean register.
 - CI took 33 min 36 s in a clean-clone trial of `faacad7`, over its
   30-minute aim and inside the 40-minute bound. The ECO steps add 144 s in
-  the foreground; the rest is the top's flow (675 s against about 480 s
-  alone) sharing the cores with the three function groups in the
-  background, the patched design's taking 645 s.
+  the foreground, and the slice's flow (456 s against 364 s in release
+  1.5's trial) and the flow gate's bad-input test (301 s against 260 s)
+  ran slower beside the third function group in the background (the
+  patched design's, 645 s).
 - The layouts repeat only at `THREADS=8`; no other count was tried.
 - Windows of 48 and 32 columns stay below 2.85 (2.733 and 2.365 in the
   simulator). The free read slot after a row's last read (R16) costs about
