@@ -83,19 +83,26 @@ signoff_function() {
         | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
+# Some checks of one configuration
+signoff_checks() {
+    signoff run "$2" --only "$1" --out "$3" -j 6 2>&1 | tail -n 40 | tee /dev/stderr \
+        | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
 # Patched copies of the RTL and bench, made once here, before any step that
 # reads them runs in the background
 step eco-sources make eco-sources
 
 # Function: lock, design, bench, coverage and mutants at each level, the
-# merge bench, and the ECO's register bench and configuration, beside the
-# layouts
+# merge bench, the register block's unit bench and the flag's proof, and the
+# patched design through the ECO configuration, beside the layouts. The
+# patched design's mutants run in make signoff, which keeps CI near its time.
 queue_background slice-function signoff_function signoff/csr_slice.toml "$BUILD/ci/slice-function"
 queue_background top-function signoff_function signoff/csr_indexer.toml "$BUILD/ci/top-function"
 queue_background merge-bench make THREADS=2 merge-bench
 queue_background eco-unit-bench make THREADS=2 eco-unit-bench
 queue_background eco-wrap-proof make THREADS=2 eco-wrap-proof
-queue_background eco-function signoff_function signoff/csr_indexer_eco.toml "$BUILD/ci/eco-function"
+queue_background eco-function signoff_checks lock,design,bench,coverage signoff/csr_indexer_eco.toml "$BUILD/ci/eco-function"
 start_background
 
 # Layout of the slice, as far as the flow goes
