@@ -9,8 +9,10 @@ kit's cell functions on 4,096 biased random register states and names the
 net that equals each function that a wrap term can use. ``eco-budget``
 (``scripts/eco_budget.tcl``) counts the spares in reach, traces every spare
 flop's clock path, times the identified nets on the start database with its
-extracted wires at SS in ``func``, and budgets three patch designs. Its
-report is ``build/csr_indexer_eco/reports/budget.txt``. No connection table
+extracted wires at SS in ``func``, and budgets three patch designs. It fails when no design
+reaches +10 ps, as here, so its report is kept in its log,
+``build/csr_indexer_eco/logs/budget.log``, with an excerpt in
+``runs/csr_indexer_eco/eco_budget.txt``. No connection table
 was written and no database was changed, because every design failed the
 budget, which the plan puts before any wire is drawn.
 
