@@ -101,7 +101,7 @@ the table of runs. Release 1.4's figures are in its record.
 | Revision cells (release 1.5 target) | `ID[7:0]` from eight revision cells, not folded | eight TIEHI and TIELO pairs, FIXED and dont_touch; each bit traced from its cell to `rdata_q[k]` in the synthesized and final netlists | `make check-revision`, `make top-check-floorplan` |
 | Repeatability of the routed layouts (release 1.5 target) | identical DEF and GDS from a second build | identical sha256 of both levels' `6_final.def` and `6_final.gds` in a fresh clone of `0c31289` at 8 threads | `make layout-digests`, record release-1.5 |
 | Release 1.6 wrap flag, each patch path (release 1.6 target) | at least +10 ps setup at SS and hold at FF, in metal on release 1.5's base | not made: best design -77.2 ps setup before wires, none fits the spares within 30 um (4 OAI22 in reach, 8 needed) | `make eco-budget`, record eco-1.6-study |
-| Release 1.6 function, patched copies (release 1.6 target) | the sign-off's function group on the patched RTL and bench | lock, design, bench, coverage and mutants PASS: 3.227, 2.929, 17; lines 99.8%, branches 99.7%; mutants 28 of 30 and 17 of 20 | `make eco-function`, and CI's trial of commit `faacad7` |
+| Release 1.6 function, patched copies (release 1.6 target) | the sign-off's function group on the patched RTL and bench | lock, design, bench, coverage and mutants PASS: 3.227, 2.929, 17; lines 99.8%, branches 99.7%; mutants 28 of 30 and 17 of 20 | `make eco-function` on the tree of commit `faacad7`, and CI's trials of `faacad7` (all five checks) and `04a48b5` (without mutants) |
 | Release 1.6 unit bench and proof (release 1.6 target) | real wraps, every wrap term shown | PASS: real wraps of the four NONZERO counters (89 s); the flag's proof over all sixteen terms and 16 of 16 covers; 9 of 9 bad designs caught; all sixteen counters wrapped for real once outside CI (76 min) | `make eco-unit-bench eco-wrap-proof eco-unit-bench-selftest` on the tree of commit `faacad7`; the first two also in its CI trial |
 | Metal-only ECO flow (release 1.6 target) | unchanged nets identical on every layer, rerouted nets equal to the patch's, M6 and above unchanged | function-neutral trial: 3 of 3 nets rerouted, 54,213 identical, masks V1, M2, V2, M3; frozen 14 of 14; proof equal to the release 1.5 RTL | `make eco-trial eco-trial-equiv`, record eco-1.6-study |
 | Coverage, lines and branches | the sign-off's bars | slice 100% and 100%; top 100% and 100% | both sign-offs |
@@ -126,7 +126,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, 33 min 36 s and 23 of 23 steps passed in a clean-clone trial of commit `faacad7`: sign-off's lock, design, bench, coverage and mutant checks of both levels, the merge bench, release 1.6's unit bench, the flag's proof and the function group of the patched design through the ECO configuration, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check with the spare cells, the equivalence of each level's final netlist with its RTL; the start's GDS and digest comparison, the ECO flow's function-neutral trial with its comparison, bad input and proof; the scan shift, four-state, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
+| `make ci` | The test command, 29 min 16 s and 23 of 23 steps passed in a clean-clone trial of commit `04a48b5`: sign-off's lock, design, bench, coverage and mutant checks of both levels, the merge bench, release 1.6's unit bench, the flag's proof and the patched design's lock, design, bench and coverage through the ECO configuration, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check with the spare cells, the equivalence of each level's final netlist with its RTL; the start's GDS and digest comparison, the ECO flow's function-neutral trial with its comparison, bad input and proof; the scan shift, four-state, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
 | `make bench` | The twelve runs of the locked bench on the RTL, in the simulator |
 | `make merge-bench`, `make merge-bench-mutants` | The eleven cases of the readers' merge bench, and every case on 26 broken copies of the RTL |
 | `make gather-rates` | The workload run at 32 to 128 columns and at three seeds on 64-column windows |
@@ -238,12 +238,10 @@ stage is redone when the content of its inputs changes, not its date.
   because the release 1.5 slice view has a wider register window (70 ps at
   the top's pin slew, against 56), whose midpoint the top takes as the
   slices' mean register.
-- CI took 33 min 36 s in a clean-clone trial of `faacad7`, over its
-  30-minute aim and inside the 40-minute bound. The ECO steps add 144 s in
-  the foreground, and the slice's flow (456 s against 364 s in release
-  1.5's trial) and the flow gate's bad-input test (301 s against 260 s)
-  ran slower beside the third function group in the background (the
-  patched design's, 645 s).
+- CI leaves the patched design's mutants to `make signoff`: with them, a
+  clean-clone trial of `faacad7` took 33 min 36 s (23 of 23 steps), over
+  the 30-minute aim, because the third function group slowed the flows
+  beside it. Without them, the trial of `04a48b5` took 29 min 16 s.
 - The layouts repeat only at `THREADS=8`; no other count was tried.
 - Windows of 48 and 32 columns stay below 2.85 (2.733 and 2.365 in the
   simulator). The free read slot after a row's last read (R16) costs about
