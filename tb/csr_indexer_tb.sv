@@ -622,6 +622,11 @@ module csr_indexer_tb;
       slave_r_held = axi_rdata;
     end
 
+    // No counter wraps in a run, so WRAPPED reads 0 in every STATUS read
+    if (slave_r_full && axi_rvalid === 1'b1 && register_kind(slave_ar_address) == REGISTER_STATUS &&
+        (axi_rdata & STATUS_WRAPPED) !== '0)
+      fail($sformatf("STATUS reads 0x%08h with WRAPPED set", axi_rdata));
+
     perform = slave_aw_full && slave_w_full && !slave_b_full;
     capture = slave_ar_full;
 
@@ -2352,6 +2357,7 @@ module csr_indexer_tb;
     step(24 - CORE_PORT_CLOSE_EDGE);
     axi_read(ADDR_STATUS, data);
     if (data[0] !== 1'b0) fail($sformatf("STATUS reads 0x%08h while rst_n is low", data));
+    if ((data & STATUS_WRAPPED) !== '0) fail($sformatf("STATUS reads 0x%08h with WRAPPED set while rst_n is low", data));
     step(16);
     rst_n = 1'b1;
     wait_axi_open();

@@ -42,9 +42,10 @@ package csr_model_pkg;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_CONFIG = 12'h010;
   localparam logic [11:0] ADDR_COUNTERS = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4353_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4353_5202;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0100;
   localparam logic [31:0] CTRL_MASK = 32'h0000_01FF;
+  localparam logic [31:0] STATUS_WRAPPED = 32'h0000_0004;
 
   localparam int COUNTER_NONZERO = 0;
   localparam int COUNTER_INGEST_STALL = 1;
