@@ -398,6 +398,12 @@ Contention and ordering
      - The read returns the value from before the write.
    * - A counter event and a counter clear in the same cycle
      - The clear wins, and the counter reads zero.
+   * - A counter wrap and a counter clear at the same ``clk`` edge
+     - The clear wins. The counter reads zero and no wrap is taken, so
+       ``WRAPPED`` reads 0 after the clear, whatever it read before.
+   * - A counter clear at the ``clk`` edge after a wrap
+     - The clear wins over the wrap that the flag has not yet taken, and
+       clears the flag, so ``WRAPPED`` reads 0 after the clear.
    * - Write address before data, or data before address
      - Either order is accepted. Each channel holds one transfer until the
        other arrives.
@@ -420,8 +426,8 @@ zero and ignore writes. Writes to read-only registers are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4353_5201
-     - [31:8] block identity 0x435352, [7:0] revision 0x01
+     - 0x4353_5202
+     - [31:8] block identity 0x435352, [7:0] revision 0x02
    * - 0x004
      - ``CTRL``
      - RW
@@ -431,13 +437,14 @@ zero and ignore writes. Writes to read-only registers are ignored.
      - ``CLEAR``
      - WO
      - 0
-     - writing 1 to bit 0 clears every counter; reads zero
+     - writing 1 to bit 0 clears every counter and ``WRAPPED``; reads zero
    * - 0x00C
      - ``STATUS``
      - RO
      - 
      - [0] ``CORE_READY``: the ``clk`` domain is out of reset; [1] ``IDLE``:
-       no request is in flight in any slice
+       no request is in flight in any slice; [2] ``WRAPPED``: a counter
+       has wrapped since the last clear or ``rst_n``
    * - 0x010
      - ``CONFIG``
      - RO
@@ -468,11 +475,51 @@ zero and ignore writes. Writes to read-only registers are ignored.
 The revision in ``ID[7:0]`` is programmable in metal. Each of its bits is
 wired to one of a pair of tie cells, so a metal-only change of the block can
 give it another revision without new base layers. Read ``ID[7:0]`` to tell
-such revisions apart. ``ID[31:8]`` is the same in every revision.
+such revisions apart. ``ID[31:8]`` is the same in every revision. Revision
+0x02 (release 1.6) is the first with ``STATUS[2]`` (``WRAPPED``). In
+revision 0x01 (release 1.5) that bit reads 0.
 
 Counters count in the ``clk`` domain while ``COUNT_EN`` is 1 and wrap at
 2\ :sup:`32`. Events reach the counters up to 8 ``clk`` cycles after they
 happen at the ports. ``rst_n`` clears the counters. ``axi_rst_n`` does not.
+
+A read of ``STATUS`` or of a counter returns the ``clk`` domain's value as
+it stands after the ``clk`` edge that takes the read address. The value is
+sampled at the next ``clk`` edge, at which ``axi_clk`` falls, and returned
+with ``axi_rvalid`` at the next ``axi_clk`` edge. A write of 1 to ``CLEAR``
+bit 0 acts at the two ``clk`` edges that follow the ``axi_clk`` edge at
+which ``axi_bvalid`` rises for it. The counters take no event at either of
+them.
+
+Wrap flag. At full density ``NONZERO_k`` grows by 32 in one ``clk`` cycle
+and wraps every 2\ :sup:`27` cycles (95 ms at 1.41 GHz). ``BANK_STALL_k``
+grows by up to 4 a cycle and wraps in 0.76 s at the least, and
+``INGEST_STALL_k`` and ``OUT_STALL_k`` in 3.05 s. ``WRAPPED`` tells you that
+a count may have passed 2\ :sup:`32` since the counters were last cleared.
+A counter wraps at a ``clk`` edge at which it counts (``COUNT_EN`` at 1, no
+clear and no ``rst_n``) and its bit 31 goes from 1 to 0. A wrap of any of
+the sixteen counters sets the flag, and the flag stays set until a write of
+1 to ``CLEAR`` bit 0 or ``rst_n`` clears it together with the counters.
+``axi_rst_n`` does not clear it. While ``COUNT_EN`` is 0 no counter counts,
+so none wraps and the flag keeps its value.
+
+Each counter registers its wrap, and the flag takes the sixteen registered
+wraps at the next edge. The flag is therefore set at the ``clk`` edge after
+the edge at which the counter wrapped. Count that wrap edge as edge 0. A
+``STATUS`` read whose address is taken at edge 0 or earlier returns
+``WRAPPED`` at 0 for this wrap, and one taken at edge 1 or later returns 1,
+unless a clear came between. A counter read taken at edge 0 already returns
+the wrapped count. Read addresses are taken at least three ``axi_clk`` edges
+(six ``clk`` cycles) apart, so a ``STATUS`` read issued after a read that
+returned the wrapped count always returns ``WRAPPED`` at 1, if no clear
+came between.
+
+A clear removes every wrap up to the last of its two ``clk`` edges. A wrap
+at either edge is not taken, because the counter is cleared instead. A wrap
+at the edge just before the first one has not reached the flag yet, and the
+clear drops it together with the flag's value. ``WRAPPED`` therefore reads 0
+after a clear until a counter wraps at a later edge, and 1 from the edge
+after that wrap.
 
 AXI handshake. ``axi_awready`` and ``axi_wready`` are high while their
 one-entry buffer is empty. A write is performed once both buffers hold a
@@ -496,13 +543,13 @@ Both resets are synchronous and active low.
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - every ``clk`` register: slices (store emptied, row numbering back to
-       0), stations, splitter, alignment, counters
+       0), stations, splitter, alignment, counters, ``WRAPPED``
      - clock divider, AXI interface and registers (``CTRL`` keeps its value)
    * - ``axi_rst_n`` alone
      - 8 ``axi_clk`` cycles (16 ``clk`` cycles)
      - AXI interface and register file, back to reset values; transfers in
        flight are dropped
-     - clock divider, all ``clk`` logic and counters
+     - clock divider, all ``clk`` logic, counters and ``WRAPPED``
    * - both, overlapping
      - both low together for 16 ``clk`` cycles
      - all of the above, and the clock divider, which stops ``axi_clk`` low
