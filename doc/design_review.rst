@@ -5,9 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets. Each fault they could show is listed below with the
 change made to the plan and the run that covers it. A status stays open
-until that run has passed, and it is closed only with the run's result.
-Every item below is closed by a run on this design, and the status gives
-the figure that closed it.
+until that run has passed, and it is closed only with the run's result,
+whose figure the status gives.
 
 .. list-table::
    :header-rows: 1
@@ -622,15 +621,23 @@ below names the run that settles it.
 Release 1.6 review
 ~~~~~~~~~~~~~~~~~~
 
-The release 1.6 plan, a counter wrap flag added by a metal-only ECO of the
-top, was reviewed with the requirements, the plan and its release 1.6
-section, the register block, event counter, revision cell and clock gate
+The first release 1.6 plan, a counter wrap flag added by a metal-only ECO
+of the top, was reviewed with the requirements, the plan and its release
+1.6 section, the register block, event counter, revision cell and clock gate
 RTL, the interface document, the spare-cell, placement and clock-tree
 scripts of the top, the README and the sign-off command's notes on frozen
 checks and ECOs. The wrap rule, a clear winning over a wrap, the resets, the
 read path's delay, the revision's move to 0x02, the start's digest
 comparison and the hold on the wrap terms were found sound, and no counter is
-clock-gated. Each status below names the run that settles it.
+clock-gated.
+
+The study of the metal-only patch (record eco-1.6-study) then found that no
+patch from release 1.5's spares reaches zero slack, and the flag moved to
+new base layers of the top (design plan, section Release 1.6 wrap flag).
+R31 and R32 are superseded by that change. R29, R30 and R33 describe hazards
+of any metal-only ECO, so they now belong to the block's ECO flow, which
+starts from release 1.6's routed databases and serves changes after this
+release.
 
 .. list-table::
    :header-rows: 1
@@ -649,82 +656,170 @@ clock-gated. Each status below names the run that settles it.
        to M5 go unseen and can shift the request inputs or a clock leaf by
        more than 2 ps.
      - serious
-     - The patch's nets are routed in a scratch session in which every other
-       net is special wiring, on M2 to M5, and their wiring is spliced into
-       the patched database. Every unchanged net must be identical on every
-       layer, the rerouted net count must equal the patch's, and the changed
-       masks are counted from the layers that differ.
-     - ``make eco-compare`` (every unchanged net, start against ECO) and its
-       bad input, the ECO sign-off's frozen item and its rerouted net count
-     - closed for the flow, not run on a flag patch: on the function-neutral
-       trial (``make eco-trial``) 3 nets of 3 were rerouted, 54,213 others
-       were identical on every layer, only V1, M2, V2 and M3 changed, the
-       frozen item passed 14 of 14 with 3 nets rerouted, and the comparison
-       failed on a foreign wire moved one track (record eco-1.6-study)
+     - The ECO flow routes a patch's nets in a scratch session in which
+       every other net is special wiring, on M2 to M5, and splices their
+       wiring into the patched database. Every unchanged net must be
+       identical on every layer, the rerouted net count must equal the
+       patch's, and the changed masks are counted from the layers that
+       differ.
+     - ECO flow: ``make eco-compare`` (every unchanged net, start against
+       ECO) and its bad input, and the frozen check's rerouted net count,
+       on the function-neutral trial and on every later ECO
+     - closed on release 1.5's top: the trial rerouted 3 nets of 3, left
+       54,213 others identical on every layer, changed only V1, M2, V2 and
+       M3, passed the frozen check 14 of 14, and the comparison failed on a
+       foreign wire moved one track (record eco-1.6-study). Open on release
+       1.6's start until the trial runs there after the release 1.6 run
    * - R30
      - A spare flop hangs on its nearest leaf, which can be a clock gate's
-       output or an ``axi_clk`` leaf. There the flag sees only some ``clk``
-       edges: a wrap during a stall is lost, a clear while idle leaves it
-       set, and ``rst_n`` may not reach it.
+       output or an ``axi_clk`` leaf. A flop clocked there sees only some
+       ``clk`` edges: an event during a stall is lost, a clear while idle
+       is missed, and ``rst_n`` may not reach it.
      - serious
-     - The flag takes a spare flop whose clock reaches the ``clk`` root
-       through buffers and inverters alone, with its leaf arrival recorded
-       against ``core_read_q``'s. The patched netlist is proved equal to the
-       patched RTL before routing.
-     - the spare count with each flop's clock path, ``make eco-patch-equiv``,
-       the unit bench's clear-while-idle and reset cases
-     - partly closed: of the four spare flops in reach, ``spare_5_flop``
-       (605.4 ps) and ``spare_4_flop`` (605.9 ps) reach the ``clk`` root
-       through buffers alone, against ``core_read_q``'s 604.4 ps;
-       ``spare_8_flop`` is behind a clock gate and ``spare_3_flop`` on
-       ``axi_clk``. The unit bench's clear and reset cases while idle pass
-       on the changed RTL. No patched netlist exists to prove
+     - An ECO that uses a spare flop takes one whose clock reaches the
+       ``clk`` root through buffers and inverters alone, with its leaf
+       arrival recorded against that of the register it replaces or
+       feeds. The patched netlist is proved equal to the RTL that the ECO
+       implements before routing.
+     - ECO flow: the spare flop's clock path in the ECO's record, ``make
+       eco-patch-equiv``, and the ECO's own clear-while-idle and reset
+       cases
+     - open until an ECO uses a spare flop. On release 1.5's top two of
+       the four flops near the counters reached the root through buffers
+       alone (record eco-1.6-study). Release 1.6 places the top's spares
+       again, so their clock paths are traced again when one is needed
    * - R31
      - Each counter's D pin takes ``count_enable_q`` and ``clear_pulse_q``
        from ``axi_clk`` registers whose clock arrives 130 ps after the
        counters'. Seven more stages behind them add about 250 ps at SS, and
        a miss after routing cannot be repaired in metal.
      - serious
-     - Each wrap term is taken ahead of the enable and clear gating, the
-       sixteen terms are ORed, and ``COUNT_EN``, ``CLEAR`` and ``rst_n``
-       enter once, in the flag's gate. Each patch path is budgeted from the
-       start database's arrival times before any wire is drawn.
-     - the pre-route budget in record eco-1.6-study, the ECO sign-off's
-       setup item, ``make check-flat``
-     - open: the budget shows the premise does not hold on this netlist.
-       Each counter's incrementer (bit 31 of the incremented upper part at
-       1,110 to 1,190 ps at SS) is later than its enable and clear (828 to
-       1,075 ps), and no design of three reaches zero slack (best -77.2 ps
-       before wires), so the flag is not made
+     - Superseded by the base-layer release. The study found each counter's
+       incrementer, not its enable and clear, the latest input of bit 31,
+       and none of three budgeted designs reached zero slack. The flag is
+       built from the RTL with a registered wrap term in each counter
+       (R36).
+     - the pre-route budget in record eco-1.6-study
+     - superseded: best design -77.2 ps before wires, against a required
+       +10 ps (record eco-1.6-study)
    * - R32
      - With the change made in ``rtl/`` and the bench dropped from the lock,
        CI would re-implement release 1.6 from synthesis, a layout that never
        ships, the start would need an older commit, and a weakened release
        1.5 check would pass unseen.
      - serious
-     - ``rtl/``, the bench and the flows stay at release 1.5 and the bench
-       stays locked. The RTL and bench changes are patches in ``eco/``
-       applied to copies, the start is built from the same checkout and
-       compared with release 1.5's digests, and the ECO has its own sign-off
-       configuration.
-     - ``signoff lock``, CI's ECO stages on the rebuilt start, the ECO
-       sign-off
-     - closed for what exists: ``rtl/``, the bench and the flows are release
-       1.5's, the changes are ``eco/rtl.patch`` and ``eco/tb.patch``,
-       ``signoff lock`` passes, and the ECO configuration's function group
-       passes on the patched copies (bench 3.227, 2.929, 17; lines 99.8%,
-       branches 99.7%; mutants 28 of 30 and 17 of 20). CI rebuilds the start,
-       compares its digests and runs the ECO flow's trial. The ECO sign-off
-       of a layout was not run, since no patch was made
+     - Superseded by the base-layer release, for the same study. Release
+       1.6 ships the re-implemented top, so the change belongs in
+       ``rtl/`` and the bench, and the lock holds the bench in its release
+       1.6 form. The RTL and bench patches in ``eco/`` and their patched
+       copies are retired.
+     - ``signoff lock`` and the release 1.6 sign-off of both levels
+     - superseded; the lock and sign-off of release 1.6 are open until the
+       release 1.6 run
    * - R33
-     - With its scan input and enable tied low, the flag's flop loads D
-       during shift, its value is unknown at capture and reaches the scanned
-       ``core_read_q[2]``, and no fault in the patch is observable.
+     - With its scan input and enable tied low, a spare flop that an ECO
+       uses loads D during shift, its value is unknown at capture and can
+       reach a scanned register, and no fault in the patch is observable.
      - moderate
-     - The flag's flop is stitched by metal into the nearest chain of its
-       clock, and the scan shift simulation and chain check cover the longer
-       chain.
-     - the scan shift simulation and the chain check on the ECO database
-     - open: no flag flop was wired. The nearest ``clk`` chain to
-       ``spare_5_flop`` runs through ``g_slice[1].u_bank_stall.count_q[24]``
-       and ``count_q[22]``
+     - An ECO stitches each spare flop that it uses into the nearest chain
+       of its clock by metal, and the scan shift simulation and chain check
+       cover the longer chain.
+     - ECO flow: the scan shift simulation and the chain check on the ECO
+       database
+     - open until an ECO uses a spare flop. Release 1.6's own flops are
+       stitched by the flow (R36)
+
+Revised release 1.6 review
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revised plan makes the flag at new base layers of the top, around
+release 1.5's slice. It was reviewed with the requirements, the whole plan
+and its revised section, the study, the RTL patch, the register block and
+event counter, the interface document, the spare-cell and top placement
+scripts and the release records. The flag's behaviour was found sound in
+both forms: set, hold, a clear against a wrap, each reset alone,
+``COUNT_EN`` toggling, the 2:1 read path and scan. The targets below are
+those of the design plan, section Release 1.6 wrap flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R34
+     - Holding every margin within 2 ps of release 1.5 fails by
+       construction on a re-implemented top. From release 1.4 to 1.5 top
+       hold at SS moved from 45.8 to 42.1 ps (``func``) and from 47.2 to
+       41.9 ps (``shift``), the ``req_*`` group from 39.9 to 26.1 ps and
+       ``out_*`` setup from 28.0 to 37.6 ps, and two sizings of the
+       spine paths in release 1.5 left ``in_*`` at 3.8 and 7.0 ps. A small move of a
+       group far inside its budget, or a gain, would fail the release.
+     - serious
+     - As in releases 1.4 and 1.5, margins above +10 ps must stay at
+       +10 ps or more. The four under +10 ps (top setup +6.5, flat
+       ``func`` setup +8.1, flat hold at FF +8.2 in ``func`` and +8.6 in
+       ``shift``) must stay positive and within 2 ps of release 1.5's or
+       better. Each slice port group keeps at least the smaller of its
+       release 1.5 margin less 2 ps and 15 ps.
+     - both sign-offs' setup and hold items, and ``make check-flat`` with
+       each port group
+     - open until the release 1.6 run
+   * - R35
+     - The slices are unchanged, so a 0.5% window (0.63 mW) would fall on
+       the top's 29.9 mW alone. Release 1.5's top rebuild moved setup
+       repair by -0.69 mW and the clock network by +0.66 mW. Repair back
+       at release 1.4's level alone gives 127.28 mW, 0.55% over, before
+       the new flops' clock power.
+     - moderate
+     - Standard-cell power must stay within 1% of release 1.5's
+       126.59 mW, the allowance that release 1.5 itself needed, with the
+       new flops' share reported.
+     - the sign-off's power item on the workload, and ``make
+       power-breakdown`` (within 1% of 126.59 mW)
+     - open until the release 1.6 run
+   * - R36
+     - Choosing between the same-cycle OR and registered wrap terms on a
+       placed margin misleads. Setup repair first runs at the clock-tree
+       stage, and sign-off reads lower than the flow on the request
+       inputs, so a placed margin says little about the signed-off one.
+       A wrong choice would be found only after a full flow, with a second
+       implementation, interface text, unit bench and proof to follow.
+     - moderate
+     - The registered form is built from the start: one wrap-term flop
+       per counter behind one gate, the OR into the flag in the next
+       ``clk`` cycle, and the flag's read delay one ``clk`` cycle longer
+       than a counter's, stated by edge in the interface document.
+     - the sign-off's setup item on the new paths, the unit bench's
+       read-delay case and the flag's proof (``make flag-unit-bench``,
+       ``make flag-proof``)
+     - open until the release 1.6 run
+   * - R37
+     - Extra spare groups within 30 um of every counter's bit 31 flop
+       refer to positions that do not exist when groups are inserted,
+       before global placement. The insertion drops groups whose area is
+       already covered, and a counter placed outside the rule fails CI
+       with no fix short of placing again.
+     - moderate
+     - Dropped with R38. The top keeps release 1.5's spare plan, placed by
+       the same script.
+     - the floorplan and scan target check's spare items, as in release
+       1.5
+     - open until the release 1.6 run
+   * - R38
+     - Eight extra groups near the counters would be sized to the study's
+       second design, whose worst margin was -125.9 ps before wires and
+       -520.4 ps at placed loads. The only metal form that avoids the
+       same-cycle OR needs sixteen term flops and the flag, seventeen in
+       all.
+     - moderate
+     - No extra groups are added, because denser spares alone would not
+       have made the flag in metal. The integration notes state the size
+       of fix that the spares serve.
+     - the integration notes' spare-cell section
+     - closed: the integration notes, section Spare cells and revision,
+       give it
