@@ -6,14 +6,18 @@ NPU core, placed between the core's vector unit (south) and its
 sparse-convolution PE array and sequencer (north). It routes signals on M1 to
 M7 and its power on M8 and M9, and it has no pins on its east edge. It holds
 four copies of the hardened partition ``csr_slice``, two of them mirrored,
-and 48 SRAMs, with 269,646 standard cells as placed. These notes give what you
-need to place, connect, clock, power and test it. Figures are measured on the
-routed block in the release run of release 1.4 (record release-1.4) unless
-they are marked as estimates.
+and 48 SRAMs. These notes give what you need to place, connect, clock, power
+and test it. Figures are measured on the routed block in the release run of
+release 1.5 (record release-1.5) unless they name another run or are marked
+as estimates.
 
-Release 1.4 keeps release 1.3's RTL, outline, ports and pins, and rebuilds
-both levels with fewer added cells and less power. The layouts, scan chain
-orders and timing views are new, so take every view of this release.
+Release 1.6 adds a counter wrap flag (``STATUS[2]``, ``WRAPPED``) to the
+top's register block, and ``ID`` reads revision 0x02. The top is rebuilt
+from its RTL around release 1.5's slice, whose layout, abstract, Liberty
+and GDS do not change. Outline, ports and pins stay as they are. Take the
+top's views of this release, and keep the slice's views of release 1.5.
+Until release 1.6's release run is recorded, the top's figures below are
+release 1.5's.
 
 Edges
 ~~~~~
@@ -172,7 +176,8 @@ power-on:
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles (16 ``clk`` cycles)
      - the AXI interface and register file return to their reset values;
-       the ``clk`` domain and its counters keep running
+       the ``clk`` domain and its counters keep running, and ``WRAPPED``
+       keeps its value
 
 ``rst_n`` reaches the ports through a two-register pipeline, so the ports
 may still take a transfer on the first two edges of a core reset, and drop
@@ -197,11 +202,13 @@ configuration domain is clocked by ``clk`` and the SRAMs are disabled.
      - 1,562 or 1,563 flops
    * - 4 in the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 3,015 or 3,016 flops
+     - 3,015 or 3,016 flops in release 1.5
 
-One load takes 3,016 x 5 ns = 15.1 us. ASAP7's scan flop has only an
-inverted output, so data inverts at each flop of a chain. The divider
-register is not in a chain.
+One load takes 3,016 x 5 ns = 15.1 us in release 1.5. Release 1.6 adds 17
+flops to the top's chains, the sixteen counters' wrap terms and the flag,
+all on ungated ``clk`` leaves. ASAP7's scan flop has only an inverted
+output, so data inverts at each flop of a chain. The divider register is
+not in a chain.
 
 Power
 ~~~~~
@@ -345,7 +352,7 @@ TIELOx1. Its cells are named ``spare_<g>_<role>`` (``inv_0``, ``inv_1``,
 ``xor2``, ``buf``, ``flop``, ``tiehi``, ``tielo``), and its tie nets
 ``spare_<g>_high`` and ``spare_<g>_low``.
 
-.. list-table::
+.. list-table:: Spare groups in release 1.5
    :header-rows: 1
 
    * - Level
@@ -369,6 +376,31 @@ AXI corner), with D, SI and SE on the low tie, and it is in no scan chain.
 A slice's spares lie inside its abstract, so a fix in a slice is made on
 the slice's own layout.
 
+The slice's spares are unchanged in release 1.6. The top's are placed
+again by the same plan around release 1.6's netlist, so their count and
+farthest cell come from that release's run.
+
+The spares serve a small fix: a few gates and at most one flop, within
+reach of one group (20 um in the slice, 30 um at the top). A changed
+enable, an inverted condition or one more term in a register's logic are
+fixes of that size. The fix must also fit the slack of the path that it
+enters, because its gates and wire add delay there. A change that needs a
+flop at many registers, or more complex gates than the groups near its
+logic hold, needs new base layers.
+
+The counter wrap flag of release 1.6 is such a change. In metal, a
+registered wrap term at each of the sixteen counters and the flag's own
+register would take seventeen flops, where the four groups within reach of
+the counters hold four. The form that ORs the sixteen terms into the flag
+in the same cycle could not be timed: the best of three designs missed
+zero slack by 77.2 ps before any wire was drawn (record eco-1.6-study).
+Release 1.6 therefore builds the flag in new base layers of the top
+(Cheraw-CSR design plan, section Release 1.6 wrap flag), and its spares are
+left for later fixes.
+
+ECO flow
+^^^^^^^^
+
 To use a spare in a metal-only ECO, start from the released routed database
 of the level (README, section Rebuilding the ECO start). Clear the
 dont_touch of the cells and nets that change, move the inputs that the fix
@@ -376,38 +408,59 @@ needs from the group's tie nets to the nets of the fix, connect the output,
 remove the wires of every touched net and route those nets again. The base
 layers stay as they are.
 
-The project's ECO flow does this from a connection table (rows of
-instance, pin and net, tab-separated, new nets named ``eco_*``;
-``tests/cases/eco_trial.tsv`` is an example). ``make eco-patch`` applies the
-table to the rebuilt start after ``make eco-start`` has compared both
-levels' routed DEF and GDS with release 1.5's digests. ``make eco-route``
-routes only the changed nets, on M2 to M5, in a scratch session in which
-every other net is held as special wiring, and splices their wiring into
-the patched database: a net that only gains pins keeps its start wiring
-and gets a branch. ``make eco-final eco-gds`` write the final database,
-netlist and GDS, and ``make eco-compare`` fails unless every other net,
-cell, pin and special net equals the start and M6 and above are unchanged,
-and lists the masks that changed. The function-neutral trial (``make
-eco-trial``) changed V1, M2, V2 and M3 only, and the sign-off's frozen
-check passed with 3 rerouted nets of 3.
+The project's ECO flow does this for every change after release 1.6. Its
+start is release 1.6's routed databases of both levels, rebuilt from the
+release commit. ``make eco-start`` compares their DEF and GDS with the
+digests in ``eco/start.digests`` and stops on any difference. The slice's
+digests there equal release 1.5's, because release 1.6 leaves the slice as
+it was. The change is given as a connection table (rows of instance, pin
+and net, tab-separated, new nets named ``eco_*``; ``tests/cases/eco_trial.tsv``
+is an example). ``make eco-patch`` applies the table to the start, and
+``make eco-patch-equiv`` proves the patched netlist equal to the RTL that
+the ECO implements. ``make eco-route`` routes only the changed nets, on M2
+to M5, in a scratch session in which every other net is held as special
+wiring, and splices their wiring into the patched database. A net that
+only gains pins keeps its start wiring and gets a branch. ``make eco-final
+eco-gds`` write the final database, netlist and GDS, and ``make
+eco-compare`` fails unless every other net, cell, pin and special net
+equals the start and M6 and above are unchanged. It also lists the masks
+that changed. An ECO that changes function names its own RTL for the
+proof and leaves ``rtl/`` as it is, so that the start still builds.
 
-Release 1.6 uses no spare. The counter wrap flag that it was to add could
-not be made from the spares at the AXI corner at the timing targets (design
-plan, section Release 1.6 wrap flag, studied as a metal-only ECO), so every
-spare and revision cell stands as release 1.5 placed it.
+Before a patch uses a spare flop, trace the flop's clock to the ``clk``
+root. It must get there through buffers and inverters alone, because a
+leaf behind a clock gate or on ``axi_clk`` misses ``clk`` edges, and with
+them events, clears and ``rst_n``. Stitch the flop by metal into the
+nearest chain of its clock, and run the scan shift simulation and the chain
+check on the ECO database, so that the flop is tested and holds no unknown
+value at capture.
 
-``ID[7:0]`` reads the revision, 0x01 in this release. Each bit comes from a
+The function-neutral trial (``make eco-trial``) rewires spare inputs and an
+output of one group without changing any function, and runs the whole flow
+on the start. It is run once on release 1.6's start and recorded, outside
+CI. On release 1.5's top it changed V1, M2, V2 and M3 only, and the
+sign-off's frozen check passed with 3 rerouted nets of 3 (record
+eco-1.6-study). The patches of the RTL and the bench that carried the flag
+while it was studied as an ECO, and ``make eco-sources``, which applied
+them to copies, are retired, since the change is now in the RTL and the
+bench.
+
+Revision
+^^^^^^^^
+
+``ID[7:0]`` reads the revision, 0x02 in this release. Each bit comes from a
 revision cell at the top, a TIEHI and a TIELO side by side beside the AXI
 registers' read multiplexer (``u_axi_regs.g_revision[k].u_revision``, with
-the cells ``u_high`` and ``u_low`` and the bit's net ``level``). To change a
-bit, move its short wire from one tie's output to the other's. ``ID[31:8]``
-is fixed logic.
+the cells ``u_high`` and ``u_low`` and the bit's net ``level``). Bit 1 is
+wired to its TIEHI and every other bit to its TIELO. Release 1.5 read 0x01,
+with bit 0 on its TIEHI. To change a bit, move its short wire from one
+tie's output to the other's. ``ID[31:8]`` is fixed logic.
 
 Open items
 ~~~~~~~~~~
 
 The top is not signed off; the slice is (SIGNOFF PASS, with ``--release``
-too). These items are open in the release run:
+too). These items were open in the release run of release 1.5:
 
 - The top's DRC reports the slice's M4 on the memories' pins as standing
   alone (M4.W.3 11,252 and M4.S.2 60 markers in 387 of 1,932 windows),
