@@ -742,48 +742,129 @@ the gates that its bit feeds in ``axi_regs``' read multiplexer, at the AXI
 corner. ``make check-revision`` traces each bit in the synthesized and
 final netlists from its tie cell to the read data register.
 
-Release 1.6 wrap flag, studied as a metal-only ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.6 wrap flag
+~~~~~~~~~~~~~~~~~~~~~
 
-Each counter wraps at 2\ :sup:`32` with no trace, and ``NONZERO_k`` can wrap
-every 2\ :sup:`27` cycles (95 ms) at full density, so a driver that reads the
-counters once per network layer cannot tell a wrapped count from a small
-one. Release 1.6 was to add a sticky flag, ``STATUS[2]`` (``WRAPPED``), and
-revision 0x02, as a metal-only change of the top on release 1.5's base
-layers, with the spares and revision cells that release 1.5 placed. The
-flag is set in a ``clk`` cycle in which any counter counts and its bit 31
-goes from 1 to 0. A write of 1 to ``CLEAR`` bit 0 and ``rst_n`` clear it,
-``axi_rst_n`` does not, a clear wins over a wrap in the same cycle, and the
-flag reaches ``STATUS`` with the counters' own delay.
+Each counter wraps at 2\ :sup:`32` with no trace. ``NONZERO_k`` can grow by
+32 in one ``clk`` cycle, so at full density it wraps every 2\ :sup:`27`
+cycles, 95 ms at 1.41 GHz. A driver that reads the counters once per
+network layer cannot tell a wrapped count from a small one. Release 1.6
+adds a sticky flag, ``STATUS[2]`` (``WRAPPED``), and revision 0x02
+(``ID`` 0x4353_5202). It is built at new base layers of the top, because
+the metal-only form studied first could not be timed (below). The
+Cheraw-CSR interface specifies the flag in section Registers.
 
-The change is kept as patches, so that ``rtl/``, the bench and the flows
-still build release 1.5: ``eco/rtl.patch`` gives each event counter a
-``wrap`` output (bit 31 set and bit 31 of the incremented value clear), and
-``axi_regs`` their OR and the flag register, which takes ``COUNT_EN``,
-``CLEAR`` and ``rst_n`` once. ``eco/tb.patch`` makes the bench read ``ID`` as
-0x4353_5202 and ``STATUS[2]`` as 0, and adds the register block's unit bench.
-``make eco-sources`` applies both to copies in ``build/eco/src``, and the
-configuration ``signoff/csr_indexer_eco.toml`` takes the copies through the
-sign-off's function group.
+Each ``event_counter`` registers its own wrap term in ``wrap_q``. The term
+is set at a ``clk`` edge at which the counter counts and its bit 31 falls,
+that is, with bit 31 set and bit 31 of the incremented upper part clear.
+The enable, the clear and ``rst_n`` act at this flop as on the count, so a
+clear wins over a wrap. ``axi_regs`` ORs the sixteen registered terms into
+``wrapped_q`` at the next ``clk`` edge. A clear or ``rst_n`` clears the
+flag, a clear wins over a term that is still pending, and ``axi_rst_n``
+leaves it. The term costs one gate behind each incrementer, which the
+study's arrival times allow, and the OR gets a whole cycle, so the flag's
+timing does not depend on how synthesis builds the carry chains. The flag
+reads 1 one ``clk`` cycle after the edge at which a counter wrapped, one
+cycle later than the wrapped count. Software cannot see the
+difference, because two AXI reads take their addresses at least three
+``axi_clk`` edges (six ``clk`` cycles) apart. The revision cells give 0x02,
+with bit 0 on its TIELO and bit 1 on its TIEHI.
 
-The flag is not made in this release. Before any wire is drawn, the flow
-budgets each patch path from the start database's arrival times, and no
-design passes. The counters' incrementers, not their enable and clear, are
-the latest inputs of each bit 31 (1,110 to 1,190 ps at SS against a
-required time of about 1,250 ps), and the flag must OR sixteen such signals
-within the same cycle. The best of three designs misses zero slack by
-77.2 ps before any wire, and the smallest needs eight OAI22 where the four
-spare groups within 30 um of the counters hold four. Record eco-1.6-study
-gives the nets, the spares in reach, the spare flops' clock paths and the
-three budgets. The flag needs new base layers, or a base whose spare grid at
-the AXI corner is denser and whose counters leave room for the OR.
+The slice is untouched. Its RTL, layout, abstract, Liberty and layout
+digests stay release 1.5's. The top is re-implemented from its RTL around
+release 1.5's slice views, with release 1.5's floorplan, spare plan (30 um
+reach, 1 to 2% of the placed standard-cell area, placed by the same script
+around the new netlist), power grid and clock plan. The seventeen new flops
+are ordinary scan flops on ungated ``clk`` leaves, stitched by the flow
+with the chains kept balanced.
 
-The ECO flow itself runs on release 1.5's top as a function-neutral trial
-(``make eco-trial``): the patch is applied from a connection table, every
-other net is held as special wiring while the patch nets are routed on M2
-to M5 in a scratch session, their wiring is spliced into the patched
-database, and ``scripts/eco_compare.py`` compares every net with the start
-and counts the masks that changed.
+A re-implemented top moves every margin by a few picoseconds, so release
+1.6 holds release 1.5's margins as release 1.5 held release 1.4's. Every
+margin above +10 ps in release 1.5, at the top and in flat timing, in each
+mode and at each corner, stays at +10 ps or more. The four under +10 ps
+stay positive and within 2 ps of release 1.5's or better. Each slice port
+group keeps at least the smaller of its release 1.5 margin less 2 ps and
+15 ps inside its budget. The floors that follow from release 1.5's
+release run (record release-1.5) are these:
+
+.. list-table:: Margin floors of release 1.6, ps
+   :header-rows: 1
+
+   * - Margin
+     - Release 1.5
+     - Release 1.6 floor
+   * - top setup at SS (``req_desc[32]``, ``func``)
+     - +6.5
+     - +4.5
+   * - flat ``func`` setup at SS
+     - +8.1
+     - +6.1
+   * - flat hold at FF, ``func``
+     - +8.2
+     - +6.2
+   * - flat hold at FF, ``shift``
+     - +8.6
+     - +6.6
+   * - ``in_*`` setup inside the budget
+     - 7.0
+     - 5.0
+   * - ``req_*`` setup inside the budget
+     - 26.1
+     - 15
+   * - ``out_*`` setup inside the budget
+     - 37.6
+     - 15
+   * - ``out_*`` hold at FF inside the budget
+     - 18.5
+     - 15
+   * - every other margin above +10 ps
+     - above +10
+     - +10
+
+The new paths (each counter's term, the OR into the flag and the flag into
+the read data) close with at least +10 ps of setup at SS and of hold at FF
+at sign-off, in both modes, and the counters' own paths keep at least that.
+The clock windows of the Cheraw-CSR clocking document (section Insertion)
+hold, with skew at most 120 ps. The static drop stays within 1.5% per rail
+at each level, SLVT cells stay at most 32%, and the placement stays
+routable. Standard-cell power on the workload stays within 1% of release
+1.5's 126.59 mW, the allowance that release 1.5 needed for its own
+re-implementation. The new flops' share of it is
+reported. The bench gives exactly 3.227 and 2.929 entries per reader-cycle
+and 17 cycles. The slice gives SIGNOFF PASS and ``--release`` PASS with its
+digests equal to release 1.5's. The top is open on nothing but its
+``tool:`` DRC rows, and a second build of it in a fresh clone gives the
+same DEF and GDS digests at the pinned thread count.
+
+The register block's unit bench (``make flag-unit-bench``) drives real
+wraps at full width, of the four ``NONZERO`` counters in CI and of all
+sixteen outside it, and checks set, hold, clear, a clear at the wrap's edge
+and at the edge after it, ``rst_n``, ``axi_rst_n``, ``COUNT_EN`` at 0 and
+the read delay. The flag's proof (``make flag-proof``) shows each of the
+sixteen terms setting the flag through its registered term. CI runs both.
+
+The metal-only study. The flag was first planned as a metal-only ECO of
+the top on release 1.5's base layers, using the spares and revision cells
+that release 1.5 placed. On the rebuilt start database the budget of the
+patch found that the latest input of each counter's bit 31 is its
+incrementer (1,110 to 1,190 ps at SS against a required time of about
+1,250 ps), not the enable and clear that the first plan assumed. The flag
+would have had to OR sixteen such signals within the same cycle. The best
+of three designs missed zero slack by 77.2 ps before any wire, and the
+smallest needs eight OAI22 where the four spare groups within 30 um of the
+counters hold four. A registered term in metal would have needed seventeen
+spare flops at the counters. Record eco-1.6-study gives the nets, the
+spares in reach, the spare flops' clock paths and the three budgets.
+
+The study also produced the block's ECO flow, which serves changes after release
+1.6 and starts from release 1.6's routed databases. The patch is applied
+from a connection table, every other net is held as special wiring while
+the patch nets are routed on M2 to M5 in a scratch session, their wiring
+is spliced into the patched database, and the flow compares every net with
+the start and counts the masks that changed. Its function-neutral trial
+ran on release 1.5's top and is run once more on release 1.6's start,
+outside CI. The integration notes describe the flow in section Spare cells
+and revision.
 
 Top level
 ---------
@@ -902,7 +983,9 @@ cycle, seen by two ``clk`` edges.
 Counter events are registered at the pins (or come from the slice's registered
 ``evt_`` ports) and again beside the counters, so a counter has taken an event
 at most three ``clk`` edges after it reaches the top. Each counter adds its step to the low byte and
-selects an upper part that is incremented in parallel. ``STATUS.IDLE`` is high
+selects an upper part that is incremented in parallel. Each counter also
+registers its wrap, and ``axi_regs`` ORs the sixteen wraps into
+``STATUS.WRAPPED`` one edge later (section Release 1.6 wrap flag). ``STATUS.IDLE`` is high
 while, on every lane, as many last beats have been sent at the gather port as
 requests were taken at the request port. Each lane keeps an 8-bit count, and
 ``IDLE`` lags the ports by three cycles. ``CTRL.THRESHOLD`` is registered once in
