@@ -179,4 +179,5 @@ include scripts/rates.mk
 include scripts/merge_bench.mk
 include tools/mutant_equiv.mk
 include formal/formal.mk
+include scripts/flag.mk
 include eco/eco.mk

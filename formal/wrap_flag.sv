@@ -71,8 +71,9 @@ module wrap_flag_unit (
         .axi_rresp         ()
     );
 
-    // Counter values, k * 4 + kind in the order of the register map
-    logic [31:0] count [COUNTERS];
+    // Counter values and wrap terms, k * 4 + kind in the order of the register map
+    logic [31:0]         count [COUNTERS];
+    logic [COUNTERS-1:0] terms;
 
     for (genvar k = 0; k < 4; k++) begin : g_count
         for (genvar kind = 0; kind < 4; kind++) begin : g_kind
@@ -80,35 +81,61 @@ module wrap_flag_unit (
         end
     end
 
-    // Keep what the flag depends on from before each clk edge
+    assign terms = u_regs.wrap;
+
+    // Keep what the flag depends on from the two edges before
     logic                checked_q;
-    logic [31:0]       count_before [COUNTERS];
-    logic              enable_before;
-    logic              clear_before;
-    logic              rst_n_before;
-    logic              flag_before;
+    logic                checked_twice_q;
+    logic [31:0]         count_before [COUNTERS];
+    logic                enable_before;
+    logic                clear_before;
+    logic                rst_n_before;
+    logic                flag_before;
+    logic [COUNTERS-1:0] terms_before;
     logic [COUNTERS-1:0] wraps;
-    logic              expected;
+    logic [COUNTERS-1:0] wraps_before;
+    logic                expected_term_flag;
+    logic                expected_flag;
 
     initial checked_q = 1'b0;
+    initial checked_twice_q = 1'b0;
 
     always @(posedge clk) begin
         checked_q <= 1'b1;
+        checked_twice_q <= checked_q;
         count_before <= count;
         enable_before <= u_regs.count_enable_q;
         clear_before <= u_regs.clear_pulse_q;
         rst_n_before <= rst_n;
         flag_before <= u_regs.wrapped_q;
+        terms_before <= terms;
+        wraps_before <= wraps;
     end
 
-    // A counter wraps in a cycle in which it counts and its bit 31 falls.
-    // The flag is cleared by rst_n or a clear, else set by any wrap, else held.
+    // A counter wraps on an edge at which it counts and its bit 31 falls.
+    // Its term is set on that edge, and nothing else sets it.
     always_comb begin
         for (int i = 0; i < COUNTERS; i++)
             wraps[i] = enable_before && !clear_before && rst_n_before && count_before[i][31] && !count[i][31];
-        expected = rst_n_before && !clear_before && (flag_before || (|wraps));
         if (checked_q)
-            wrap_flag: assert (u_regs.wrapped_q == expected);
+            wrap_terms: assert (terms == wraps);
+    end
+
+    // The flag is cleared by rst_n or a clear, else set by a term, else held
+    assign expected_term_flag = rst_n_before && !clear_before && (flag_before || (|terms_before));
+
+    always_comb begin
+        if (checked_q)
+            flag_from_terms: assert (u_regs.wrapped_q == expected_term_flag);
+    end
+
+    // End to end: the flag rises on the edge after a wrap unless a clear or
+    // rst_n is taken on that edge
+    assign expected_flag = rst_n_before && !clear_before && (flag_before || (|wraps_before));
+
+    always_comb begin
+        if (checked_twice_q)
+            flag_from_wraps: assert (u_regs.wrapped_q == expected_flag);
     end
 
     // STATUS[2] is the flag
@@ -117,11 +144,12 @@ module wrap_flag_unit (
             status_bit: assert (u_regs.core_read[2] == u_regs.wrapped_q);
     end
 
-    // Reach a set by each counter's wrap alone
+    // Reach a set of the flag by each counter's wrap alone, through its own term
     for (genvar i = 0; i < COUNTERS; i++) begin : g_cover
         always_comb begin
-            if (checked_q)
-                wrap_sets_flag: cover (!flag_before && wraps == COUNTERS'(1) << i && u_regs.wrapped_q);
+            if (checked_twice_q)
+                wrap_sets_flag: cover (!flag_before && wraps_before == COUNTERS'(1) << i &&
+                                       terms_before == COUNTERS'(1) << i && u_regs.wrapped_q);
         end
     end
 

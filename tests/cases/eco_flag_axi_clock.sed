@@ -1,5 +1,0 @@
-# Clock the wrap flag from axi_clk, so that it sees every second clk edge
-/^    \/\/ Hold a wrap of any counter/{
-n
-s/@(posedge clk)/@(posedge axi_clk)/
-}
