@@ -64,8 +64,14 @@ check-scan-top: $(CHECKS)/netlists/$(top_folder)/$(TOP_STAGE).v $(CHECKS)/netlis
 # design description that lists them, whatever design the check runs on.
 FOURSTATE_DESIGN ?= designs/csr_indexer.json
 FOURSTATE_NETLISTS ?= $(BUILD)/csr_slice/1_synth.v $(TOP_LAYOUT)/1_synth.v
+
+# Registers checked besides the ports: the wrap flag and each counter's wrap term
+FOURSTATE_REGISTERS := u_axi_regs.wrapped_q $(foreach k,0 1 2 3,$(foreach counter,nonzero ingest_stall bank_stall \
+  output_stall,u_axi_regs.g_slice[$(k)].u_$(counter).wrap_q))
+
 fourstate = python3 scripts/fourstate.py --design $(1) --testbench scripts/fourstate_tb.sv \
-  --models $(wildcard models/*.sv) --simulator "$(CHECK_SIM_RTL) $(call check_sim_top,fourstate_tb)"
+  --models $(wildcard models/*.sv) --simulator "$(CHECK_SIM_RTL) $(call check_sim_top,fourstate_tb)" \
+  $(foreach register,$(FOURSTATE_REGISTERS),--register '$(register)')
 FOURSTATE = $(call fourstate,designs/csr_indexer.json)
 
 check-fourstate: $(CELL_MODELS)
@@ -114,6 +120,9 @@ check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	sed -f tests/cases/axi_open_removed.sed rtl/axi_regs.sv > $(SELFTEST)/axi_regs_open.sv; \
 	if cmp -s rtl/axi_regs.sv $(SELFTEST)/axi_regs_open.sv; then \
 	  echo "selftest: FAIL tests/cases/axi_open_removed.sed changed nothing"; failed=$$((failed + 1)); fi; \
+	sed -f tests/cases/wrapped_unreset.sed rtl/axi_regs.sv > $(SELFTEST)/axi_regs_wrapped.sv; \
+	if cmp -s rtl/axi_regs.sv $(SELFTEST)/axi_regs_wrapped.sv; then \
+	  echo "selftest: FAIL tests/cases/wrapped_unreset.sed changed nothing"; failed=$$((failed + 1)); fi; \
 	sed -f tests/cases/revision_bit_folded.sed $(BUILD)/csr_indexer/1_synth.v > $(SELFTEST)/revision_bit_folded.v; \
 	if cmp -s $(BUILD)/csr_indexer/1_synth.v $(SELFTEST)/revision_bit_folded.v; then \
 	  echo "selftest: FAIL tests/cases/revision_bit_folded.sed changed nothing"; failed=$$((failed + 1)); fi; \
@@ -123,6 +132,8 @@ check-selftest: $(CHECKS)/netlists/csr_slice/$(SLICE_STAGE).v $(CELL_MODELS)
 	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs.sv,FAIL axi_bvalid unknown); \
 	$(call expect_failure,fourstate_open,$(FOURSTATE) --work $(SELFTEST)/fourstate_open \
 	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs_open.sv,FAIL axi_bvalid not low in reset); \
+	$(call expect_failure,fourstate_wrapped,$(FOURSTATE) --work $(SELFTEST)/fourstate_wrapped \
+	  --replace rtl/axi_regs.sv=$(SELFTEST)/axi_regs_wrapped.sv,FAIL u_axi_regs.wrapped_q unknown); \
 	$(call expect_failure,revision,$(REVISION_CHECK) --netlist $(SELFTEST)/revision_bit_folded.v,FAIL bit 0: neither tie is read); \
 	$(call expect_failure,slvt_share,python3 scripts/slvt_share.py --level slvt_heavy=tests/cases/slvt_heavy.v,FAIL slvt_heavy); \
 	echo "$$passed passed, $$failed failed"; \

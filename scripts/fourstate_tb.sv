@@ -86,6 +86,9 @@ module fourstate_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
+    // Registers that must be known from the end of the reset, listed by the run
+    fourstate_registers registers ();
+
     // Control outputs, each with the edge from which it must be known.
     // Ingest and request readies and gather valids are known from the third
     // edge that samples the reset (+first_edge moves it), the rest of the core
@@ -128,7 +131,7 @@ module fourstate_tb;
             6: return {31'd0, axi_rvalid};
             7: return {30'd0, axi_bresp};
             8: return {30'd0, axi_rresp};
-            default: return 'x;
+            default: return {31'd0, registers.value[index - 5 * SLICES - 9]};
         endcase
     endfunction
 
@@ -147,6 +150,7 @@ module fourstate_tb;
         add_item("axi_rvalid", FROM_AXI_RESTART);
         add_item("axi_bresp", FROM_AXI_RESTART);
         add_item("axi_rresp", FROM_AXI_RESTART);
+        for (int index = 0; index < registers.size(); index++) add_item(registers.name(index), FROM_RELEASE);
     end
 
     // Count edges and find the first axi_clk edge after the restart.
