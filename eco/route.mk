@@ -1,4 +1,4 @@
-# Release 1.6 ECO routing, final database and comparison
+# ECO routing, final database and comparison
 
 .PHONY: eco-route eco-final eco-gds eco-compare eco-compare-selftest
 

@@ -131,32 +131,29 @@ gate-selftest: $(BUILD)/csr_slice/5_route.odb
 	fi
 
 # Own checks on the ECO's database
-# The top's checks read the ECO's layout, its sign-off run and its patched
-# sources. The added cells keep the start's synthesized netlist, since the ECO
-# adds no cell, and the floorplan check takes the spares that the connections
-# table wires in as used.
+# The top's checks read the ECO's layout, its sign-off run and the RTL and
+# netlist that it implements. The added cells keep the start's synthesized
+# netlist, since a metal-only ECO adds no cell, and the floorplan check takes
+# the spares that the connections table wires in as used.
 .PHONY: eco-checks
 ECO_SIGNOFF_RUN ?= csr_indexer_eco
-ECO_CONNECTIONS ?= eco/connections.tsv
 eco_check_vars = TOP_LAYOUT=$(ECO_DIR) TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) TOP_STAGE=6_final \
   TOP_SPARE_DB=$(ECO_DIR)/6_final.odb TOP_FLOORPLAN_DEF=$(ECO_DIR)/6_final.def TOP_FLOORPLAN_DB= \
-  USED_SPARES=$(ECO_CONNECTIONS) REVISION_RTL=$(ECO_SRC)/rtl/axi_regs.sv \
-  FOURSTATE_DESIGN=$(ECO_SRC)/designs/csr_indexer.json
+  USED_SPARES=$(ECO_TABLE) REVISION_RTL=$(ECO_RTL_DIR)/axi_regs.sv \
+  REVISION_NETLISTS="$(ECO_SYNTH) $(ECO_DIR)/6_final.v" FOURSTATE_DESIGN=$(ECO_DESIGN) \
+  FOURSTATE_NETLISTS="$(BUILD)/csr_slice/1_synth.v $(ECO_SYNTH)"
 ECO_CHECKS := check-flat check-clock check-flat-selftest check-scan-top check-fourstate check-revision check-slvt \
   check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown pin-order \
   top-check-floorplan check-floorplan-selftest eco-digests
 
-eco-checks: eco-sources
+eco-checks:
 	$(MAKE) -k $(eco_check_vars) $(ECO_CHECKS)
 
 # Whole sign-off: both levels from the RTL to GDS, the sign-off command on
-# each, the hand-off views, then the own checks. The wrap flag of release 1.6
-# could not be made in metal (record eco-1.6-study), so the top signed off is
-# release 1.5's. The run also takes the patched RTL and bench through the ECO
-# configuration's function group, runs the register block's unit bench, its
-# bad designs and the flag's proof, the
-# function-neutral trial of the ECO flow with its proof, and the patch budget,
-# which fails on its listed miss. SIGNOFF_FLAGS passes --record or --release to
+# each, the hand-off views, then the own checks. The top signed off is
+# release 1.6's, built from rtl/ with the slice of release 1.5 unchanged.
+# The run ends with the register block's unit bench, its bad designs and the
+# counter wrap flag's proof. SIGNOFF_FLAGS passes --record or --release to
 # both sign-off runs of the layouts. The own checks run with -k, so that one
 # failure still leaves the others' results.
 .PHONY: signoff
@@ -170,10 +167,4 @@ signoff:
 	$(MAKE) -k check-flat check-clock check-flat-selftest check-scan-slice check-scan-top check-fourstate check-revision \
 	  check-slvt check-memory-markers check-memory-markers-selftest cell-count added-cells power-breakdown \
 	  power-selftest pin-order merge-bench slice-check-floorplan top-check-floorplan layout-digests \
-	  eco-sources eco-function eco-unit-bench eco-unit-bench-selftest eco-wrap-proof eco-top-bench eco-trial eco-trial-equiv eco-budget
-
-# Function group of the patched design, through the ECO's configuration
-.PHONY: eco-function
-eco-function: eco-sources
-	signoff run signoff/csr_indexer_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(BUILD)/signoff-eco-function
+	  flag-unit-bench flag-selftest flag-proof

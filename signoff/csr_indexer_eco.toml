@@ -1,26 +1,28 @@
-# csr_indexer sign-off, release 1.6 metal-only ECO
-# The ECO is judged with the top's limits, against release 1.5's routed top
-# as its start. The design description names the patched copies of the RTL
-# and bench that make eco-sources writes.
+# csr_indexer sign-off, metal-only ECO of the top
+# The ECO is judged with the top's limits, against release 1.6's routed top
+# as its start. An ECO that keeps the function of rtl/ is compared with the
+# start's synthesized netlist. One that changes it sets eco_design and
+# eco_synth to its own design description and resynthesized netlist, and
+# the function-neutral trial sets eco to its folder, build/csr_indexer_eco/trial.
 include = "signoff/csr_indexer.limits.toml"
-design = "$eco_src/designs/csr_indexer.json"
+design = "$eco_design"
 patience = 3
 
 [vars]
 slice_views = "build/csr_slice"
-eco_src = "build/eco/src"
 start = "build/csr_indexer"
 eco = "build/csr_indexer_eco"
+eco_design = "designs/csr_indexer.json"
+eco_synth = "build/csr_indexer/1_synth.v"
 
-# The ECO's netlist is compared with the patched RTL synthesized afresh.
 [files]
-synth = "$eco/1_synth.v"
+synth = "$eco_synth"
 def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
-# Every cell stays where release 1.5 placed it, with only metal above the
+# Every cell stays where the start placed it, with only metal above the
 # cells changed, and M6 and above (the routing to M7, the clock trunk and the
-# grid) as release 1.5 drew them.
+# grid) as the start drew them.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
