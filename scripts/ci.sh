@@ -83,26 +83,14 @@ signoff_function() {
         | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# Some checks of one configuration
-signoff_checks() {
-    signoff run "$2" --only "$1" --out "$3" -j 6 2>&1 | tail -n 40 | tee /dev/stderr \
-        | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
-}
-
-# Patched copies of the RTL and bench, made once here, before any step that
-# reads them runs in the background
-step eco-sources make eco-sources
-
 # Function: lock, design, bench, coverage and mutants at each level, the
-# merge bench, the register block's unit bench and the flag's proof, and the
-# patched design through the ECO configuration, beside the layouts. The
-# patched design's mutants run in make signoff, which keeps CI near its time.
+# merge bench, the register block's unit bench and the counter wrap flag's
+# proof, beside the layouts
 queue_background slice-function signoff_function signoff/csr_slice.toml "$BUILD/ci/slice-function"
 queue_background top-function signoff_function signoff/csr_indexer.toml "$BUILD/ci/top-function"
 queue_background merge-bench make THREADS=2 merge-bench
-queue_background eco-unit-bench make THREADS=2 eco-unit-bench
-queue_background eco-wrap-proof make THREADS=2 eco-wrap-proof
-queue_background eco-function signoff_checks lock,design,bench,coverage signoff/csr_indexer_eco.toml "$BUILD/ci/eco-function"
+queue_background flag-unit-bench make THREADS=2 flag-unit-bench
+queue_background flag-proof make THREADS=2 flag-proof
 start_background
 
 # Layout of the slice, as far as the flow goes
@@ -116,15 +104,6 @@ step top-flow make THREADS="$THREADS" top-ci
 signoff_step top-early signoff/csr_indexer.toml --early "$BUILD/csr_indexer/3_place.def" --out "$BUILD/ci/top-early"
 step top-floorplan make top-check-floorplan
 step top-equiv make THREADS="$THREADS" top-final top-equiv
-
-# Metal-only ECO flow on the start that the steps above rebuilt
-# The start's digests must match release 1.5's. The trial rewires spare cells
-# without changing the function: patch, scratch routing and splice, the
-# net-by-net comparison and its bad input, and the proof against the RTL.
-step start-gds make THREADS="$THREADS" slice-gds top-gds
-step eco-start make THREADS="$THREADS" eco-start
-step eco-trial make THREADS="$THREADS" eco-trial
-step eco-trial-equiv make THREADS="$THREADS" eco-trial-equiv
 
 # Own checks and their bad inputs
 step floorplan-selftest make check-floorplan-selftest
