@@ -89,6 +89,7 @@ module wrap_flag_unit (
     logic [31:0]         count_before [COUNTERS];
     logic                enable_before;
     logic                clear_before;
+    logic                flag_clear_before;
     logic                rst_n_before;
     logic                flag_before;
     logic [COUNTERS-1:0] terms_before;
@@ -106,6 +107,7 @@ module wrap_flag_unit (
         count_before <= count;
         enable_before <= u_regs.count_enable_q;
         clear_before <= u_regs.clear_pulse_q;
+        flag_clear_before <= u_regs.clear_pulse_q && !restart_hold;
         rst_n_before <= rst_n;
         flag_before <= u_regs.wrapped_q;
         terms_before <= terms;
@@ -122,7 +124,7 @@ module wrap_flag_unit (
     end
 
     // The flag is cleared by rst_n or a clear, else set by a term, else held
-    assign expected_term_flag = rst_n_before && !clear_before && (flag_before || (|terms_before));
+    assign expected_term_flag = rst_n_before && !flag_clear_before && (flag_before || (|terms_before));
 
     always_comb begin
         if (checked_q)
@@ -131,7 +133,7 @@ module wrap_flag_unit (
 
     // End to end: the flag rises on the edge after a wrap unless a clear or
     // rst_n is taken on that edge
-    assign expected_flag = rst_n_before && !clear_before && (flag_before || (|wraps_before));
+    assign expected_flag = rst_n_before && !flag_clear_before && (flag_before || (|wraps_before));
 
     always_comb begin
         if (checked_twice_q)

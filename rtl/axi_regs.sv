@@ -86,6 +86,7 @@ module axi_regs #(
     logic [31:0] count [SLICES][4];
     logic [SLICES-1:0][3:0] wrap;
     logic        wrapped_q;
+    logic        flag_clear;
     logic [31:0] core_read;
     logic [31:0] core_read_q;
 
@@ -324,11 +325,17 @@ module axi_regs #(
 
     end
 
+    // Take a clear into the flag once the AXI domain has seen its reset.
+    // After power-on clear_pulse_q is unknown until the first axi_clk edge
+    // after the divider restarts, and no clear can be pending while
+    // restart_hold is high, so this only keeps the flag known from reset.
+    assign flag_clear = clear_pulse_q & ~restart_hold;
+
     // Hold a wrap of any counter until a clear or rst_n. The terms are
     // registered in the counters, so the flag follows a wrap by one clk
     // cycle, and a clear wins over a term that is still pending.
     always_ff @(posedge clk) begin
-        if (!rst_n || clear_pulse_q) begin
+        if (!rst_n || flag_clear) begin
             wrapped_q <= 1'b0;
         end else if (|wrap) begin
             wrapped_q <= 1'b1;

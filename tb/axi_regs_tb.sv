@@ -202,7 +202,7 @@ module axi_regs_tb;
     clear_before <= dut.clear_pulse_q;
     top_before <= top_bit;
     flag_before <= dut.wrapped_q;
-    expected_flag <= dut.rst_n && !dut.clear_pulse_q && (expected_flag || (|wraps));
+    expected_flag <= dut.rst_n && !(dut.clear_pulse_q && !dut.restart_hold) && (expected_flag || (|wraps));
     if (|wraps) begin
       for (int i = 0; i < COUNTERS; i++)
         if (wraps[i]) wrap_edge[i] <= edge_count;

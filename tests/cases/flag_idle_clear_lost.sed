@@ -1,2 +1,2 @@
 # Lose a CLEAR write in the wrap flag while the spine is idle
-s/^\( *if (!rst_n || \)clear_pulse_q) begin$/\1(clear_pulse_q \&\& !idle)) begin/
+s/^\( *if (!rst_n || \)flag_clear) begin$/\1(flag_clear \&\& !idle)) begin/
