@@ -192,6 +192,47 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "final: $swapped cells swapped for hold at the input ports"
 
+# Setup ECO at the input ports
+# Hold repair runs before the last setup repairs and the routed clock, so some
+# ports end with more hold than they need and little setup (release 1.6: an
+# ingest input at +0.7 ps of setup held 57 ps of hold at FF). Cells near such
+# a port take a faster flavour of the same footprint while the port's hold,
+# and the hold through the cell, stay at the hold target.
+set swapped 0
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk scan_en test_mode} || [get_property $port slack_max] >= $eco_setup_target} {
+        continue
+    }
+    set cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    for {set depth 0} {$depth < $eco_depth && [get_property $port slack_max] < $eco_setup_target} {incr depth} {
+        set next {}
+        foreach cell $cells {
+            set master [get_property $cell ref_name]
+            set faster [faster_flavour $master]
+            set output [output_pin $cell]
+            if {$faster ne "" && $output ne "" && ![get_property $cell is_sequential]
+                && ![[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+                set setup_before [get_property $port slack_max]
+                replace_cell $cell $faster
+                if {[get_property $port slack_max] <= $setup_before || [get_property $port slack_min] < $eco_hold_target ||
+                    [get_property $output slack_min] < $eco_hold_target} {
+                    replace_cell $cell $master
+                } else {
+                    puts [format "final: %s %s to %s, port setup %.1f to %.1f ps" [get_full_name $port] \
+                        [get_full_name $cell] $faster $setup_before [get_property $port slack_max]]
+                    incr swapped
+                }
+            }
+            if {$output ne ""} {
+                lappend next {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects \
+                    [get_nets -quiet -of_objects $output] -filter "direction == input"]]
+            }
+        }
+        set cells [lsort -unique $next]
+    }
+}
+puts "final: $swapped cells swapped for setup at the input ports"
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect

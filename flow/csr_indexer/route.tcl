@@ -88,6 +88,42 @@ foreach port $window_ports {
     }
 }
 
+# Give the logic between those ports and their registers SLVT flavour
+# SLVT delay changes less between the corners, so a path of SLVT cells and
+# SLVT padding keeps more setup at the slow corner for the same hold at the
+# fast one. In release 1.6's first builds one request input kept 15 ps
+# between the two through an RVT multiplexer, where the others kept 22 to 25.
+set window_cells {}
+foreach port $window_ports {
+    set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    for {set depth 0} {$depth < $window_depth && [llength $pins]} {incr depth} {
+        set next {}
+        foreach pin $pins {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_sequential]} {
+                continue
+            }
+            lappend window_cells [get_full_name $cell]
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] \
+                    -filter "direction == input"]
+            }
+        }
+        set pins [lsort -unique $next]
+    }
+}
+set swapped 0
+foreach name [lsort -unique $window_cells] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set flavour [regsub {_75t_(R|L)$} $master _75t_SL]
+    if {$flavour ne $master && [get_lib_cells -quiet */$flavour] ne ""} {
+        replace_cell $cell $flavour
+        incr swapped
+    }
+}
+puts "route: $swapped cells behind the request and ready inputs take SLVT flavour"
+
 # Pad each register behind them with SLVT buffers up to the hold target
 # A register stops taking padding when its setup falls to the ECO floor.
 set pads {}
@@ -264,6 +300,13 @@ global_route -end_incremental
 
 # Detailed route
 detailed_route -output_drc [report_file 5_route_drc.rpt] -verbose 1
+
+# Repair on the routed wires against the final stage's slew limit
+# That repair buffers the long test_mode net to the north slices. Against the
+# kit's limit alone, its new wire was rerouted on M5 in release 1.6's first
+# build and read 378 ps of slew at sign-off, past what the final stage's
+# flavour swap mends.
+set_max_transition $slew_eco_limit [current_design]
 run_hook routed
 check_placement -verbose
 

@@ -145,6 +145,10 @@ set window_hold_target 16
 # timing about 7 ps below it.
 set eco_hold_target 16
 set eco_setup_floor 8
+# Input ports under this setup slack in the flow take faster cells where their
+# hold allows. Sign-off read the ingest and scan inputs 1 to 4 ps below the
+# flow in release 1.6's first build.
+set eco_setup_target 20
 # The ECO walks up to eight cells from each port. In release 1.5 one request
 # input ended 1.5 ps short of the hold margin after four levels of swaps.
 set eco_depth 8
