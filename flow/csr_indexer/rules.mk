@@ -47,7 +47,7 @@ $(BUILD)/csr_slice/csr_slice_%.lib: $(BUILD)/csr_slice/6_final.odb flow/csr_slic
 slice-abstract: $(BUILD)/csr_slice/csr_slice.lef $(foreach corner,SS TT FF,$(BUILD)/csr_slice/csr_slice_$(corner).lib)
 
 # Bump sources for the drop analysis
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-equiv top-image top-early top-bumps clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-equiv top-image top-flag-image top-early top-bumps clean-top
 top-bumps: $(BUILD)/csr_indexer/2_floorplan.odb
 	tclsh flow/csr_indexer/bump_sources.tcl $(BUILD)/csr_indexer/2_floorplan.def signoff/csr_indexer.toml
 
@@ -67,6 +67,17 @@ $(top_images): $(BUILD)/csr_indexer/images/%.png: $(BUILD)/csr_indexer/%.odb flo
 	@mkdir -p $(@D)
 	BLOCK=csr_indexer BUILD_DIR=$(BUILD)/csr_indexer STAGE=$* $(IMAGE_RUN) flow/csr_indexer/image.tcl
 
+# The AXI corner with the wrap terms and the flag marked
+# Highlights are drawn only with the window open, which exits 0 even on a
+# failure, so the run is judged by the picture that it leaves.
+TOP_FLAG_IMAGE := $(BUILD)/csr_indexer/images/wrap_flag.png
+top-flag-image: $(BUILD)/csr_indexer/6_final.def flow/csr_indexer/flag_image.tcl
+	@mkdir -p $(dir $(TOP_FLAG_IMAGE))
+	rm -f $(TOP_FLAG_IMAGE)
+	FLAG_IMAGE_DEF=$< FLAG_IMAGE=$(TOP_FLAG_IMAGE) MACRO_LEFS=$(SLICE_VIEWS)/csr_slice.lef QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -gui -no_splash -threads $(THREADS) flow/csr_indexer/flag_image.tcl
+	test -s $(TOP_FLAG_IMAGE)
+
 top-early: $(BUILD)/csr_indexer/3_place.odb
 	signoff run signoff/csr_indexer.toml --early $(BUILD)/csr_indexer/3_place.def \
 	  -D slice_views=$(SLICE_VIEWS) --out $(BUILD)/signoff-early-top -j $(THREADS)
@@ -75,7 +86,10 @@ clean-top:
 	rm -rf $(BUILD)/csr_indexer
 
 # GDS with the slice's own layout
+# The variable is private, because a target's variables otherwise reach its
+# prerequisites: a slice GDS rebuilt on the way to the top's merged its own
+# old file into itself.
 $(BUILD)/csr_indexer/6_final.gds: $(BUILD)/csr_slice/6_final.gds
-$(BUILD)/csr_indexer/6_final.gds: export BLOCK_GDS = $(BUILD)/csr_slice/6_final.gds
+$(BUILD)/csr_indexer/6_final.gds: private export BLOCK_GDS = $(BUILD)/csr_slice/6_final.gds
 .PHONY: top-gds
 top-gds: $(BUILD)/csr_indexer/6_final.gds
