@@ -1,2 +1,2 @@
 # Leave rst_n out of the wrap flag
-s/^\( *if (\)!rst_n || \(clear_pulse_q) begin\)$/\1\2/
+s/^\( *if (\)!rst_n || \(flag_clear) begin\)$/\1\2/
