@@ -668,8 +668,10 @@ release.
      - closed on release 1.5's top: the trial rerouted 3 nets of 3, left
        54,213 others identical on every layer, changed only V1, M2, V2 and
        M3, passed the frozen check 14 of 14, and the comparison failed on a
-       foreign wire moved one track (record eco-1.6-study). Open on release
-       1.6's start until the trial runs there after the release 1.6 run
+       foreign wire moved one track (record eco-1.6-study). Closed on
+       release 1.6's start too: 3 nets of 3 rerouted, 52,991 identical,
+       V1, M2, V2 and M3 changed, frozen 14 of 14, and the comparison's
+       bad input failed again (record release-1.6)
    * - R30
      - A spare flop hangs on its nearest leaf, which can be a clock gate's
        output or an ``axi_clk`` leaf. A flop clocked there sees only some
@@ -714,8 +716,9 @@ release.
        1.6 form. The RTL and bench patches in ``eco/`` and their patched
        copies are retired.
      - ``signoff lock`` and the release 1.6 sign-off of both levels
-     - superseded; the lock and sign-off of release 1.6 are open until the
-       release 1.6 run
+     - superseded; in the release 1.6 run the lock passed, the slice gave
+       SIGNOFF PASS and the top was open on its ``tool:`` DRC rows alone
+       (record release-1.6)
    * - R33
      - With its scan input and enable tied low, a spare flop that an ECO
        uses loads D during shift, its value is unknown at capture and can
@@ -768,7 +771,10 @@ those of the design plan, section Release 1.6 wrap flag.
        release 1.5 margin less 2 ps and 15 ps.
      - both sign-offs' setup and hold items, and ``make check-flat`` with
        each port group
-     - open until the release 1.6 run
+     - closed in the release 1.6 run (record release-1.6): top setup
+       +6.7 ps, flat ``func`` setup +16.4 ps, flat hold at FF +8.2 and
+       +8.4 ps, every margin above +10 ps in release 1.5 still above it,
+       the closest port group ``out_*`` hold at FF 16.0 ps against 15
    * - R35
      - The slices are unchanged, so a 0.5% window (0.63 mW) would fall on
        the top's 29.9 mW alone. Release 1.5's top rebuild moved setup
@@ -781,7 +787,8 @@ those of the design plan, section Release 1.6 wrap flag.
        new flops' share reported.
      - the sign-off's power item on the workload, and ``make
        power-breakdown`` (within 1% of 126.59 mW)
-     - open until the release 1.6 run
+     - closed in the release 1.6 run: 126.27 mW, 0.25% below 126.59 mW;
+       the seventeen flops draw 0.029 mW
    * - R36
      - Choosing between the same-cycle OR and registered wrap terms on a
        placed margin misleads. Setup repair first runs at the clock-tree
@@ -797,7 +804,9 @@ those of the design plan, section Release 1.6 wrap flag.
      - the sign-off's setup item on the new paths, the unit bench's
        read-delay case and the flag's proof (``make flag-unit-bench``,
        ``make flag-proof``)
-     - open until the release 1.6 run
+     - closed in the release 1.6 run: the flops' D pins keep +56.7 ps of
+       setup at SS and +47.6 ps of hold at FF, their Q pins +23.4 ps of
+       hold; the unit bench's read delay case and the proof pass
    * - R37
      - Extra spare groups within 30 um of every counter's bit 31 flop
        refer to positions that do not exist when groups are inserted,
@@ -809,7 +818,8 @@ those of the design plan, section Release 1.6 wrap flag.
        the same script.
      - the floorplan and scan target check's spare items, as in release
        1.5
-     - open until the release 1.6 run
+     - closed in the release 1.6 run: 64 groups at the top, 1.31% of the
+       area, farthest cell 28.1 um, 42 of 42 items of the check
    * - R38
      - Eight extra groups near the counters would be sized to the study's
        second design, whose worst margin was -125.9 ps before wires and

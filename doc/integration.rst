@@ -8,7 +8,7 @@ M7 and its power on M8 and M9, and it has no pins on its east edge. It holds
 four copies of the hardened partition ``csr_slice``, two of them mirrored,
 and 48 SRAMs. These notes give what you need to place, connect, clock, power
 and test it. Figures are measured on the routed block in the release run of
-release 1.5 (record release-1.5) unless they name another run or are marked
+release 1.6 (record release-1.6) unless they name another run or are marked
 as estimates.
 
 Release 1.6 adds a counter wrap flag (``STATUS[2]``, ``WRAPPED``) to the
@@ -16,8 +16,6 @@ top's register block, and ``ID`` reads revision 0x02. The top is rebuilt
 from its RTL around release 1.5's slice, whose layout, abstract, Liberty
 and GDS do not change. Outline, ports and pins stay as they are. Take the
 top's views of this release, and keep the slice's views of release 1.5.
-Until release 1.6's release run is recorded, the top's figures below are
-release 1.5's.
 
 Edges
 ~~~~~
@@ -113,32 +111,31 @@ port registers land as follows.
      - SS, late derate
      - FF
    * - every ``clk`` sink, slices, SRAM clock pins and spare flops included
-     - 563.2 to 633.0 ps
-     - 355.2 to 410.1 ps
+     - 564.0 to 633.2 ps
+     - 355.2 to 410.5 ps
    * - every ``axi_clk`` sink, the top's four spare flops on it included
-     - 728.4 to 741.2 ps
-     - 439.1 to 447.9 ps
+     - 731.0 to 746.6 ps
+     - 439.0 to 449.7 ps
    * - ingest port registers, mean
-     - 604.6 ps
-     - 386.6 ps
+     - 602.0 ps
+     - 385.5 ps
    * - request port registers, mean
-     - 600.2 ps
-     - 387.4 ps
+     - 608.7 ps
+     - 393.1 ps
    * - gather port registers, mean
-     - 600.8 ps
-     - 391.7 ps
+     - 606.9 ps
+     - 397.4 ps
    * - AXI port registers, mean
-     - 731.5 ps
-     - 440.4 ps
+     - 733.4 ps
+     - 440.6 ps
    * - skew over all ``clk`` sinks
-     - 69.8 ps
-     - 54.9 ps
+     - 69.2 ps
+     - 55.3 ps
 
-The figures come from ``make check-clock`` in the release 1.5 run. At SS
-the north port registers (requests, gather) clock about 4 ps before the
-south ones (ingest), and at FF the three means lie within 6 ps of each
-other. Allow for that difference
-between the north and south interfaces at the slow corner.
+The figures come from ``make check-clock`` in the release 1.6 run. At SS
+the north port registers (requests, gather) clock 5 to 7 ps after the south
+ones (ingest), and at FF the three means lie within 12 ps of each other.
+Allow for that difference between the north and south interfaces.
 
 ``axi_clk`` is made inside the block by dividing ``clk`` by two, so the AXI
 master must run on ``clk``. It drives and samples the AXI ports only on
@@ -202,9 +199,9 @@ configuration domain is clocked by ``clk`` and the SRAMs are disabled.
      - 1,562 or 1,563 flops
    * - 4 in the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 3,015 or 3,016 flops in release 1.5
+     - 3,020 flops (3,015 or 3,016 in release 1.5)
 
-One load takes 3,016 x 5 ns = 15.1 us in release 1.5. Release 1.6 adds 17
+One load takes 3,020 x 5 ns = 15.1 us. Release 1.6 added 17
 flops to the top's chains, the sixteen counters' wrap terms and the flag,
 all on ungated ``clk`` leaves. ASAP7's scan flop has only an inverted
 output, so data inverts at each flop of a chain. The divider register is
@@ -234,7 +231,7 @@ Each bump is taken as a 16 um pad that feeds the M9 straps under it. The
 specification's 3% static drop per rail is shared as 1.5% in each slice and
 1.5% in the top, at the typical supply of 0.70 V.
 
-.. list-table:: Power and static drop, sustained workload, TT, release 1.5
+.. list-table:: Power and static drop, sustained workload, TT
    :header-rows: 1
 
    * - Level
@@ -250,23 +247,25 @@ specification's 3% static drop per rail is shared as 1.5% in each slice and
      - 0.88%
      - 0.94%
    * - top, own cells
-     - 29.9 mW
-     - 29.9 mW
+     - 29.6 mW
+     - 29.6 mW
      - none
      - 
      - 
    * - top, with the four slices
-     - 462.6 mW
-     - 126.6 mW
+     - 462.3 mW
+     - 126.3 mW
      - 336.0 mW
      - 0.92%
      - 1.17%
 
-The standard cells split into 72.5 mW internal, 53.6 mW switching and 0.5 mW
-leakage power over the block, of which the clock networks take 25.3 mW, the
-registers 52.2 mW and the spare cells 0.2 mW (Cheraw-CSR design plan,
+The standard cells split into 72.2 mW internal, 53.6 mW switching and 0.5 mW
+leakage power over the block, of which the clock networks take 25.2 mW, the
+registers 52.2 mW, the spare cells 0.2 mW and the wrap flag's seventeen
+flops 0.03 mW (Cheraw-CSR design plan,
 sections Release 1.4 power and cells and Release 1.5 spare cells and
-revision). Release 1.4 drew 461.8 mW, 125.7 mW of it in standard cells.
+revision). Release 1.5 drew 462.6 mW, 126.6 mW of it in standard cells, and release
+1.4 461.8 mW and 125.7 mW.
 
 The SRAMs count as 4 mW for each value bank and 1 mW for each pointer bank
 (144 mW for the block), the specification's estimates, because their views
@@ -352,7 +351,7 @@ TIELOx1. Its cells are named ``spare_<g>_<role>`` (``inv_0``, ``inv_1``,
 ``xor2``, ``buf``, ``flop``, ``tiehi``, ``tielo``), and its tie nets
 ``spare_<g>_high`` and ``spare_<g>_low``.
 
-.. list-table:: Spare groups in release 1.5
+.. list-table:: Spare groups
    :header-rows: 1
 
    * - Level
@@ -366,7 +365,7 @@ TIELOx1. Its cells are named ``spare_<g>_<role>`` (``inv_0``, ``inv_1``,
    * - ``csr_indexer``
      - 64
      - 832
-     - every placed cell within 30 um of a group centre (farthest 28.5 um)
+     - every placed cell within 30 um of a group centre (farthest 28.1 um)
 
 Every spare and both tie nets are FIXED and dont_touch in the released
 databases. The NAND2 inputs sit on the high tie and every other input on
@@ -376,9 +375,9 @@ AXI corner), with D, SI and SE on the low tie, and it is in no scan chain.
 A slice's spares lie inside its abstract, so a fix in a slice is made on
 the slice's own layout.
 
-The slice's spares are unchanged in release 1.6. The top's are placed
-again by the same plan around release 1.6's netlist, so their count and
-farthest cell come from that release's run.
+The slice's spares are unchanged in release 1.6. The top's were placed
+again by the same plan around release 1.6's netlist: 64 groups again, 1.31%
+of the placed cell area, with every placed cell within 28.1 um of a group.
 
 The spares serve a small fix: a few gates and at most one flop, within
 reach of one group (20 um in the slice, 30 um at the top). A changed
@@ -438,9 +437,10 @@ value at capture.
 The function-neutral trial (``make eco-trial``) rewires spare inputs and an
 output of one group without changing any function, and runs the whole flow
 on the start. It is run once on release 1.6's start and recorded, outside
-CI. On release 1.5's top it changed V1, M2, V2 and M3 only, and the
-sign-off's frozen check passed with 3 rerouted nets of 3 (record
-eco-1.6-study). The patches of the RTL and the bench that carried the flag
+CI. On release 1.6's start it rerouted 3 nets of 3, left 52,991 others
+identical, changed V1, M2, V2 and M3 only, and the sign-off's frozen check
+passed 14 of 14 (record release-1.6), as it had on release 1.5's top
+(record eco-1.6-study). The patches of the RTL and the bench that carried the flag
 while it was studied as an ECO, and ``make eco-sources``, which applied
 them to copies, are retired, since the change is now in the RTL and the
 bench.
@@ -460,7 +460,7 @@ Open items
 ~~~~~~~~~~
 
 The top is not signed off; the slice is (SIGNOFF PASS, with ``--release``
-too). These items were open in the release run of release 1.5:
+too). These items were open in the release run of release 1.6:
 
 - The top's DRC reports the slice's M4 on the memories' pins as standing
   alone (M4.W.3 11,252 and M4.S.2 60 markers in 387 of 1,932 windows),
@@ -470,9 +470,9 @@ too). These items were open in the release run of release 1.5:
   These markers go once the memories' own layouts are merged (see Memory
   layouts). The slice is signed off.
 - The request inputs' window between setup at SS and hold at FF rests on
-  SLVT hold padding and a hold ECO. The worst of them keeps 6.5 ps of setup
-  at SS in the top's sign-off and 8.1 ps in flat timing, and 8.2 ps of hold
-  at FF in flat timing. Treat
+  SLVT logic and padding and two ECOs at the input ports. The worst of them
+  keeps 6.7 ps of setup at SS in the top's sign-off and 16.4 ps in flat
+  timing, and 8.2 ps of hold at FF in flat timing. Treat
   their 390 ps budget as exact.
 - Windows of 48 and 32 columns stay below the gather goal of 2.85 entries
   per reader-cycle, at 2.733 and 2.365 in the simulator. The goal holds on

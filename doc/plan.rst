@@ -836,6 +836,12 @@ digests equal to release 1.5's. The top is open on nothing but its
 ``tool:`` DRC rows, and a second build of it in a fresh clone gives the
 same DEF and GDS digests at the pinned thread count.
 
+The release 1.6 run met these targets (record release-1.6): top setup
++6.7 ps, flat ``func`` setup +16.4 ps, flat hold at FF +8.2 and +8.4 ps,
+the new paths at least +23.4 ps, every port group at or above its floor,
+126.27 mW of standard-cell power with 0.029 mW in the seventeen new flops,
+and the same digests from the repeat build.
+
 The register block's unit bench (``make flag-unit-bench``) drives real
 wraps at full width, of the four ``NONZERO`` counters in CI and of all
 sixteen outside it, and checks set, hold, clear, a clear at the wrap's edge

@@ -528,3 +528,63 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 7,742
      - eco-1.6-study
+   * - release 1.6 first top build, registered wrap terms (signoff --only timing)
+     - top
+     - routed, sign-off timing items
+     - -2.4
+     - -3.7
+     - +14.2
+     - none
+     - 0
+     - 7,917
+     - release-1.6
+   * - release 1.6 top with the setup ECO at the input ports
+     - top
+     - routed, sign-off timing items (slew fails at one test_mode buffer)
+     - +5.8
+     - 0
+     - +14.2
+     - none
+     - 0
+     - 7,917
+     - release-1.6
+   * - release 1.6 top with the flag's clear behind restart_hold and the routed repair at 290 ps
+     - top
+     - routed, sign-off timing items PASS; flat hold at FF +5.7
+     - +1.1
+     - 0
+     - +11.5
+     - none
+     - 0
+     - 7,635
+     - release-1.6
+   * - release 1.6 release run, slice (commit f9d54b6)
+     - slice
+     - sign-off PASS, --release PASS, digests equal to release 1.5's
+     - +26.5
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 8,667
+     - release-1.6
+   * - release 1.6 release run, top (commit f9d54b6)
+     - top
+     - sign-off OPEN on the tool DRC rows
+     - +6.7
+     - 0
+     - +13.2
+     - none
+     - 0
+     - 7,638
+     - release-1.6
+   * - release 1.6 ECO flow trial, function-neutral, on the release 1.6 start (3 nets)
+     - top
+     - metal-only ECO, routed, frozen check PASS
+     - +8.3
+     - 0
+     - +15.1
+     - none
+     - 0
+     - 7,638
+     - release-1.6

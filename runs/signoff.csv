@@ -2,20 +2,20 @@ name,figure,value
 csr_indexer,bench_first_entry_latency_cycles,17
 csr_indexer,bench_gather_entries_per_reader_cycle,3.227
 csr_indexer,bench_gather_entries_per_reader_cycle_64,2.929
-csr_indexer,cell_area_um2,7741.75
+csr_indexer,cell_area_um2,7637.54
 csr_indexer,core_area_um2,188297
 csr_indexer,die_area_um2,190179
 csr_indexer,excepted_endpoints,77
 csr_indexer,exceptions,11
-csr_indexer,hold_slack_ns,0.01077
+csr_indexer,hold_slack_ns,0.013175
 csr_indexer,max_delays_ns,1.4184
 csr_indexer,multicycles,3
 csr_indexer,period_ns,0.7092
-csr_indexer,power_mw,462.575
-csr_indexer,setup_slack_ns,0.006483
-csr_indexer,synth_cells,32283
-csr_indexer,timed_endpoints,53186
-csr_indexer,wire_length_um,580505
+csr_indexer,power_mw,462.262
+csr_indexer,setup_slack_ns,0.006657
+csr_indexer,synth_cells,32423
+csr_indexer,timed_endpoints,53254
+csr_indexer,wire_length_um,582750
 csr_slice,bench_first_entry_latency_cycles,17
 csr_slice,bench_gather_entries_per_reader_cycle,3.227
 csr_slice,bench_gather_entries_per_reader_cycle_64,2.929
