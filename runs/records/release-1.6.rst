@@ -291,9 +291,10 @@ Function
   held at 1) and was caught by the bench's ``registers`` run. The survivors
   are release 1.5's: 8, 15, 94, 96 and 105.
 - ``make flag-unit-bench`` (four NONZERO counters wrapped for real at full
-  width): PASS in 95 s. ``FLAG_WRAP=all`` (all sixteen counters, outside
-  CI, on the tree of commit ``f9d54b6``'s RTL): see section Missed or open
-  for its result.
+  width): PASS in 95 s. ``make flag-unit-bench FLAG_WRAP=all THREADS=2``
+  on the development tree (RTL of ``f9d54b6``), outside CI: all sixteen
+  counters wrapped for real, each flag rise one edge after its wrap, BENCH
+  PASS after 39.6 G ``clk`` cycles in 7,272 s beside the release run.
 - ``make flag-proof``: the terms' and the flag's next values proved from any
   state, 16 of 16 single-counter covers reached.
 - ``make flag-selftest``: 13 of 13 bad designs caught, among them a term
@@ -357,3 +358,15 @@ Missed or open
 - The flat shift hold at FF moved from +8.6 to +8.4 ps, and the ``out_*``
   hold at FF from 18.5 to 16.0 ps. Both stay inside their allowances.
 - The rest of release 1.5's open items stand (README, section Open).
+
+CI
+--
+
+A clean-clone trial of ``4871ccc`` (``.ci/run`` with an empty home) took
+24 min 9 s, and 16 of its 17 steps passed. The own checks' selftest failed:
+the four-state check's bad design (the flag without ``rst_n``) matched the
+flag's old clear term and changed nothing after the clear moved behind
+``restart_hold``. Commit ``b2e06cb`` fixes the bad design. A second
+clean-clone trial, of ``e0f9aba``, took 27 min 2 s with 17 of 17 steps
+passed, the unit bench with its four real wraps and the flag's proof among
+them.

@@ -111,7 +111,7 @@ the table of runs. Release 1.5's figures are in its record.
 | Spare cells | every placed cell within 20 um (slice) or 30 um (top) of a group, 1 to 2% of the placed cell area | slice 67 groups, 871 cells, 1.21%, farthest cell 18.6 um; top 64 groups, 832 cells, 1.31%, farthest 28.1 um; FIXED, dont_touch, tied in group, flops on clock leaves and in no chain | `make slice-check-floorplan top-check-floorplan` |
 | Revision cells | `ID[7:0]` from eight revision cells, not folded | revision 0x02: bit 1 on its TIEHI, the others on their TIELO, each bit traced from its cell to `rdata_q[k]` in the synthesized and final netlists | `make check-revision`, `make top-check-floorplan` |
 | Repeatability of the routed layouts | identical DEF and GDS from a second build; the slice's equal to release 1.5's | identical sha256 of both levels' `6_final.def` and `6_final.gds` in a fresh clone of `f9d54b6` at 8 threads; the slice's equal record release-1.5's | `make layout-digests`, record release-1.6 |
-| Release 1.6 unit bench and proof | real wraps at full width, the four NONZERO counters in CI and all sixteen once outside it; every term shown to set the flag; bad designs caught | PASS: four real wraps in 95 s; the proof over the terms and the flag, 16 of 16 covers; 13 of 13 bad designs caught; all sixteen counters wrapped for real outside CI (record release-1.6) | `make flag-unit-bench flag-proof flag-selftest`, and `FLAG_WRAP=all` |
+| Release 1.6 unit bench and proof | real wraps at full width, the four NONZERO counters in CI and all sixteen once outside it; every term shown to set the flag; bad designs caught | PASS: four real wraps in 95 s; the proof over the terms and the flag, 16 of 16 covers; 13 of 13 bad designs caught; all sixteen counters wrapped for real outside CI, PASS in 7,272 s (record release-1.6) | `make flag-unit-bench flag-proof flag-selftest`, and `FLAG_WRAP=all` |
 | Metal-only ECO flow on release 1.6's start | unchanged nets identical on every layer, rerouted nets equal to the patch's, M6 and above unchanged | function-neutral trial: 3 of 3 nets rerouted, 52,991 identical, masks V1, M2, V2, M3; frozen 14 of 14; trial netlist equivalent to `rtl/` | `make eco-start eco-trial eco-trial-equiv`, record release-1.6 |
 | Coverage, lines and branches | the sign-off's bars | slice 100% and 100%; top 100% and 100% | both sign-offs |
 | Mutants caught | the sign-off's bars | slice 30 of 30 and 19 of 20 (control); top 28 of 30 and 17 of 20, one of them in the flag's logic and caught | both sign-offs |
@@ -135,7 +135,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (clean-clone time in section Open): sign-off's lock, design, bench, coverage and mutant checks of both levels, the merge bench, the register block's unit bench with four real wraps and the wrap flag's proof, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check with the spare cells, the equivalence of each level's final netlist with its RTL; the scan shift, four-state, revision, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
+| `make ci` | The test command, 27 min 2 s and 17 of 17 steps passed in a clean-clone trial of commit `e0f9aba`: sign-off's lock, design, bench, coverage and mutant checks of both levels, the merge bench, the register block's unit bench with four real wraps and the wrap flag's proof, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check with the spare cells, the equivalence of each level's final netlist with its RTL; the scan shift, four-state, revision, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
 | `make bench` | The twelve runs of the locked bench on the RTL, in the simulator |
 | `make merge-bench`, `make merge-bench-mutants` | The eleven cases of the readers' merge bench, and every case on 26 broken copies of the RTL |
 | `make gather-rates` | The workload run at 32 to 128 columns and at three seeds on 64-column windows |
@@ -234,11 +234,6 @@ stage is redone when the content of its inputs changes, not its date.
   No clear can be pending then, so this changes no function, but a mutant
   that drops the term would survive every bench; it was not drawn in this
   release.
-- CI: a clean-clone trial of commit `4871ccc` took 24 min 9 s, and 16 of
-  its 17 steps passed. The own checks' selftest failed because the
-  four-state check's bad design no longer matched the flag's clear after
-  the clear moved behind `restart_hold`; commit `b2e06cb` fixes it
-  (`make check-selftest` 6 of 6).
 - The layouts repeat only at `THREADS=8`; no other count was tried.
 - Windows of 48 and 32 columns stay below 2.85 (2.733 and 2.365 in the
   simulator). The free read slot after a row's last read (R16) costs about
