@@ -49,7 +49,7 @@ has it.
 | 1.3 | cross-word packing in the readers, re-implemented | `70141f9` | `5b179f4` (v1.3) | release-1.3 |
 | 1.4 | power and cell recovery at equal function | `fbaf04e` | `55d24ec` (v1.4) | release-1.4 |
 | 1.5 | spare cells and metal-programmable revision | `0c31289` | `ad41eab` (v1.5) | release-1.5 |
-| 1.6 | counter wrap flag at new base layers of the top (after the metal-only study, record eco-1.6-study) | `f9d54b6` | the commit that adds record release-1.6 (v1.6) | release-1.6 |
+| 1.6 | counter wrap flag at new base layers of the top (after the metal-only study, record eco-1.6-study) | `f9d54b6` | `e0f9aba` (v1.6) | release-1.6 |
 
 The sign-off's lock item of an older release compares it with the current
 lock, whose bench is release 1.6's (`ID` 0x4353_5202 and the `WRAPPED`
