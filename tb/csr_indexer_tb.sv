@@ -2726,6 +2726,14 @@ module csr_indexer_tb;
       for (int half = 0; half < 2; half++)
         if (!issue_request(first, WINDOW_ROWS_MAX, 128 * half, 128, 0)) fail("stimulus: read-back request refused");
     wait_requests_done();
+
+    // Releases that later requests meet: a freed index named at once, and bursts of releases
+    note("freed ring indices named at once");
+    restart_core();
+    release_reuse_rounds();
+    note("bursts of releases");
+    restart_core();
+    release_burst_rounds();
     finish_run();
   endtask
 
@@ -3046,6 +3054,122 @@ module csr_indexer_tb;
     finish_run();
   endtask
 
+  // Restart the core domain with the store empty and nothing planned. Beats that a full store holds back are dropped.
+  task automatic restart_core();
+    wait_requests_done();
+    step(32);
+    enter_core_reset();
+    step(CORE_RESET_MIN - CORE_PORT_CLOSE_EDGE);
+    rst_n = 1'b1;
+    wait_axi_open();
+  endtask
+
+  // A request that names the ring index of a row freed by the request just before it reads the row of the
+  // ring's next pass, which can only arrive after that release. The two requests are taken 0 to 9 edges apart,
+  // and the rows of the next pass wait at the port until both are taken.
+  task automatic release_reuse_rounds();
+    for (int k = 0; k < SLICES; k++) begin
+      ingest_percent[k] = 100;
+      out_ready_percent[k] = 100;
+    end
+    for (int round = 0; round < 20; round++) begin
+      int oldest;
+      int freed;
+      int reused;
+      int gap;
+      oldest = plan_released;
+      freed = (round < 10) ? 1 : generator.range(2, 24);
+      reused = oldest + RING_ROWS + generator.range(0, freed - 1);
+      gap = round % 10;
+
+      // Read every stored row once, so that the oldest may be released
+      while (planned_rows() < oldest + 40) add_rows(1, 50, 1, 1);
+      wait_ingest_done();
+      for (int first = oldest; first < oldest + 40; first += WINDOW_ROWS_MAX)
+        if (!issue_request(first, WINDOW_ROWS_MAX, 0, 8, 0))
+          fail($sformatf("stimulus: read of row %0d refused: %s", first, request_problem(first, WINDOW_ROWS_MAX, 0)));
+      wait_requests_done();
+
+      // Free the oldest rows, then name a freed index
+      for (int k = 0; k < SLICES; k++) ingest_percent[k] = 0;
+      while (planned_rows() <= reused) add_rows(1, 50, 1, 1);
+      if (!issue_request(oldest + freed, 1, 0, 128, freed))
+        fail($sformatf("stimulus: release of %0d rows refused: %s", freed, request_problem(oldest + freed, 1, freed)));
+      step(gap);
+      if (!issue_request(reused, 1, 0, 128, 0))
+        fail($sformatf("stimulus: request for row %0d refused: %s", reused, request_problem(reused, 1, 0)));
+      step(24);
+      for (int k = 0; k < SLICES; k++) ingest_percent[k] = 100;
+      wait_requests_done();
+      wait_ingest_done();
+      note($sformatf("release reuse %0d: %0d rows freed, row %0d named %0d edges later", round, freed, reused, gap));
+    end
+  endtask
+
+  // Requests taken on consecutive edges whose releases mix 0, 1 and 2 rows free exactly the rows that they
+  // name, so that the store again takes and holds exactly 128 unreleased one-beat rows, every one intact.
+  task automatic release_burst_rounds();
+    for (int k = 0; k < SLICES; k++) begin
+      ingest_percent[k] = 100;
+      out_ready_percent[k] = 100;
+    end
+    for (int round = 0; round < 8; round++) begin
+      int drop;
+      int oldest;
+      int burst;
+      string counts;
+
+      // 127 unreleased rows, of which the oldest 100 are read
+      drop = (round == 0) ? 0 : 1;
+      oldest = plan_released + drop;
+      while (planned_rows() < oldest + RING_ROWS - 1) add_rows(1, 30, 1, 1);
+      wait_ingest_done();
+      for (int first = oldest; first < oldest + 100; first += WINDOW_ROWS_MAX) begin
+        if (!issue_request(first, WINDOW_ROWS_MAX, 0, 8, drop))
+          fail($sformatf("stimulus: read of row %0d refused: %s", first, request_problem(first, WINDOW_ROWS_MAX, drop)));
+        drop = 0;
+      end
+      wait_requests_done();
+      step(50);
+
+      // One-row requests back to back, each freeing 0, 1 or 2 of the rows read
+      burst = generator.range(13, 25);
+      counts = "";
+      for (int j = 0; j < burst; j++) begin
+        int release_count;
+        release_count = generator.range(0, 2);
+        counts = {counts, $sformatf("%0d", release_count)};
+        if (!issue_request(oldest + 100 + j, 1, 0, 8, release_count))
+          fail($sformatf("stimulus: burst request %0d refused: %s", j, request_problem(oldest + 100 + j, 1, release_count)));
+      end
+      wait_requests_done();
+      step(300);
+
+      // Exactly 128 unreleased rows: the newest is read, then every one of them
+      while (planned_rows() < plan_released + RING_ROWS) add_rows(1, 30, 1, 1);
+      if (!issue_request(plan_released + RING_ROWS - 1, 1, 0, 128, 0)) fail("stimulus: request for the 128th row refused");
+      wait_requests_done(6000);
+      for (int first = plan_released; first < plan_released + RING_ROWS; first += WINDOW_ROWS_MAX)
+        if (!issue_request(first, WINDOW_ROWS_MAX, 0, 128, 0)) fail("stimulus: read-back request refused");
+      wait_requests_done();
+      note($sformatf("release burst %0d: releases %s, 128 rows held and read back", round, counts));
+    end
+  endtask
+
+  task automatic test_release_reuse();
+    power_on();
+    read_config();
+    release_reuse_rounds();
+    finish_run();
+  endtask
+
+  task automatic test_release_burst();
+    power_on();
+    read_config();
+    release_burst_rounds();
+    finish_run();
+  endtask
+
   // Random mixed traffic
   task automatic test_random();
     int epochs;
@@ -3123,6 +3247,8 @@ module csr_indexer_tb;
       "dense_stall": test_dense_stall();
       "backpressure": test_backpressure();
       "random": test_random();
+      "release_reuse": test_release_reuse();
+      "release_burst": test_release_burst();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
