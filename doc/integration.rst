@@ -157,8 +157,8 @@ power-on:
    ``axi_rst_n`` rising and the divider restarting. The five AXI handshake
    outputs stay low until then.
 4. Send ingest beats and requests only while ``in_ready`` and ``req_ready``
-   are high. They rise at the 12th ``clk`` edge after ``rst_n`` is sampled
-   high.
+   are high. They are first sampled high at the 11th ``clk`` edge after the
+   first edge that samples ``rst_n`` high.
 
 .. list-table:: Resets alone
    :header-rows: 1

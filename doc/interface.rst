@@ -73,7 +73,8 @@ Top-level ports
      - in
      - 1024
      - ``clk``
-     - lane k is ``in_data[256k+255:256k]``, 32 INT8 activations
+     - lane k is ``in_data[256k+255:256k]``, 32 INT8 activations, with
+       activation j in ``in_data[256k+8j+7:256k+8j]``
    * - ``in_last``
      - in
      - 4
@@ -154,17 +155,30 @@ Ingest
 ------
 
 Each slice takes its own stream of rows. A row is one channel row of up to 256
-activations, sent as up to eight beats of 32 INT8 lanes. Lane j of the b-th
-beat of a row (b counts from 0) is activation column ``32*b + j``. The beat
+activations, sent as up to eight beats of 32 INT8 activations. Activation j
+of the b-th beat of a row (b counts from 0) is column ``32*b + j``. The beat
 with ``in_last`` high ends the row. The eighth beat ends the row whether
 ``in_last`` is high or not, and the next beat starts a new row.
 
-A lane is kept when its value, read as an unsigned byte, is greater than
-``CTRL.THRESHOLD`` (reset value 0, so every nonzero activation is kept). A
-kept lane becomes an entry with its 8-bit column and its 8-bit value. A row
-may have no entries. A new ``THRESHOLD`` applies to every beat that reaches
-the ingest port more than 8 ``clk`` cycles after the write's response. Change
-it while ingest is idle if it must take effect at an exact row.
+An activation is kept when its value, read as an unsigned byte, is greater
+than ``CTRL.THRESHOLD`` (reset value 0, so every nonzero activation is kept).
+A kept activation becomes an entry with its 8-bit column and its 8-bit value.
+A row may have no entries.
+
+A new ``THRESHOLD`` applies to every beat that the ingest port takes at or
+after the ``axi_clk`` edge at which ``axi_bvalid`` rises for the write. A beat
+that the port takes before that edge is compacted with the old value, unless
+it waits in the top's stations for room in slice k. Such a beat takes the
+value in force when slice k takes it, and a new value is in force at slice k
+from the second ``clk`` edge after the edge at which ``axi_bvalid`` rises.
+Change ``THRESHOLD`` while ingest is idle and slice k has taken every beat
+sent if it must take effect at an exact row.
+
+A reset of the AXI domain returns ``THRESHOLD`` and ``COUNT_EN`` to their
+reset values at the first ``axi_clk`` edge that samples ``axi_rst_n`` low, or
+at edge 0 after a divider restart (section Resets). For this rule and for
+the rule on ``COUNT_EN`` in section Registers, that edge counts as the edge
+at which ``axi_bvalid`` rises for a write.
 
 Rows of a slice are numbered from 0 after ``rst_n`` in the order in which
 their last beats are taken, and are named by their ring index, the row number
@@ -444,12 +458,12 @@ zero and ignore writes. Writes to read-only registers are ignored.
      - 
      - [0] ``CORE_READY``: the ``clk`` domain is out of reset; [1] ``IDLE``:
        no request is in flight in any slice; [2] ``WRAPPED``: a counter
-       has wrapped since the last clear or ``rst_n``
+       has wrapped since the last clear or ``rst_n``; other bits read zero
    * - 0x010
      - ``CONFIG``
      - RO
      - 
-     - [3:0] row readers per slice, [7:4] slices (4)
+     - [3:0] row readers per slice, [7:4] slices (4); other bits read zero
    * - 0x100 + 0x10k
      - ``NONZERO_k``
      - RO
@@ -480,8 +494,14 @@ such revisions apart. ``ID[31:8]`` is the same in every revision. Revision
 revision 0x01 (release 1.5) that bit reads 0.
 
 Counters count in the ``clk`` domain while ``COUNT_EN`` is 1 and wrap at
-2\ :sup:`32`. Events reach the counters up to 8 ``clk`` cycles after they
-happen at the ports. ``rst_n`` clears the counters. ``axi_rst_n`` does not.
+2\ :sup:`32`. A stall event reaches its counter up to 8 ``clk`` cycles after
+it happens. ``NONZERO_k`` counts a beat's entries within 8 ``clk`` cycles after
+slice k takes the beat, which is when its event happens. While slice k is
+full, a beat waits in the top's stations, and its entries are counted only
+once the slice takes it. A new ``COUNT_EN`` applies to every event that
+happens at or after the ``axi_clk`` edge at which ``axi_bvalid`` rises for the
+write, and not to events more than 8 ``clk`` cycles before that edge.
+``rst_n`` clears the counters. ``axi_rst_n`` does not.
 
 A read of ``STATUS`` or of a counter returns the ``clk`` domain's value as
 it stands after the ``clk`` edge that takes the read address. The value is
@@ -490,6 +510,14 @@ with ``axi_rvalid`` at the next ``axi_clk`` edge. A write of 1 to ``CLEAR``
 bit 0 acts at the two ``clk`` edges that follow the ``axi_clk`` edge at
 which ``axi_bvalid`` rises for it. The counters take no event at either of
 them.
+
+Counted by the edge that takes the read address, as for every ``STATUS``
+read, ``CORE_READY`` reads 0 from the first ``clk`` edge that samples
+``rst_n`` low. It reads 1 from the 9th edge after the first edge that
+samples ``rst_n`` high, two edges before ``in_ready`` and ``req_ready`` are
+first sampled high. A request taken, or a last beat sent at the gather port,
+at edge n shows in ``IDLE`` from edge n + 2. ``IDLE`` reads 1 from the third
+edge of a core reset.
 
 Wrap flag. At full density ``NONZERO_k`` grows by 32 in one ``clk`` cycle
 and wraps every 2\ :sup:`27` cycles (95 ms at 1.41 GHz). ``BANK_STALL_k``
@@ -522,9 +550,11 @@ after a clear until a counter wraps at a later edge, and 1 from the edge
 after that wrap.
 
 AXI handshake. ``axi_awready`` and ``axi_wready`` are high while their
-one-entry buffer is empty. A write is performed once both buffers hold a
-transfer and no response is pending, and ``axi_bvalid`` rises on the next
-``axi_clk`` edge. ``axi_arready`` is high while no read response is pending.
+one-entry buffer is empty. A write is performed, and ``axi_bvalid`` rises,
+at the first ``axi_clk`` edge at which both buffers hold a transfer and
+``axi_bvalid`` is sampled low. A write waiting behind a response is
+therefore performed one edge after the edge that takes that response.
+``axi_arready`` is high while no read response is pending.
 ``axi_rvalid`` rises on the ``axi_clk`` edge after the read address is taken.
 ``axi_bresp`` and ``axi_rresp`` are always 0.
 
@@ -556,17 +586,17 @@ Both resets are synchronous and active low.
        while both are low
      - nothing
 
-``rst_n`` reaches the port registers through a two-register pipeline,
-because it enters at the southwest corner, far from the north and south
-edges. ``in_ready``, ``req_ready`` and ``out_valid`` are low from the third
-edge that samples ``rst_n`` low, and for 8 ``clk`` cycles after ``rst_n``
-rises. The logic behind the ports enters reset on that same edge, so a
-transfer taken on either of the first two edges of a reset is dropped, and no
-port takes a transfer while the logic behind it is in reset. From
-the 12th ``clk`` edge after ``rst_n`` is sampled high, ``in_ready`` and
-``req_ready`` are high (store empty). ``axi_rst_n`` acts at once: from the
-first ``axi_clk`` edge that samples it low, ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
+``rst_n`` reaches the port registers through a two-register pipeline, because
+it enters at the southwest corner, far from the north and south edges.
+``in_ready``, ``req_ready`` and ``out_valid`` are low from the third edge that
+samples ``rst_n`` low. The logic behind the ports enters reset on that same
+edge, so a transfer taken on either of the first two edges of a reset is
+dropped, and no port takes a transfer while the logic behind it is in reset.
+With the store empty, ``in_ready`` and ``req_ready`` are first sampled high at
+the 11th ``clk`` edge after the first edge that samples ``rst_n`` high.
+``axi_rst_n`` acts at once: from the first ``axi_clk`` edge that samples it
+low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low.
 
 The divider is cleared while both resets are low, seen through a two-flop
 synchronizer on ``clk``, and ``axi_clk`` then stays low. The AXI registers get
@@ -603,6 +633,13 @@ after power-on it is unknown until edge 0.
    * - both, at power-on with every register unknown
      - the third ``clk`` edge at which both resets are low
      - as in the row above
+
+When ``rst_n`` is first sampled low at the ``clk`` edge that first samples
+``axi_rst_n`` high, the divider sees the two resets overlap through the
+synchronizer. It is cleared for one cycle, and ``div_phase`` keeps marking
+the ``clk`` cycles that end on a rising edge of ``axi_clk``. The five
+outputs then stay low until edge 4 after the divider restarts, one
+``axi_clk`` edge later than the row for ``axi_rst_n`` alone gives.
 
 The readies rise at the edge in the last column, and a valid rises only in
 answer to a transfer. The AXI port accepts transfers from the next

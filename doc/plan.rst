@@ -934,9 +934,9 @@ which the spine registers enter reset. A transfer taken on either of the two
 edges before is dropped by the reset. The raw pin is not used to close the
 ports sooner, because it enters at the southwest corner, over 600 um from the
 north port registers. With the store empty, ``in_ready`` and ``req_ready`` are
-first sampled high at the 11th edge after ``rst_n`` is sampled high. ``done`` has three copies
-(south ports, north ports, ``STATUS.CORE_READY``) to keep the paths to the
-pins short.
+first sampled high at the 11th edge after the first edge that samples ``rst_n``
+high. ``done`` has three copies (south ports, north ports,
+``STATUS.CORE_READY``) to keep the paths to the pins short.
 
 The divider clear is ``rst_n`` registered once and ``axi_rst_n`` through
 ``u_axi_rst_sync`` (flops ``first_q`` and ``second_q``), both asserted, then
@@ -977,8 +977,9 @@ values. Launching only on the falling edges keeps RTL and netlist simulation
 equal, and leaves the same-edge hold check from ``clk`` to ``axi_clk`` with no
 data change to time.
 
-A write is performed on the ``axi_clk`` edge after both buffers hold a
-transfer, if no response is pending, and ``axi_bvalid`` rises on that edge. A
+A write is performed, and ``axi_bvalid`` rises, at the first ``axi_clk`` edge
+at which both buffers hold a transfer and ``bvalid_q`` is low, so a write
+waiting behind a response is performed one edge after the response is taken. A
 read address taken at edge n gives ``axi_rvalid`` and the data at edge n+1.
 The core-domain registers are sampled at the ``clk`` edge between. A write
 whose address and data are taken on the same edge as a read address is
@@ -993,9 +994,12 @@ selects an upper part that is incremented in parallel. Each counter also
 registers its wrap, and ``axi_regs`` ORs the sixteen wraps into
 ``STATUS.WRAPPED`` one edge later (section Release 1.6 wrap flag). ``STATUS.IDLE`` is high
 while, on every lane, as many last beats have been sent at the gather port as
-requests were taken at the request port. Each lane keeps an 8-bit count, and
-``IDLE`` lags the ports by three cycles. ``CTRL.THRESHOLD`` is registered once in
-the ``clk`` domain at the spine before it reaches the slices' ``cfg_threshold``.
+requests were taken at the request port. Each lane keeps an 8-bit count of
+the port handshakes, which are registered once on their way to it, and
+``idle_q`` follows the counts one edge later, so a request taken or a last
+beat sent at edge n shows in ``IDLE`` from edge n + 2. ``CTRL.THRESHOLD`` is
+registered once in the ``clk`` domain at the spine before it reaches the
+slices' ``cfg_threshold``.
 
 The configuration-domain clock mux is an inverter and an ``AO22x2`` cell behind
 ``clock_mux``. ``test_mode`` is static, so the mux needs no glitch protection.
