@@ -33,10 +33,15 @@ proc clock_driver {net} {
 set block [ord::get_db_block]
 set found 0
 set leaves {}
+
+# List the banks before any buffer is removed
+set banks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
-        continue
+    if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+        lappend banks $inst
     }
+}
+foreach inst $banks {
     set leaf [clock_driver [[$inst findITerm clk] getNet]]
     if {$leaf eq "NULL" || [[$leaf getMaster] getName] ni $cts_buffers} {
         error "cts: [$inst getName] is not clocked by a tree buffer"
