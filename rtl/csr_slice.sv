@@ -174,6 +174,7 @@ module csr_slice
     logic                                   release_valid;
     logic [7:0]                             release_count;
     logic                                   release_ready;
+    logic [7:0]                             release_settled;
 
     write_stager u_stager (
         .clk             (clk),
@@ -202,7 +203,8 @@ module csr_slice
         .oldest_row      (oldest_row),
         .release_valid   (release_valid),
         .release_count   (release_count),
-        .release_ready   (release_ready)
+        .release_ready   (release_ready),
+        .release_settled (release_settled)
     );
 
     // Dispatcher
@@ -226,8 +228,10 @@ module csr_slice
         .scan_en             (scan_en),
         .request_valid       (req_take_q),
         .request_desc        (req_desc_q[DESC_RELEASE_LSB-1:0]),
+        .request_release     (req_desc_q[DESC_RELEASE_LSB +: 8]),
         .complete_rows       (complete_rows),
         .oldest_row          (oldest_row),
+        .release_settled     (release_settled),
         .pointer_write       (pointer_write),
         .pointer_read        (pointer_read),
         .pointer_read_address(pointer_read_address),

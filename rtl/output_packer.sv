@@ -297,7 +297,13 @@ module output_packer
     assign release_count = release_q[release_head_q];
     assign release_take = release_valid && release_ready;
 
-    // Keep room for requests in flight
-    assign request_room = ({1'b0, open_q} + {3'd0, request_valid} + {3'd0, request_ready_now} + 4'd1) <= 4'(REQUESTS_OPEN);
+    // Keep room for requests in flight, and a release slot for each, since a
+    // release can wait in its slot after the request's last beat is sent
+    logic open_room;
+    logic release_room;
+
+    assign open_room = ({1'b0, open_q} + {3'd0, request_valid} + {3'd0, request_ready_now} + 4'd1) <= 4'(REQUESTS_OPEN);
+    assign release_room = ({1'b0, release_pending_q} + {4'd0, request_valid} + {4'd0, request_ready_now} + 5'd1) <= 5'(REQUEST_SLOTS);
+    assign request_room = open_room && release_room;
 
 endmodule

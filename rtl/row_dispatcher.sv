@@ -8,9 +8,11 @@ module row_dispatcher
 
     input  logic                          request_valid,
     input  logic [DESC_RELEASE_LSB-1:0]   request_desc,
+    input  logic [7:0]                    request_release,
 
     input  logic [7:0]                    complete_rows,
     input  logic [ROW_BITS-1:0]           oldest_row,
+    input  logic [7:0]                    release_settled,
     input  logic [1:0]                    pointer_write,
 
     output logic [1:0]                    pointer_read,
@@ -30,7 +32,8 @@ module row_dispatcher
 );
 
     localparam int SLOT_BITS = 3;
-    localparam int ENTRY_WIDTH = ROW_BITS + 2 + 8 + 8 + SEQ_BITS;
+    localparam int ENTRY_WIDTH = ROW_BITS + 2 + 8 + 8 + SEQ_BITS + 8;
+    localparam int PENDING_BITS = 11;
 
     // Window of the request in the pin register
     logic [ROW_BITS-1:0] pin_row_first;
@@ -71,7 +74,7 @@ module row_dispatcher
     logic [ENTRY_WIDTH-1:0] pin_entry;
     logic [ENTRY_WIDTH-1:0] head_entry;
 
-    assign pin_entry = {pin_row_first, pin_rows_m1, pin_col_start, pin_col_end, seq_in_q};
+    assign pin_entry = {pin_row_first, pin_rows_m1, pin_col_start, pin_col_end, seq_in_q, request_release};
     assign head_entry = slot[slot_head_q];
 
     // Take the pin register directly when nothing is active
@@ -131,6 +134,19 @@ module row_dispatcher
     assign row2 = row1 + 7'd1;
     assign row3 = row1 + 7'd2;
 
+    // Rows that the releases of the candidate and of every earlier request
+    // will still free: added when a request becomes the candidate, taken off
+    // as the stager frees each row or drops the rest of a count. The
+    // candidate's rows count from the oldest row that those releases leave,
+    // and the rows complete from there are negative while the count exceeds
+    // the complete rows.
+    logic [PENDING_BITS-1:0] pending_q;
+    logic [ROW_BITS-1:0]     window_oldest;
+    logic [PENDING_BITS:0]   window_complete;
+
+    assign window_oldest = oldest_row + pending_q[ROW_BITS-1:0];
+    assign window_complete = {4'd0, complete_rows} - {1'b0, pending_q};
+
     // Read pointers ahead of the completeness compare
     logic       pair0;
     logic       has_row1;
@@ -158,10 +174,10 @@ module row_dispatcher
             pointer_read_address[0 +: POINTER_ADDR_BITS] = row0[ROW_BITS-1:1];
             pointer_read_address[POINTER_ADDR_BITS +: POINTER_ADDR_BITS] = row1[ROW_BITS-1:1];
         end
-        distance0 = row0 - oldest_row;
-        distance1 = row1 - oldest_row;
-        row0_complete = {1'b0, distance0} < complete_rows;
-        row1_complete = {1'b0, distance1} < complete_rows;
+        distance0 = row0 - window_oldest;
+        distance1 = row1 - window_oldest;
+        row0_complete = !window_complete[PENDING_BITS] && {1'b0, distance0} < window_complete[7:0];
+        row1_complete = !window_complete[PENDING_BITS] && {1'b0, distance1} < window_complete[7:0];
         dispatch0 = read0 && row0_complete;
         dispatch1 = dispatch0 && read1 && row1_complete;
     end
@@ -201,8 +217,9 @@ module row_dispatcher
     logic [7:0]          slot_col_start;
     logic [7:0]          slot_col_end;
     logic [SEQ_BITS-1:0] slot_seq;
+    logic [7:0]          slot_release;
 
-    assign {slot_row_first, slot_rows_m1, slot_col_start, slot_col_end, slot_seq} = head_entry;
+    assign {slot_row_first, slot_rows_m1, slot_col_start, slot_col_end, slot_seq, slot_release} = head_entry;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -250,6 +267,27 @@ module row_dispatcher
             active_col_end_q <= pin_col_end;
             active_seq_q <= seq_in_q;
         end
+    end
+
+    // Count the release of each request from when it is first the candidate.
+    // A release may be applied while its own request is the candidate, and it
+    // frees none of that request's rows, so the candidate may count it.
+    logic [7:0] entering_release;
+
+    always_comb begin
+        if (candidate_from_pin || load_active_from_pin)
+            entering_release = request_release;
+        else if (load_active_from_slot)
+            entering_release = slot_release;
+        else
+            entering_release = 8'd0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            pending_q <= '0;
+        else
+            pending_q <= pending_q - {3'd0, release_settled} + {3'd0, entering_release};
     end
 
     // Waiting request slots

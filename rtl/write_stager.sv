@@ -34,7 +34,8 @@ module write_stager
 
     input  logic                         release_valid,
     input  logic [7:0]                   release_count,
-    output logic                         release_ready
+    output logic                         release_ready,
+    output logic [7:0]                   release_settled
 );
 
     localparam int RING_ENTRIES = VALUE_BANKS * WORD_ENTRIES;
@@ -353,9 +354,15 @@ module write_stager
     logic                release_step;
     logic [5:0]          freed_words_q;
     logic                freed_pointer_q;
+    logic [7:0]          release_dropped;
 
     assign release_ready = (release_left_q == 8'd0) && !release_taken_q;
     assign release_step = (release_left_q != 8'd0);
+
+    // Rows of taken releases settled this cycle: the row freed, or the rest of
+    // a count beyond the complete rows, dropped as the count is taken
+    assign release_dropped = (release_taken_q && release_taken_count_q > complete_q) ? release_taken_count_q - complete_q : 8'd0;
+    assign release_settled = release_step ? 8'd1 : release_dropped;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
