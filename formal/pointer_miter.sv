@@ -6,8 +6,10 @@ module pointer_miter
     input logic                                   reset_n,
     input logic                                   request_valid,
     input logic [DESC_RELEASE_LSB-1:0]            request_desc,
+    input logic [7:0]                             request_release,
     input logic [7:0]                             complete_rows,
     input logic [ROW_BITS-1:0]                    oldest_row,
+    input logic [7:0]                             release_settled,
     input logic [READERS-1:0]                     row_done,
     input logic [1:0]                             pointer_write,
     input logic [POINTER_ADDR_BITS-1:0]           pointer_write_address,
@@ -26,8 +28,8 @@ module pointer_miter
     logic first_step;
 
     formal_clock u_clock (.clk, .first_step);
-    formal_stable u_stable (.clk, .value(4096'({reset_n, request_valid, request_desc, complete_rows, oldest_row,
-        row_done, pointer_write, pointer_write_address, pointer_write_data})));
+    formal_stable u_stable (.clk, .value(4096'({reset_n, request_valid, request_desc, request_release, complete_rows,
+        oldest_row, release_settled, row_done, pointer_write, pointer_write_address, pointer_write_data})));
     formal_stable u_stable_value (.clk, .value(4096'({writer_write, writer_address, writer_data})));
     formal_stable u_stable_select (.clk, .value(4096'({bank_select[0], bank_select[1], bank_select[2], bank_select[3],
         bank_select[4], bank_select[5], bank_select[6], bank_select[7], reader_address[0], reader_address[1],
@@ -71,8 +73,10 @@ module pointer_miter
             .scan_en             (1'b0),
             .request_valid       (request_valid),
             .request_desc        (request_desc),
+            .request_release     (request_release),
             .complete_rows       (complete_rows),
             .oldest_row          (oldest_row),
+            .release_settled     (release_settled),
             .pointer_write       (pointer_write),
             .pointer_read        (pointer_read[side]),
             .pointer_read_address(pointer_read_address[side]),
@@ -198,6 +202,7 @@ module pointer_miter
         g_side[0].u_dispatcher.s1_col_start_q == g_side[1].u_dispatcher.s1_col_start_q &&
         g_side[0].u_dispatcher.s1_col_end_q == g_side[1].u_dispatcher.s1_col_end_q &&
         g_side[0].u_dispatcher.s1_seq_q == g_side[1].u_dispatcher.s1_seq_q &&
+        g_side[0].u_dispatcher.pending_q == g_side[1].u_dispatcher.pending_q &&
         &same_slot;
 
     // Read registers, wherever the dispatcher takes them. Bank 0 of the

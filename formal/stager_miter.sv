@@ -44,6 +44,7 @@ module stager_miter
     logic [7:0]                             complete_rows   [2];
     logic [ROW_BITS-1:0]                    oldest_row      [2];
     logic                                   release_ready   [2];
+    logic [7:0]                             release_settled [2];
 
     write_stager u_original (
         .clk             (clk),
@@ -72,7 +73,8 @@ module stager_miter
         .oldest_row      (oldest_row[0]),
         .release_valid   (release_valid),
         .release_count   (release_count),
-        .release_ready   (release_ready[0])
+        .release_ready   (release_ready[0]),
+        .release_settled (release_settled[0])
     );
 
     write_stager_mutant u_mutant (
@@ -102,7 +104,8 @@ module stager_miter
         .oldest_row      (oldest_row[1]),
         .release_valid   (release_valid),
         .release_count   (release_count),
-        .release_ready   (release_ready[1])
+        .release_ready   (release_ready[1]),
+        .release_settled (release_settled[1])
     );
 
     // Registers outside the ring, the queue waits and the clock gates
@@ -247,6 +250,7 @@ module stager_miter
                 || (pointer_address[0] == pointer_address[1] && pointer_data[0] == pointer_data[1])));
             rows_match: assert (complete_rows[0] == complete_rows[1] && oldest_row[0] == oldest_row[1]);
             handshakes_match: assert (release_ready[0] == release_ready[1] && in_ready_next[0] == in_ready_next[1]);
+            releases_settled_match: assert (release_settled[0] == release_settled[1]);
         end
     end
 

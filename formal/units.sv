@@ -110,7 +110,8 @@ module stager_unit
         .oldest_row      (),
         .release_valid   (release_valid),
         .release_count   (release_count),
-        .release_ready   ()
+        .release_ready   (),
+        .release_settled ()
     );
 
 endmodule
@@ -239,8 +240,10 @@ module dispatcher_unit
     input logic                          reset_n,
     input logic                          request_valid,
     input logic [DESC_RELEASE_LSB-1:0]   request_desc,
+    input logic [7:0]                    request_release,
     input logic [7:0]                    complete_rows,
     input logic [ROW_BITS-1:0]           oldest_row,
+    input logic [7:0]                    release_settled,
     input logic [1:0]                    pointer_write,
     input logic [2*POINTER_BITS-1:0]     pointer_read_data,
     input logic [READERS-1:0]            row_done
@@ -250,8 +253,8 @@ module dispatcher_unit
     logic first_step;
 
     formal_clock u_clock (.clk, .first_step);
-    formal_stable u_stable (.clk, .value(4096'({reset_n, request_valid, request_desc, complete_rows, oldest_row,
-        pointer_write, pointer_read_data, row_done})));
+    formal_stable u_stable (.clk, .value(4096'({reset_n, request_valid, request_desc, request_release, complete_rows,
+        oldest_row, release_settled, pointer_write, pointer_read_data, row_done})));
 
     always_comb begin
         if (first_step)
@@ -265,8 +268,10 @@ module dispatcher_unit
         .scan_en             (1'b0),
         .request_valid       (request_valid),
         .request_desc        (request_desc),
+        .request_release     (request_release),
         .complete_rows       (complete_rows),
         .oldest_row          (oldest_row),
+        .release_settled     (release_settled),
         .pointer_write       (pointer_write),
         .pointer_read        (),
         .pointer_read_address(),
@@ -292,8 +297,10 @@ module dispatch_unit
     input logic                        reset_n,
     input logic                        request_valid,
     input logic [DESC_RELEASE_LSB-1:0] request_desc,
+    input logic [7:0]                  request_release,
     input logic [7:0]                  complete_rows,
     input logic [ROW_BITS-1:0]         oldest_row,
+    input logic [7:0]                  release_settled,
     input logic [1:0]                  pointer_write,
     input logic [2*POINTER_BITS-1:0]   pointer_read_data,
     input logic [READERS-1:0]          granted,
@@ -305,8 +312,9 @@ module dispatch_unit
     logic first_step;
 
     formal_clock u_clock (.clk, .first_step);
-    formal_stable u_stable (.clk, .value(4096'({reset_n, request_valid, request_desc, complete_rows, oldest_row,
-        pointer_write, pointer_read_data, granted, read_data[0], read_data[1], read_data[2], read_data[3], head_pop})));
+    formal_stable u_stable (.clk, .value(4096'({reset_n, request_valid, request_desc, request_release, complete_rows,
+        oldest_row, release_settled, pointer_write, pointer_read_data, granted, read_data[0], read_data[1], read_data[2],
+        read_data[3], head_pop})));
 
     always_comb begin
         if (first_step)
@@ -331,8 +339,10 @@ module dispatch_unit
         .scan_en             (1'b0),
         .request_valid       (request_valid),
         .request_desc        (request_desc),
+        .request_release     (request_release),
         .complete_rows       (complete_rows),
         .oldest_row          (oldest_row),
+        .release_settled     (release_settled),
         .pointer_write       (pointer_write),
         .pointer_read        (),
         .pointer_read_address(),
