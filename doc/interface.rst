@@ -193,12 +193,26 @@ already taken, and never overwrites a row that has not been released. The top
 level holds up to four beats of lane k in its two stations ahead of the slice,
 so ``in_ready[k]`` falls once they hold four beats that slice k cannot yet
 take. Ingest is never stalled by readers or by bank conflicts. While at least
-64 words and 8 pointers are free, ``in_ready[k]`` is high outside reset. Once
-every beat that slice k has taken is written, the slice takes the next beat
-whenever four words and one pointer are free, so the whole store can be
-filled. Because rows leave the store only when they are released, the
+64 words and 8 pointers are free, ``in_ready[k]`` is high outside reset.
+Words and pointers held by rows that are not yet released, or reserved by
+beats that slice k has taken and not yet written (four words a beat), are not
+free. Once every beat that slice k has taken is written, the slice takes the
+next beat whenever four words and one pointer are free, so the whole store
+can be filled. Because rows leave the store only when they are released, the
 sequencer must keep its requests within the store rule in section Window
 requests.
+
+Slice k applies the releases in request order, one at a time. The release of
+request k starts at the latest of three edges: the edge after the slice has
+sent the last beat of every earlier request into the top's stations, the
+second edge after the slice takes request k, and the edge at which the release
+before it ends. A request reaches the slice three edges after ``req_ready``
+takes it, at the earliest. A release that frees n rows ends n + 2 edges after
+it starts, and its rows count as free one per edge, the first from the third
+edge after it starts. When the release waits for the last beat of every
+earlier request, its first row counts as free from edge g + 1 at the latest,
+where g is the edge at which the gather port sends that beat. It counts as
+free earlier while that beat waits in the top's stations for ``out_ready[k]``.
 
 Window requests
 ---------------
@@ -238,18 +252,32 @@ on its own gather lane.
      - zero
 
 Slices serve requests in the order in which they were accepted. A row that is
-not yet complete when it is read is waited for. A row is taken as not yet
+not yet complete when it is read is waited for. A request takes the releases
+of every earlier request as applied from the edge at which it is taken,
+however much later the slice frees those rows. A row is taken as not yet
 complete when ``(index - oldest) mod 128`` is not less than the number of
-complete unreleased rows, where ``oldest`` is the ring index of the oldest
-unreleased row. A request for a row that is never written therefore stalls
-that slice's answers until ``rst_n``. A request for a released row waits for
-the row with that index on the ring's next pass.
+complete rows that those releases leave unreleased, where ``oldest`` is the
+ring index of the oldest row that they leave unreleased. A request for a row
+that is never written therefore stalls that slice's answers until ``rst_n``.
+A request for a ring index that the release of an earlier request frees
+waits for the row with that index on the ring's next pass, also while that
+release has not yet started.
 
 ``RELEASE`` of request k frees the oldest ``RELEASE`` complete rows once the
 slice has sent the last beat of every earlier request. Rows that request k or
 a later request reads must not be among them: the sequencer releases only
 rows that it no longer uses. A release larger than the number of complete
 unreleased rows frees those rows and the rest of the count is dropped.
+
+``req_ready`` is low while the top's stations hold five requests that some
+slice cannot yet take. Slice k takes a request only while that leaves it with
+at most six requests that it has taken and whose last beat it has not yet sent
+into the top's stations, and at most eight requests whose release has not yet
+started. Because releases are applied one at a time (section Ingest), a long
+release holds back the releases behind it, and requests that the gather port
+has already answered can fill the eight places. Slice k decides one cycle
+ahead, so with five requests of the first kind, or seven of the second, it
+takes at most one request every second cycle.
 
 Store rule. Take the rows from the oldest row that the releases of request k
 and of every earlier request leave unreleased, up to the newest row that
