@@ -33,6 +33,7 @@
       "rtl/sync_2ff.sv",
       "rtl/clock_mux.sv",
       "rtl/event_counter.sv",
+      "rtl/capture_station.sv",
       "rtl/pipe_station.sv",
       "rtl/request_splitter.sv",
       "rtl/slice_align.sv",

@@ -152,7 +152,9 @@ module csr_indexer (
     );
 
     // North request register
-    pipe_station #(
+    // Its entries load from the port alone, because the request inputs keep
+    // only a few ps between setup and hold once the neighbours' clock counts.
+    capture_station #(
         .WIDTH(DESC_WIDTH)
     ) u_request_register (
         .clk      (clk),
