@@ -33,43 +33,34 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Port budgets
+# Every delay counts from the neighbours' registers, which the clock reaches
+# later than this block's reference register.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] neighbour_clocks.tcl]
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
+set core_offsets [neighbour_offsets $core]
+set axi_offsets [neighbour_offsets $axi]
 
 # Ingest
-set ingest_ports [get_ports {in_valid[*] in_data[*] in_last[*]}]
-set_input_delay {*}$core -max 285 $ingest_ports
-set_input_delay {*}$core -min 0 $ingest_ports
-set_output_delay {*}$core -max 285 [get_ports {in_ready[*]}]
-set_output_delay {*}$core -min 0 [get_ports {in_ready[*]}]
+neighbour_input_delay $core $core_offsets 285 [get_ports {in_valid[*] in_data[*] in_last[*]}]
+neighbour_output_delay $core $core_offsets 285 [get_ports {in_ready[*]}]
 
 # Window requests
-set request_ports [get_ports {req_valid req_desc[*]}]
-set_input_delay {*}$core -max 390 $request_ports
-set_input_delay {*}$core -min 0 $request_ports
-set_output_delay {*}$core -max 390 [get_ports req_ready]
-set_output_delay {*}$core -min 0 [get_ports req_ready]
+neighbour_input_delay $core $core_offsets 390 [get_ports {req_valid req_desc[*]}]
+neighbour_output_delay $core $core_offsets 390 [get_ports req_ready]
 
 # Gather output
-set gather_ports [get_ports {out_valid[*] out_data[*]}]
-set_input_delay {*}$core -max 320 [get_ports {out_ready[*]}]
-set_input_delay {*}$core -min 0 [get_ports {out_ready[*]}]
-set_output_delay {*}$core -max 320 $gather_ports
-set_output_delay {*}$core -min 0 $gather_ports
+neighbour_input_delay $core $core_offsets 320 [get_ports {out_ready[*]}]
+neighbour_output_delay $core $core_offsets 320 [get_ports {out_valid[*] out_data[*]}]
 
 # Core reset and divider phase
-set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports div_phase]
-set_output_delay {*}$core -min 0 [get_ports div_phase]
+neighbour_input_delay $core $core_offsets [expr {0.5 * $period}] [get_ports rst_n]
+neighbour_output_delay $core $core_offsets [expr {0.5 * $period}] [get_ports div_phase]
 
 # Test
-set test_ports [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max [expr {0.5 * $period}] $test_ports
-set_input_delay {*}$core -min 0 $test_ports
-set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+neighbour_input_delay $core $core_offsets [expr {0.5 * $period}] [get_ports {test_mode scan_en scan_in[*]}]
+neighbour_output_delay $core $core_offsets [expr {0.5 * $period}] [get_ports {scan_out[*]}]
 
 # Scan data through the slices
 # The slice views are written with scan_en free, so they carry the shift
@@ -82,10 +73,8 @@ set_false_path -setup -through [get_pins {u_slice*/scan_out[*]}]
 # AXI4-Lite
 set axi_inputs [get_ports {axi_rst_n axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-set_input_delay {*}$axi -max 700 $axi_inputs
-set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 700 $axi_outputs
-set_output_delay {*}$axi -min 0 $axi_outputs
+neighbour_input_delay $axi $axi_offsets 700 $axi_inputs
+neighbour_output_delay $axi $axi_offsets 700 $axi_outputs
 
 # AXI output gate
 # The gate flag is a clk register that rises only on clk edges at which

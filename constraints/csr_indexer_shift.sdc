@@ -25,13 +25,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Port budgets
-# Every port gets half the shift period.
+# Every port gets half the shift period, counted from the neighbours'
+# registers as in the functional mode.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] neighbour_clocks.tcl]
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max [expr {0.5 * $period}] [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core -max [expr {0.5 * $period}] [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set core_offsets [neighbour_offsets $core]
+neighbour_input_delay $core $core_offsets [expr {0.5 * $period}] [all_inputs -no_clocks]
+neighbour_output_delay $core $core_offsets [expr {0.5 * $period}] [all_outputs]
 
 # AXI reset synchronizer
 # Shift holds scan_en high, so the synchronizer's first stage takes its scan

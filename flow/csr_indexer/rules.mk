@@ -5,7 +5,7 @@
 # modules stay out of its file list.
 csr_indexer_FILES = $(call json_list,designs/csr_indexer.json,["files"])
 csr_indexer_RTL = $(filter-out $(filter-out rtl/csr_pkg.sv rtl/clock_gate.sv,$(csr_slice_RTL)),$(csr_indexer_FILES))
-csr_indexer_SDC = constraints/csr_indexer_func.sdc constraints/csr_indexer_shift.sdc
+csr_indexer_SDC = constraints/csr_indexer_func.sdc constraints/csr_indexer_shift.sdc constraints/neighbour_clocks.tcl
 
 # Slice abstract
 SLICE_VIEWS ?= $(BUILD)/csr_slice
