@@ -322,7 +322,10 @@ puts [format "cts: %d spine and %d AXI registers" [llength $spine_pins] [llength
 # depends on the slew and load of its neighbours. The last one is then swapped
 # for the variant that lands nearest the target, which cuts the step of about
 # 25 ps to some 6 ps.
-proc delay_until {head pins target {name ""}} {
+proc delay_until {head pins target {name ""} {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::clock_delay_cell
+    }
     if {$name eq ""} {
         set name ${head}_delay
     }
@@ -332,7 +335,7 @@ proc delay_until {head pins target {name ""}} {
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     while {$arrival < $target} {
         set before $arrival
-        insert_buffer -load_pins [get_pins $head/A] -buffer_cell $::clock_delay_cell \
+        insert_buffer -load_pins [get_pins $head/A] -buffer_cell $cell \
             -location $location -buffer_name $name -net_name $name
         estimate_parasitics -placement
         set arrival [mean_arrival $pins]
@@ -349,7 +352,7 @@ proc delay_until {head pins target {name ""}} {
     if {$count} {
         set last [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $head/A]] \
             -filter "direction == output"]]
-        set best [list [expr {abs($arrival - $target)}] $::clock_delay_cell $arrival]
+        set best [list [expr {abs($arrival - $target)}] $cell $arrival]
         foreach cell $::clock_trim_cells {
             replace_cell $last $cell
             estimate_parasitics -placement
@@ -413,7 +416,7 @@ while {$net ne $clock_net} {
 # Each band's aim carries its own allowance for the delay that the router adds
 # beyond the estimate, which grows along the trunk.
 foreach head $branch_heads registers $band_targets offset $clock_band_offsets {
-    delay_until $head [get_pins $registers] [expr {$slice_register_mean + $offset}]
+    delay_until $head [get_pins $registers] [expr {$slice_register_mean + $offset}] "" $clock_band_delay_cell
 }
 
 # Land the AXI registers on the divided clock's own aim

@@ -16,6 +16,8 @@ run_hook final
 foreach corner [sta::corners] {
     read_spef -corner [$corner name] [stage_file 5_route spef]
 }
+read_constraints
+set_propagated_clock [all_clocks]
 proc faster_flavour {master} {
     foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
         if {[string match *$from $master]} {
@@ -196,8 +198,10 @@ puts "final: $swapped cells swapped for hold at the input ports"
 # Hold repair runs before the last setup repairs and the routed clock, so some
 # ports end with more hold than they need and little setup (release 1.6: an
 # ingest input at +0.7 ps of setup held 57 ps of hold at FF). Cells near such
-# a port take a faster flavour of the same footprint while the port's hold,
-# and the hold through the cell, stay at the hold target.
+# a port take a faster flavour of the same footprint while the hold through
+# the cell stays at the hold target. A request input feeds both registers of
+# its station, so the port's own hold is only kept from falling further where
+# the other branch already holds it under the target.
 set swapped 0
 foreach port [get_ports -filter "direction == input"] {
     if {[get_full_name $port] in {clk scan_en test_mode} || [get_property $port slack_max] >= $eco_setup_target} {
@@ -213,8 +217,10 @@ foreach port [get_ports -filter "direction == input"] {
             if {$faster ne "" && $output ne "" && ![get_property $cell is_sequential]
                 && ![[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
                 set setup_before [get_property $port slack_max]
+                set hold_before [get_property $port slack_min]
                 replace_cell $cell $faster
-                if {[get_property $port slack_max] <= $setup_before || [get_property $port slack_min] < $eco_hold_target ||
+                if {[get_property $port slack_max] <= $setup_before ||
+                    [get_property $port slack_min] < min($eco_hold_target, $hold_before) ||
                     [get_property $output slack_min] < $eco_hold_target} {
                     replace_cell $cell $master
                 } else {
@@ -232,6 +238,72 @@ foreach port [get_ports -filter "direction == input"] {
     }
 }
 puts "final: $swapped cells swapped for setup at the input ports"
+
+# Balance each register behind the request and ready inputs
+# These inputs keep only some 15 to 35 ps between setup at SS and twice their
+# hold at FF. The cells that feed one register alone take a faster or slower
+# flavour of the same footprint, one at a time, while that raises the lesser
+# of the register's setup and its hold less the lead in the settings.
+proc window_margin {pin} {
+    return [expr {min([get_property $pin slack_max], [get_property $pin slack_min] - $::window_hold_lead)}]
+}
+proc feeding_cells {pin} {
+    set cells {}
+    set load $pin
+    for {set depth 0} {$depth < $::eco_depth} {incr depth} {
+        set net [get_nets -quiet -of_objects $load]
+        if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+            break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {[get_property $cell is_sequential] || ($inst ne "NULL" && [$inst isDoNotTouch])} {
+            break
+        }
+        lappend cells $cell
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set load $inputs
+    }
+    return $cells
+}
+set window_ends [find_timing_paths -from [get_ports $window_ports] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+set swapped 0
+foreach end [lsort -unique [lmap path $window_ends {get_full_name [get_property $path endpoint]}]] {
+    set pin [get_pins $end]
+    set cells [feeding_cells $pin]
+    for {set step 0} {$step < 16} {incr step} {
+        set margin [window_margin $pin]
+        set direction [expr {[get_property $pin slack_max] < [get_property $pin slack_min] - $window_hold_lead ? "faster" : "slower"}]
+        set best [list $margin "" ""]
+        foreach cell $cells {
+            set master [get_property $cell ref_name]
+            set other [${direction}_flavour $master]
+            if {$other eq ""} {
+                continue
+            }
+            replace_cell $cell $other
+            set trial [window_margin $pin]
+            replace_cell $cell $master
+            if {$trial > [lindex $best 0] + 0.05} {
+                set best [list $trial $cell $other]
+            }
+        }
+        if {[lindex $best 1] eq ""} {
+            break
+        }
+        replace_cell [lindex $best 1] [lindex $best 2]
+        incr swapped
+    }
+}
+puts "final: $swapped cells swapped to balance [llength $window_ends] registers behind the request and ready inputs"
 
 # Fill the rows
 filler_placement $fill_cells

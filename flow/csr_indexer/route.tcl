@@ -13,6 +13,12 @@ run_hook route
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file [report_file 5_route_congestion.rpt]
 estimate_parasitics -global_routing
+
+# Count the port budgets again on the global routes
+# The constraints place the neighbours' clock against the reference
+# register's arrival, which is only right once the wires are estimated.
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage 5_global
 
 # Repair on the global routes
@@ -114,6 +120,10 @@ foreach port $window_ports {
 }
 set swapped 0
 foreach name [lsort -unique $window_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+        continue
+    }
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
     set flavour [regsub {_75t_(R|L)$} $master _75t_SL]
@@ -123,6 +133,25 @@ foreach name [lsort -unique $window_cells] {
     }
 }
 puts "route: $swapped cells behind the request and ready inputs take SLVT flavour"
+
+# Drive the padding from stronger logic
+# A single-strength cell slows far more at SS than at FF under the padding's
+# load (an AO32x1 took 32 ps at SS for 11 at FF), so each takes its double
+# size where the kit has one.
+set upsized 0
+foreach name [lsort -unique $window_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+        continue
+    }
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(.+)x1_ASAP7_75t_SL$} $master -> stem] && [get_lib_cells -quiet */${stem}x2_ASAP7_75t_SL] ne ""} {
+        replace_cell $cell ${stem}x2_ASAP7_75t_SL
+        incr upsized
+    }
+}
+puts "route: $upsized single-strength cells behind the request and ready inputs take double strength"
 
 # Pad each register behind them with SLVT buffers up to the hold target
 # A register stops taking padding when its setup falls to the ECO floor.
@@ -156,6 +185,11 @@ if {[llength $pads]} {
     set_dont_touch $pads
 }
 repair_timing -hold -hold_margin $window_hold_target
+
+# Repair the setup that the padding took, with the pads kept
+# A pad on a register behind a heavily loaded gate left that gate's slew
+# unrepaired (an AND2 at 75 ps into the gather ready logic).
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 if {[llength $pads]} {
     unset_dont_touch $pads
 }

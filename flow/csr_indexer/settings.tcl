@@ -70,10 +70,13 @@ set clock_layers M4-M7
 # which the router lays on M6 and M7. A trunk buffer stands every 130 um at most,
 # because one stage fewer brought the far slices' pins under the top tree's 270 ps.
 # The delay cells are SLVT, whose delay changes less between the corners, which
-# keeps the cell-heavy south bands nearer the wire-heavy north ones at FF.
+# keeps the cell-heavy south bands nearer the wire-heavy north ones at FF. RVT
+# delay cells at the band heads moved the bands apart at FF by some 10 ps,
+# which the request inputs' hold lost in the top's sign-off.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_delay_cell BUFx4_ASAP7_75t_SL
+set clock_band_delay_cell BUFx4_ASAP7_75t_SL
 set clock_trim_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 set trunk_step 130.0
 set spine_branches 4
@@ -82,21 +85,23 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 
 # Clock arrival aims, at the slow corner with the late derate
-# The aims hold at the placement estimate. On the routed pair, flat, the far
-# slices' latest register came out about 28 ps later than this estimate. The
-# router adds more along the trunk: 8 ps more at the far pair's pins than at
-# the near pair's, and from 9 ps at the south spine band to 27 ps at the north
-# one. The near tap and each band are aimed so that all of them land together.
-# The slice's view of release 1.4 puts its latest register 9 ps later than
-# release 1.3's, so its aim is 9 ps later too, which keeps the spine and the
-# request and ready registers where release 1.3 clocked them.
+# The aims hold at the placement estimate. The router adds more along the
+# trunk: 8 ps more at the far pair's pins than at the near pair's, and from
+# 9 ps at the south spine band to 27 ps at the north one. The near tap and each
+# band are aimed so that all of them land together.
+# The neighbours clock their registers at 646 ps, and every sink must stay at
+# or below that insertion, so the tree stands as late as that limit allows.
+# The far slices' latest register lands about 15 ps after its aim on the
+# routed pair, so its aim of 629 ps puts it some 2 ps under the limit. The
+# AXI registers' latest sink lands about 40 ps after the aim of their mean,
+# whose 722 ps keeps it some 3 ps under the divided clock's 765 ps.
 # The two middle bands hold the stations that face the slices. They land 6 ps
 # earlier than the slices' mean, so that they capture from a slice earlier
 # and launch into one earlier, which the slices' port budgets favour.
-set clock_slice_latest 623
+set clock_slice_latest 629
 set clock_south_bias 8
 set clock_band_offsets {10 -4 -4 -8}
-set clock_axi_target 720
+set clock_axi_target 722
 
 # Repair margins
 # Sign-off reads hold at the fast corner about 10 ps below this flow, which
@@ -135,23 +140,28 @@ set window_pad_cell BUFx2_ASAP7_75t_SL
 set window_depth 8
 set window_pad_limit 12
 
-# The padding aims above the repair margin, because flat timing reads the
-# request inputs' hold about 9 to 12 ps below this flow, and each ps of hold
-# over the need costs about 1.8 ps of setup at SS.
-set window_hold_target 16
+# The padding aims at no hold margin, because it is placed on the global
+# routes and came out 5 to 10 ps higher once routed, and the final stage can
+# slow a pad down but cannot take one out. Each ps of hold over the need costs
+# about 2 ps of setup at SS, and these inputs keep only some 15 to 35 ps of
+# setup plus twice their hold once the neighbours' clock counts.
+set window_hold_target 0
 
 # Hold ECO at the input ports, on the routed wires
-# Sign-off reads the request inputs' hold about 2 ps below the flow, and flat
-# timing about 7 ps below it.
-set eco_hold_target 16
+set eco_hold_target 8
 set eco_setup_floor 8
+# The window balance keeps each register's hold this much above its setup.
+# Flat timing takes its reference register from every register of both
+# levels, which the tree clocks some 9 ps before the top's own mean, so it
+# reads the port inputs' hold about that much lower than this flow.
+set window_hold_lead 8
 # Input ports under this setup slack in the flow take faster cells where their
 # hold allows. Sign-off read the ingest and scan inputs 1 to 4 ps below the
 # flow in release 1.6's first build.
 set eco_setup_target 20
-# The ECO walks up to eight cells from each port. In release 1.5 one request
-# input ended 1.5 ps short of the hold margin after four levels of swaps.
-set eco_depth 8
+# The ECO walks up to twelve cells from each port, which reaches the padding
+# behind the gather ready inputs' logic.
+set eco_depth 12
 # A slice input is sped up when its spine path comes this close to the pin's
 # budget, since flat timing reads it a few ps later than the top's own. The
 # top counts from its own registers' mean, which in release 1.5 stands 3 ps
