@@ -37,12 +37,11 @@ Clock tree
 
 The specification's insertion figures, 646 ps for ``clk`` and 765 ps for
 ``axi_clk`` through both levels at the slow corner with the late derate, are
-those of the PE array's tree. The indexer's tree must match them and not
-merely stay below them, because every port budget counts from the mean clock
-arrival at the top's registers, and the budgets hold at the neighbours only
-when that mean is where their registers are clocked. The tree is therefore
-built to land every sink inside a window that ends at the figure, with the
-port registers in its upper half.
+those of the PE array's tree. The neighbours clock their registers there,
+and every port budget counts from their registers (section Port paths). The
+indexer's tree must keep every sink at or below the figure, and it stands as
+late as that allows, so that its port registers and its reference register
+lie as near the neighbours' arrival as the skew inside the slices lets them.
 
 The clock tree script places the root, the trunk and the taps from the
 positions of the clock port and the slices' pins, and the clock tree builder
@@ -62,16 +61,17 @@ from the root, and the near pins 389 um.
      - Cells
      - Built
    * - Common root
-     - 4 delay cells (``BUFx4_ASAP7_75t_SL``, the last trimmed)
+     - delay cells (``BUFx4_ASAP7_75t_SL``, the last trimmed) up to the
+       root's aim
      - at the ``clk`` pin, in front of the first trunk buffer, under the
        trunk's rule
    * - Trunk
      - ``BUFx16f_ASAP7_75t_L``, one at the start of each segment
-     - 526.7 um in 5 segments of 105.3 um, on M6 and M7 under a rule of double
-       width and spacing
+     - 526.7 um in segments of at most 130 um, on M6 and M7 under a rule of
+       double width and spacing
    * - Slice taps
      - ``BUFx12f_ASAP7_75t_L``
-     - south tap behind 3 delay cells, north tap at the trunk's end, their
+     - south tap behind delay cells, north tap at the trunk's end, their
        nets to the slice pins under the default rule
    * - Early tap
      - ``BUFx12f_ASAP7_75t_L``
@@ -79,13 +79,13 @@ from the root, and the near pins 389 um.
        the divider and the mux's test input
    * - Spine branch heads
      - ``BUFx12f_ASAP7_75t_L``, one for each quarter of the die's height
-     - behind 9, 8, 4 and 3 delay cells, south to north
+     - each behind delay cells up to its band's aim
    * - AXI head
      - ``BUFx12f_ASAP7_75t_L`` after ``clock_mux``
-     - behind 16 delay cells
+     - behind delay cells up to the AXI aim
    * - Mux test input
      - ``BUFx4_ASAP7_75t_SL``
-     - behind 4 delay cells
+     - behind delay cells up to the arrival of its functional input
 
 The taps' nets to the slice pins keep the default rule, because a wire of
 double spacing needs three tracks where the slice pins stand 0.192 um apart.
@@ -101,21 +101,23 @@ than that of LVT cells, which keeps the cell-heavy south bands closer to the
 wire-heavy north ones at the fast corner.
 
 Inside a slice the tree starts at the mid-edge pin and reaches the far
-banks' clock pins about 240 um away. In flat timing the slice's sinks land
-222.7 to 265.8 ps after its pin at SS, and its registers lie within 38.1 ps
-of each other. The pointer banks are clocked one tree level early, but a
-level of the release 1.3 tree is shorter, so the SRAM clock pins start only
-about 5 ps before the earliest register.
+banks' clock pins about 240 um away. The pointer banks are clocked one tree
+level early. The slice's own spread, and where its sinks land, are in the
+Cheraw-CSR integration notes, section Clock, for the current release.
 
 The aims are set at the placement estimate and are listed with the flow's
 clock settings. They are:
 
-- the far slices' latest register at 614 ps, which sets the root's delay;
+- the far slices' latest register at 629 ps, which sets the root's delay;
+  the router adds about 15 ps to it, which lands the latest sink of both
+  levels some 2 to 4 ps under the 646 ps figure;
 - the near pair's pins 8 ps after the far pair's, because the router slows
   the far pair's longer trunk about that much more than the estimate shows;
 - each spine band at the slices' register mean plus its own allowance of
-  10, 2, 2 and -8 ps, south to north, for the same effect along the trunk;
-- the AXI registers at 720 ps.
+  10, -4, -4 and -8 ps, south to north, for the same effect along the
+  trunk, so that the spine lands with the slices;
+- the AXI registers' mean at 722 ps, which keeps their latest sink some
+  15 ps under the 765 ps figure.
 
 The slices' register mean is the mean arrival of their pins plus the middle
 of the slice's own window, which the flow reads from the slice's timing view
@@ -139,156 +141,141 @@ output ports, on the interface's own clock.
 
    * - Part
      - Limit
-     - Measured
    * - Common root, ``clk`` port to the trunk
      - none, set by the flow to land the window
-     - 87.3 ps
    * - Top tree, trunk to a slice's ``clk`` pin
      - 270 ps, 283.5 ps derated
-     - 272.9 to 274.6 ps
    * - Slice tree, ``clk`` pin to the latest sink
      - 315 ps, 330.75 ps derated
-     - 265.8 ps at most
    * - Registers inside each slice, SRAM clock pins apart
      - 60 ps, 63 ps derated
-     - 38.1 ps
    * - Every ``clk`` sink, both levels
      - 526 to 646 ps
-     - 582.9 to 627.6 ps
    * - Every ``axi_clk`` sink, both levels
      - 645 to 765 ps
-     - 722.2 to 724.1 ps
    * - Mean of each ``clk`` interface's port registers
      - 586 ps or more
-     - ingest 618.4, request 607.7, gather 608.7 ps
    * - Mean of the AXI port registers
      - 705 ps or more
-     - 723.3 ps
    * - Skew through both levels, at SS and at FF
      - 120 ps
-     - 44.7 ps at SS, 39.7 ps at FF
 
 The lower end of each window is the figure less the skew limit, and the port
-means may lie at most 60 ps below the figure. The root's delay is put in on
-purpose and is reported apart, so the top tree is held to its own budget
-from the trunk on. The root lies ahead of every sink, so pessimism removal
-takes its variation out of every path between two registers. Port paths get
-no such credit, because their launch is counted from the reference
-register's late arrival and their capture from the port register's early
-one (see Port paths below).
+means may lie at most 60 ps below the figure. Where they lie below it, the
+constraints count the difference into every port's timing (section Port
+paths), so the window bounds how far the tree can stand from the
+neighbours, and the margins show what that costs. The root's delay is put
+in on purpose and is reported apart, so the top tree is held to its own
+budget from the trunk on. The root lies ahead of every sink, so pessimism
+removal takes its variation out of every path between two registers. Port
+paths get no such credit (section Port paths).
 
-The check reports the same means at FF without a limit: ingest 395.2,
-request 392.0, gather 397.9 and AXI 435.7 ps. It also logs each mean as the
-midpoint of early and late arrival, the measure that the constraints' own
-reference register is chosen by (566.7 to 577.0 ps for ``clk``, 677.1 ps for
-``axi_clk`` at SS).
-
-These figures come from ``make check-clock`` in the release run of
-release 1.3 (record release-1.3).
+The check also reports the means at FF without a limit, and logs each mean
+as the midpoint of early and late arrival, the measure that the
+constraints' reference register is chosen by. The figures of the current
+release are in the Cheraw-CSR integration notes, section Clock.
 
 Skew
 ~~~~
 
-The flat clock check counts 62,034 ``clk`` sinks, and they land between
-582.9 and 627.6 ps at SS. The skew was shared as follows.
+The skew limit of 120 ps through both levels is shared as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Allocation
-     - Measured, SS
    * - Spread of the registers inside a slice
      - 60 ps
-     - 38.1 ps, with the 12 SRAM clock pins over 32.8 ps from about 5 ps
-       before the earliest register
    * - Spread of the four slices' ``clk`` pins
      - 20 ps
-     - 1.7 ps
    * - Spine registers outside the slices' spread
      - 40 ps
-     - none, the spine's 597.7 to 625.0 ps lie inside the slices' spread
    * - Total
      - 120 ps
-     - 44.7 ps
 
 ``make check-clock`` holds each slice's registers to their 60 ps share and
 reports the SRAM clock pins apart. In release 1.1 a slice's sinks spread
 over 84.0 ps, over the share, because the pointer banks' leaf buffers, fed
-from one tree level up, took a whole level of 30 to 60 ps off the banks. The
-85 ``axi_clk`` registers land within 1.9 ps of each other.
+from one tree level up, took a whole level of 30 to 60 ps off the banks.
+Most of a slice's registers land within some 10 ps of each other, and about
+one in twelve, in the stager's ring, the compactor's last stage and the
+spare flops, lands up to 30 ps later. Those latest registers set how late
+the whole tree can stand, and so how far the reference register lies before
+the neighbours' arrival. The figures of the current release are in the
+Cheraw-CSR integration notes, section Clock.
 
 At FF the north slices' pins come out about 7 ps after the south ones,
 because their clock runs over more trunk wire, whose delay does not scale
-with the corner, while the south tap makes up the same delay with cells. The
-spine's port registers follow the aims of their bands. The request and gather
-registers sit about 10 ps before the ingest registers at SS, and within
-about 3 ps of them at FF.
+with the corner, while the south tap makes up the same delay with cells.
 
 Port paths
 ~~~~~~~~~~
 
-The window is paid for at the ports. A port path's launch counts from the
-reference register's late arrival and its capture from the port register's
-early arrival, with no common path between them, so the 5% derate takes
-about a tenth of the clock's insertion out of the setup and hold margins
-together (about 60 ps at SS and 40 ps at FF). The hold repair pads the
-inputs for the reference that the flow computes, which can lie some 10 ps
-from the one that sign-off computes. The flow therefore keeps 15 ps of hold
-and 24 ps of setup in hand.
+The neighbours clock their registers at the PE array's insertion: 646 ps
+for ``clk`` and 765 ps for ``axi_clk`` at SS with the late derate, and 498
+and 570 ps at TT, 415 and 461 ps at FF, which scale the SS figures as the
+block's own port registers scale between the corners. The sign-off's port
+budgets count from a reference register, the block's register nearest the
+mean clock arrival. The constraints therefore read that register's late
+arrival at each corner and add the neighbours' lead over it to every
+input's maximum delay, and take it from every output's minimum delay, so
+that a neighbour's launch and capture are timed where they happen. The
+input's minimum and the output's maximum keep the budget, which errs on the
+safe side, since the specification sets the minimum input delay at 0 ps
+from the reference. Because the offsets depend on the wires, the layout
+stages read the constraints again once the wires are estimated.
 
-The request and ready inputs (``req_valid``, ``req_desc``, ``out_ready``)
-have the narrowest window between setup at SS and hold at FF. The route stage
-takes the RVT hold buffers off them and pads each register behind them with
-SLVT buffers, which take about 1.8 ps at SS for each ps at FF where RVT
-buffers take 2.3 (record top-request-input-window). The padding aims at 16 ps
-of hold in the flow, and a register takes no more once its setup falls to
-8 ps. A hold ECO in the final stage then swaps the cells next to every input
-port whose hold is under 16 ps for a slower flavour of the same footprint, as
-long as the setup through each cell stays above 8 ps. Both aim that high
-because flat timing counts these ports from the mean of all registers, slices
-included, and reads their hold some 9 ps below the top's own sign-off (table
-below). In the release run the padding places 468 SLVT
-buffers at 99 registers and the ECO swaps 51 cells.
+A port path's launch then counts from the neighbours' arrival and its hold
+from the reference register's early arrival, with no common path between
+either and the port register, so the 5% derate takes about a tenth of the
+clock's insertion out of the setup and hold margins together (about 60 ps at
+SS and 40 ps at FF). The request and ready inputs (``req_valid``,
+``req_desc``, ``out_ready``), with the largest budget, keep the narrowest
+window between setup at SS and hold at FF. What is left is some 15 to 35 ps
+of setup plus twice the hold, and how a path splits it is set by its cells:
 
-.. list-table:: Worst request input, release 1.3
-   :header-rows: 1
+- The north request register is a capture station, whose two entries load
+  from the port in turn, so no multiplexer stands between a request input
+  and a register, and ``req_valid`` selects only between next states that
+  the registers have settled.
+- The route stage takes the RVT hold buffers off these inputs, gives the
+  logic behind them SLVT flavour and double strength where a single-strength
+  cell drives the padding, and pads each register with SLVT buffers up to
+  6 ps of hold, low because the routed hold comes out higher and a pad can
+  be slowed later but not taken out.
+- The final stage swaps the cells near every input port for a slower
+  flavour where hold is under 10 ps and setup allows, and for a faster one
+  where setup is under 20 ps and hold allows. It then balances each register
+  behind the request and ready inputs by the flavour of the cells that feed
+  it alone, until its setup meets its hold less 8 ps.
 
-   * - Check
-     - Top's sign-off
-     - Flat, ``make check-flat``
-   * - Setup at SS, ``req_valid`` to ``u_request_register.skid_valid_q``
-     - 5.6 ps
-     - 10.4 ps
-   * - Hold at FF, ``req_valid`` to ``u_request_register.shown_q``,
-       ``func``
-     - 12.1 ps
-     - 3.5 ps
-   * - The same, ``shift``
-     - 12.9 ps
-     - 3.6 ps
+The 8 ps are the gap between this flow and flat timing. Flat timing takes
+its reference register from every register of both levels, which the tree
+clocks some 9 ps before the top's own mean, so it reads the inputs' hold
+that much lower. The figures of the current release are in the README's
+table of targets.
 
 The final stage also speeds up the spine paths into slice inputs. Where a
 path's arrival at a slice pin, counted from the top's register mean, comes
-within 15 ps of the pin's budget, the cells on it are swapped for a faster
-flavour of the same footprint while the pin keeps 16 ps of hold. The slice's
-timing views time its inputs against the slice's own registers, so the top's
-repair saw ample slack on such a path (record top-release-1.3). In the
-release run this ECO swaps 10 cells on five ``in_data`` paths. Flat timing
-gives the slice port margins against their budgets (Cheraw-CSR floorplan,
-section Slice port budgets).
+within 25 ps of the pin's budget, the cells on it are swapped for a faster
+flavour of the same footprint while the pin keeps its hold. The slice's
+timing views time its inputs against the slice's own registers, so the
+top's repair saw ample slack on such a path (record top-release-1.3). Flat
+timing gives the slice port margins against their budgets (Cheraw-CSR
+floorplan, section Slice port budgets).
 
 Divider and early tap
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_divider`` is a toggle register on ``clk``. Its clock comes from the
-early tap, on the trunk's south-channel leg beside the divider, and its
-register is clocked at 148.1 ps in the flat check. The divider's output
+early tap, on the trunk's south-channel leg beside the divider, and the
+clock check reports its register's arrival on a row of its own. The divider's output
 passes ``clock_mux`` and drives the ``axi_clk`` tree in the south end of the
 spine, where ``axi_regs`` is placed. The early tap sits behind the common
-root, so the divider moved with every other sink. Sixteen delay cells at the
-AXI head then take the ``axi_clk`` registers to 722.2 to 724.1 ps, about
-100 ps after the core registers and inside their window below 765 ps.
+root, so the divider moved with every other sink. Delay cells at the
+AXI head then take the ``axi_clk`` registers to their aim, about 120 ps after
+the core registers and inside their window below 765 ps.
 
 Without the delay cells the ``axi_clk`` registers would clock about 215 ps
 after the divider's clock pin. A divider clocked from a spine leaf at about
