@@ -150,8 +150,9 @@ eco-checks:
 	$(MAKE) -k $(eco_check_vars) $(ECO_CHECKS)
 
 # Whole sign-off: both levels from the RTL to GDS, the sign-off command on
-# each, the hand-off views, then the own checks. The run ends with the register block's unit bench, its bad designs and the
-# counter wrap flag's proof. SIGNOFF_FLAGS passes --record or --release to
+# each, the hand-off views, then the own checks. The run ends with the
+# register block's unit bench, its bad designs and the counter wrap flag's
+# proof. SIGNOFF_FLAGS passes --record or --release to
 # both sign-off runs of the layouts. The own checks run with -k, so that one
 # failure still leaves the others' results.
 .PHONY: signoff
