@@ -245,8 +245,8 @@ filtered entries of one row, its request sequence number, its window row and
 a row-end flag. In each cycle the packer takes up to two queue heads of the
 current request, in rotating reader order, and places their entries in the
 beat. The request ends once the row-end flags of all its rows have been taken.
-Its last beat carries ``LAST``, and the release of the next request is then
-applied.
+Its last beat carries ``LAST``, after which the release of the next request
+can start.
 
 A reader's queue entries come from its merge stage, which sits between the
 registered read word and the queue write. The stage holds a partial head of up
@@ -872,16 +872,76 @@ ran on release 1.5's top and is run once more on release 1.6's start,
 outside CI. The integration notes describe the flow in section Spare cells
 and revision.
 
+Release 1.7 release ordering and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 adds no function. It mends two faults in the order in which a
+slice applies releases, times every top port against the clock arrival at the
+neighbours' registers, and re-implements the layouts of both levels from the
+RTL.
+
+The first fault let a request read a row that the release of the request just
+before it had freed. The dispatcher's completeness compare used the stager's
+current oldest row and complete count, which did not yet include a release
+that still waited in the packer's queue or was being applied a row a cycle. A
+request that named the released ring index, meaning the row of the ring's next
+pass, was then served the old row. The compare now starts from the oldest row
+that the releases of the request and of every earlier one leave, and counts
+only the complete rows that they leave.
+
+The second fault freed the wrong number of rows when requests whose releases
+mixed 0, 1 and 2 rows were taken back to back. The packer's queue of release
+counts has eight entries, and it could take a ninth count over the oldest one
+not yet applied. The packer now keeps an entry free for every request in
+flight. Section Requests and releases gives both rules as built. The mends add
+64 slot bits and an 11-bit count to each slice. In the simulator the latency
+stays at 17 cycles and the gather rates of section Release 1.3 gather rate are
+unchanged. The Cheraw-CSR interface states the rules that follow in sections
+Ingest (when released rows count as free) and Window requests (the
+completeness test and when ``req_ready`` is low).
+
+Up to release 1.6 every top port budget counted from the block's own
+reference register, the register nearest the mean clock arrival, which the
+tree clocks some 40 ps before the neighbours clock theirs. The neighbours
+therefore launched and captured later than the sign-off assumed. The
+constraints now read the reference register's arrival at each corner, add
+the neighbours' lead over it to every input's maximum delay and take it from
+every output's minimum delay. The Cheraw-CSR clocking document gives the
+neighbours' arrival and the method in sections Clock tree and Port paths.
+
+Counted that way, the request and ready inputs no longer closed. Three
+attempts missed, and record top-neighbour-port-timing gives them. With the
+tree as late as the 646 ps insertion limit allows and nothing else changed,
+the worst request input had -21.3 ps of setup. Lower padding and rebalanced
+input ECOs gave -16.2 ps. Clocking the spine registers 12 ps later than the
+slices gave -1.7 ps, but left flat hold at -5.4 ps and put the latest sink
+at 653 ps, over the limit. Release 1.7 keeps the tree at the limit and adds
+two changes. The north request register becomes a capture station (section
+Top-level decisions), so no multiplexer stands between a request input and
+a register. The flow pads the registers behind these inputs less, and at its
+last stage balances each register's setup against its hold.
+
+Targets. The first-entry latency stays at most 17 cycles. The gather goals
+are as before: at least 2.85 entries per reader-cycle on the sustained
+workload and on 64-column windows, and at least 2.733 and 2.365 on 48- and
+32-column windows (``make gather-rates``). Both levels are signed off, the
+slice with SIGNOFF PASS and the top open on nothing but its ``tool:`` DRC
+rows. ``make check-flat`` and ``make check-clock`` are run on the routed
+layouts, the clock limits of the clocking document (section Insertion) hold,
+and every port group's margin is measured against the neighbours' arrival. A
+target that three different, well-founded attempts miss is listed as a miss,
+with its best figure and cause.
+
 Top level
 ---------
 
-The spine holds registered pipeline stations with two-entry skid buffers
-(``pipe_station``) on every bus, the request splitter (``request_splitter``),
-the cross-slice alignment (``slice_align``), the AXI4-Lite register file with
-counters (``axi_regs``), the clock divider (``clock_divider``) and the reset
-pipeline (``reset_pipeline``). Clock gates, the clock mux and the reset
-synchronizer are behind the wrappers ``clock_gate``, ``clock_mux`` and
-``sync_2ff``.
+The spine holds registered stations of two entries on every bus
+(``capture_station`` at the north request port, ``pipe_station`` elsewhere),
+the request splitter (``request_splitter``), the cross-slice alignment
+(``slice_align``), the AXI4-Lite register file with counters (``axi_regs``),
+the clock divider (``clock_divider``) and the reset pipeline
+(``reset_pipeline``). Clock gates, the clock mux and the reset synchronizer
+are behind the wrappers ``clock_gate``, ``clock_mux`` and ``sync_2ff``.
 
 Request path: north request register, splitter register, station toward the
 slice. Gather path: station from the slice, alignment register, north output
@@ -891,9 +951,18 @@ lane crosses the same stations.
 Top-level decisions
 ~~~~~~~~~~~~~~~~~~~
 
-Every station is a ``pipe_station``: an output register and a skid entry, with
-valid and ready driven straight from registers and the data registers behind
-``clock_gate``. A bus crosses these registers between the pins and a slice:
+The north request register is a ``capture_station``, and every other station
+is a ``pipe_station``, an output register with a skid entry behind it. In the
+capture station two entries load from ``req_desc`` in turn, and a multiplexer
+after them selects the older one for the output. No multiplexer or control
+logic therefore stands between a request input and a register, and
+``req_valid`` only selects between next states that the registers have already
+settled. The request inputs have only a narrow window between setup at SS and
+hold at FF, and the capture station keeps logic out of it (Cheraw-CSR clocking
+document, section Port paths). Both kinds hold two transfers, drive valid and
+ready straight from registers, keep their data registers behind ``clock_gate``
+and take and give a transfer at the same edges, so the capture station changes
+no latency. A bus crosses these registers between the pins and a slice:
 
 .. list-table::
    :header-rows: 1
@@ -1172,15 +1241,34 @@ Requests and releases
 ~~~~~~~~~~~~~~~~~~~~~
 
 A slice holds at most six requests from the pin register to the port transfer
-of their last beat, and ``req_ready`` falls in time to keep to that. Requests
-carry a 3-bit sequence number inside the slice. The packer takes up to two
-queue heads of the current request per cycle, in rotating reader order. A beat
-without entries is sent only as the last beat of a request.
+of their last beat, and at most eight whose release the stager has not yet
+taken. ``req_ready`` falls in time to keep to both. Requests carry a 3-bit
+sequence number inside the slice. The packer takes up to two queue heads of
+the current request per cycle, in rotating reader order. A beat without
+entries is sent only as the last beat of a request.
 
-The release count of request k is passed to the stager once k last beats have
-been sent at the port. The stager clips it to the number of complete rows at
-that moment, frees one row per cycle from the oldest, and returns the credits
-one cycle after each row.
+The packer keeps the release counts in a queue of eight entries, in request
+order. The count of request k is passed to the stager once k last beats have
+been sent at the port and the stager has finished the count before it. The
+stager clips it to the number of complete rows at that moment, frees one row
+per cycle from the oldest, and returns the credits one cycle after each row.
+A count can wait in the queue long after its request's last beat has left,
+behind a long release, so the packer takes a request only while an entry is
+free for it and for every request already on its way from the pin register.
+
+The completeness compare looks past the releases that are still to come. The
+dispatcher keeps in ``pending_q`` the rows that the releases of the candidate
+request and of every earlier request will still free. A release is added when
+its request becomes the candidate, and is taken off a row at a time as the
+stager frees each row, or at once for the rest of a count that the stager
+drops. Row r is complete when ``(r - oldest_row - pending_q) mod 128`` is less
+than the stager's complete rows less ``pending_q``, and no row is complete
+while ``pending_q`` is the larger. A release can be applied while its own
+request is still the candidate, and it frees none of that request's rows, so
+the candidate counts it too. A request that names a ring index freed by
+an earlier release therefore waits for the row of that index on the ring's
+next pass, also while that release waits in the packer's queue or is being
+applied, as the Cheraw-CSR interface states in section Window requests.
 
 .. include:: latency.rst
 
