@@ -440,9 +440,12 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 The budgets below are the outside delays that the slice's own sign-off
-uses. They count from the mean clock arrival at the slice's registers, as
-every budget does, and they come from flat timing across both levels on the
-routed slice and the routed top at the slow corner.
+uses. They count from the mean clock arrival at the slice's registers,
+because the top's stations on the other side are clocked with the slices,
+and they come from flat timing across both levels on the routed slice and
+the routed top at the slow corner. The top's own port budgets count from the
+neighbours' registers instead (Cheraw-CSR clocking document, section Port
+paths).
 
 The first derivation counted only the wire from the top's station to the
 slice pin, and gave 160 ps on inputs and 110 ps on outputs. Flat timing
