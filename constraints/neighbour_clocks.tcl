@@ -12,11 +12,11 @@ set neighbour_arrival {
 }
 
 # Name the corner of a scene as slow, typical or fast
-# A session of one corner may name its scene "default", so the sign-off's and
-# the flat timing's corner variables name it there.
+# A session of one corner may name its scene "default", so the corner
+# variables of the sign-off, the flat timing and the flow gate name it there.
 proc neighbour_corner {scene} {
     set names [list $scene]
-    foreach variable {SIGNOFF_ROLE SIGNOFF_CORNER FLAT_CORNER} {
+    foreach variable {SIGNOFF_ROLE SIGNOFF_CORNER FLAT_CORNER GATE_CORNER} {
         if {[info exists ::env($variable)]} {
             lappend names $::env($variable)
         }
