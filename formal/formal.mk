@@ -8,7 +8,7 @@ FORMAL_COVER_DEPTH := 24
 FORMAL_SBY := formal/proof.sby.in
 FORMAL_ENV := formal/formal_env.v
 FORMAL_CHECKERS := formal/invariants.sv
-FORMAL_MITERS := formal/stager_miter.sv formal/reader_miter.sv formal/pointer_miter.sv
+FORMAL_MITERS := formal/stager_miter.sv formal/reader_miter.sv formal/pointer_miter.sv formal/packer_miter.sv
 FORMAL_SOURCES := $(FORMAL_SBY) $(FORMAL_ENV) $(FORMAL_CHECKERS) formal/units.sv $(FORMAL_MITERS) formal/formal.mk
 FORMAL_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x28.sv models/fakeram_256x128.sv
 FORMAL_RTL = $(abspath $(csr_slice_RTL) $(FORMAL_MODELS))
@@ -30,24 +30,32 @@ formal_extra_dispatch := -D DISPATCH_ASSUME=0
 formal_defines = $(foreach checker,STAGER READER DISPATCHER,-D $(checker)_ASSUME=$(if $(filter $(checker),$(1)),0,1))
 
 # Mutant proofs: the miter of the unit that holds each survivor
-FORMAL_MUTANTS := top8 top15 top95 slice0 top103
+FORMAL_MUTANTS := top8 top15 top95 slice0 top103 slice108
 formal_miter_top8 := pointer_miter
 formal_miter_top15 := reader_miter
 formal_miter_top95 := stager_miter
 formal_miter_slice0 := stager_miter
 formal_miter_top103 := reader_miter
+formal_miter_slice108 := packer_miter
+
+# Survivors that a miter tells apart from the original: the outputs alone are
+# compared, and bounded model checking must find where they differ
+FORMAL_DISTINCT := slice1 slice13
+formal_miter_slice1 := pointer_miter
+formal_miter_slice13 := reader_miter
 
 formal_miter_file = formal/$(1).sv
 formal_miter_defines = $(call formal_defines) $(if $(filter reader_miter,$(1)),-D DISPATCH_ASSUME=1)
 
 # Write the job, run it in its own folder and keep its exit code and wall
-# time beside the log. Arguments: folder, top, defines, files, mode, depth.
+# time beside the log. Arguments: folder, top, defines, files, mode, depth,
+# and the engine, smtbmc with Yices unless given.
 # sby runs its base case and its induction at once, two threads a job, so
 # make -j3 keeps to six. It is kept off make's job server, whose flags it
 # cannot always read.
 define formal_job
 	@rm -rf $(1) && mkdir -p $(1)
-	@sed -e 's|@MODE@|$(5)|' -e 's|@DEPTH@|$(6)|' -e 's|@BUDGET@|$(FORMAL_BUDGET_S)|' -e 's|@TOP@|$(2)|' \
+	@sed -e 's|@MODE@|$(5)|' -e 's|@DEPTH@|$(6)|' -e 's|@ENGINE@|$(or $(7),smtbmc yices)|' -e 's|@BUDGET@|$(FORMAL_BUDGET_S)|' -e 's|@TOP@|$(2)|' \
 	  -e 's|@DEFINES@|$(3)|' -e 's|@FILES@|$(4)|' -e 's|@ENV@|$(abspath $(FORMAL_ENV))|' $(FORMAL_SBY) > $(1)/proof.sby
 	@echo "formal: $(notdir $(1)): $(2), $(5) to depth $(6), budget $(FORMAL_BUDGET_S) s"
 	@start=$$(date +%s); env -u MAKEFLAGS -u MFLAGS sby -f $(1)/proof.sby -d $(1)/run > $(1)/run.log 2>&1; echo $$? > $(1)/exit_code; \
@@ -95,12 +103,24 @@ $(FORMAL)/mutants/%/exit_code: $(FORMAL)/copies/%/files.f $(FORMAL_SOURCES) $(cs
 	  $(call formal_miter_defines,$(formal_miter_$*)) -D MUTANT_$* $(if $(shell grep -l 'parameter bit MUTANT' $(<D)/*.sv),-D MUTANT_PARAMETER), \
 	  $(FORMAL_RTL) $(abspath $(shell cat $<)) $(abspath $(FORMAL_CHECKERS) $(call formal_miter_file,$(formal_miter_$*))),prove,$(FORMAL_DEPTH))
 
+# Each survivor that changes the outputs, to the step where they first differ.
+# These run on ABC's bmc3, because smtbmc with Yices had reached only step 8
+# of the pointer miter after 600 s.
+$(FORMAL)/distinct/%/exit_code: $(FORMAL)/copies/%/files.f $(FORMAL_SOURCES) $(csr_slice_RTL)
+	$(call formal_job,$(@D),$(formal_miter_$*), \
+	  $(call formal_miter_defines,$(formal_miter_$*)) -D MUTANT_$* -D OUTPUTS_ONLY $(if $(shell grep -l 'parameter bit MUTANT' $(<D)/*.sv),-D MUTANT_PARAMETER), \
+	  $(FORMAL_RTL) $(abspath $(shell cat $<)) $(abspath $(FORMAL_CHECKERS) $(call formal_miter_file,$(formal_miter_$*))),bmc,$(FORMAL_CONTROL_DEPTH),abc bmc3)
+
 # The mutant proofs count only with every invariant proved
 .PHONY: formal-mutants
-formal-mutants: formal-invariants $(foreach run,$(FORMAL_MUTANTS),$(FORMAL)/mutants/$(run)/exit_code)
+formal-mutants: formal-invariants $(foreach run,$(FORMAL_MUTANTS),$(FORMAL)/mutants/$(run)/exit_code) \
+  $(foreach run,$(FORMAL_DISTINCT),$(FORMAL)/distinct/$(run)/exit_code)
 	$(call formal_summary,$(FORMAL)/mutants,$(FORMAL_MUTANTS),equivalent,$(FORMAL)/mutants/summary.txt)
+	$(call formal_summary,$(FORMAL)/distinct,$(FORMAL_DISTINCT),no-difference-found,$(FORMAL)/distinct/summary.txt,outputs-differ)
 	@! awk 'NR > 1 && $$2 != "equivalent"' $(FORMAL)/mutants/summary.txt | grep -q . || \
 	  { echo "formal-mutants: FAIL a survivor is not proved equivalent (a counterexample becomes a bench test)"; exit 1; }
+	@! awk 'NR > 1 && $$2 != "outputs-differ"' $(FORMAL)/distinct/summary.txt | grep -q . || \
+	  { echo "formal-mutants: FAIL a survivor listed as distinct showed no output difference"; exit 1; }
 	@echo "formal-mutants: PASS"
 
 # Reach, under the same assumptions, a state in which each mutant differs

@@ -42,7 +42,8 @@ module pointer_miter
             assume (!reset_n);
     end
 
-    // Two sides, each a dispatcher and a crossbar wired as in the slice
+    // Two sides, each a dispatcher and a crossbar wired as in the slice. The
+    // mutated side takes both from the mutated copy.
     logic [1:0]                     pointer_read         [2];
     logic [2*POINTER_ADDR_BITS-1:0] pointer_read_address [2];
     logic [2*POINTER_BITS-1:0]      pointer_read_data    [2];
@@ -66,33 +67,59 @@ module pointer_miter
     logic [POINTER_WORD_BITS-1:0]   pointer_bank_data    [2][POINTER_BANKS];
     logic [POINTER_WORD_BITS-1:0]   pointer_read_word    [2][POINTER_BANKS];
 
-    for (genvar side = 0; side < 2; side++) begin : g_side
-        row_dispatcher u_dispatcher (
-            .clk                 (clk),
-            .reset_n             (reset_n),
-            .scan_en             (1'b0),
-            .request_valid       (request_valid),
-            .request_desc        (request_desc),
-            .request_release     (request_release),
-            .complete_rows       (complete_rows),
-            .oldest_row          (oldest_row),
-            .release_settled     (release_settled),
-            .pointer_write       (pointer_write),
-            .pointer_read        (pointer_read[side]),
-            .pointer_read_address(pointer_read_address[side]),
-            .pointer_read_data   (pointer_read_data[side]),
-            .row_done            (row_done),
-            .row_load            (row_load[side]),
-            .load_address        (load_address[side]),
-            .load_first          (load_first[side]),
-            .load_end            (load_end[side]),
-            .load_count_last     (load_count_last[side]),
-            .load_col_start      (load_col_start[side]),
-            .load_col_end        (load_col_end[side]),
-            .load_window_row     (load_window_row[side]),
-            .load_seq            (load_seq[side])
-        );
+    row_dispatcher u_dispatcher_original (
+        .clk                 (clk),
+        .reset_n             (reset_n),
+        .scan_en             (1'b0),
+        .request_valid       (request_valid),
+        .request_desc        (request_desc),
+        .request_release     (request_release),
+        .complete_rows       (complete_rows),
+        .oldest_row          (oldest_row),
+        .release_settled     (release_settled),
+        .pointer_write       (pointer_write),
+        .pointer_read        (pointer_read[0]),
+        .pointer_read_address(pointer_read_address[0]),
+        .pointer_read_data   (pointer_read_data[0]),
+        .row_done            (row_done),
+        .row_load            (row_load[0]),
+        .load_address        (load_address[0]),
+        .load_first          (load_first[0]),
+        .load_end            (load_end[0]),
+        .load_count_last     (load_count_last[0]),
+        .load_col_start      (load_col_start[0]),
+        .load_col_end        (load_col_end[0]),
+        .load_window_row     (load_window_row[0]),
+        .load_seq            (load_seq[0])
+    );
 
+    row_dispatcher_mutant u_dispatcher_mutant (
+        .clk                 (clk),
+        .reset_n             (reset_n),
+        .scan_en             (1'b0),
+        .request_valid       (request_valid),
+        .request_desc        (request_desc),
+        .request_release     (request_release),
+        .complete_rows       (complete_rows),
+        .oldest_row          (oldest_row),
+        .release_settled     (release_settled),
+        .pointer_write       (pointer_write),
+        .pointer_read        (pointer_read[1]),
+        .pointer_read_address(pointer_read_address[1]),
+        .pointer_read_data   (pointer_read_data[1]),
+        .row_done            (row_done),
+        .row_load            (row_load[1]),
+        .load_address        (load_address[1]),
+        .load_first          (load_first[1]),
+        .load_end            (load_end[1]),
+        .load_count_last     (load_count_last[1]),
+        .load_col_start      (load_col_start[1]),
+        .load_col_end        (load_col_end[1]),
+        .load_window_row     (load_window_row[1]),
+        .load_seq            (load_seq[1])
+    );
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
         // Keep each bank's read register and leave its contents free. A read
         // gives any word, the same on both sides for one address in one
         // cycle, so every real memory is one case of this.
@@ -169,40 +196,40 @@ module pointer_miter
     // Checks follow the original side's first reset
     logic reset_seen;
 
-    assign reset_seen = g_side[0].u_dispatcher.u_dispatcher_invariants.reset_seen_q;
+    assign reset_seen = u_dispatcher_original.u_dispatcher_invariants.reset_seen_q;
 
     // Dispatcher registers
     logic same_dispatcher;
     logic [REQUEST_SLOTS-1:0] same_slot;
 
     for (genvar k = 0; k < REQUEST_SLOTS; k++) begin : g_slot
-        assign same_slot[k] = g_side[0].u_dispatcher.slot[k] == g_side[1].u_dispatcher.slot[k];
+        assign same_slot[k] = u_dispatcher_original.slot[k] == u_dispatcher_mutant.slot[k];
     end
 
     assign same_dispatcher =
-        g_side[0].u_dispatcher.seq_in_q == g_side[1].u_dispatcher.seq_in_q &&
-        g_side[0].u_dispatcher.active_valid_q == g_side[1].u_dispatcher.active_valid_q &&
-        g_side[0].u_dispatcher.active_row_q == g_side[1].u_dispatcher.active_row_q &&
-        g_side[0].u_dispatcher.active_row_next_q == g_side[1].u_dispatcher.active_row_next_q &&
-        g_side[0].u_dispatcher.active_index_q == g_side[1].u_dispatcher.active_index_q &&
-        g_side[0].u_dispatcher.active_rows_m1_q == g_side[1].u_dispatcher.active_rows_m1_q &&
-        g_side[0].u_dispatcher.active_col_start_q == g_side[1].u_dispatcher.active_col_start_q &&
-        g_side[0].u_dispatcher.active_col_end_q == g_side[1].u_dispatcher.active_col_end_q &&
-        g_side[0].u_dispatcher.active_seq_q == g_side[1].u_dispatcher.active_seq_q &&
-        g_side[0].u_dispatcher.slot_head_q == g_side[1].u_dispatcher.slot_head_q &&
-        g_side[0].u_dispatcher.slot_tail_q == g_side[1].u_dispatcher.slot_tail_q &&
-        g_side[0].u_dispatcher.slot_count_q == g_side[1].u_dispatcher.slot_count_q &&
-        g_side[0].u_dispatcher.held_q == g_side[1].u_dispatcher.held_q &&
-        g_side[0].u_dispatcher.turn_q == g_side[1].u_dispatcher.turn_q &&
-        g_side[0].u_dispatcher.s1_valid_q == g_side[1].u_dispatcher.s1_valid_q &&
-        g_side[0].u_dispatcher.s1_reader_q == g_side[1].u_dispatcher.s1_reader_q &&
-        g_side[0].u_dispatcher.s1_window_row_q == g_side[1].u_dispatcher.s1_window_row_q &&
-        g_side[0].u_dispatcher.s1_start_select_q == g_side[1].u_dispatcher.s1_start_select_q &&
-        g_side[0].u_dispatcher.s1_end_select_q == g_side[1].u_dispatcher.s1_end_select_q &&
-        g_side[0].u_dispatcher.s1_col_start_q == g_side[1].u_dispatcher.s1_col_start_q &&
-        g_side[0].u_dispatcher.s1_col_end_q == g_side[1].u_dispatcher.s1_col_end_q &&
-        g_side[0].u_dispatcher.s1_seq_q == g_side[1].u_dispatcher.s1_seq_q &&
-        g_side[0].u_dispatcher.pending_q == g_side[1].u_dispatcher.pending_q &&
+        u_dispatcher_original.seq_in_q == u_dispatcher_mutant.seq_in_q &&
+        u_dispatcher_original.active_valid_q == u_dispatcher_mutant.active_valid_q &&
+        u_dispatcher_original.active_row_q == u_dispatcher_mutant.active_row_q &&
+        u_dispatcher_original.active_row_next_q == u_dispatcher_mutant.active_row_next_q &&
+        u_dispatcher_original.active_index_q == u_dispatcher_mutant.active_index_q &&
+        u_dispatcher_original.active_rows_m1_q == u_dispatcher_mutant.active_rows_m1_q &&
+        u_dispatcher_original.active_col_start_q == u_dispatcher_mutant.active_col_start_q &&
+        u_dispatcher_original.active_col_end_q == u_dispatcher_mutant.active_col_end_q &&
+        u_dispatcher_original.active_seq_q == u_dispatcher_mutant.active_seq_q &&
+        u_dispatcher_original.slot_head_q == u_dispatcher_mutant.slot_head_q &&
+        u_dispatcher_original.slot_tail_q == u_dispatcher_mutant.slot_tail_q &&
+        u_dispatcher_original.slot_count_q == u_dispatcher_mutant.slot_count_q &&
+        u_dispatcher_original.held_q == u_dispatcher_mutant.held_q &&
+        u_dispatcher_original.turn_q == u_dispatcher_mutant.turn_q &&
+        u_dispatcher_original.s1_valid_q == u_dispatcher_mutant.s1_valid_q &&
+        u_dispatcher_original.s1_reader_q == u_dispatcher_mutant.s1_reader_q &&
+        u_dispatcher_original.s1_window_row_q == u_dispatcher_mutant.s1_window_row_q &&
+        u_dispatcher_original.s1_start_select_q == u_dispatcher_mutant.s1_start_select_q &&
+        u_dispatcher_original.s1_end_select_q == u_dispatcher_mutant.s1_end_select_q &&
+        u_dispatcher_original.s1_col_start_q == u_dispatcher_mutant.s1_col_start_q &&
+        u_dispatcher_original.s1_col_end_q == u_dispatcher_mutant.s1_col_end_q &&
+        u_dispatcher_original.s1_seq_q == u_dispatcher_mutant.s1_seq_q &&
+        u_dispatcher_original.pending_q == u_dispatcher_mutant.pending_q &&
         &same_slot;
 
     // Read registers, wherever the dispatcher takes them. Bank 0 of the
@@ -212,7 +239,7 @@ module pointer_miter
     logic [POINTER_BANKS-1:0] read_free;
     logic [1:0]               pair_used;
 
-    assign pair_used = g_side[0].u_dispatcher.s1_valid_q;
+    assign pair_used = u_dispatcher_original.s1_valid_q;
 
     for (genvar b = 0; b < POINTER_BANKS; b++) begin : g_bank
         assign same_read[b] = pointer_read_word[0][b] == pointer_read_word[1][b];

@@ -224,15 +224,25 @@ module reader_miter
     end
 `endif
 
-    // Every output in every step
+    // Walk outputs in every step, and the head where the packer takes it: its
+    // fields while it is valid, and its entries up to its count. A reset
+    // cycle can load the head register from the start state while the head
+    // is not valid.
+    logic [WORD_ENTRIES-1:0] same_entry;
+
+    for (genvar i = 0; i < WORD_ENTRIES; i++) begin : g_entry
+        assign same_entry[i] = 4'(i) >= head_count[0]
+            || head_entries[0][RENTRY_BITS*i +: RENTRY_BITS] == head_entries[1][RENTRY_BITS*i +: RENTRY_BITS];
+    end
+
     always_comb begin
         if (reset_seen) begin
             walk_outputs_match: assert (row_done[0] == row_done[1] && bank_request[0] == bank_request[1]
                 && bank_address[0] == bank_address[1] && read_bank[0] == read_bank[1]);
-            head_outputs_match: assert (head_valid[0] == head_valid[1] && head_entries[0] == head_entries[1]
-                && head_count[0] == head_count[1] && head_window_row[0] == head_window_row[1]
-                && head_seq[0] == head_seq[1] && head_row_end[0] == head_row_end[1]
-                && head_next_end[0] == head_next_end[1]);
+            head_outputs_match: assert (head_valid[0] == head_valid[1] && (!head_valid[0]
+                || (&same_entry && head_count[0] == head_count[1] && head_window_row[0] == head_window_row[1]
+                    && head_seq[0] == head_seq[1] && head_row_end[0] == head_row_end[1]
+                    && head_next_end[0] == head_next_end[1])));
         end
     end
 

@@ -85,13 +85,35 @@ MUTANTS = {
         ],
     },
     "slice0": {
-        "place": "rtl/write_stager.sv:274",
+        "place": "rtl/write_stager.sv:275",
         "change": "queue slot 3 keeps its wait count where it would be cleared",
         "edits": [(
             "rtl/write_stager.sv",
             "            else\n                queue_wait_q[q] <= 4'd0;",
             "            else if (q != 3)\n                queue_wait_q[q] <= 4'd0;",
         )],
+    },
+    "slice1": {
+        "place": "rtl/row_dispatcher.sv:279",
+        "change": "bit 4 of slot_release stuck at 0 where a request becomes the candidate from a waiting slot",
+        "edits": [(
+            "rtl/row_dispatcher.sv",
+            "            entering_release = slot_release;",
+            "            entering_release = slot_release & 8'hef;",
+        )],
+    },
+    "slice13": {
+        "place": "rtl/row_reader.sv:340",
+        "change": "merge_mode inverted in the idle push of reader 2",
+        "edits": [
+            READER_PARAMETER,
+            reader_instance(2),
+            (
+                "rtl/row_reader.sv",
+                "(merge_count_q != 3'd0 && !merge_mode)",
+                "(merge_count_q != 3'd0 && (MUTANT ? merge_mode : !merge_mode))",
+            ),
+        ],
     },
     "slice108": {
         "place": "rtl/output_packer.sv:92",
@@ -137,6 +159,11 @@ CONTROLS = {
     "control_top103": ("rtl/row_reader.sv", "            else if (row_load && walk_valid_q)\n                wait_valid_q <= 1'b1;",
                        "            else if (row_load && walk_valid_q)\n                wait_valid_q <= 1'b0;",
                        "a row sent to a walking reader is dropped"),
+    "control_slice108": ("rtl/output_packer.sv",
+                         "                    if (!first_found) begin\n                        first_found = 1'b1;",
+                         "                    if (!first_found) begin\n                        second_found = 1'b1;\n"
+                         "                        first_found = 1'b1;",
+                         "second_found forced high in the branch taken while first_found is low"),
 }
 
 for name, (path, text, replacement, change) in CONTROLS.items():
