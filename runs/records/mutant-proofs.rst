@@ -295,3 +295,138 @@ equivalence step proves it equivalent. A second run of ``make -j3
 formal-invariants formal-mutants`` on commit ``8564cc7`` gave the same
 verdicts, all six invariants and all five miters proved, the miters in 68 to
 241 s.
+
+Survivors of the release 1.7 mutant check
+-----------------------------------------
+
+The slice's mutant check on the release 1.7 RTL (commit ``3a9eb8f``, whose
+slice RTL later commits leave unchanged) left four survivors. The check's own
+equivalence step had stopped on each of them at its limit of eight time
+frames:
+
+.. code-block:: text
+
+   No output failed in 7 frames.  Time =     0.07 sec
+   Reached limit on the number of timeframes (8).
+
+Each survivor then went to the miter of its unit, with ``make -j2
+formal-mutants formal-controls formal-covers`` and ``FORMAL_BUDGET_S=600``
+on the harnesses of commit ``b42bdc2`` (SBY 0.68, Yosys 0.69, Yices 2.7.0,
+ABC 1.01). Two are equivalent. The other
+two change the outputs of their unit, and ``formal-mutants`` now runs them as
+bounded checks that must find the difference (list ``FORMAL_DISTINCT``).
+Steps are half clock cycles, counted from the reset at step 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change (entry of ``scripts/mutant_rtl.py``)
+     - Run
+     - Wall time
+     - Result
+   * - slice 0
+     - ``write_stager.sv:275``, queue slot 3 keeps its wait count where it
+       would be cleared (``slice0``, the change of the earlier slice 0)
+     - stager miter, k-induction, 8 steps
+     - 66 s
+     - equivalent
+   * - slice 1
+     - ``row_dispatcher.sv:279``, bit 4 of ``slot_release`` stuck at 0 as a
+       waiting request becomes the candidate (``slice1``)
+     - pointer miter, outputs only, bounded to 24 steps with ABC's bmc3
+     - 78 s
+     - outputs differ at step 9 (``rows_loaded_match``)
+   * - slice 13
+     - ``row_reader.sv:340``, ``merge_mode`` inverted in the idle push of
+       reader 2 (``slice13``)
+     - reader miter, outputs only, as slice 1
+     - 50 s
+     - outputs differ at step 13 (``head_outputs_match``)
+   * - slice 109 (control)
+     - ``output_packer.sv:92``, ``second_found`` forced low where
+       ``first_found`` is low (``slice108``, the change of release 1.3's
+       slice 108)
+     - packer miter, k-induction, 8 steps
+     - 64 s
+     - equivalent
+
+Slice 1 adds 16 rows too few to ``pending_q`` when a request whose release
+count has bit 4 set becomes the candidate from a request slot. In the
+counterexample the mutated dispatcher then sends a row to a reader that the
+original still holds back as incomplete. The pointer miter leaves the
+stager's outputs free (``complete_rows``, ``oldest_row`` and
+``release_settled``), so the trace is not one that the slice can produce as
+it stands. Read from the RTL, the slice fares worse: the stager settles the
+full release count, so once every release has been applied ``pending_q``
+stands 16 below zero, the window's complete count is negative and no later
+row is sent until ``rst_n``. The first run of this miter, with smtbmc and
+Yices, reached step 8 and stopped at its 600 s budget without an answer,
+and the bounded checks moved to bmc3 for that reason.
+
+In a cycle without a new word, slice 13 queues the reader's held entries
+while a head waits, and keeps them while the queue is empty. In the counterexample a word of seven entries
+becomes the head and the next word's entries are held. As the packer pops
+the head, the mutated reader queues the held entries at once, while the
+original queues them a cycle later, so ``head_valid`` differs. The merge
+bench of the testbench already finds this change. On a copy of the RTL with
+reader 2 of every slice mutated, four of its eleven cases fail (``make
+merge-bench``, 11 passed on the RTL as written):
+
+.. code-block:: text
+
+   slice13 bank_conflict          fail   1 s  CHECK FAIL merge_rule_push
+   slice13 random:1               fail   0 s  CHECK FAIL merge_rule_push
+   slice13 random:2               fail   1 s  CHECK FAIL merge_rule_push
+   slice13 random:3               fail   0 s  CHECK FAIL merge_rule_push
+
+The sign-off's mutant check runs the main bench alone, so the mutant
+survives there as top 96 did.
+
+Slice 109 cannot change anything, because ``second_found`` rises only once
+``first_found`` is high. The check mutates the multiplexer of one pass of
+the loop, and the entry forces the value low in every pass. Either way each
+forced value is already low in the original, so the proof of the entry
+covers the single pass too, though that single pass was not proved on its
+own. The packer had no miter, so ``formal/packer_miter.sv`` was added. It
+holds every packer register equal and compares every output.
+
+The miters changed with these runs:
+
+* The pointer miter takes the dispatcher of the mutated side from the
+  mutated copy too, where both sides had used the original. Top 8 was proved
+  again (121 s).
+* The reader miter compares the head's fields only while the head is valid,
+  and its entries only up to its count, which is what the packer takes. A
+  reset cycle can load the head register from the start state while the
+  head is not valid, and the first slice 13 run failed on that at step 1.
+* ``formal/proof.sby.in`` takes its engine from the run, smtbmc with Yices
+  unless a rule names another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Before (commit ``7e0f9f9``)
+     - Now
+   * - ``formal-invariants``
+     - 6 of 6 proved
+     - 6 of 6 proved
+   * - ``formal-mutants``
+     - 5 of 5 equivalent
+     - 6 of 6 equivalent, and 2 of 2 distinct with outputs that differ
+   * - ``formal-controls``
+     - 11 of 11 counterexamples
+     - 12 of 12 counterexamples
+   * - ``formal-covers``
+     - 5 of 5 reached
+     - 6 of 6 reached
+
+The new control ``control_slice108`` forces ``second_found`` high in the same
+branch, and the packer miter finds it at step 3 (``head_pops_match``). The
+new cover shows the packer take two heads in one beat, after the branch of
+slice 109 has run.
+
+Not checked: neither counterexample was replayed in the slice or in the
+main bench, and the stall that slice 1 causes in the slice is read from the
+RTL, not run.
