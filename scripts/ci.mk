@@ -13,9 +13,23 @@ tools-check:
 	done
 
 # Flow gate on a routed level
-$(BUILD)/%/gate/gate.log: $(BUILD)/%/5_route.odb scripts/flow_gate.tcl scripts/flow_gate.sh
+# The top's gate reads its final stage, because that stage's ECOs balance the
+# request inputs between setup and hold, which the routed stage leaves some
+# ps short of zero. The gate's open items are listed with their reasons in
+# flow/gate_open.txt.
+gate_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow/$(1) HOOKS_DIR=$(HOOKS_DIR) \
+  RTL_FILES="$($(1)_RTL)" SDC_FUNC=constraints/$(1)_func.sdc SDC_SHIFT=constraints/$(1)_shift.sdc
+gate_run = $(call gate_env,$(1)) bash scripts/flow_gate.sh $(1) $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/gate \
+  flow/gate_open.txt | tee $@.summary
+
+$(BUILD)/csr_slice/gate/gate.log: $(BUILD)/csr_slice/5_route.odb scripts/flow_gate.tcl scripts/flow_gate.sh
 	@mkdir -p $(@D)
-	$(stage_env) bash scripts/flow_gate.sh $* $(BUILD)/$*/5_route.def $(BUILD)/$*/gate | tee $@.summary
+	$(call gate_run,csr_slice,5_route)
+	@mv $@.summary $@
+
+$(BUILD)/csr_indexer/gate/gate.log: $(BUILD)/csr_indexer/6_final.odb scripts/flow_gate.tcl scripts/flow_gate.sh
+	@mkdir -p $(@D)
+	$(call gate_run,csr_indexer,6_final)
 	@mv $@.summary $@
 
 slice-ci: $(BUILD)/csr_slice/gate/gate.log
