@@ -423,19 +423,19 @@ stitched by location after a first placement, into 36 chains.
    * - each slice
      - 8
      - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]`` for slice k
-     - 12,502
-     - 1,562 or 1,563
+     - 12,577
+     - 1,572 or 1,573
    * - top
      - 4
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 12,063
-     - 3,015 or 3,016
+     - 12,081
+     - 3,018 or 3,021
 
 Shift runs in mode ``shift`` at 200 MHz, on ``clk`` alone, with
 ``test_mode`` and ``scan_en`` high. ``scan_en`` opens every clock gate
 through its test enable, and ``test_mode`` turns the SRAMs' chip enables
 off. One load takes the longest chain times 5 ns, which is
-3,016 x 5 ns = 15.1 us. The kit's scan flop has only an inverted output, so
+3,021 x 5 ns = 15.1 us. The kit's scan flop has only an inverted output, so
 data inverts at each flop of a chain, and the shift simulation expects this.
 
 The divider register is left out of the chains, with its scan input tied

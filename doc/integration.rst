@@ -8,14 +8,15 @@ M7 and its power on M8 and M9, and it has no pins on its east edge. It holds
 four copies of the hardened partition ``csr_slice``, two of them mirrored,
 and 48 SRAMs. These notes give what you need to place, connect, clock, power
 and test it. Figures are measured on the routed block in the release run of
-release 1.6 (record release-1.6) unless they name another run or are marked
+release 1.7 (record release-1.7) unless they name another run or are marked
 as estimates.
 
-Release 1.6 adds a counter wrap flag (``STATUS[2]``, ``WRAPPED``) to the
-top's register block, and ``ID`` reads revision 0x02. The top is rebuilt
-from its RTL around release 1.5's slice, whose layout, abstract, Liberty
-and GDS do not change. Outline, ports and pins stay as they are. Take the
-top's views of this release, and keep the slice's views of release 1.5.
+Release 1.7 mends two release-ordering faults in the slice and times every
+port against the neighbours' clock arrival (section Clock). Both levels are
+rebuilt from their RTL, so take the views of both from this release. The
+outline, ports and pins stay as they are, and the interface's timing is
+unchanged apart from the release rules that the Cheraw-CSR interface gives
+in sections Ingest and Window requests.
 
 Edges
 ~~~~~
@@ -54,9 +55,10 @@ Budgets
 ~~~~~~~
 
 The top's port budgets are the specification's outside delays. Each applies
-both ways on its interface and counts from the mean clock arrival at the
-block's port registers of that interface. Drivers are ``BUFx4_ASAP7_75t_R``
-and loads 10 fF, and ``clk`` is driven by ``BUFx8_ASAP7_75t_R``.
+both ways on its interface and counts from the neighbours' registers, which
+you must clock at the PE array's insertion (section Clock). Drivers are
+``BUFx4_ASAP7_75t_R`` and loads 10 fF, and ``clk`` is driven by
+``BUFx8_ASAP7_75t_R``.
 
 .. list-table:: Top port budgets, maximum delay outside the block
    :header-rows: 1
@@ -90,7 +92,12 @@ and loads 10 fF, and ``clk`` is driven by ``BUFx8_ASAP7_75t_R``.
      - ``clk`` at 5 ns
      - 50% of the period, 2,500 ps
 
-The minimum delay is 0 ps on every port. The slices' own port budgets, which
+The constraints place the neighbours' registers against the block's
+reference register, the register nearest the mean clock arrival, at each
+corner. Every input's maximum delay is its budget plus the time by which the
+neighbours clock later than that register, and every output's minimum delay
+is 0 ps less that time. Every input's minimum delay is 0 ps and every
+output's maximum delay is its budget. The slices' own port budgets, which
 the slice's sign-off uses, are derived in the Cheraw-CSR floorplan, section
 Slice port budgets. They are internal to the block.
 
@@ -99,10 +106,33 @@ Clock
 
 ``clk`` enters at the southwest corner on M4, at y = 10.33 um. Deliver it to
 this pin at the same moment as to the roots of the PE array's and the vector
-unit's trees. The block's tree matches the PE array's insertion, 646 ps for
-``clk`` and 765 ps for ``axi_clk`` at SS with the late derate, as the
-Cheraw-CSR clocking document describes in section Insertion. Its sinks and
-port registers land as follows.
+unit's trees, so that the neighbours' registers are clocked as the table
+below gives. The block's constraints time every port against these figures.
+
+.. list-table:: Clock arrival at the neighbours' registers, from the root
+   :header-rows: 1
+
+   * - Clock
+     - SS, late derate
+     - TT
+     - FF
+   * - ``clk``
+     - 646 ps
+     - 498 ps
+     - 415 ps
+   * - ``axi_clk`` (the AXI master's registers)
+     - 765 ps
+     - 570 ps
+     - 461 ps
+
+The SS figures are the PE array's insertion. The TT and FF figures scale
+them as the block's own port registers scale between the corners. If your
+neighbours' trees scale otherwise, time the ports with your figures.
+
+The block's tree keeps every sink at or below 646 ps (``clk``) and 765 ps
+(``axi_clk``) at SS, as the Cheraw-CSR clocking document describes in section
+Insertion, and stands as late as that allows. Its sinks and port registers
+land as follows.
 
 .. list-table:: Clock arrival from the ``clk`` pin, flat through both levels
    :header-rows: 1
@@ -111,31 +141,33 @@ port registers land as follows.
      - SS, late derate
      - FF
    * - every ``clk`` sink, slices, SRAM clock pins and spare flops included
-     - 564.0 to 633.2 ps
-     - 355.2 to 410.5 ps
+     - 581.5 to 642.0 ps
+     - 366.0 to 419.4 ps
    * - every ``axi_clk`` sink, the top's four spare flops on it included
-     - 731.0 to 746.6 ps
-     - 439.0 to 449.7 ps
+     - 732.2 to 747.4 ps
+     - 437.8 to 449.0 ps
    * - ingest port registers, mean
-     - 602.0 ps
-     - 385.5 ps
+     - 618.9 ps
+     - 395.0 ps
    * - request port registers, mean
-     - 608.7 ps
-     - 393.1 ps
+     - 613.5 ps
+     - 397.1 ps
    * - gather port registers, mean
-     - 606.9 ps
-     - 397.4 ps
+     - 611.6 ps
+     - 398.5 ps
    * - AXI port registers, mean
-     - 733.4 ps
-     - 440.6 ps
+     - 736.0 ps
+     - 440.0 ps
    * - skew over all ``clk`` sinks
-     - 69.2 ps
-     - 55.3 ps
+     - 60.5 ps
+     - 53.4 ps
 
-The figures come from ``make check-clock`` in the release 1.6 run. At SS
-the north port registers (requests, gather) clock 5 to 7 ps after the south
-ones (ingest), and at FF the three means lie within 12 ps of each other.
-Allow for that difference between the north and south interfaces.
+The figures come from ``make check-clock`` in the release 1.7 run. The
+block's reference register, which the top's sign-off counts from, is
+clocked at 622.3 ps (``clk``) and 736.3 ps (``axi_clk``) at SS, so the
+neighbours clock 23.7 and 28.7 ps later than it, and 11.6 and 18.5 ps later
+at FF (top sign-off, ``func``). Every port's timing counts those
+differences.
 
 ``axi_clk`` is made inside the block by dividing ``clk`` by two, so the AXI
 master must run on ``clk``. It drives and samples the AXI ports only on
@@ -196,16 +228,14 @@ configuration domain is clocked by ``clk`` and the SRAMs are disabled.
      - Length
    * - 8 in each slice k
      - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``
-     - 1,562 or 1,563 flops
+     - 1,572 or 1,573 flops
    * - 4 in the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 3,020 flops (3,015 or 3,016 in release 1.5)
+     - 3,018 or 3,021 flops
 
-One load takes 3,020 x 5 ns = 15.1 us. Release 1.6 added 17
-flops to the top's chains, the sixteen counters' wrap terms and the flag,
-all on ungated ``clk`` leaves. ASAP7's scan flop has only an inverted
-output, so data inverts at each flop of a chain. The divider register is
-not in a chain.
+One load takes 3,021 x 5 ns = 15.1 us. ASAP7's scan flop has only an
+inverted output, so data inverts at each flop of a chain. The divider
+register is not in a chain.
 
 Power
 ~~~~~
@@ -244,28 +274,27 @@ specification's 3% static drop per rail is shared as 1.5% in each slice and
      - 108.2 mW
      - 24.2 mW
      - 84.0 mW
-     - 0.88%
-     - 0.94%
+     - 1.02%
+     - 1.11%
    * - top, own cells
-     - 29.6 mW
-     - 29.6 mW
+     - 29.8 mW
+     - 29.8 mW
      - none
      - 
      - 
    * - top, with the four slices
-     - 462.3 mW
-     - 126.3 mW
+     - 462.7 mW
+     - 126.6 mW
      - 336.0 mW
      - 0.92%
      - 1.17%
 
-The standard cells split into 72.2 mW internal, 53.6 mW switching and 0.5 mW
-leakage power over the block, of which the clock networks take 25.2 mW, the
-registers 52.2 mW, the spare cells 0.2 mW and the wrap flag's seventeen
-flops 0.03 mW (Cheraw-CSR design plan,
+The standard cells split into 73.1 mW internal, 53.0 mW switching and 0.5 mW
+leakage power over the block, of which the clock networks take 25.1 mW, the
+registers 51.9 mW and the spare cells 0.2 mW (Cheraw-CSR design plan,
 sections Release 1.4 power and cells and Release 1.5 spare cells and
-revision). Release 1.5 drew 462.6 mW, 126.6 mW of it in standard cells, and release
-1.4 461.8 mW and 125.7 mW.
+revision). Release 1.6 drew 462.3 mW, 126.3 mW of it in standard cells, and
+release 1.5 462.6 mW and 126.6 mW.
 
 The SRAMs count as 4 mW for each value bank and 1 mW for each pointer bank
 (144 mW for the block), the specification's estimates, because their views
@@ -375,9 +404,10 @@ AXI corner), with D, SI and SE on the low tie, and it is in no scan chain.
 A slice's spares lie inside its abstract, so a fix in a slice is made on
 the slice's own layout.
 
-The slice's spares are unchanged in release 1.6. The top's were placed
-again by the same plan around release 1.6's netlist: 64 groups again, 1.31%
-of the placed cell area, with every placed cell within 28.1 um of a group.
+Both levels' spares were placed again by the same plan around release
+1.7's netlists: in the slice 67 groups, 1.20% of the placed cell area, with
+every placed cell within 18.7 um of a group, and at the top 64 groups,
+1.27%, within 28.1 um.
 
 The spares serve a small fix: a few gates and at most one flop, within
 reach of one group (20 um in the slice, 30 um at the top). A changed
@@ -407,12 +437,13 @@ needs from the group's tie nets to the nets of the fix, connect the output,
 remove the wires of every touched net and route those nets again. The base
 layers stay as they are.
 
-The project's ECO flow does this for every change after release 1.6. Its
-start is release 1.6's routed databases of both levels, rebuilt from the
-release commit. ``make eco-start`` compares their DEF and GDS with the
-digests in ``eco/start.digests`` and stops on any difference. The slice's
-digests there equal release 1.5's, because release 1.6 leaves the slice as
-it was. The change is given as a connection table (rows of instance, pin
+The project's ECO flow does this. Its start is release 1.6's routed
+databases of both levels, rebuilt from that release's commit, and the flow
+runs at commit ``e0f9aba`` (release 1.6), because release 1.7 re-implements
+both levels. The README gives the steps. A change to release 1.7 in metal
+first needs the start and the trial table moved to release 1.7's databases.
+``make eco-start`` compares their DEF and GDS with the digests in
+``eco/start.digests`` and stops on any difference. The change is given as a connection table (rows of instance, pin
 and net, tab-separated, new nets named ``eco_*``; ``tests/cases/eco_trial.tsv``
 is an example). ``make eco-patch`` applies the table to the start, and
 ``make eco-patch-equiv`` proves the patched netlist equal to the RTL that
@@ -460,20 +491,26 @@ Open items
 ~~~~~~~~~~
 
 The top is not signed off; the slice is (SIGNOFF PASS, with ``--release``
-too). These items were open in the release run of release 1.6:
+too). These items were open in the release run of release 1.7:
 
 - The top's DRC reports the slice's M4 on the memories' pins as standing
-  alone (M4.W.3 11,252 and M4.S.2 60 markers in 387 of 1,932 windows),
+  alone (M4.W.3 and M4.S.2 markers, counted in record release-1.7),
   because the sign-off command takes black boxes from the top's own
   instances only and the memories inside the slices have no shapes at the
   top. Every marker lies on a memory pin (``make check-memory-markers``).
   These markers go once the memories' own layouts are merged (see Memory
   layouts). The slice is signed off.
-- The request inputs' window between setup at SS and hold at FF rests on
-  SLVT logic and padding and two ECOs at the input ports. The worst of them
-  keeps 6.7 ps of setup at SS in the top's sign-off and 16.4 ps in flat
-  timing, and 8.2 ps of hold at FF in flat timing. Treat
-  their 390 ps budget as exact.
+- The request inputs, timed against the neighbours' 646 ps, keep only a few
+  ps between setup at SS and hold at FF. The top's sign-off passes them
+  with 7.1 ps of setup (``req_desc[23]``) and 3.0 ps of hold at FF
+  (``req_valid``, 3.9 ps in ``shift``). Flat timing, which extracts and
+  times with the flow's own tools and counts hold from the mean register of
+  both levels, misses setup by 2.7 ps on ``req_valid`` into
+  ``u_slice_align.request_taken_q`` and ``shift`` hold by less than 0.1 ps
+  on ``req_valid`` into ``u_request_register.skid_valid_q``. Treat the
+  390 ps budget as exact, and clock the sequencer no later than 646 ps at
+  SS. The three attempts that missed before the release configuration are
+  in record top-neighbour-port-timing.
 - Windows of 48 and 32 columns stay below the gather goal of 2.85 entries
   per reader-cycle, at 2.733 and 2.365 in the simulator. The goal holds on
   windows of 64 columns or more (2.929 at 64 columns, 3.227 on the sustained

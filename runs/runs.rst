@@ -588,3 +588,63 @@ the stage is placement. Area is standard-cell area without the macros.
      - 0
      - 7,638
      - release-1.6
+   * - release 1.7 attempt 1: ports against the neighbours, tree at the insertion limit
+     - both, flat
+     - final
+     - -21.3
+     - 
+     - +0.9
+     - none
+     - 0
+     - 
+     - top-neighbour-port-timing
+   * - release 1.7 attempt 3: spine registers 12 ps after the slices
+     - both, flat
+     - final
+     - -1.7
+     - 
+     - -5.4
+     - none
+     - 0
+     - 
+     - top-neighbour-port-timing
+   * - release 1.7 attempt 4: north request register as a capture station
+     - both, flat
+     - final
+     - 0.0
+     - 
+     - -0.8
+     - none
+     - 0
+     - 
+     - top-neighbour-port-timing
+   * - release 1.7 release run, slice (commit e4005a4)
+     - slice
+     - sign-off PASS, --release PASS
+     - +24.4
+     - 0
+     - +11.8
+     - none
+     - 0
+     - 8,736
+     - release-1.7
+   * - release 1.7 release run, top (commit e4005a4)
+     - top
+     - sign-off OPEN on the tool DRC rows
+     - +7.1
+     - 0
+     - +3.0
+     - none
+     - 0
+     - 7,866
+     - release-1.7
+   * - release 1.7 release run, flat timing (commit e4005a4)
+     - both, flat
+     - final, missed
+     - -2.7
+     - -5.9
+     - +0.6 (shift -0.0)
+     - none
+     - 0
+     - 
+     - release-1.7

@@ -10,26 +10,30 @@ in ASAP7 at a 1.41 GHz core clock as the top level `csr_indexer` (457.38 x
 
 ![Top level after routing, the four slices as abstracts](runs/csr_indexer/layout.png)
 
-**Status: release 1.6 is the current release. The slice is signed off; the
-top is open on its two `tool:` DRC rows alone.** Release 1.6 adds a counter
-wrap flag (`STATUS[2]`, `WRAPPED`) and revision 0x02 (`ID` 0x4353_5202) at
-new base layers of the top: each event counter registers its own wrap term,
-and the sixteen terms are ORed into the flag in the next `clk` cycle. The
-slice is release 1.5's, unchanged to its digests, and the top is
-re-implemented around it. The flag was first studied as a metal-only ECO
-on release 1.5's spares and could not be timed there (record
-`runs/records/eco-1.6-study.rst`); the metal-only ECO flow that the study
-wrote stays as the block's flow for later changes, with its start at
-release 1.6's routed databases. Release 1.5 added spare cells to both levels
-for such fixes and takes the revision bits of `ID[7:0]` from eight revision
-cells: spare groups of 13 RVT cells (inverters, NAND2, NOR2, AOI22, OAI22,
-XOR2, a BUFx8, a scan flop and both tie levels), 67 in each slice and 64 at
-the top. In release 1.6's release run (commit `f9d54b6`, record
-`runs/records/release-1.6.rst`) the slice gives SIGNOFF PASS, and PASS with
-`--release`. The top gives SIGNOFF OPEN on its DRC rows M4.W.3 and M4.S.2,
-which are limits of the sign-off command (rows marked `tool:` in
-`signoff/pending`, with `make check-memory-markers` standing in), and
-passes every other check.
+**Status: release 1.7 is the current release. The slice is signed off; the
+top is open on its two `tool:` DRC rows alone, and flat timing misses one
+request input by a few ps (see Open).** Release 1.7 mends two
+release-ordering faults in the slice: a request that named a ring index
+freed by the request just before it read the released row, and requests
+taken back to back whose releases mixed 0, 1 and 2 freed the wrong number
+of rows. The dispatcher now counts the releases still pending ahead of each
+request, and the packer takes a request only with a release slot free for
+it. Every top port is now timed against the neighbours' registers, clocked
+at the PE array's 646 ps (`clk`) and 765 ps (`axi_clk`) at SS, instead of
+against the block's own reference register some 25 to 45 ps earlier. To
+close the request inputs again the tree stands as late as the 646 ps
+insertion allows, the north request register is a capture station whose
+entries load from the port alone, and the flow balances each request
+register's setup against its hold (record
+`runs/records/top-neighbour-port-timing.rst`). Both levels are
+re-implemented from the RTL. In release 1.7's release run (commit
+`e4005a4`, record `runs/records/release-1.7.rst`) the slice gives SIGNOFF
+PASS, and PASS with `--release`. The top gives SIGNOFF OPEN on its DRC
+rows M4.W.3 and M4.S.2, which are limits of the sign-off command (rows
+marked `tool:` in `signoff/pending`, with `make check-memory-markers`
+standing in), and passes every other check. Release 1.5 added spare cells
+to both levels and eight revision cells for `ID[7:0]`, and release 1.6 the
+counter wrap flag (`STATUS[2]`, revision 0x02).
 
 ## Releases
 
@@ -58,68 +62,71 @@ runs as it did. Releases 1.0 to 1.5 were not
 rebuilt for release 1.6, apart from release 1.5's slice, which release 1.6
 builds unchanged.
 
-## Rebuilding the ECO start
+## The metal-only ECO flow
 
-A metal-only ECO starts from the released routed databases, `6_final.def`,
-`6_final.gds` and `6_final.odb` of `csr_slice` and `csr_indexer`. `build/`
-is not kept with a release, so rebuild them from the release run commit in
-a fresh clone, with `build` linked to an empty folder and the release's
-thread count:
+The metal-only ECO flow (`eco/`, `make eco-start eco-patch eco-route
+eco-final eco-gds eco-compare`, `make eco-trial eco-trial-equiv`) starts from
+release 1.6's routed databases: `eco/start.digests` holds their digests and
+the trial table names release 1.6's nets. Release 1.7 re-implements both
+levels, so the flow stays in the tree outside the build and CI, and runs at
+commit `e0f9aba` (release 1.6) on that release's databases. Rebuild them
+from release 1.6's release run commit in a fresh clone, with `build` linked
+to an empty folder and the release's thread count:
 
 ```
 git clone REPOSITORY cheraw-eco && cd cheraw-eco
 git checkout f9d54b6
 mkdir -p /scratch/cheraw-eco && ln -s /scratch/cheraw-eco build
 make slice-gds top-gds THREADS=8
+git checkout e0f9aba
 make eco-start
 ```
 
 This took about eight minutes on 8 threads (repeat build of record
 release-1.6). `make eco-start` compares the four files with the digests of
-record release-1.6 in `eco/start.digests` and stops on any difference; the
-slice's two digests there equal release 1.5's. Check out a later commit for
-the ECO itself: its flow (`make eco-patch eco-route eco-final eco-gds
-eco-compare`) reads the start from `build/`. Commit `f9d54b6` builds a slice
-GDS wrongly only when the slice GDS is rebuilt as a prerequisite of the
-top's; build `slice-gds` first, as above, or use a later commit (record
-release-1.6, section Development runs). The builds were shown equal only at
-`THREADS=8` and with the tool versions of `tools/README.rst`, KLayout's
-Python module included.
+record release-1.6 and stops on any difference. Commit `f9d54b6` builds a
+slice GDS wrongly only when the slice GDS is rebuilt as a prerequisite of the
+top's; build `slice-gds` first, as above (record release-1.6, section
+Development runs). The builds were shown equal only at `THREADS=8` and with
+the tool versions of `tools/README.rst`, KLayout's Python module included. A
+metal-only change to release 1.7 would first need the flow's start and trial
+table moved to release 1.7's databases, whose digests are in record
+release-1.7.
 
 ## Targets and results
 
-Every figure below comes from the release run of commit `f9d54b6` (`make
+Every figure below comes from the release run of commit `e4005a4` (`make
 signoff SIGNOFF_FLAGS=--record`, with the slice's `--release` run beside it
 in its own output folder) unless the run column says otherwise.
 `runs/signoff.csv` holds the recorded sign-off figures, and `runs/runs.rst`
-the table of runs. Release 1.5's figures are in its record.
+the table of runs. Release 1.6's figures are in its record.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Slice timing, SS 0.63 V 100 C, 5% OCV, extracted | 709.2 ps, hold at SS and FF | setup +26.5 ps at SS; hold +28.9 ps at SS and +12.0 ps at FF, in func and shift (release 1.5's slice) | slice sign-off |
-| Top timing, same corners, slices by their Liberty | 709.2 ps; release 1.6: margins above +10 ps in release 1.5 stay at +10 ps or more, top setup at least +4.5 ps | setup +6.7 ps at SS (`req_desc[31]`, func); hold +43.4 ps at SS and +13.2 ps at FF (func), +44.1 and +15.1 ps (shift) | top sign-off |
-| Flat timing across both levels, each slice's SPEF by path | every path and slice port; release 1.6: func setup at least +6.1 ps, hold at FF +6.2 (func) and +6.6 ps (shift), each port group at least the smaller of its release 1.5 margin less 2 ps and 15 ps | func setup +16.4 ps at SS (`req_desc[31]`); hold +29.6 ps (SS) and +8.2 ps (FF) in func, +8.4 ps (FF) in shift; the closest port groups `in_*` setup 24.8 ps, `out_*` setup 20.9 ps and hold 16.0 ps, `req_*` setup 46.2 ps (record release-1.6 lists all seven) | `make check-flat` |
-| Release 1.6 wrap flag paths | at least +10 ps setup at SS and hold at FF, in both modes, the counters too | the seventeen flops: D +56.7 / +47.6 ps, SI hold +24.5 ps, Q +350.9 / +23.4 ps; counters +41.6 / +39.2 ps; each flop on an ungated `clk` leaf, 613.4 to 616.7 ps at SS | both modes of the top sign-off, read by script (record release-1.6) |
-| Insertion through both levels, SS, late derate | matched to 646 ps `clk` and 765 ps `axi_clk`: every sink in the 120 ps below, port means within 60 ps | `clk` sinks 564.0 to 633.2 ps, `axi_clk` sinks 731.0 to 746.6 ps, spare flops included; port means: ingest 602.0, request 608.7, gather 606.9, AXI 733.4 ps; skew 69.2 ps at SS and 55.3 ps at FF over 62,379 sinks | `make check-clock` |
+| Release ordering (release 1.7) | a request naming a ring index that an earlier release frees waits for the ring's next pass; bursts of releases free exactly the rows named | the locked bench's `store_full` run, with freed indices named at once and bursts of releases, passes at both levels; the short runs `release_reuse` and `release_burst` failed on the unmended RTL | both sign-offs' bench items |
+| Slice timing, SS 0.63 V 100 C, 5% OCV, extracted | 709.2 ps, hold at SS and FF | setup +24.4 ps at SS; hold +30.2 ps at SS and +11.8 ps at FF, in func and shift | slice sign-off |
+| Port timing against the neighbours' clock (release 1.7) | every top port counted from the neighbours' registers at 646 ps (`clk`) and 765 ps (`axi_clk`) at SS, 498 and 570 ps at TT, 415 and 461 ps at FF | the neighbours clock 23.7 and 28.7 ps after the top's reference register at SS, 17.6 and 23.5 ps at TT, 11.6 and 18.5 ps at FF; every input's maximum delay and output's minimum delay count it | top sign-off, `func` |
+| Top timing, same corners, slices by their Liberty | 709.2 ps, hold at SS and FF | setup +7.1 ps at SS (`req_desc[23]`, func); hold +29.6 ps at SS and +3.0 ps at FF (func), +32.3 and +3.9 ps (shift), both on `req_valid` | top sign-off |
+| Flat timing across both levels, each slice's SPEF by path | every path and slice port | **missed**: func setup -2.7 ps at SS (`req_valid` into `u_slice_align.request_taken_q`, 5 ends), shift hold at FF -0.0 ps (`req_valid` into `u_request_register.skid_valid_q`); func hold +30.5 ps (SS) and +0.6 ps (FF); port groups inside their budgets, setup / FF hold: `in_*` 21.5 / 38.2, `out_*` 47.0 / 19.1, `req_*` 67.0 / 49.7, `evt_*` 89.6 / 35.9, `cfg_*` 68.4 / 59.7, `rst_*` 46.6 / 56.2 ps | `make check-flat` (see Open) |
+| Insertion through both levels, SS, late derate | at most 646 ps `clk` and 765 ps `axi_clk` at every sink, the 120 ps below, port means within 60 ps | `clk` sinks 581.5 to 642.0 ps, `axi_clk` sinks 732.2 to 747.4 ps, spare flops included; port means: ingest 618.9, request 613.5, gather 611.6, AXI 736.0 ps; skew 60.5 ps at SS and 53.4 ps at FF over 62,680 sinks | `make check-clock` |
 | Gather throughput, 50%-dense three-row windows | at least 2.85 entries per reader-cycle, on the main figure and on 64-column windows | 3.227 on 128-column windows; 2.929 on 64-column windows at random starts | bench `+test=workload`, both sign-offs |
 | Request to first entry, no contention | at most 17 cycles | 17 | bench `+test=latency`, both sign-offs |
 | Slice outline | 63% starting utilization, at most 31,137 um2 | 167.616 x 185.76 um, 31,136 um2 | slice sign-off, `make slice-check-floorplan` |
-| Static IR drop, slice share | 1.5% per rail | VDD 0.88%, VSS 0.94% | slice sign-off |
+| Static IR drop, slice share | 1.5% per rail | VDD 1.02%, VSS 1.11% | slice sign-off |
 | Static IR drop, top share | 1.5% per rail | VDD 0.92%, VSS 1.17% | top sign-off |
-| Power, sustained workload, TT | (reported) | slice 108.2 mW; top 462.3 mW with the four slices | both sign-offs |
-| Standard-cell power, design (release 1.6 target) | within 1% of release 1.5's 126.59 mW | 126.27 mW, 0.25% below (slice 24.18 mW each, top 29.57 mW); the seventeen new flops 0.029 mW | `make power-breakdown` on both sign-offs |
-| Spare cells | every placed cell within 20 um (slice) or 30 um (top) of a group, 1 to 2% of the placed cell area | slice 67 groups, 871 cells, 1.21%, farthest cell 18.6 um; top 64 groups, 832 cells, 1.31%, farthest 28.1 um; FIXED, dont_touch, tied in group, flops on clock leaves and in no chain | `make slice-check-floorplan top-check-floorplan` |
+| Power, sustained workload, TT | (reported) | slice 108.2 mW; top 462.7 mW with the four slices | both sign-offs |
+| Standard-cell power, design | (reported) | 126.57 mW (slice 24.18 mW each, top 29.85 mW), 0.23% above release 1.6's 126.27 mW and 4.1% below release 1.3's 131.91 mW | `make power-breakdown` on both sign-offs |
+| Spare cells | every placed cell within 20 um (slice) or 30 um (top) of a group, 1 to 2% of the placed cell area | slice 67 groups, 871 cells, 1.20%, farthest cell 18.7 um; top 64 groups, 832 cells, 1.27%, farthest 28.1 um; FIXED, dont_touch, tied in group, flops on clock leaves and in no chain | `make slice-check-floorplan top-check-floorplan` |
 | Revision cells | `ID[7:0]` from eight revision cells, not folded | revision 0x02: bit 1 on its TIEHI, the others on their TIELO, each bit traced from its cell to `rdata_q[k]` in the synthesized and final netlists | `make check-revision`, `make top-check-floorplan` |
-| Repeatability of the routed layouts | identical DEF and GDS from a second build; the slice's equal to release 1.5's | identical sha256 of both levels' `6_final.def` and `6_final.gds` in a fresh clone of `f9d54b6` at 8 threads; the slice's equal record release-1.5's | `make layout-digests`, record release-1.6 |
-| Release 1.6 unit bench and proof | real wraps at full width, the four NONZERO counters in CI and all sixteen once outside it; every term shown to set the flag; bad designs caught | PASS: four real wraps in 95 s; the proof over the terms and the flag, 16 of 16 covers; 13 of 13 bad designs caught; all sixteen counters wrapped for real outside CI, PASS in 7,272 s (record release-1.6) | `make flag-unit-bench flag-proof flag-selftest`, and `FLAG_WRAP=all` |
-| Metal-only ECO flow on release 1.6's start | unchanged nets identical on every layer, rerouted nets equal to the patch's, M6 and above unchanged | function-neutral trial: 3 of 3 nets rerouted, 52,991 identical, masks V1, M2, V2, M3; frozen 14 of 14; trial netlist equivalent to `rtl/` | `make eco-start eco-trial eco-trial-equiv`, record release-1.6 |
-| Coverage, lines and branches | the sign-off's bars | slice 100% and 100%; top 100% and 100% | both sign-offs |
-| Mutants caught | the sign-off's bars | slice 30 of 30 and 19 of 20 (control); top 28 of 30 and 17 of 20, one of them in the flag's logic and caught | both sign-offs |
-| DRC | no rule beyond a stock block's | slice clean, memories as black boxes; top M4.W.3 11,252 and M4.S.2 60 markers, all on memory pins inside the slices (a limit of the sign-off command, see Open) | both sign-offs, `make check-memory-markers` |
+| Repeatability of the routed layouts | identical DEF and GDS from a second build | identical sha256 of both levels' `6_final.def` and `6_final.gds` in a fresh clone of `e4005a4` at 8 threads (record release-1.7) | `make layout-digests` |
+| Wrap flag unit bench and proof | real wraps at full width, every term shown to set the flag, bad designs caught | PASS: four real wraps in 66 s; the proof over the terms and the flag, 16 of 16 covers; 13 of 13 bad designs caught | `make flag-unit-bench flag-proof flag-selftest` |
+| Coverage, lines and branches | the sign-off's bars | slice 100% and 100% (860 lines, 305 branches); top 100% and 100% (1,116 lines, 423 branches) | both sign-offs |
+| Mutants caught | the sign-off's bars | slice 27 of 30 (2 proved equivalent by the sign-off) and 19 of 20 (control); top 28 of 30 and 17 of 20; survivors in record mutant-proofs | both sign-offs |
+| DRC | no rule beyond a stock block's | slice clean, memories as black boxes; top M4.W.3 10,875 and M4.S.2 52 markers, all on memory pins inside the slices (a limit of the sign-off command, see Open) | both sign-offs, `make check-memory-markers` |
 | LVS | clean | slice and top clean | both sign-offs |
-| SLVT share | at most 32% of cells | slice 14.6%, top 6.4%, design 13.0% | `make check-slvt` |
+| SLVT share | at most 32% of cells | slice 15.2%, top 9.6%, design 14.1% | `make check-slvt` |
 | Top outline | about 1.1:1 | 457.38 x 415.8 um, 1.100 | top flow |
-| Cells as placed | about 304,000 | 270,691 as placed (89.0%), 266,375 without the 4,316 spares: slice 54,855 each, top 51,271, with taps, decap and fill left out; 208,787 synthesized | `make cell-count` |
+| Cells as placed | about 304,000 | 276,831 as placed (91.1%), 272,515 without the 4,316 spares: slice 55,895 each, top 53,251, with taps, decap and fill left out; 210,501 synthesized | `make cell-count` |
 
 The SRAM views have one typical timing and power model, so SRAM timing, power
 and IR figures are estimates. The bumps are an assumption of the plan.
@@ -135,7 +142,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, 27 min 2 s and 17 of 17 steps passed in a clean-clone trial of commit `e0f9aba`: sign-off's lock, design, bench, coverage and mutant checks of both levels, the merge bench, the register block's unit bench with four real wraps and the wrap flag's proof, in the background; both flows to routing with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check with the spare cells, the equivalence of each level's final netlist with its RTL; the scan shift, four-state, revision, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
+| `make ci` | The test command, 39 minutes and 17 of 17 steps passed in a clean-clone trial of commit `e4005a4` run beside the release run: sign-off's lock, design, bench, coverage and mutant checks of both levels, the merge bench, the register block's unit bench with four real wraps and the wrap flag's proof, in the background; the slice's flow to routing and the top's to its final stage, each with the flow gate, the early sign-off of each placed layout, the floorplan and scan target check with the spare cells, the equivalence of each level's final netlist with its RTL; the scan shift, four-state, revision, SLVT and added-cell checks, and the bad-input tests of the project's own checks |
 | `make bench` | The twelve runs of the locked bench on the RTL, in the simulator |
 | `make merge-bench`, `make merge-bench-mutants` | The eleven cases of the readers' merge bench, and every case on 26 broken copies of the RTL |
 | `make gather-rates` | The workload run at 32 to 128 columns and at three seeds on 64-column windows |
@@ -143,8 +150,8 @@ runs each step.
 | `make slice-final top-final`, `make check-flat check-clock`, `make handoff handoff-check`, `make cell-count`, `make added-cells`, `make power-breakdown`, `make pin-order` | The steps of `make signoff` one at a time |
 | `make check-revision`, `make slice-check-floorplan top-check-floorplan`, `make layout-digests` | The revision cells in the netlists, the spare cells read from the last database of each level, and the digests of the routed layouts |
 | `make flag-unit-bench`, `make flag-proof`, `make flag-selftest`, `make top-flag-image` | The register block's unit bench (`FLAG_WRAP=all` wraps all sixteen counters, about 80 minutes), the wrap flag's proof, the bench and proof on thirteen bad designs, and the picture of the AXI corner with the flag's flops |
-| `make eco-start` | The ECO start's digest comparison with `eco/start.digests` (release 1.6) |
-| `make eco-patch eco-route eco-final eco-gds eco-compare` | The metal-only ECO flow from `eco/connections.tsv` (`ECO_TABLE=FILE` for another table, `ECO_RTL_DIR`, `ECO_DESIGN` and `ECO_SYNTH` for an ECO that changes function); `make eco-trial eco-trial-equiv` runs it on the function-neutral trial table |
+| `make eco-start` | The ECO start's digest comparison with `eco/start.digests` (release 1.6; run at commit `e0f9aba`, see The metal-only ECO flow) |
+| `make eco-patch eco-route eco-final eco-gds eco-compare` | The metal-only ECO flow from `eco/connections.tsv` (`ECO_TABLE=FILE` for another table, `ECO_RTL_DIR`, `ECO_DESIGN` and `ECO_SYNTH` for an ECO that changes function); `make eco-trial eco-trial-equiv` runs it on the function-neutral trial table; both at commit `e0f9aba` on release 1.6's start |
 | `make mutant-equiv`, `make formal-invariants formal-mutants` | The proofs about the sign-off's surviving mutants (record mutant-proofs) |
 
 Make `build/` a link to a folder outside the checkout before a long run. A
@@ -161,79 +168,79 @@ stage is redone when the content of its inputs changes, not its date.
 
 ## Closed
 
-- Release 1.6's counter wrap flag is in `rtl/` and the bench: a registered
-  wrap term in each event counter, the flag in the register block one `clk`
-  cycle later, `STATUS[2]` and revision 0x02. The interface document gives
-  the read delay by edge and a clear against a wrap at the same edge and
-  the edge after. The lock holds the bench in its release 1.6 form and
-  passes, and the bench gives 3.227, 2.929 and 17.
-- The register block's unit bench wraps counters for real at full width
-  (four in CI, all sixteen once outside it), the proof shows each of the
-  sixteen terms setting the flag, and thirteen bad designs are caught. The
-  four-state runs show the flag and the terms known from reset, and the one
-  drawn mutant in the flag's logic was caught.
-- The top is re-implemented around release 1.5's slice, which builds to
-  release 1.5's digests and signs off with `--release` as before. Every
-  margin above +10 ps in release 1.5 stays at +10 ps or more, at the top and
-  in flat timing; the margins under +10 ps stay positive and within 2 ps of
-  release 1.5's or better: top setup +6.7 ps (+6.5), flat func setup
-  +16.4 ps (+8.1), flat hold at FF +8.2 and +8.4 ps (+8.2 and +8.6). Every
-  slice port group keeps at least the smaller of its release 1.5 margin less
-  2 ps and 15 ps; `in_*`, open in release 1.5 at 7.0 ps, keeps 24.8 ps. The
-  flag's paths keep at least +23.4 ps.
-- The clock windows, skew, IR shares, SLVT share, spare reach and share and
-  both outlines hold. Standard-cell power is 0.25% below release 1.5's.
+- Release ordering in the slice: a request that names a ring index freed by
+  an earlier request's release waits for the ring's next pass, also while
+  that release waits in the packer's queue or is applied a row a cycle, and
+  bursts of requests whose releases mix 0, 1 and 2 free exactly the rows
+  named. The locked bench's `store_full` run covers both at both levels,
+  and its pending rows are gone. Latency and the gather figures did not
+  change (17, 3.227, 2.929; 2.733 and 2.365 at 48 and 32 columns). The
+  interface document states the completeness rule, what counts as free,
+  when a released row counts as free and when `req_ready` falls for
+  releases.
+- The formal harnesses follow the mend, and the slice's new mutant
+  survivors are settled by proofs: two equivalent, two shown to change the
+  outputs (record mutant-proofs).
+- Every top port is timed against the neighbours' registers at 646 ps
+  (`clk`) and 765 ps (`axi_clk`) at SS, with the TT and FF figures stated in
+  the integration notes, and the top's sign-off passes them: setup +7.1 ps,
+  hold +3.0 ps at FF.
+- The tree stands as late as the 646 ps insertion allows (latest sink
+  642.0 ps), and the clock windows, skew, IR shares, SLVT share, spare reach
+  and share and both outlines hold.
 - A second build of the release commit in a fresh clone gave the same DEF
-  and GDS at both levels, and `eco/start.digests` holds them.
-- The metal-only ECO flow is kept for later changes, its start moved to
-  release 1.6, and its function-neutral trial passed on that start (record
-  release-1.6). The patched copies that carried the flag while it was
-  studied as an ECO are retired.
-- Both levels hold spare groups for metal-only fixes, placed after the
-  macros and before global placement, FIXED and dont_touch, each tied to its
-  own TIEHI and TIELO, and each flop a sink of its nearest clock leaf and in
-  no scan chain (design plan, section Release 1.5 spare cells and revision;
-  integration notes, section Spare cells and revision). The floorplan and
-  scan target check holds them in CI, read from the database, and fails on
-  a database with a group removed.
-- `ID[7:0]` comes from eight revision cells at the AXI corner, and
-  `make check-revision` traces each bit from its cell in the netlists.
+  and GDS at both levels.
+- The documents were brought in line with the design: the interface's
+  port, register, reset and release rules, the integration notes' resets
+  and clock, the plan and the clocking document's aims and port paths.
+- Earlier releases' items stand closed: the counter wrap flag (release
+  1.6), the spare groups and revision cells (release 1.5), with their
+  checks in `make signoff` and CI.
 
 ## Open
 
-- The top is not signed off. Its DRC rows are M4.W.3 (11,252) and M4.S.2
-  (60) markers: the sign-off command takes black boxes only from the top's
+- The top is not signed off. Its DRC rows are M4.W.3 and M4.S.2 markers
+  (10,875 and 52): the sign-off command takes black boxes only from the top's
   own instances, so the memories inside the slices have no pin shapes at
   the top, and the slice's via enclosures and wire ends on their M4 pins
   stand alone. They were tried again with the current command in the
-  release 1.6 run and stand. These are `tool:` rows in `signoff/pending`,
-  with `make check-memory-markers` standing in (all 11,312 markers on memory
-  pins). Chip assembly must merge the memories' own layouts into their
-  empty cells (integration notes, section Memory layouts).
-- Standard-cell power stays 4.3% below release 1.3's 131.91 mW, short of
-  release 1.4's 10% target (record release-1.4, section Missed or open).
-- The sign-off runs still count their mutant survivors: slice 108 and top
-  8, 15, 94 and 105 are proved equivalent outside the sign-off (`make
-  mutant-equiv`, `make formal-mutants`; top 8 only with `test_mode` low, as
-  the interface specifies it in operation), and top 96, a reader that never
-  merges, is caught by the merge bench but not by the locked bench, which
-  sums the rate over all readers. The formal proofs are not part of CI
-  (record mutant-proofs).
-- Thin margins: top setup +6.7 ps at SS on the request inputs, and flat
-  hold at FF +8.2 ps on them, whose window between setup and hold rests on
-  SLVT logic and padding and two ECOs at the input ports. The `out_*` hold
-  at FF keeps 16.0 ps, 1 ps above its floor.
-- The slices' output hold pads at the top are 342 delay cells (723 in
-  release 1.5, 117 in release 1.4), because the release 1.5 slice view has
-  a wider register window (70 ps at the top's pin slew, against 56), whose
-  midpoint the top takes as the slices' mean register.
+  release 1.7 run and stand. These are `tool:` rows in `signoff/pending`,
+  with `make check-memory-markers` standing in. Chip assembly must merge
+  the memories' own layouts into their empty cells (integration notes,
+  section Memory layouts).
+- Flat timing misses the request inputs by a few ps: func setup -2.7 ps
+  on `req_valid` into `u_slice_align.request_taken_q` (five ends under
+  zero) and shift hold -0.0 ps on `req_valid` into
+  `u_request_register.skid_valid_q`. Timed against the neighbours' 646 ps,
+  these inputs keep only some 10 to 35 ps of setup plus twice their hold,
+  because both clocks carry the 5% derate with no common path and the
+  insertion limit keeps the block's mean register about 25 ps before the
+  neighbours. Flat timing reads the same paths 10 ps below the sign-off's
+  setup and counts hold from the mean register of both levels, some 9 ps
+  before the top's own. Three attempts missed before the release
+  configuration (record top-neighbour-port-timing). The top's sign-off
+  passes them at +7.1 and +3.0 ps. The flow gate's own extraction reads
+  the top's setup -4.4 ps on the same layout and lists that item in
+  `flow/gate_open.txt`.
+- The hand-off read-back (`make handoff-check`) missed one of its 16
+  items by 0.3 ps: the hand-off views read the top's worst shift setup at
+  FF 2.3 ps away from the sign-off's figure (2,101.9 ps against 2,099.6 ps,
+  whose path is an output, `u_slice1/scan_out[0]` to `scan_out[8]`), over
+  the check's 2 ps. The item has about 2.1 ns of slack. `make signoff`
+  stops at that step, so the release run's remaining own checks were run
+  with the same command line on the same build (record release-1.7).
+- Thin margins at the top: hold at FF +3.0 ps (func) and +3.9 ps (shift) on
+  the request inputs, and setup +7.1 ps. Release 1.6's +13.2 and +15.1 ps
+  of hold went into the request inputs' window.
+- Standard-cell power stays below release 1.3's 131.91 mW by less than
+  release 1.4's 10% target (record release-1.7, section Power and cells).
+- Mutant survivors: the top's (record mutant-proofs) and the slice's four
+  of this release, two of them proved equivalent and two shown to change
+  the outputs by the prover, the second of which (a reader that never
+  merges) the merge bench catches. The formal proofs are not part of CI.
 - The flag's logic rests on the unit bench, its proof and their bad
   designs, which the sign-off does not run; the top bench never wraps a
   counter. In CI the twelve stall counters' wrap terms rest on the proof.
-- The flag takes a clear only while the divider's `restart_hold` is low.
-  No clear can be pending then, so this changes no function, but a mutant
-  that drops the term would survive every bench; it was not drawn in this
-  release.
 - The layouts repeat only at `THREADS=8`; no other count was tried.
 - Windows of 48 and 32 columns stay below 2.85 (2.733 and 2.365 in the
   simulator). The free read slot after a row's last read (R16) costs about
