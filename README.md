@@ -54,13 +54,13 @@ has it.
 | 1.4 | power and cell recovery at equal function | `fbaf04e` | `55d24ec` (v1.4) | release-1.4 |
 | 1.5 | spare cells and metal-programmable revision | `0c31289` | `ad41eab` (v1.5) | release-1.5 |
 | 1.6 | counter wrap flag at new base layers of the top (after the metal-only study, record eco-1.6-study) | `f9d54b6` | `e0f9aba` (v1.6) | release-1.6 |
+| 1.7 | release-ordering mends in the slice, ports timed against the neighbours' clock, both levels re-implemented | `e4005a4` | `423a637` (v1.7) | release-1.7 |
 
 The sign-off's lock item of an older release compares it with the current
-lock, whose bench is release 1.6's (`ID` 0x4353_5202 and the `WRAPPED`
-monitor), so it fails on every release before 1.6 while every other check
-runs as it did. Releases 1.0 to 1.5 were not
-rebuilt for release 1.6, apart from release 1.5's slice, which release 1.6
-builds unchanged.
+lock, whose bench is release 1.7's (the `store_full` run with freed ring
+indices named at once and bursts of releases), so it fails on every release
+before 1.7, and release 1.6's bench fails that run, while every other check
+runs as it did. Releases 1.0 to 1.6 were not rebuilt for release 1.7.
 
 ## The metal-only ECO flow
 
